@@ -1,0 +1,653 @@
+Deggendorf-IM2C interface
+=========================
+
+The block takes the samples of two transmitters on ``clk_tx`` and the samples
+of one receive path on ``clk_rx``, and returns the receive path with the
+estimated IM2 term subtracted, also on ``clk_rx``. It is configured and read
+through a message port on ``clk_core``. This note gives what is seen at the
+ports and in the registers. The arithmetic of the streaming path and of the
+adaptation is given in the specification.
+
+Ports
+-----
+
+All three sample streams are valid-only: a beat is taken on every rising edge
+of its clock at which ``tvalid`` is high, and there is no ``tready``. The
+message port is a valid/ready stream in both directions. All samples are
+signed two's complement integers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - use
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 1111 ps
+   * - ``rst_core_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``clk_tx``
+     - in
+     -
+     - TX stream clock, 8138 ps
+   * - ``rst_tx_n``
+     - in
+     - async
+     - TX domain reset, active low
+   * - ``clk_rx``
+     - in
+     -
+     - RX stream clock, 16276 ps
+   * - ``rst_rx_n``
+     - in
+     - async
+     - RX domain reset, active low
+   * - ``tx_tvalid``
+     - in
+     - ``clk_tx``
+     - one TX sample pair per beat
+   * - ``tx_tdata[63:0]``
+     - in
+     - ``clk_tx``
+     - TX0 I [15:0], TX0 Q [31:16], TX1 I [47:32], TX1 Q [63:48]
+   * - ``rx_in_tvalid``
+     - in
+     - ``clk_rx``
+     - one RX sample per beat
+   * - ``rx_in_tdata[31:0]``
+     - in
+     - ``clk_rx``
+     - I [15:0], Q [31:16]
+   * - ``rx_out_tvalid``
+     - out
+     - ``clk_rx``
+     - one output sample per beat, driven from a register
+   * - ``rx_out_tdata[31:0]``
+     - out
+     - ``clk_rx``
+     - I [15:0], Q [31:16], cancelled or bypassed
+   * - ``msg_in_tvalid``
+     - in
+     - ``clk_core``
+     - request word valid
+   * - ``msg_in_tready``
+     - out
+     - ``clk_core``
+     - request word accepted when high with ``msg_in_tvalid``
+   * - ``msg_in_tdata[31:0]``
+     - in
+     - ``clk_core``
+     - request word
+   * - ``msg_in_tlast``
+     - in
+     - ``clk_core``
+     - last word of a request packet
+   * - ``msg_out_tvalid``
+     - out
+     - ``clk_core``
+     - response word valid
+   * - ``msg_out_tready``
+     - in
+     - ``clk_core``
+     - response word taken when high with ``msg_out_tvalid``
+   * - ``msg_out_tdata[31:0]``
+     - out
+     - ``clk_core``
+     - response word
+   * - ``msg_out_tlast``
+     - out
+     - ``clk_core``
+     - last word of a response packet
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, holds the five clock gates open; 0 in function
+   * - ``scan_in[7:0]``
+     - in
+     -
+     - scan chain inputs, unused in the RTL
+   * - ``scan_out[7:0]``
+     - out
+     -
+     - scan chain outputs, 0 in the RTL
+
+A TX beat is one pair (TX0 and TX1 at the same instant). The receive path
+runs at half the TX rate, so one RX sample belongs to two TX pairs. Every
+TX pair and every RX sample that is taken at the port is counted from the
+last flush of its FIFO, starting at 0. These port indices are the ones that
+``START_PAIR`` and ``START_RX`` report.
+
+Every RX beat taken at ``rx_in`` leaves at ``rx_out`` exactly once, in order,
+unless a FIFO overflows or a reset flushes it. Whether a sample leaves
+cancelled or unchanged (bypass) is decided per sample, and both paths have the
+same latency, so the output stream has no gaps or repeats at a switch. The
+latency from ``rx_in`` to ``rx_out`` is at most 10 ``clk_rx`` cycles.
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other. Each reset pin belongs to
+its own clock. A pin is passed through a two-flop synchronizer in its domain,
+so both its assertion and its release take effect on the second rising edge
+of that clock at which the pin is seen at its new level. We call that edge
+the assertion edge (or release edge) below. The synchronized reset stops the
+ports and resets the logic of its domain from the same edge.
+
+Minimum lengths, in cycles of the reset's own clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it must cover
+   * - ``rst_core_n``
+     - 32 ``clk_core`` cycles
+     - synchronizer (2), opening every regional gate so that gated registers
+       see the reset (2), and the core side of the three FIFO flushes
+   * - ``rst_tx_n``
+     - 8 ``clk_tx`` cycles
+     - synchronizer (2) and the TX side of the TX FIFO flush
+   * - ``rst_rx_n``
+     - 8 ``clk_rx`` cycles
+     - synchronizer (2) and the RX side of both RX FIFO flushes
+
+Core reset (``rst_core_n``)
+  From the assertion edge on, ``msg_in_tready`` and ``msg_out_tvalid`` are
+  low, so no message word is taken or sent at any later edge. A word taken at
+  the assertion edge itself is discarded. Every register of the core, the
+  enables of the gates included, returns to its reset value, and the gated
+  units are reset once their gates have opened (two cycles later). The TX
+  FIFO, the RX ingress FIFO and the RX egress FIFO are flushed. TX beats and
+  RX beats taken while the flush is in progress are lost, and ``rx_out`` sends
+  nothing until the flush has finished. One cycle after the release edge
+  ``msg_in_tready`` rises, and the port takes requests from then on.
+
+TX reset (``rst_tx_n``) alone
+  From the assertion edge on, ``tx_tvalid`` is ignored. The TX FIFO is
+  flushed, which is a start event in the core. Registers keep their values,
+  and the message port and the RX path keep running. The RX path stays on
+  bypass until the start event has completed pairing.
+
+RX reset (``rst_rx_n``) alone
+  From the assertion edge on, ``rx_in_tvalid`` is ignored and
+  ``rx_out_tvalid`` is low. Both RX FIFOs are flushed, which is a start event
+  in the core. RX samples still in the FIFOs are lost, and the RX port index
+  starts again from 0. The message port keeps running and registers keep
+  their values.
+
+Resets together
+  Any two or all three resets may be asserted together, in any order and
+  with any overlap. Each domain behaves as for its reset alone. A core reset
+  leaves the core at its reset values whatever else is in reset. The flushes
+  finish once every domain involved is out of reset, and transfers resume
+  then. The start events that the flushes raise are merged into restarts, and
+  ``RESTARTS`` counts the restarts that take place after the core reset has
+  been released.
+
+Streaming, pairing and start events
+-----------------------------------
+
+TX pairs pass a delay line of ``DELAY`` pairs and then the two filter halves.
+Pair index j counts the pairs at the filter input since the last start event
+(j = 0 is the first pair after it). RX index m counts the RX samples paired
+since the start event. Estimate m is formed from the filter outputs of pairs
+up to 2m + 1.
+
+A start event flushes the estimate queue, clears the filter and half-band
+histories, resets the decimation phase, refills the delay line with ``DELAY``
+zero pairs, aborts a capture in progress and puts the RX output on bypass.
+Pairing then begins: RX samples pass on bypass (not counted) until the queue
+holds at least two estimates. The next RX sample to arrive is m = 0, paired
+with estimate 0, and so on. Start events are:
+
+* ``CONTROL.cancel`` written from 0 to 1,
+* the kernel starting to stream, which is whenever the condition
+  (``tx0_on`` or ``tx1_on``) and (``cancel`` or ``adapt``) goes from false to
+  true, for example a transmitter switched on after both were off,
+* a flush of the TX FIFO or of either RX FIFO (a reset of any domain),
+* an underrun or an overrun of the estimate queue,
+* a drift of the queue occupancy at pairing time by more than one from its
+  value at m = 0,
+* ``COMMAND.restart``.
+
+Events that arrive while a restart is being prepared, or in the same cycle,
+are merged into one restart, which counts once in ``RESTARTS``.
+
+The estimate queue holds 8 estimates. An underrun (an RX sample at pairing
+time finds the queue empty) lets the sample pass uncancelled, counts in
+``UNDERRUNS`` and restarts. An overrun (an estimate arrives at a full queue)
+counts in ``OVERRUNS`` and restarts. An RX sample at which a drift is found
+is still cancelled with its own estimate, and the restart follows. Note that
+with the TX stream running and no RX samples arriving, the queue overruns
+about every 16 pairs, so ``OVERRUNS`` and ``RESTARTS`` count up steadily.
+
+The RX output is cancelled when ``CONTROL.cancel`` = 1, at least one
+transmitter is on, and the sample has been paired with an estimate.
+Otherwise the sample leaves unchanged. ``STATUS.bypass`` is 1 while the
+output is unchanged.
+
+A transmitter bit of ``CONTROL`` switches its filter half at a pair
+boundary. A half that is off contributes zero to the regressor. A half that
+is switched on while the other half keeps streaming (no start event)
+contributes zero until it has taken 12 fresh pairs, so its history is clean.
+After a start event every half that is on contributes from pair 0, because
+its cleared history equals the zero samples before the start event.
+
+Message packets
+---------------
+
+Requests arrive on ``msg_in`` and responses leave on ``msg_out``, as packets
+of 32-bit words with ``tlast`` on the last word. Every request gets exactly
+one response packet. A request is not started until the response to the
+previous one has been taken in full, so ``msg_in_tready`` is low from the
+cycle after the last word of a request is taken until the cycle after the
+last word of its response is taken. Inside a request ``msg_in_tready`` can
+also drop for a few cycles (a write into a closed gate, a command that must
+wait for a pair boundary).
+
+Request header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:28]
+     - opcode: 1 WRITE, 2 READ, 3 SNAPSHOT
+   * - [27:20]
+     - count of words (0 to 255)
+   * - [19:16]
+     - zero (ignored)
+   * - [15:0]
+     - word address
+
+WRITE is the header and ``count`` data words, written to ``address``,
+``address + 1`` and so on (the address wraps at 16 bits). READ is the header
+alone and reads ``count`` registers from ``address``. SNAPSHOT is the header
+alone, and its count and address are ignored.
+
+Responses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - response
+   * - WRITE
+     - one word: [31:28] 1, [27:20] words written, [19:16] status, [15:0]
+       address
+   * - READ
+     - header [31:28] 2, [27:20] count, [19:16] status, [15:0] address, then
+       ``count`` data words
+   * - SNAPSHOT
+     - header [31:28] 3, [27:20] 36, [19:16] status, [15:0] 0x0100, then 36
+       data words: TAP0[0..11], TAP1[0..11], WEIGHT_I[0..5], WEIGHT_Q[0..5]
+   * - bad opcode (0, 4 to 15)
+     - one word: [31:28] opcode as received, [27:20] 0, [19:16] 4, [15:0]
+       address
+
+Status values. A packet's status is the first non-zero status met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0
+     - ok
+   * - 1
+     - refused: write to a read-only register, tap or weight write while
+       refused (see Shadow registers), COMMAND with commit while refused
+   * - 2
+     - bad address: no register at the address. Reads return 0, writes are
+       refused
+   * - 3
+     - bad length: ``tlast`` earlier or later than the count says
+   * - 4
+     - bad opcode: the packet is dropped up to ``tlast``
+
+Rules for the words of a packet:
+
+* WRITE data words are written as they arrive. "Words written" counts the
+  data words that were written (status 0 words). Refused words (status 1 or
+  2) are not written and each counts once in ``WRITE_ERRORS``.
+* If ``tlast`` comes before ``count`` data words, the packet ends there with
+  status 3, and the words before it are written. If the last counted word has
+  no ``tlast``, status is 3 and the words that follow are dropped up to and
+  including the one with ``tlast``. A WRITE with count 0 must have ``tlast``
+  on its header.
+* A READ or SNAPSHOT header without ``tlast`` gives status 3. The words that
+  follow are dropped up to ``tlast``, and the read or snapshot is still
+  carried out and answered in full.
+* Every READ data word is read when its beat is formed. Bits of a register
+  that have no field read 0. Weights read sign-extended to 32 bits.
+* The response to a WRITE is sent after the last word of the request has
+  been taken and every action of the request has taken place. For COMMAND
+  this means that a commit has been applied to both filter halves and the
+  kernel, and a restart has been issued, before the response leaves.
+
+Registers
+---------
+
+Word addresses. RW registers read back what was stored. RO registers refuse
+writes with status 1. Every address not listed reads 0 and refuses writes
+with status 2. Counters are 32 bits and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 14 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x494D3243
+     -
+   * - 0x0001
+     - CONTROL
+     - RW
+     - 0
+     - [0] tx0_on, [1] tx1_on, [2] cancel, [3] adapt
+   * - 0x0002
+     - DELAY
+     - RW
+     - 0
+     - [6:0] delay line length in pairs, taken at each start event
+   * - 0x0003
+     - STEP_SIZE
+     - RW
+     - 0x0100
+     - [15:0] LMS step
+   * - 0x0004
+     - FORGET
+     - RW
+     - 0x3F5C3
+     - [17:0] RLS forgetting factor, unsigned, value / 2^18
+   * - 0x0005
+     - INIT_DIAG
+     - RW
+     - 0x00010000
+     - [31:0] initial diagonal of the RLS matrix P
+   * - 0x0006
+     - CAPTURE_PERIOD
+     - RW
+     - 4096
+     - [15:0] pairs between captures. A write stores the value with bit 0
+       cleared, and values below 4096 store 4096
+   * - 0x0007
+     - COMMAND
+     - WO, reads 0
+     -
+     - [0] commit shadow set, [1] restart, [2] clear status counters
+   * - 0x0010
+     - STATUS
+     - RO
+     -
+     - [0] pairing active, [1] capture busy, [2] update busy, [3] commit
+       pending, [4] snapshot busy, [5] bypass
+   * - 0x0011
+     - COMMIT_INDEX
+     - RO
+     - 0
+     - pair index j of the first pair that used the last committed set
+   * - 0x0012
+     - COMMIT_COUNT
+     - RO
+     - 0
+     - commits applied
+   * - 0x0013
+     - START_PAIR
+     - RO
+     - 0
+     - TX port index of the pair read from the TX FIFO in the slot that
+       delivered pair j = 0
+   * - 0x0014
+     - START_RX
+     - RO
+     - 0
+     - RX port index of sample m = 0
+   * - 0x0015
+     - UPDATE_COUNT
+     - RO
+     - 0
+     - updates completed
+   * - 0x0016
+     - UPDATE_CYCLES
+     - RO
+     - 0
+     - ``clk_core`` cycles of the last update, from its start to its last
+       result written
+   * - 0x0017
+     - RLS_RESETS
+     - RO
+     - 0
+     - reinitializations of P after an overflow
+   * - 0x0018
+     - UNDERRUNS
+     - RO
+     - 0
+     - RX samples that found the estimate queue empty
+   * - 0x0019
+     - OVERRUNS
+     - RO
+     - 0
+     - estimates that found the queue full
+   * - 0x001A
+     - RESTARTS
+     - RO
+     - 0
+     - restarts issued (merged start events count once)
+   * - 0x001B
+     - FILTER_PAIRS
+     - RO
+     - 0
+     - pairs taken by the filter with at least one half on
+   * - 0x001C
+     - FILTER_BUSY_CYCLES
+     - RO
+     - 0
+     - cycles in which at least one filter half holds a pair
+   * - 0x001D
+     - LATE_UPDATES
+     - RO
+     - 0
+     - captures skipped because the previous update or its commit was late
+   * - 0x001E
+     - TX_FIFO_DROPS
+     - RO
+     - 0
+     - TX beats lost to a full TX FIFO
+   * - 0x001F
+     - RX_FIFO_DROPS
+     - RO
+     - 0
+     - RX beats lost to a full RX ingress or egress FIFO
+   * - 0x0020
+     - WRITE_ERRORS
+     - RO
+     - 0
+     - refused data words (status 1 or 2)
+   * - 0x0021
+     - CAPTURE_COUNT
+     - RO
+     - 0
+     - captures completed
+   * - 0x0022
+     - PAIR_INDEX
+     - RO
+     - 0
+     - pairs taken since the last start event, which is the index j of the
+       next pair
+   * - 0x0100 to 0x010B
+     - TAP0[k]
+     - RW
+     - k = 5: 0x00004000, else 0
+     - filter half 0, tap k: I [15:0], Q [31:16]. Reads the live set,
+       writes the shadow set
+   * - 0x0110 to 0x011B
+     - TAP1[k]
+     - RW
+     - as TAP0
+     - filter half 1, as TAP0
+   * - 0x0120 to 0x0125
+     - WEIGHT_I[k]
+     - RW
+     - 0
+     - kernel weight for I: [17:0], read sign-extended. Reads live, writes
+       shadow
+   * - 0x0128 to 0x012D
+     - WEIGHT_Q[k]
+     - RW
+     - 0
+     - kernel weight for Q, as WEIGHT_I
+
+``START_PAIR`` and ``START_RX`` are latched at every start event, when pair
+j = 0 and sample m = 0 arrive. With ``DELAY`` = d, pair j = d is the TX pair
+whose port index ``START_PAIR`` gives, and pair j < d is a zero pair.
+
+``COMMAND`` bits act in the order clear, restart, commit when several are
+set in one word. A COMMAND word that asks for a commit while a host commit
+is refused (see below) is refused as a whole, and none of its bits act.
+
+``COMMAND.clear`` sets every counter from 0x0011 to 0x0021 to 0. An event in
+the same cycle as the clear is counted after it, so the counter reads 1.
+``PAIR_INDEX`` is not cleared by it.
+
+``STATUS.update busy`` is 1 from the end of a capture until the update has
+written its last result. ``STATUS.commit pending`` is 1 from the end of an
+update, or from a host commit, until both filter halves and the kernel use
+the new set.
+
+Writing ``CONTROL``:
+
+* ``tx0_on`` and ``tx1_on`` switch their filter half at the next pair
+  boundary that finds the half's clock gate open (at most two pairs later).
+* ``cancel`` from 0 to 1 is a start event. From 1 to 0 the RX output returns
+  to bypass from the next RX sample on.
+* ``adapt`` = 1 lets captures start on the pair grid. Clearing it stops new
+  captures. A capture, update or commit already under way completes.
+
+Writing ``DELAY`` takes effect at the next start event (use
+``COMMAND.restart``). ``CAPTURE_PERIOD`` is taken at each grid point for the
+period that follows it, so a new value applies from the grid point after the
+write. ``STEP_SIZE``, ``FORGET`` and ``INIT_DIAG`` are taken at the start of
+each update.
+
+Shadow registers and commits
+----------------------------
+
+Each filter half holds a live and a shadow set of its 12 taps, and the kernel
+a live and a shadow set of its 12 weights. Host writes to tap and weight
+addresses go to the shadow set, and reads return the live set. An update
+writes its 36 results into the shadow sets. A commit copies every shadow set
+into its live set. The shadow sets keep their contents, so a commit after a
+partial write updates the written values and keeps the rest.
+
+The filter halves switch at one pair boundary, both together, even when a
+transmitter is off. The kernel switches at the first estimate computed from
+filter outputs of the new set, so no estimate mixes two sets.
+``COMMIT_INDEX`` reports the pair index j of the first pair filtered with the
+new taps, and ``COMMIT_COUNT`` counts once per commit.
+
+A host commit (``COMMAND.commit``) is applied at the next pair boundary, or
+at once when no pair is in the filter, regressor or kernel. Its response is
+sent when the kernel uses the new weights as well.
+
+Host writes to tap and weight addresses, and ``COMMAND.commit``, are refused
+with status 1 (and count in ``WRITE_ERRORS``) while ``CONTROL.adapt`` = 1,
+while an update is busy, or while a commit is pending.
+
+Capture and update schedule
+---------------------------
+
+All captures and commits of adaptation sit on the pair grid, which counts
+from the start event. With P = ``CAPTURE_PERIOD`` and ``CONTROL.adapt`` = 1,
+capture k starts at pair j = kP into ping-pong half k mod 2. It holds pairs
+u[kP .. kP + 511] (two pairs a 128-bit word, the even pair in [63:0] and the
+odd pair in [127:64], each as TX0 [31:0] and TX1 [63:32]), the raw RX
+samples m = kP/2 .. kP/2 + 255 before cancelling, and the regressor values
+r[kP/2 .. kP/2 + 255] sign-extended to 32 bits. A capture starts only while
+the kernel streams, and it completes when all three blocks are written
+(``CAPTURE_COUNT``).
+
+Update k starts when capture k is complete. It reads that half and writes its
+results into the shadow sets. Its commit takes place at the grid point
+j = (k + 1)P, and capture k + 1 starts at that same pair with the new taps.
+
+If update k is not done by (k + 1)P, capture k + 1 is skipped and counts in
+``LATE_UPDATES``. The commit then takes place at the next grid point after
+the update is done, and the capture of that grid point starts with it. A
+grid point that finds an update busy skips its capture in the same way,
+every time.
+
+A start event aborts a capture in progress and starts the grid again at
+j = 0. An update in progress is not stopped by a start event; it completes,
+and its commit takes place at the first grid point of the new grid.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - host write to a tap or weight against a commit
+     - the write is refused with status 1 while the commit is pending. The
+       commit is not delayed
+   * - host write to CONTROL, DELAY and the adaptation parameters against a
+       commit
+     - order free, they do not touch the shadow or live sets
+   * - snapshot against a commit
+     - a commit that becomes due while a snapshot is being sent waits until
+       the last snapshot word has been taken, then takes place at the next
+       pair boundary. A snapshot that is requested while a commit has been
+       applied to the filters but not yet to the kernel starts once the
+       kernel has switched. Every snapshot thus returns 36 values of one set
+   * - snapshot delaying an adaptation commit past its grid point
+     - the capture of that grid point is skipped and counts in
+       ``LATE_UPDATES``. The commit takes place at the first pair boundary
+       after the snapshot, and the next capture starts at the grid point
+       after that
+   * - READ of several taps or weights across a commit
+     - each word is read when its beat is formed, so a READ that spans a
+       commit can return values of both sets. Use SNAPSHOT for a consistent
+       set
+   * - capture start against an update on the same half
+     - cannot meet: no capture starts while an update is busy (the grid
+       point is skipped, see above)
+   * - writes or commits to a unit whose clock gate is closed
+     - the gate is opened first and the write or commit takes effect.
+       ``msg_in_tready`` drops for a few cycles while the gate opens
+   * - host commit against an adaptation commit
+     - the host commit is refused with status 1 while ``CONTROL.adapt`` = 1,
+       an update is busy, or a commit is pending. The adaptation commit is
+       never refused
+   * - update results against host writes
+     - cannot meet: host writes to the shadow sets are refused while an
+       update is busy
+   * - start event against a commit
+     - order free. A pending commit stays pending and takes place at the
+       first pair after the restart, or at once when no pair is in flight
+   * - start event against a capture
+     - the capture is aborted and does not count in ``CAPTURE_COUNT``
+   * - start event against an update
+     - the update completes, see Capture and update schedule
+   * - start event against a snapshot
+     - order free, a restart does not change the live sets
+   * - several start events
+     - merged into one restart
+   * - COMMAND.clear against a counter event
+     - the event counts after the clear
