@@ -92,20 +92,22 @@ def request(address, data):
     return [word | (1 << 32 if i == len(words) - 1 else 0) for i, word in enumerate(words)]
 
 
-def workload_messages():
+def workload_writes(step_size):
     control = model.TX0_ON | model.TX1_ON | model.CANCEL | model.ADAPT
-    return (request(model.DELAY, [DELAY_SETTING])
-            + request(model.CAPTURE_PERIOD, [PERIOD])
-            + request(model.CONTROL, [control])), control
+    writes = [(model.DELAY, DELAY_SETTING), (model.CAPTURE_PERIOD, PERIOD)]
+    if step_size is not None:
+        writes.append((model.STEP_SIZE, step_size))
+    return writes + [(model.CONTROL, control)], control
 
 
-def run_workload(tx, rx):
+def run_workload(tx, rx, commit_periods=1, step_size=None):
     block = model.Im2c()
-    messages, control = workload_messages()
-    block.write(model.DELAY, DELAY_SETTING)
-    block.write(model.CAPTURE_PERIOD, PERIOD)
-    block.write(model.CONTROL, control)
-    return block, block.run(tx, rx), messages, control
+    writes, control = workload_writes(step_size)
+    messages = []
+    for address, value in writes:
+        block.write(address, value)
+        messages += request(address, [value])
+    return block, block.run(tx, rx, commit_periods=commit_periods), messages, control
 
 
 def cancellation(segment, im2, clean):
@@ -127,7 +129,7 @@ def level_dbfs(values):
     return 10 * math.log10(max(power, 1e-12) / 32768 ** 2)
 
 
-def write_cases(directory, tx, rx, clean, segment, messages, control):
+def write_cases(directory, tx, rx, clean, block, segment, messages, control):
     directory.mkdir(parents=True, exist_ok=True)
     count = len(rx)
     estimates = [model.join_sample(*e) for e in segment.estimates[:count]]
@@ -135,7 +137,8 @@ def write_cases(directory, tx, rx, clean, segment, messages, control):
     live = [word for _, words in segment.commits for word in words]
     commits = [pair for pair, _ in segment.commits]
     params = [len(tx), count, len(commits), DELAY_SETTING, PERIOD, control,
-              len(messages), 0, 0, len(segment.captures), SEED]
+              len(messages), 0, 0, len(segment.captures), SEED,
+              block.counters["late_updates"], block.counters["update_count"], block.counters["rls_resets"]]
 
     model.write_hex(directory / "workload_params.hex", params, 8, HEADER)
     model.write_hex(directory / "workload_msg.hex", messages, 9, HEADER)
@@ -153,12 +156,16 @@ def main():
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     parser.add_argument("--blocks", type=int, default=0,
                         help="report cancellation over this many capture periods and write nothing")
+    parser.add_argument("--commit-periods", type=int, default=1,
+                        help="grid periods from a capture to its commit, 2 when every update is late")
+    parser.add_argument("--step-size", type=lambda text: int(text, 0),
+                        help="STEP_SIZE to write before the start event (default: keep the reset value)")
     args = parser.parse_args()
 
-    periods = args.blocks if args.blocks else COMMITS
+    periods = args.blocks if args.blocks else COMMITS * args.commit_periods
     pairs = periods * PERIOD + MARGIN_PAIRS
     tx, rx, im2, clean = scene(pairs)
-    block, segment, messages, control = run_workload(tx, rx)
+    block, segment, messages, control = run_workload(tx, rx, args.commit_periods, args.step_size)
 
     print(f"TX level {level_dbfs([model.split_pair(w)[0] for w in tx]):.1f} dBFS, "
           f"IM2 at RX {level_dbfs(im2):.1f} dBFS, wanted and noise {level_dbfs(clean):.1f} dBFS")
@@ -170,7 +177,7 @@ def main():
         print(f"block {index:3d}  cancellation {figure:6.2f} dB")
 
     if not args.blocks:
-        write_cases(Path(args.out), tx, rx, clean, segment, messages, control)
+        write_cases(Path(args.out), tx, rx, clean, block, segment, messages, control)
     return 0
 
 
