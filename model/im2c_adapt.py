@@ -13,9 +13,10 @@ FIRST_PAIR = TAPS - 1             # first pair with a full filter history
 BACK_SHIFT = 12                   # kernel back-propagation to 19 bits
 HALF_BAND_SHIFT = 4               # half-band transpose to 19 bits
 PRODUCT_SHIFT = 12                # error times filter output to 19 bits
-GRADIENT_SHIFT = 22               # tap gradient to 19 bits
-STEP_SHIFT = 12                   # step size times gradient
-GRADIENT_BITS = 45                # tap gradient accumulator
+ACCUMULATE_SHIFT = 8              # each gradient product before accumulation
+GRADIENT_SHIFT = 14               # tap gradient accumulator to 19 bits
+STEP_SHIFT = 11                   # step size times gradient
+GRADIENT_BITS = 37                # tap gradient accumulator
 
 # RLS SHIFTS
 P_BITS = 36
@@ -180,8 +181,8 @@ def lms(pairs, rx, regressor, taps, weights_i, weights_q, step_size):
             for k in range(TAPS):
                 u_i, u_q = pairs[i - k][t]
                 entry = gradient[t * TAPS + k]
-                entry[0] = signed(entry[0] + q_i * u_i + q_q * u_q, GRADIENT_BITS)
-                entry[1] = signed(entry[1] + q_q * u_i - q_i * u_q, GRADIENT_BITS)
+                entry[0] = signed(entry[0] + ((q_i * u_i + q_q * u_q) >> ACCUMULATE_SHIFT), GRADIENT_BITS)
+                entry[1] = signed(entry[1] + ((q_q * u_i - q_i * u_q) >> ACCUMULATE_SHIFT), GRADIENT_BITS)
 
     new_taps = []
     for index in range(2 * TAPS):
