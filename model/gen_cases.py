@@ -129,8 +129,7 @@ def level_dbfs(values):
     return 10 * math.log10(max(power, 1e-12) / 32768 ** 2)
 
 
-def write_cases(directory, tx, rx, clean, block, segment, messages, control):
-    directory.mkdir(parents=True, exist_ok=True)
+def case_files(tx, rx, clean, block, segment, messages, control):
     count = len(rx)
     estimates = [model.join_sample(*e) for e in segment.estimates[:count]]
     clean_words = [model.join_sample(*sample) for sample in clean]
@@ -139,16 +138,28 @@ def write_cases(directory, tx, rx, clean, block, segment, messages, control):
     params = [len(tx), count, len(commits), DELAY_SETTING, PERIOD, control,
               len(messages), 0, 0, len(segment.captures), SEED,
               block.counters["late_updates"], block.counters["update_count"], block.counters["rls_resets"]]
+    return {
+        "workload_params.hex": (params, 8),
+        "workload_msg.hex": (messages, 9),
+        "workload_tx.hex": (tx, 16),
+        "workload_rx.hex": (rx, 8),
+        "workload_rx_out.hex": (segment.out, 8),
+        "workload_estimate.hex": (estimates, 8),
+        "workload_clean.hex": (clean_words, 8),
+        "workload_commits.hex": (commits, 8),
+        "workload_live.hex": (live, 8),
+    }
 
-    model.write_hex(directory / "workload_params.hex", params, 8, HEADER)
-    model.write_hex(directory / "workload_msg.hex", messages, 9, HEADER)
-    model.write_hex(directory / "workload_tx.hex", tx, 16, HEADER)
-    model.write_hex(directory / "workload_rx.hex", rx, 8, HEADER)
-    model.write_hex(directory / "workload_rx_out.hex", segment.out, 8, HEADER)
-    model.write_hex(directory / "workload_estimate.hex", estimates, 8, HEADER)
-    model.write_hex(directory / "workload_clean.hex", clean_words, 8, HEADER)
-    model.write_hex(directory / "workload_commits.hex", commits, 8, HEADER)
-    model.write_hex(directory / "workload_live.hex", live, 8, HEADER)
+
+def check_cases(directory, files):
+    stale = []
+    for name, (words, digits) in files.items():
+        path = directory / name
+        if not path.exists() or path.read_text() != model.hex_text(words, digits, HEADER):
+            stale.append(name)
+    for name in stale:
+        print(f"stale or missing: {directory / name}")
+    return 1 if stale else 0
 
 
 def main():
@@ -158,6 +169,8 @@ def main():
                         help="report cancellation over this many capture periods and write nothing")
     parser.add_argument("--commit-periods", type=int, default=1,
                         help="grid periods from a capture to its commit, 2 when every update is late")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the vectors in --out with the model and write nothing")
     parser.add_argument("--step-size", type=lambda text: int(text, 0),
                         help="STEP_SIZE to write before the start event (default: keep the reset value)")
     args = parser.parse_args()
@@ -176,8 +189,15 @@ def main():
     for index, figure in cancellation(segment, im2, clean):
         print(f"block {index:3d}  cancellation {figure:6.2f} dB")
 
-    if not args.blocks:
-        write_cases(Path(args.out), tx, rx, clean, block, segment, messages, control)
+    if args.blocks:
+        return 0
+    files = case_files(tx, rx, clean, block, segment, messages, control)
+    directory = Path(args.out)
+    if args.check:
+        return check_cases(directory, files)
+    directory.mkdir(parents=True, exist_ok=True)
+    for name, (words, digits) in files.items():
+        model.write_hex(directory / name, words, digits, HEADER)
     return 0
 
 

@@ -333,9 +333,13 @@ def read_hex(path):
     return words
 
 
-def write_hex(path, words, digits, comment):
+def hex_text(words, digits, comment):
     lines = [f"// {comment}"] + [f"{word:0{digits}X}" for word in words]
-    Path(path).write_text("\n".join(lines) + "\n")
+    return "\n".join(lines) + "\n"
+
+
+def write_hex(path, words, digits, comment):
+    Path(path).write_text(hex_text(words, digits, comment))
 
 
 def main():
