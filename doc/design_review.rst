@@ -1,0 +1,170 @@
+Deggendorf-IM2C design review
+=============================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each finding below was
+shown with a concrete failing case. The plan was then fixed, and the table
+gives the fix and the testbench run (``+test=NAME``) or script that covers
+it. A second review of the plan brought the four cases at the end, whose
+suggested fixes the design adopted before the RTL was written.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The address, chip-enable and write-enable registers of the
+       single-port capture macros sat behind the capture gate. Once a capture
+       ends the gate closes, the address stays at 255, and every read of the
+       update returns the same word.
+     - high
+     - These registers run on ungated ``clk_core`` beside their macros,
+       selected by the half that a capture owns. Write data stays on the
+       capture gate, the read landing registers in adaptation.
+     - ``workload`` (taps and weights after each commit against the model);
+       ``scripts/clock_report`` (gated share after the move)
+   * - R2
+     - With TX1 off and its gate closed, the regressor kept adding the frozen
+       output of filter 1, a bias on every value. A half switched back on used
+       a stale history, and cancelling switched back on met estimates queued
+       before the bypass.
+     - high
+     - A half that is off counts as zero, from a flag sampled at a pair
+       boundary. A reopened half clears its history and counts from its 12th
+       fresh pair. Cancelling switched on is a start event.
+     - ``tx_switch``
+   * - R3
+     - After reset the host wrote taps with both transmitters off. Every beat
+       was accepted but no tap flop was clocked, so the taps stayed at zero
+       and LMS could not leave zero. A commit with TX1 off missed half 1.
+     - high
+     - A write or commit raises the target's enable and waits two cycles for
+       the gate to open. The adaptation parameters live in ungated control.
+     - ``gated_writes``
+   * - R4
+     - A commit at a pair boundary fell inside a kernel computation, so one
+       estimate mixed old and new weights at a point that moved with the
+       crossing phase. A snapshot stalled by ``msg_out_tready`` across a
+       commit returned values of both sets.
+     - medium
+     - Shadow sets, filters swapping at one pair boundary, the kernel swapping
+       by a set tag that travels with the data, ``COMMIT_INDEX``, and a commit
+       that waits for the last word of a snapshot.
+     - ``workload`` (every RX out sample across three commits);
+       ``snapshot_commit``
+   * - R5
+     - An RX reset of minimum length lost about 6 samples while the kernel
+       kept queueing, so RX sample m met estimate m - 6 from then on. A TX
+       reset that lost an odd number of pairs moved the decimation phase.
+     - high
+     - A flush of any stream FIFO is a start event: queue flushed, capture
+       aborted, decimation phase reset, egress on bypass until pairing
+       starts again.
+     - ``reset_tx``, ``reset_rx``
+   * - R6
+     - With plain synchronizers the ports stayed open for up to three edges
+       after a reset was asserted. An RX pointer cleared while its reset flag
+       crossed on its own let the core see 91 entries and replay stale data.
+     - high
+     - The reset synchronizer output gates the ports on the edge at which the
+       logic resets (assertion synchronized as well, see case 4 below). The
+       FIFO flush raises a flag first, and pointers clear only after the far
+       side has acknowledged.
+     - ``reset_core``, ``reset_tx``, ``reset_rx``, ``reset_all``
+   * - R7
+     - RLS was under-budgeted. Four passes over a 36-bit term need 19 x 19
+       multipliers, a sample needs about 118 products, and the reciprocal was
+       not counted. A radix-2 divider gives 25,200 cycles, over 24,576, and six
+       columns give 106,950 column-cycles, over 98,304.
+     - medium
+     - 19 x 19 columns, a reciprocal by table and two Newton steps, the RLS
+       chain scheduled cycle by cycle, and the chain shortened before five or
+       six columns are chosen.
+     - ``workload`` (``FIGURE update_column_cycles``); ``adapt_edges``
+   * - R8
+     - With the gates at 180 ps, the ICG and three buffer levels of the
+       adaptation region reach 375 ps before wire delay, over the 350 ps
+       insertion limit.
+     - medium
+     - A root buffer and one repeater level bring the gates to about 120 ps.
+       Clock buffers and gates are LVT.
+     - ``scripts/clock_report``
+   * - R9
+     - The stage budget of 850 ps held only with SLVT flops. SDFHx1 in RVT
+       leaves about 789 ps, and 11,000 SLVT flops would use 20 points of the
+       32% SLVT limit.
+     - medium
+     - A logic budget of 790 ps a stage with RVT or LVT flops. SLVT only on
+       the worst paths.
+     - placed timing at SS; ``scripts/vt_share``
+   * - R10
+     - The IR-drop limit was taken at the typical supply (14 mV). At SS it is
+       12.6 mV, and the macro currents are 11% higher (44.4 mA for 28 mW).
+     - low
+     - The drop is analysed at SS with the stated macro powers, and the
+       locked limits set the power corner to SS.
+     - sign-off power and IR checks
+
+The scan chains and the shift mode, which no finding touched, are covered by
+``scripts/scan_shift``.
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 38 22
+
+   * - case
+     - failing case
+     - outcome
+     - covered by
+   * - 1
+     - Pairing started with an estimate only one cycle ahead of its RX
+       sample, so a crossing jitter of one cycle made an RX sample find the
+       queue empty. The late estimate then went to the next sample, and every
+       later one was one sample late with no restart. A slow drift between
+       the clocks filled the queue, and dropping the oldest estimate kept the
+       pairing a queue depth late.
+     - Adopted. Pairing begins with at least two estimates queued (one in
+       reserve). An underrun, an overrun and a drift of the occupancy by more
+       than one from its value at m = 0 are start events.
+     - ``fifo_faults``; ``workload`` (no restart over three updates)
+   * - 2
+     - With all taps and weights reset to zero, y, the LMS gradient and the
+       RLS gain are all zero, so every update commits zeros and nothing is
+       ever cancelled. A bit-exact model does the same, so a comparison
+       passes.
+     - Adopted. Tap 5 of each half resets to 0x4000 (0.5) and the weights to
+       zero. The reference model from reset shows the weights leaving zero at
+       the first commit and all 24 taps at the second, for each transmitter
+       alone and for both.
+     - ``workload`` (from reset, no tap writes)
+   * - 3
+     - Both transmitters went off during a capture and one came back on later.
+       No start event followed, so a stale estimate stayed queued, every
+       later estimate was one sample late, and the interrupted capture mixed
+       regressor values from before and after the gap.
+     - Adopted. The kernel starting to stream (a transmitter on, and
+       cancelling or adaptation on, from false to true) is a start event,
+       with queue flush, capture abort, decimation reset and bypass.
+     - ``tx_switch`` (both off during a capture, then one on)
+   * - 4
+     - ``rst_core_n`` fell just before a ``clk_core`` edge while the host held
+       ``msg_in_tvalid``. An asynchronously asserted reset changed
+       ``msg_in_tready`` inside the host's setup window, and the same untimed
+       edge reached the egress write pointer, so the RX side could read stale
+       entries before the flush flag arrived.
+     - Adopted. Every reset synchronizer asserts and releases synchronously,
+       and one synchronized signal drives both the logic reset and the port
+       gating, so both stop on the same edge.
+     - ``reset_core``, ``reset_tx``, ``reset_rx``, ``reset_all`` (an access at
+       the assertion edge and in the first cycle after release)
