@@ -1,0 +1,76 @@
+export DESIGN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = im2c
+export DESIGN_NICKNAME = im2c
+export PLATFORM = asap7
+export WORK_HOME = $(DESIGN_ROOT)/build/flow/orfs
+
+# DESIGN SOURCES
+RTL_PACKAGES = $(sort $(wildcard $(DESIGN_ROOT)/rtl/*_pkg.sv))
+RTL_SOURCES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(DESIGN_ROOT)/rtl/*.sv)))
+FUNC_SDC ?= $(DESIGN_ROOT)/constraints/im2c_func.sdc
+SDC_HELPER_DIR = /opt/signoff
+export SDC_FILE = $(FUNC_SDC)
+COLUMNS ?= 4
+
+# LIBRARIES
+# RVT is the primary threshold (flops, taps, ties, fill); LVT is free for logic, and SLVT is
+# reached only by the repair's threshold swap on the worst paths.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+KIT = $(FLOW_HOME)/platforms/asap7
+MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells that the flow never places: the platform's own list, flops without a scan twin
+# (DFFHQx4, DFFLQ, DFFASRHQN), latches, and negative-edge scan flops.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+
+# SYNTHESIS
+# Synthesis also leaves out the scan flops, which the floorplan swaps in, and every SLVT cell.
+SYNTH_VTS = RVT LVT
+SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_VTS), \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_*.lib.gz) \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz) \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_*.lib.gz) \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_*.lib.gz) \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_MACRO_LIBS = $(ADDITIONAL_LIBS)
+SYNTH_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF* *_SL
+SYNTH_TIEHI = TIEHIx1_ASAP7_75t_R H
+SYNTH_TIELO = TIELOx1_ASAP7_75t_R L
+SYNTH_EFFORT = high
+
+# FLOORPLAN
+# The outline follows from the synthesized area with the scan flops counted at their SDFH size.
+export FLOORPLAN_UTILIZATION = 56
+export FLOORPLAN_ASPECT = 1.27
+export FLOORPLAN_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(DESIGN_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_ROOT)/flow/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(DESIGN_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(DESIGN_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(DESIGN_ROOT)/flow/pdn.tcl
+export LAYER_PARASITICS_FILE = $(DESIGN_ROOT)/flow/setrc.tcl
+export SYNCHRONIZER_LIST = $(DESIGN_ROOT)/build/flow/synth/synchronizers.txt
+export SKIP_REPAIR_TIE_FANOUT = 0
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_ROOT)/flow/place_report.tcl
+export SCAN_CHAINS = 8
+export PLACE_DENSITY = 0.64
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
