@@ -168,8 +168,8 @@ module im2c_control (
   logic [31:0] head;
   logic        head_last;
   logic        head_valid;
-  logic        response_done;
   logic        in_slot;
+  logic        response_done;
 
   assign in_slot = in_count[0] ^ in_pop;
   assign msg_in_tready = tready_q & ~reset;
@@ -196,20 +196,19 @@ module im2c_control (
   end
 
   always_ff @(posedge clk) begin
-    if (in_pop) begin
-      in_data[0] <= in_data[1];
-      in_last[0] <= in_last[1];
-    end
-    if (accept) begin
-      in_data[in_slot] <= msg_in_tdata;
-      in_last[in_slot] <= msg_in_tlast;
+    in_data[0] <= (accept && !in_slot) ? msg_in_tdata : (in_pop ? in_data[1] : in_data[0]);
+    in_last[0] <= (accept && !in_slot) ? msg_in_tlast : (in_pop ? in_last[1] : in_last[0]);
+    if (accept && in_slot) begin
+      in_data[1] <= msg_in_tdata;
+      in_last[1] <= msg_in_tlast;
     end
   end
 
   // RESPONSE PIPELINE
   // Every response word passes one register stage, where a read address is
   // turned into data, and then a four-word output queue. Words are issued
-  // only while the queue has room for them.
+  // only while the queue has room for them. The queue's next state is formed
+  // for both values of msg_out_tready, which arrives late, and selected last.
   logic        issue;
   logic        issue_read;
   logic [31:0] issue_word;
@@ -220,31 +219,52 @@ module im2c_control (
   logic [31:0] r1_word;
   logic        r1_last;
   logic [31:0] read_data;
+  logic [31:0] push_word;
   logic [31:0] out_data [4];
   logic        out_last [4];
   logic [2:0]  out_count;
+  logic [2:0]  filled_count;
   logic        out_nonempty;
   logic        out_pop;
-  logic [1:0]  out_slot;
+  logic [31:0] keep_data [4];
+  logic        keep_last [4];
+  logic [31:0] shift_data [4];
+  logic        shift_last [4];
 
   assign issue_room = ({1'b0, out_count} + 4'(r1_valid)) < 4'd4;
   assign out_pop = out_nonempty & msg_out_tready & ~reset;
-  assign out_slot = 2'(out_count - 3'(out_pop));
-  assign response_done = out_pop & out_last[0];
+  assign push_word = r1_read ? read_data : r1_word;
+  assign filled_count = out_count + 3'(r1_valid);
 
   assign msg_out_tvalid = out_nonempty & ~reset;
   assign msg_out_tdata = out_data[0];
   assign msg_out_tlast = out_last[0];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      keep_data[k] = (r1_valid && out_count == 3'(k)) ? push_word : out_data[k];
+      keep_last[k] = (r1_valid && out_count == 3'(k)) ? r1_last : out_last[k];
+      if (k < 3) begin
+        shift_data[k] = (r1_valid && out_count == 3'(k + 1)) ? push_word : out_data[k+1];
+        shift_last[k] = (r1_valid && out_count == 3'(k + 1)) ? r1_last : out_last[k+1];
+      end else begin
+        shift_data[k] = push_word;
+        shift_last[k] = r1_last;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       r1_valid <= 1'b0;
       out_count <= 3'd0;
       out_nonempty <= 1'b0;
+      response_done <= 1'b0;
     end else begin
       r1_valid <= issue;
-      out_count <= out_count + 3'(r1_valid) - 3'(out_pop);
-      out_nonempty <= (out_count + 3'(r1_valid) - 3'(out_pop)) != 3'd0;
+      out_count <= out_pop ? filled_count - 3'd1 : filled_count;
+      out_nonempty <= out_pop ? (filled_count > 3'd1) : (filled_count != 3'd0);
+      response_done <= out_pop & out_last[0];
     end
   end
 
@@ -254,15 +274,9 @@ module im2c_control (
       r1_word <= issue_word;
       r1_last <= issue_last;
     end
-    if (out_pop) begin
-      for (int k = 0; k < 3; k++) begin
-        out_data[k] <= out_data[k+1];
-        out_last[k] <= out_last[k+1];
-      end
-    end
-    if (r1_valid) begin
-      out_data[out_slot] <= r1_read ? read_data : r1_word;
-      out_last[out_slot] <= r1_last;
+    for (int k = 0; k < 4; k++) begin
+      out_data[k] <= out_pop ? shift_data[k] : keep_data[k];
+      out_last[k] <= out_pop ? shift_last[k] : keep_last[k];
     end
   end
 
@@ -313,6 +327,9 @@ module im2c_control (
   logic        commit_pending;
   logic        update_busy;
   logic        host_commit_q;
+  logic        update_request;
+  logic        update_active;
+  logic        adapt_commit_pending;
   logic        restart_pending;
   logic        kernel_swap_pending;
   logic        commit_armed;
@@ -676,13 +693,10 @@ module im2c_control (
   end
 
   // CAPTURE AND UPDATE
-  logic update_request;
-  logic update_active;
   logic adapt_start_q;
   logic capture_active;
   logic capture_half_q;
   logic update_half_q;
-  logic adapt_commit_pending;
   logic adapt_commit_due;
   logic adapt_commit_blocking;
   logic capture_allowed;
@@ -885,8 +899,9 @@ module im2c_control (
 
   assign write_error = word_done & word_refused;
 
+  // The clear selects after the adder, because it fans out to every counter.
   function automatic logic [31:0] count_up(input logic clear, input logic [31:0] value, input logic [1:0] step);
-    return (clear ? 32'd0 : value) + 32'(step);
+    return clear ? 32'(step) : value + 32'(step);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -970,15 +985,28 @@ module im2c_control (
   // READ MULTIPLEXER
   logic [15:0] read_address;
   logic [31:0] status_word;
-  logic [3:0]  weight_slot;
   logic [17:0] weight_word;
-
-  assign weight_slot = (read_address[3:0] < 4'd8) ? read_address[3:0] : read_address[3:0] - 4'd2;
-  assign weight_word = live_weights[18*weight_slot +: 18];
+  logic [31:0] tap_word;
 
   assign read_address = r1_word[15:0];
   assign status_word = {26'd0, ~(use_cancel_q & pairing), snapshot_busy, commit_pending,
                         update_busy, capture_active, pairing};
+
+  // Reads of the coefficient blocks, with entry 0 for the holes between them.
+  always_comb begin
+    tap_word = live_taps[31:0];
+    weight_word = live_weights[17:0];
+    for (int k = 1; k < 24; k++) begin
+      if (read_address[4:0] == 5'(k < 12 ? k : k + 4)) begin
+        tap_word = live_taps[32*k +: 32];
+      end
+    end
+    for (int k = 1; k < 12; k++) begin
+      if (read_address[3:0] == 4'(k < 6 ? k : k + 2)) begin
+        weight_word = live_weights[18*k +: 18];
+      end
+    end
+  end
 
   always_comb begin
     read_data = 32'd0;
@@ -1024,14 +1052,9 @@ module im2c_control (
           default: read_data = 32'd0;
         endcase
       end
-      12'h010: begin
+      12'h010, 12'h011: begin
         if (read_address[3:0] < 4'd12) begin
-          read_data = live_taps[32*read_address[3:0] +: 32];
-        end
-      end
-      12'h011: begin
-        if (read_address[3:0] < 4'd12) begin
-          read_data = live_taps[384 + 32*read_address[3:0] +: 32];
+          read_data = tap_word;
         end
       end
       12'h012: begin

@@ -101,6 +101,8 @@ module im2c_filter_half (
   end
 
   // OPERAND SELECT
+  logic [31:0] select_tap [2];
+  logic [31:0] select_sample [2];
   logic        a_valid;
   logic        a_first;
   logic        a_last;
@@ -116,31 +118,48 @@ module im2c_filter_half (
     end
   end
 
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      select_tap[n] = live[n];
+      select_sample[n] = history[n];
+      for (int p = 1; p < PHASES; p++) begin
+        if (phase == 3'(p)) begin
+          select_tap[n] = live[2*p + n];
+          select_sample[n] = history[2*p + n];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     a_first <= (phase == 3'd0);
     a_last <= (phase == 3'(PHASES - 1));
     a_fresh <= pair_fresh;
     for (int n = 0; n < 2; n++) begin
-      a_tap[n] <= live[2*phase + n];
-      a_sample[n] <= history[2*phase + n];
+      a_tap[n] <= select_tap[n];
+      a_sample[n] <= select_sample[n];
     end
   end
 
   // PARTIAL PRODUCTS
-  // Each 16 x 16 product is split on the sample's upper and lower byte, and
-  // the two halves are added in the next stage with the complex sums.
+  // Each 16 x 16 product is split on three slices of the sample (bits 15:10
+  // signed, 9:5 and 4:0 unsigned), which keeps this stage short; the slices
+  // are added in the next stage with the complex sums.
+  localparam int SLICES = 3;
+
   logic        b_valid;
   logic        b_first;
   logic        b_last;
   logic        b_fresh;
-  logic signed [23:0] b_ii_high [2];
-  logic signed [23:0] b_ii_low [2];
-  logic signed [23:0] b_qq_high [2];
-  logic signed [23:0] b_qq_low [2];
-  logic signed [23:0] b_iq_high [2];
-  logic signed [23:0] b_iq_low [2];
-  logic signed [23:0] b_qi_high [2];
-  logic signed [23:0] b_qi_low [2];
+  logic signed [21:0] b_part [2][4][SLICES];
+
+  function automatic logic signed [21:0] slice_product(input logic [15:0] tap, input logic [15:0] sample, input int slice);
+    case (slice)
+      2: return 22'($signed(tap) * $signed(sample[15:10]));
+      1: return 22'($signed(tap) * $signed({1'b0, sample[9:5]}));
+      default: return 22'($signed(tap) * $signed({1'b0, sample[4:0]}));
+    endcase
+  endfunction
 
   always_ff @(posedge clk) begin
     if (reset | restart) begin
@@ -150,19 +169,18 @@ module im2c_filter_half (
     end
   end
 
+  // Product order: 0 = hI uI, 1 = hQ uQ, 2 = hI uQ, 3 = hQ uI.
   always_ff @(posedge clk) begin
     b_first <= a_first;
     b_last <= a_last;
     b_fresh <= a_fresh;
     for (int n = 0; n < 2; n++) begin
-      b_ii_high[n] <= 24'($signed(a_tap[n][15:0]) * $signed(a_sample[n][15:8]));
-      b_ii_low[n] <= 24'($signed(a_tap[n][15:0]) * $signed({1'b0, a_sample[n][7:0]}));
-      b_qq_high[n] <= 24'($signed(a_tap[n][31:16]) * $signed(a_sample[n][31:24]));
-      b_qq_low[n] <= 24'($signed(a_tap[n][31:16]) * $signed({1'b0, a_sample[n][23:16]}));
-      b_iq_high[n] <= 24'($signed(a_tap[n][15:0]) * $signed(a_sample[n][31:24]));
-      b_iq_low[n] <= 24'($signed(a_tap[n][15:0]) * $signed({1'b0, a_sample[n][23:16]}));
-      b_qi_high[n] <= 24'($signed(a_tap[n][31:16]) * $signed(a_sample[n][15:8]));
-      b_qi_low[n] <= 24'($signed(a_tap[n][31:16]) * $signed({1'b0, a_sample[n][7:0]}));
+      for (int slice = 0; slice < SLICES; slice++) begin
+        b_part[n][0][slice] <= slice_product(a_tap[n][15:0], a_sample[n][15:0], slice);
+        b_part[n][1][slice] <= slice_product(a_tap[n][31:16], a_sample[n][31:16], slice);
+        b_part[n][2][slice] <= slice_product(a_tap[n][15:0], a_sample[n][31:16], slice);
+        b_part[n][3][slice] <= slice_product(a_tap[n][31:16], a_sample[n][15:0], slice);
+      end
     end
   end
 
@@ -176,14 +194,16 @@ module im2c_filter_half (
   logic signed [33:0] real_sum;
   logic signed [33:0] imag_sum;
 
+  function automatic logic signed [33:0] product(input logic signed [21:0] part [SLICES]);
+    return (34'(part[2]) <<< 10) + (34'(part[1]) <<< 5) + 34'(part[0]);
+  endfunction
+
   always_comb begin
     real_sum = '0;
     imag_sum = '0;
     for (int n = 0; n < 2; n++) begin
-      real_sum = real_sum + (34'(b_ii_high[n]) <<< 8) + 34'(b_ii_low[n])
-                          - (34'(b_qq_high[n]) <<< 8) - 34'(b_qq_low[n]);
-      imag_sum = imag_sum + (34'(b_iq_high[n]) <<< 8) + 34'(b_iq_low[n])
-                          + (34'(b_qi_high[n]) <<< 8) + 34'(b_qi_low[n]);
+      real_sum = real_sum + product(b_part[n][0]) - product(b_part[n][1]);
+      imag_sum = imag_sum + product(b_part[n][2]) + product(b_part[n][3]);
     end
   end
 

@@ -100,6 +100,9 @@ module im2c_kernel (
   end
 
   // OPERAND SELECT
+  logic [17:0] select_r;
+  logic [17:0] select_wi;
+  logic [17:0] select_wq;
   logic        a_valid;
   logic        a_first;
   logic        a_last;
@@ -115,12 +118,25 @@ module im2c_kernel (
     end
   end
 
+  always_comb begin
+    select_r = r_history[0];
+    select_wi = live_i[0];
+    select_wq = live_q[0];
+    for (int k = 1; k < TAPS; k++) begin
+      if (phase == 3'(k)) begin
+        select_r = r_history[k];
+        select_wi = live_i[k];
+        select_wq = live_q[k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     a_first <= (phase == 3'd0);
     a_last <= (phase == 3'(TAPS - 1));
-    a_r <= r_history[phase];
-    a_wi <= live_i[phase];
-    a_wq <= live_q[phase];
+    a_r <= select_r;
+    a_wi <= select_wi;
+    a_wq <= select_wq;
   end
 
   // PARTIAL PRODUCTS
