@@ -202,7 +202,6 @@ def rls(rx, regressor, weights_i, weights_q, p_state, forget, init_diag):
     weights_i = list(weights_i)
     weights_q = list(weights_q)
     resets = 0
-    p_max = (1 << (P_BITS - 1)) - 1
 
     for n in range(FIRST_SAMPLE, SAMPLES):
         x = [regressor[n - j] for j in range(WEIGHTS)]
@@ -244,7 +243,7 @@ def rls(rx, regressor, weights_i, weights_q, p_state, forget, init_diag):
             for j in range(i, WEIGHTS):
                 difference = p[p_index(i, j)] - ((gain[i] * pi[j]) >> TERM_SHIFT)
                 value = (difference * inverse) >> 16
-                overflow |= abs(value) > p_max
+                overflow |= not fits(difference, P_BITS) or not fits(value, P_BITS)
                 new_p.append(value)
         if overflow:
             p = p_initial(init_diag)
