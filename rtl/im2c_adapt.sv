@@ -1,0 +1,622 @@
+// Adaptation engine: one LMS step on the leakage taps and RLS on the kernel weights per block.
+module im2c_adapt #(
+  parameter int COLUMNS = 4
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             start,
+  input  logic             half,
+  input  logic [15:0]      step_size,
+  input  logic [17:0]      forget,
+  input  logic [31:0]      init_diag,
+  input  logic [24*32-1:0] live_taps,
+  input  logic [12*18-1:0] live_weights,
+  output logic             read_tx,
+  output logic             read_rx,
+  output logic             read_reg,
+  output logic [7:0]       read_address,
+  input  logic [127:0]     tx_rdata_0,
+  input  logic [127:0]     tx_rdata_1,
+  input  logic [31:0]      rx_rdata_0,
+  input  logic [31:0]      rx_rdata_1,
+  input  logic [31:0]      reg_rdata_0,
+  input  logic [31:0]      reg_rdata_1,
+  output logic             coef_write,
+  output logic [5:0]       coef_index,
+  output logic [31:0]      coef_data,
+  output logic             done,
+  output logic             busy,
+  output logic             rls_reset_event
+);
+
+  // SLOT SCHEDULE
+  // A slot handles RX sample M (error and RLS), the back-propagation of sample M - 6 and
+  // pairs 2(M - 9) and 2(M - 9) + 1 (filter, product and gradient).
+  localparam int H = (12 + COLUMNS - 1) / COLUMNS;      // cycles per filter half
+  localparam int K = (6 + COLUMNS - 1) / COLUMNS;       // cycles per kernel pass
+  localparam int LATENCY = 6;                           // issue to result register
+  localparam int E_START = 0;
+  localparam int G_START = K;
+  localparam int F0_START = 2 * K;
+  localparam int F1_START = F0_START + 2 * H;
+  localparam int F1_END = F1_START + 2 * H;
+  localparam int Q0_AT = F1_END > F1_START + LATENCY ? F1_END : F1_START + LATENCY;
+  localparam int Q1_FROM_Q0 = Q0_AT + 1;
+  localparam int Q1_FROM_F1 = F1_END + LATENCY;
+  localparam int Q1_FROM_G = G_START + K + LATENCY;
+  localparam int Q1_PART = Q1_FROM_Q0 > Q1_FROM_F1 ? Q1_FROM_Q0 : Q1_FROM_F1;
+  localparam int Q1_AT = Q1_PART > Q1_FROM_G ? Q1_PART : Q1_FROM_G;
+  localparam int D0_START = Q0_AT + LATENCY > Q1_AT ? Q0_AT + LATENCY : Q1_AT + 1;
+  localparam int D1_START = D0_START + 2 * H > Q1_AT + LATENCY ? D0_START + 2 * H : Q1_AT + LATENCY;
+  localparam int SLOT_END = D1_START + 2 * H;
+  localparam int LAST_SLOT = 264;
+  localparam int FIRST_SAMPLE = 5;
+  localparam int LAST_SAMPLE = 255;
+  localparam int FIRST_PAIR = 11;
+  localparam int PAIR_LAG = 9;
+  localparam int TAPS_AT = 4;                           // finish cycle of the first tap
+  localparam int WEIGHTS_AT = TAPS_AT + 24 + LATENCY;
+  localparam int DONE_AT = WEIGHTS_AT + 12;
+
+  localparam logic [3:0] DEST_EST = 4'd1;
+  localparam logic [3:0] DEST_GR = 4'd2;
+  localparam logic [3:0] DEST_Y = 4'd4;                 // + 2 * pair + half
+  localparam logic [3:0] DEST_Q = 4'd8;                 // + pair
+  localparam logic [3:0] DEST_TAP = 4'd10;
+
+  typedef enum logic [2:0] {IDLE, PRIME, SLOT, FINISH} state_t;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [63:0] value);
+    if (value > 64'sd32767)
+      return 16'sd32767;
+    if (value < -64'sd32768)
+      return -16'sd32768;
+    return value[15:0];
+  endfunction
+
+  function automatic logic signed [17:0] saturate18(input logic signed [63:0] value);
+    if (value > 64'sd131071)
+      return 18'sd131071;
+    if (value < -64'sd131072)
+      return -18'sd131072;
+    return value[17:0];
+  endfunction
+
+  function automatic logic signed [18:0] saturate19(input logic signed [63:0] value);
+    if (value > 64'sd262143)
+      return 19'sd262143;
+    if (value < -64'sd262144)
+      return -19'sd262144;
+    return value[18:0];
+  endfunction
+
+  state_t      state;
+  logic [6:0]  cycle;                 // slot or finish cycle
+  logic [8:0]  sample;                // slot index M
+  logic [15:0] step_q;
+  logic        half_q;
+
+  // LIVE COEFFICIENTS
+  logic signed [15:0] tap_i [2][12];
+  logic signed [15:0] tap_q [2][12];
+  logic signed [17:0] weight_i [6];
+  logic signed [17:0] weight_q [6];
+
+  for (genvar t = 0; t < 2; t++) begin : g_tap_half
+    for (genvar k = 0; k < 12; k++) begin : g_tap
+      assign tap_i[t][k] = live_taps[32*(12*t+k) +: 16];
+      assign tap_q[t][k] = live_taps[32*(12*t+k)+16 +: 16];
+    end
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_weight
+    assign weight_i[k] = live_weights[18*k +: 18];
+    assign weight_q[k] = live_weights[18*(k+6) +: 18];
+  end
+
+  // CAPTURE READ LANDING
+  // The macro outputs go straight into these registers; the half is selected after them.
+  logic [127:0] tx_land_0;
+  logic [127:0] tx_land_1;
+  logic [31:0]  rx_land_0;
+  logic [31:0]  rx_land_1;
+  logic [17:0]  reg_land_0;            // r is sign-extended in the buffer
+  logic [17:0]  reg_land_1;
+
+  always_ff @(posedge clk) begin
+    tx_land_0 <= tx_rdata_0;
+    tx_land_1 <= tx_rdata_1;
+    rx_land_0 <= rx_rdata_0;
+    rx_land_1 <= rx_rdata_1;
+    reg_land_0 <= reg_rdata_0[17:0];
+    reg_land_1 <= reg_rdata_1[17:0];
+  end
+
+  // WINDOWS
+  logic [127:0]       next_tx;
+  logic [31:0]        next_rx;
+  logic signed [17:0] next_r;
+  logic [31:0]        rx_current;
+  logic signed [17:0] r_window [6];             // r[M - j]
+  logic signed [15:0] u_i [2][13];              // pairs 2(M - 9) - 11 .. 2(M - 9) + 1
+  logic signed [15:0] u_q [2][13];
+  logic signed [16:0] error_i [6];              // e[M - 6 + k]
+  logic signed [16:0] error_q [6];
+  logic signed [18:0] back [4];                 // g[M - 10 + n]
+  logic signed [16:0] error_new_i;
+  logic signed [16:0] error_new_q;
+  logic signed [18:0] back_new;
+
+  logic rx_fetch;
+  logic tx_fetch;
+  logic shift_windows;
+  logic clear_windows;
+  logic slot_last;
+
+  logic rls_idle;
+  logic rls_begin;
+  logic [12*18-1:0] rls_weights;
+
+  assign rx_fetch = sample + 9'd1 <= 9'(LAST_SAMPLE);
+  assign tx_fetch = sample >= 9'(PAIR_LAG - 1) && sample - 9'(PAIR_LAG - 1) <= 9'(LAST_SAMPLE);
+  assign slot_last = state == SLOT && cycle >= 7'(SLOT_END) && rls_idle;
+  assign shift_windows = slot_last || (state == PRIME && cycle >= 7'd5 && rls_idle);
+  assign clear_windows = state == PRIME && cycle == 7'd0;
+
+  // READ REQUESTS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_tx <= 1'b0;
+      read_rx <= 1'b0;
+      read_reg <= 1'b0;
+      read_address <= '0;
+    end else begin
+      read_tx <= 1'b0;
+      read_rx <= 1'b0;
+      read_reg <= 1'b0;
+      if (state == PRIME && cycle == 7'd0) begin
+        read_rx <= 1'b1;
+        read_reg <= 1'b1;
+        read_address <= '0;
+      end
+      if (state == SLOT && cycle == 7'd0 && rx_fetch) begin
+        read_rx <= 1'b1;
+        read_reg <= 1'b1;
+        read_address <= 8'(sample + 9'd1);
+      end
+      if (state == SLOT && cycle == 7'd1 && tx_fetch) begin
+        read_tx <= 1'b1;
+        read_address <= 8'(sample - 9'(PAIR_LAG - 1));
+      end
+    end
+  end
+
+  // PREFETCH
+  always_ff @(posedge clk) begin
+    if (clear_windows) begin
+      next_tx <= '0;
+      next_rx <= '0;
+      next_r <= '0;
+    end
+    if ((state == PRIME || (state == SLOT && rx_fetch)) && cycle == 7'd4) begin
+      next_rx <= half_q ? rx_land_1 : rx_land_0;
+      next_r <= half_q ? reg_land_1 : reg_land_0;
+    end
+    if (state == SLOT && cycle == 7'd4 && !rx_fetch) begin
+      next_rx <= '0;
+      next_r <= '0;
+    end
+    if (state == SLOT && cycle == 7'd5)
+      next_tx <= tx_fetch ? (half_q ? tx_land_1 : tx_land_0) : '0;
+  end
+
+  // WINDOW SHIFT
+  always_ff @(posedge clk) begin
+    if (clear_windows) begin
+      rx_current <= '0;
+      for (int j = 0; j < 6; j++) begin
+        r_window[j] <= '0;
+        error_i[j] <= '0;
+        error_q[j] <= '0;
+      end
+      for (int n = 0; n < 4; n++)
+        back[n] <= '0;
+      for (int t = 0; t < 2; t++) begin
+        for (int w = 0; w < 13; w++) begin
+          u_i[t][w] <= '0;
+          u_q[t][w] <= '0;
+        end
+      end
+    end else if (shift_windows) begin
+      rx_current <= next_rx;
+      r_window[0] <= next_r;
+      for (int j = 1; j < 6; j++)
+        r_window[j] <= r_window[j-1];
+      for (int k = 0; k < 5; k++) begin
+        error_i[k] <= error_i[k+1];
+        error_q[k] <= error_q[k+1];
+      end
+      error_i[5] <= error_new_i;
+      error_q[5] <= error_new_q;
+      for (int n = 0; n < 3; n++)
+        back[n] <= back[n+1];
+      back[3] <= back_new;
+      for (int t = 0; t < 2; t++) begin
+        for (int w = 0; w < 11; w++) begin
+          u_i[t][w] <= u_i[t][w+2];
+          u_q[t][w] <= u_q[t][w+2];
+        end
+        u_i[t][11] <= next_tx[32*t +: 16];
+        u_q[t][11] <= next_tx[32*t+16 +: 16];
+        u_i[t][12] <= next_tx[64+32*t +: 16];
+        u_q[t][12] <= next_tx[64+32*t+16 +: 16];
+      end
+    end
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      cycle <= '0;
+      sample <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      cycle <= cycle + 7'd1;
+      case (state)
+        IDLE: begin
+          cycle <= '0;
+          if (start)
+            state <= PRIME;
+        end
+        PRIME: begin
+          if (shift_windows) begin
+            state <= SLOT;
+            cycle <= '0;
+            sample <= '0;
+          end
+        end
+        SLOT: begin
+          if (slot_last) begin
+            cycle <= '0;
+            sample <= sample + 9'd1;
+            if (sample == 9'(LAST_SLOT))
+              state <= FINISH;
+          end
+        end
+        FINISH: begin
+          if (cycle == 7'(DONE_AT)) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign busy = state != IDLE;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      step_q <= step_size;
+      half_q <= half;
+    end
+  end
+
+  assign rls_begin = state == IDLE && start;
+
+  // COLUMN OPERANDS
+  logic signed [18:0] a_i [COLUMNS];
+  logic signed [18:0] a_q [COLUMNS];
+  logic signed [18:0] b_i [COLUMNS];
+  logic signed [18:0] b_q [COLUMNS];
+  logic               accumulate [COLUMNS];
+  logic               finish [COLUMNS];
+  logic [3:0]         slot [COLUMNS];
+  logic signed [38:0] product_i [COLUMNS];
+  logic signed [38:0] product_q [COLUMNS];
+
+  logic signed [18:0] s_i [2];
+  logic signed [18:0] s_q [2];
+  logic signed [18:0] q_i [2];
+  logic signed [18:0] q_q [2];
+  logic signed [17:0] y_i [2][2];
+  logic signed [17:0] y_q [2][2];
+  logic signed [18:0] scale_even;
+  logic signed [18:0] scale_odd;
+
+  assign scale_even = back[2];
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    always_comb begin
+      a_i[c] = '0;
+      a_q[c] = '0;
+      b_i[c] = '0;
+      b_q[c] = '0;
+      accumulate[c] = 1'b0;
+      finish[c] = 1'b0;
+      slot[c] = '0;
+      if (state == SLOT) begin
+        // kernel estimate and back-propagation
+        for (int e = 0; e < K; e++) begin
+          if (c + COLUMNS * e < 6) begin
+            if (cycle == 7'(E_START + e)) begin
+              a_i[c] = 19'(weight_i[c + COLUMNS * e]);
+              a_q[c] = 19'(weight_q[c + COLUMNS * e]);
+              b_i[c] = 19'(r_window[c + COLUMNS * e]);
+            end
+            if (cycle == 7'(G_START + e)) begin
+              a_i[c] = 19'(weight_i[c + COLUMNS * e]);
+              a_q[c] = 19'(weight_q[c + COLUMNS * e]);
+              b_i[c] = 19'(error_i[c + COLUMNS * e]);
+              b_q[c] = -19'(error_q[c + COLUMNS * e]);
+            end
+          end
+        end
+
+        // filter outputs and gradients, tap k of half t at window 11 + pair - k
+        for (int p = 0; p < 2; p++) begin
+          for (int f = 0; f < 2 * H; f++) begin
+            if (c + COLUMNS * (f % H) < 12) begin
+              if (cycle == 7'((p == 0 ? F0_START : F1_START) + f)) begin
+                a_i[c] = 19'(tap_i[f / H][c + COLUMNS * (f % H)]);
+                a_q[c] = 19'(tap_q[f / H][c + COLUMNS * (f % H)]);
+                b_i[c] = 19'(u_i[f / H][11 + p - c - COLUMNS * (f % H)]);
+                b_q[c] = 19'(u_q[f / H][11 + p - c - COLUMNS * (f % H)]);
+              end
+              if (cycle == 7'((p == 0 ? D0_START : D1_START) + f)) begin
+                a_i[c] = q_i[p];
+                a_q[c] = q_q[p];
+                b_i[c] = 19'(u_i[f / H][11 + p - c - COLUMNS * (f % H)]);
+                b_q[c] = -19'(u_q[f / H][11 + p - c - COLUMNS * (f % H)]);
+                accumulate[c] = 1'b1;
+                slot[c] = 4'(f);
+              end
+            end
+          end
+        end
+
+        // error times filter output
+        if (c == 0 && cycle == 7'(Q0_AT)) begin
+          a_i[c] = s_i[0];
+          a_q[c] = s_q[0];
+          b_i[c] = scale_even;
+        end
+        if (c == 0 && cycle == 7'(Q1_AT)) begin
+          a_i[c] = s_i[1];
+          a_q[c] = s_q[1];
+          b_i[c] = scale_odd;
+        end
+      end
+
+      // tap update, step size times the column's own gradient
+      if (state == FINISH) begin
+        for (int n = 0; n < 24; n++) begin
+          if ((n % 12) % COLUMNS == c && cycle == 7'(TAPS_AT + n)) begin
+            finish[c] = 1'b1;
+            slot[c] = 4'((n / 12) * H + (n % 12) / COLUMNS);
+            b_i[c] = 19'({1'b0, step_q});
+          end
+        end
+      end
+    end
+
+    im2c_adapt_column #(.COLUMNS(COLUMNS), .INDEX(c)) u_column (
+      .clk        (clk),
+      .reset      (reset),
+      .clear      (clear_windows),
+      .accumulate (accumulate[c]),
+      .finish     (finish[c]),
+      .slot       (slot[c]),
+      .a_i        (a_i[c]),
+      .a_q        (a_q[c]),
+      .b_i        (b_i[c]),
+      .b_q        (b_q[c]),
+      .product_i  (product_i[c]),
+      .product_q  (product_q[c])
+    );
+  end
+
+  // RESULT TAGS
+  logic        tag_valid;
+  logic        tag_first;
+  logic        tag_last;
+  logic [3:0]  tag_dest;
+  logic [4:0]  tag_index;
+  logic [11:0] tag_pipe [5];
+
+  always_comb begin
+    tag_valid = 1'b0;
+    tag_first = 1'b0;
+    tag_last = 1'b0;
+    tag_dest = '0;
+    tag_index = '0;
+    if (state == SLOT) begin
+      for (int e = 0; e < K; e++) begin
+        if (cycle == 7'(E_START + e)) begin
+          tag_valid = 1'b1;
+          tag_first = e == 0;
+          tag_last = e == K - 1;
+          tag_dest = DEST_EST;
+        end
+        if (cycle == 7'(G_START + e)) begin
+          tag_valid = 1'b1;
+          tag_first = e == 0;
+          tag_last = e == K - 1;
+          tag_dest = DEST_GR;
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        for (int f = 0; f < 2 * H; f++) begin
+          if (cycle == 7'((p == 0 ? F0_START : F1_START) + f)) begin
+            tag_valid = 1'b1;
+            tag_first = f % H == 0;
+            tag_last = f % H == H - 1;
+            tag_dest = DEST_Y + 4'(2 * p + f / H);
+          end
+        end
+      end
+      if (cycle == 7'(Q0_AT) || cycle == 7'(Q1_AT)) begin
+        tag_valid = 1'b1;
+        tag_first = 1'b1;
+        tag_last = 1'b1;
+        tag_dest = cycle == 7'(Q0_AT) ? DEST_Q : DEST_Q + 4'd1;
+      end
+    end
+    if (state == FINISH && cycle >= 7'(TAPS_AT) && cycle < 7'(TAPS_AT + 24)) begin
+      tag_valid = 1'b1;
+      tag_first = 1'b1;
+      tag_last = 1'b1;
+      tag_dest = DEST_TAP;
+      tag_index = 5'(cycle - 7'(TAPS_AT));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int n = 0; n < 5; n++)
+        tag_pipe[n] <= '0;
+    end else begin
+      tag_pipe[0] <= {tag_valid, tag_first, tag_last, tag_dest, tag_index};
+      for (int n = 1; n < 5; n++)
+        tag_pipe[n] <= tag_pipe[n-1];
+    end
+  end
+
+  // COLUMN SUM
+  logic signed [43:0] tree_i;
+  logic signed [43:0] tree_q;
+  logic signed [43:0] total_i;
+  logic signed [43:0] total_q;
+  logic signed [43:0] sum_i;
+  logic signed [43:0] sum_q;
+
+  always_comb begin
+    total_i = '0;
+    total_q = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      total_i = total_i + 44'(product_i[c]);
+      total_q = total_q + 44'(product_q[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tree_i <= total_i;
+    tree_q <= total_q;
+  end
+
+  // ACCUMULATE AND STORE
+  logic        result_valid;
+  logic        result_first;
+  logic        result_last;
+  logic [3:0]  result_dest;
+  logic [4:0]  result_index;
+  logic signed [43:0] accumulator_i;
+  logic signed [43:0] accumulator_q;
+  logic        sample_valid;
+  logic [9:0]  pair_even;
+  logic signed [15:0] tap_new_i;
+  logic signed [15:0] tap_new_q;
+
+  assign {result_valid, result_first, result_last, result_dest, result_index} = tag_pipe[4];
+  assign sum_i = (result_first ? 44'sd0 : accumulator_i) + tree_i;
+  assign sum_q = (result_first ? 44'sd0 : accumulator_q) + tree_q;
+  assign sample_valid = sample >= 9'(FIRST_SAMPLE) && sample <= 9'(LAST_SAMPLE);
+  assign pair_even = {sample - 9'(PAIR_LAG), 1'b0};
+  assign tap_new_i = saturate16(64'(tap_i[result_index / 12][result_index % 12]) + 64'(sum_i >>> 11));
+  assign tap_new_q = saturate16(64'(tap_q[result_index / 12][result_index % 12]) + 64'(sum_q >>> 11));
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      accumulator_i <= sum_i;
+      accumulator_q <= sum_q;
+    end
+    if (clear_windows) begin
+      error_new_i <= '0;
+      error_new_q <= '0;
+      back_new <= '0;
+    end else if (result_valid && result_last) begin
+      if (result_dest == DEST_EST) begin
+        error_new_i <= sample_valid ? 17'(signed'(rx_current[15:0])) - 17'(saturate16(64'(sum_i >>> 16))) : '0;
+        error_new_q <= sample_valid ? 17'(signed'(rx_current[31:16])) - 17'(saturate16(64'(sum_q >>> 16))) : '0;
+      end
+      if (result_dest == DEST_GR)
+        back_new <= saturate19(64'(sum_i >>> 12));
+      for (int p = 0; p < 2; p++) begin
+        for (int t = 0; t < 2; t++) begin
+          if (result_dest == DEST_Y + 4'(2 * p + t)) begin
+            y_i[p][t] <= saturate18(64'(sum_i >>> 15));
+            y_q[p][t] <= saturate18(64'(sum_q >>> 15));
+          end
+        end
+        if (result_dest == DEST_Q + 4'(p)) begin
+          if (sample >= 9'(PAIR_LAG) && pair_even + 10'(p) >= 10'(FIRST_PAIR)) begin
+            q_i[p] <= saturate19(64'(sum_i >>> 12));
+            q_q[p] <= saturate19(64'(sum_q >>> 12));
+          end else begin
+            q_i[p] <= '0;
+            q_q[p] <= '0;
+          end
+        end
+      end
+    end
+  end
+
+  // FILTER SUM AND HALF-BAND TRANSPOSE
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      s_i[p] <= 19'(y_i[p][0]) + 19'(y_i[p][1]);
+      s_q[p] <= 19'(y_q[p][0]) + 19'(y_q[p][1]);
+    end
+    scale_odd <= saturate19((9 * (64'(back[2]) + 64'(back[3])) - 64'(back[1]) - 64'(back_new)) >>> 4);
+  end
+
+  // RLS
+  logic [6*18-1:0] rls_regressor;
+
+  for (genvar j = 0; j < 6; j++) begin : g_regressor
+    assign rls_regressor[18*j +: 18] = r_window[j];
+  end
+
+  im2c_adapt_rls u_rls (
+    .clk           (clk),
+    .reset         (reset),
+    .begin_update  (rls_begin),
+    .forget        (forget),
+    .init_diag     (init_diag),
+    .live_weights  (live_weights),
+    .sample_start  (state == SLOT && cycle == 7'd0),
+    .sample_enable (sample_valid),
+    .regressor     (rls_regressor),
+    .rx_sample     (rx_current),
+    .idle          (rls_idle),
+    .weights       (rls_weights),
+    .reset_event   (rls_reset_event)
+  );
+
+  // COEFFICIENT WRITES
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      coef_write <= 1'b0;
+      coef_index <= '0;
+      coef_data <= '0;
+    end else begin
+      coef_write <= 1'b0;
+      if (result_valid && result_dest == DEST_TAP) begin
+        coef_write <= 1'b1;
+        coef_index <= 6'(result_index);
+        coef_data <= {tap_new_q, tap_new_i};
+      end
+      for (int k = 0; k < 12; k++) begin
+        if (state == FINISH && cycle == 7'(WEIGHTS_AT + k)) begin
+          coef_write <= 1'b1;
+          coef_index <= 6'(24 + k);
+          coef_data <= 32'(signed'(rls_weights[18*k +: 18]));
+        end
+      end
+    end
+  end
+
+endmodule

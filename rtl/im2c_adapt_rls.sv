@@ -1,0 +1,373 @@
+// RLS with forgetting on the kernel weights, one regressor sample at a time.
+module im2c_adapt_rls (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             begin_update,     // load weights, forgetting factor and, after reset, P
+  input  logic [17:0]      forget,
+  input  logic [31:0]      init_diag,
+  input  logic [12*18-1:0] live_weights,
+  input  logic             sample_start,
+  input  logic             sample_enable,    // the slot carries a sample with a full regressor
+  input  logic [6*18-1:0]  regressor,        // r[n - j] at [18j+17:18j], held for the slot
+  input  logic [31:0]      rx_sample,        // held for the slot
+  output logic             idle,
+  output logic [12*18-1:0] weights,
+  output logic             reset_event
+);
+
+  localparam int TERMS = 21;
+  localparam logic signed [35:0] P_MAX = 36'sh7_FFFF_FFFF;
+
+  // P TERM MAP
+  function automatic int term_index(input int i, input int j);
+    int low;
+    int high;
+    low = i < j ? i : j;
+    high = i < j ? j : i;
+    return low * 6 - low * (low - 1) / 2 + (high - low);
+  endfunction
+
+  function automatic int term_row(input int t);
+    int row;
+    row = 0;
+    for (int i = 0; i < 6; i++) begin
+      if (t >= term_index(i, i))
+        row = i;
+    end
+    return row;
+  endfunction
+
+  function automatic int term_column(input int t);
+    return term_row(t) + t - term_index(term_row(t), term_row(t));
+  endfunction
+
+  function automatic logic fits19(input logic signed [63:0] value);
+    return value >= -64'sd262144 && value <= 64'sd262143;
+  endfunction
+
+  function automatic logic fits36(input logic signed [63:0] value);
+    return value >= -64'sh8_0000_0000 && value <= 64'sh7_FFFF_FFFF;
+  endfunction
+
+  function automatic logic signed [18:0] saturate19(input logic signed [63:0] value);
+    if (value > 64'sd262143)
+      return 19'sd262143;
+    if (value < -64'sd262144)
+      return -19'sd262144;
+    return value[18:0];
+  endfunction
+
+  function automatic logic signed [17:0] saturate18(input logic signed [63:0] value);
+    if (value > 64'sd131071)
+      return 18'sd131071;
+    if (value < -64'sd131072)
+      return -18'sd131072;
+    return value[17:0];
+  endfunction
+
+  function automatic logic signed [15:0] saturate16(input logic signed [63:0] value);
+    if (value > 64'sd32767)
+      return 16'sd32767;
+    if (value < -64'sd32768)
+      return -16'sd32768;
+    return value[15:0];
+  endfunction
+
+  // STATE
+  logic signed [35:0] p [TERMS];
+  logic               p_loaded;
+  logic signed [35:0] p_initial;
+  logic [17:0]        forget_q;
+  logic [17:0]        inverse;         // 1 / FORGET in units of 2^-16
+  logic signed [17:0] weight_i [6];
+  logic signed [17:0] weight_q [6];
+
+  logic               running;
+  logic               starting;
+  logic [5:0]         step;
+
+  logic signed [17:0] x [6];
+  logic signed [15:0] rx_i;
+  logic signed [15:0] rx_q;
+
+  // SAMPLE DATAPATH
+  logic signed [56:0] pi_sum [6];
+  logic signed [18:0] pi [6];
+  logic signed [18:0] gain [6];
+  logic signed [39:0] sum_low;
+  logic signed [39:0] sum_high;
+  logic signed [39:0] q;
+  logic               q_negative;
+  logic [39:0]        alpha;
+  logic signed [39:0] estimate_i;
+  logic signed [39:0] estimate_q;
+  logic signed [16:0] error_i;
+  logic signed [16:0] error_q;
+  logic               early_overflow;
+  logic               late_overflow;
+
+  logic signed [18:0] operand_a [6];
+  logic signed [18:0] operand_b [6];
+  logic signed [18:0] next_a [6];
+  logic signed [18:0] next_b [6];
+  logic signed [37:0] product [6];
+
+  logic               reciprocal_start;
+  logic [39:0]        reciprocal_value;
+  logic               reciprocal_done;
+  logic [17:0]        reciprocal_y;
+  logic [4:0]         reciprocal_shift;
+
+  for (genvar j = 0; j < 6; j++) begin : g_regressor
+    assign x[j] = regressor[18*j +: 18];
+  end
+
+  assign rx_i = rx_sample[15:0];
+  assign rx_q = rx_sample[31:16];
+
+  for (genvar k = 0; k < 6; k++) begin : g_weights
+    assign weights[18*k +: 18] = weight_i[k];
+    assign weights[18*(k+6) +: 18] = weight_q[k];
+  end
+
+  assign idle = !running && !starting;
+
+  // MULTIPLIERS
+  for (genvar m = 0; m < 6; m++) begin : g_multiplier
+    im2c_adapt_multiplier u_multiplier (.clk(clk), .a(operand_a[m]), .b(operand_b[m]), .product(product[m]));
+  end
+
+  im2c_adapt_reciprocal u_reciprocal (
+    .clk   (clk),
+    .reset (reset),
+    .start (reciprocal_start),
+    .value (reciprocal_value),
+    .done  (reciprocal_done),
+    .y     (reciprocal_y),
+    .shift (reciprocal_shift)
+  );
+
+  assign reciprocal_start = begin_update || (running && step == 6'd21);
+  assign reciprocal_value = begin_update ? 40'(forget < 18'h20000 ? 18'h20000 : forget) : alpha;
+
+  // OPERANDS
+  // Multiplier m takes row m of P x, then its own entry of each vector; P terms follow in index order.
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      logic signed [35:0] entry;
+      entry = '0;
+      next_a[m] = '0;
+      next_b[m] = '0;
+      if (step <= 6'd11) begin
+        for (int j = 0; j < 6; j++) begin
+          if (step[3:1] == 3'(j))
+            entry = p[term_index(m, j)];
+        end
+        next_a[m] = step[0] ? 19'({1'b0, entry[17:0]}) : 19'(signed'(entry[35:18]));
+        next_b[m] = 19'(x[step[3:1]]);
+      end else if (step == 6'd15) begin
+        next_a[m] = saturate19(64'(pi_sum[m] >>> 18));
+        next_b[m] = 19'(x[m]);
+      end else if (step == 6'd16) begin
+        next_a[m] = 19'(weight_i[m]);
+        next_b[m] = 19'(x[m]);
+      end else if (step == 6'd17) begin
+        next_a[m] = 19'(weight_q[m]);
+        next_b[m] = 19'(x[m]);
+      end else if (step == 6'd36) begin
+        next_a[m] = pi[m];
+        next_b[m] = 19'(reciprocal_y);
+      end else if (step == 6'd40) begin
+        next_a[m] = gain[m];
+        next_b[m] = 19'(error_i);
+      end else if (step == 6'd41) begin
+        next_a[m] = gain[m];
+        next_b[m] = 19'(error_q);
+      end else if (step >= 6'd42 && step <= 6'd45) begin
+        for (int t = m; t < TERMS; t += 6) begin
+          if (step == 6'(42 + t / 6)) begin
+            next_a[m] = gain[term_row(t)];
+            next_b[m] = pi[term_column(t)];
+          end
+        end
+      end else if (step >= 6'd46 && step <= 6'd52) begin
+        for (int t = m / 2; t < TERMS; t += 3) begin
+          if (step == 6'(46 + t / 3))
+            entry = p[t];
+        end
+        next_a[m] = m % 2 == 1 ? 19'({1'b0, entry[17:0]}) : 19'(signed'(entry[35:18]));
+        next_b[m] = 19'(inverse);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 6; m++) begin
+      operand_a[m] <= running ? next_a[m] : '0;
+      operand_b[m] <= running ? next_b[m] : '0;
+    end
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running <= 1'b0;
+      starting <= 1'b0;
+      step <= '0;
+    end else begin
+      if (begin_update)
+        starting <= 1'b1;
+      else if (reciprocal_done)
+        starting <= 1'b0;
+
+      if (sample_start && sample_enable) begin
+        running <= 1'b1;
+        step <= '0;
+      end else if (running) begin
+        step <= step + 6'd1;
+        if (step == 6'd56 || (step == 6'd40 && early_overflow))
+          running <= 1'b0;
+      end
+    end
+  end
+
+  // P X
+  always_ff @(posedge clk) begin
+    if (running && step >= 6'd3 && step <= 6'd14) begin
+      for (int m = 0; m < 6; m++) begin
+        logic signed [56:0] addend;
+        addend = step[0] ? 57'(product[m]) <<< 18 : 57'(product[m]);
+        pi_sum[m] <= (step == 6'd3 ? 57'sd0 : pi_sum[m]) + addend;
+      end
+    end
+    if (running && step == 6'd15) begin
+      for (int m = 0; m < 6; m++)
+        pi[m] <= saturate19(64'(pi_sum[m] >>> 18));
+    end
+  end
+
+  // ALPHA AND A PRIORI ERRORS
+  always_ff @(posedge clk) begin
+    if (running && step >= 6'd18 && step <= 6'd20) begin
+      sum_low <= 40'(product[0]) + 40'(product[1]) + 40'(product[2]);
+      sum_high <= 40'(product[3]) + 40'(product[4]) + 40'(product[5]);
+    end
+    if (running && step == 6'd19)
+      q <= sum_low + sum_high;
+    if (running && step == 6'd20) begin
+      alpha <= 40'(q + 40'({forget_q, 8'd0}));
+      q_negative <= q < 0;
+      estimate_i <= sum_low + sum_high;
+    end
+    if (running && step == 6'd21) begin
+      estimate_q <= sum_low + sum_high;
+      error_i <= 17'(rx_i) - 17'(saturate16(64'(estimate_i >>> 16)));
+    end
+    if (running && step == 6'd22)
+      error_q <= 17'(rx_q) - 17'(saturate16(64'(estimate_q >>> 16)));
+  end
+
+  // GAIN
+  always_ff @(posedge clk) begin
+    if (running && step == 6'd39) begin
+      for (int m = 0; m < 6; m++)
+        gain[m] <= saturate19(64'(product[m]) >>> (8 + reciprocal_shift));
+    end
+  end
+
+  // OVERFLOW FLAGS
+  always_ff @(posedge clk) begin
+    if (running && step == 6'd0) begin
+      early_overflow <= 1'b0;
+      late_overflow <= 1'b0;
+    end
+    if (running && step == 6'd15) begin
+      for (int m = 0; m < 6; m++) begin
+        if (!fits19(64'(pi_sum[m] >>> 18)))
+          early_overflow <= 1'b1;
+      end
+    end
+    if (running && step == 6'd21 && q_negative)
+      early_overflow <= 1'b1;
+    if (running && step == 6'd39) begin
+      for (int m = 0; m < 6; m++) begin
+        if (!fits19(64'(product[m]) >>> (8 + reciprocal_shift)))
+          early_overflow <= 1'b1;
+      end
+    end
+    if (running && step >= 6'd45 && step <= 6'd48) begin
+      for (int m = 0; m < 6; m++) begin
+        for (int t = m; t < TERMS; t += 6) begin
+          if (step == 6'(45 + t / 6) && !fits36(64'(p[t]) - (64'(product[m]) >>> 8)))
+            late_overflow <= 1'b1;
+        end
+      end
+    end
+    if (running && step >= 6'd49 && step <= 6'd55) begin
+      for (int l = 0; l < 3; l++) begin
+        if (!fits36(((64'(product[2*l]) <<< 18) + 64'(product[2*l+1])) >>> 16))
+          late_overflow <= 1'b1;
+      end
+    end
+  end
+
+  // WEIGHTS, P AND FORGETTING FACTOR
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      p_loaded <= 1'b0;
+      reset_event <= 1'b0;
+    end else begin
+      reset_event <= 1'b0;
+
+      if (begin_update) begin
+        forget_q <= forget < 18'h20000 ? 18'h20000 : forget;
+        p_initial <= init_diag > 32'h07FF_FFFF ? P_MAX : 36'({init_diag, 8'd0});
+        for (int k = 0; k < 6; k++) begin
+          weight_i[k] <= live_weights[18*k +: 18];
+          weight_q[k] <= live_weights[18*(k+6) +: 18];
+        end
+      end
+      if (starting && reciprocal_done)
+        inverse <= reciprocal_y;
+
+      if (starting && reciprocal_done && !p_loaded) begin
+        p_loaded <= 1'b1;
+        for (int t = 0; t < TERMS; t++)
+          p[t] <= term_row(t) == term_column(t) ? p_initial : '0;
+      end
+
+      if (running && step == 6'd43) begin
+        for (int m = 0; m < 6; m++)
+          weight_i[m] <= saturate18(64'(weight_i[m]) + (64'(product[m]) >>> 10));
+      end
+      if (running && step == 6'd44) begin
+        for (int m = 0; m < 6; m++)
+          weight_q[m] <= saturate18(64'(weight_q[m]) + (64'(product[m]) >>> 10));
+      end
+
+      if (running && step >= 6'd45 && step <= 6'd48) begin
+        for (int m = 0; m < 6; m++) begin
+          for (int t = m; t < TERMS; t += 6) begin
+            if (step == 6'(45 + t / 6))
+              p[t] <= 36'(64'(p[t]) - (64'(product[m]) >>> 8));
+          end
+        end
+      end
+      if (running && step >= 6'd49 && step <= 6'd55) begin
+        for (int l = 0; l < 3; l++) begin
+          for (int t = l; t < TERMS; t += 3) begin
+            if (step == 6'(49 + t / 3))
+              p[t] <= 36'(((64'(product[2*l]) <<< 18) + 64'(product[2*l+1])) >>> 16);
+          end
+        end
+      end
+
+      if (running && ((step == 6'd40 && early_overflow) || (step == 6'd56 && late_overflow))) begin
+        reset_event <= 1'b1;
+        for (int t = 0; t < TERMS; t++)
+          p[t] <= term_row(t) == term_column(t) ? p_initial : '0;
+      end
+    end
+  end
+
+endmodule
