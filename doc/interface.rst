@@ -148,15 +148,22 @@ Minimum lengths, in cycles of the reset's own clock:
      - minimum low time
      - what it must cover
    * - ``rst_core_n``
-     - 32 ``clk_core`` cycles
+     - 64 ``clk_core`` cycles
      - synchronizer (2), opening every regional gate so that gated registers
-       see the reset (2), and the core side of the three FIFO flushes
+       see the reset (2), and the core side of the three FIFO flushes, whose
+       slowest far side (``clk_rx``) acknowledges within 44 core cycles
    * - ``rst_tx_n``
      - 8 ``clk_tx`` cycles
      - synchronizer (2) and the TX side of the TX FIFO flush
    * - ``rst_rx_n``
      - 8 ``clk_rx`` cycles
      - synchronizer (2) and the RX side of both RX FIFO flushes
+
+At these lengths every FIFO can transfer from the first cycle after the
+release edge. A shorter reset still flushes every FIFO completely and resets
+every register, but it delays the first transfer after the release. At
+power-up all three resets must be asserted together, each for at least its
+minimum length.
 
 Core reset (``rst_core_n``)
   From the assertion edge on, ``msg_in_tready`` and ``msg_out_tvalid`` are
@@ -247,8 +254,8 @@ Requests arrive on ``msg_in`` and responses leave on ``msg_out``, as packets
 of 32-bit words with ``tlast`` on the last word. Every request gets exactly
 one response packet. A request is not started until the response to the
 previous one has been taken in full, so ``msg_in_tready`` is low from the
-cycle after the last word of a request is taken until the cycle after the
-last word of its response is taken. Inside a request ``msg_in_tready`` can
+cycle after the last word of a request is taken until the second cycle after
+the last word of its response is taken. Inside a request ``msg_in_tready`` can
 also drop for a few cycles (a write into a closed gate, a command that must
 wait for a pair boundary).
 
@@ -319,13 +326,15 @@ Rules for the words of a packet:
   data words that were written (status 0 words). Refused words (status 1 or
   2) are not written and each counts once in ``WRITE_ERRORS``.
 * If ``tlast`` comes before ``count`` data words, the packet ends there with
-  status 3, and the words before it are written. If the last counted word has
-  no ``tlast``, status is 3 and the words that follow are dropped up to and
-  including the one with ``tlast``. A WRITE with count 0 must have ``tlast``
+  status 3, and the words received, the one with ``tlast`` included, are
+  written. If the last counted word has no ``tlast``, status is 3 and the
+  words that follow are dropped up to and including the one with ``tlast``. A WRITE with count 0 must have ``tlast``
   on its header.
 * A READ or SNAPSHOT header without ``tlast`` gives status 3. The words that
   follow are dropped up to ``tlast``, and the read or snapshot is still
-  carried out and answered in full.
+  carried out and answered in full. A READ whose range does not lie inside one
+  block of registers (0x0000 to 0x0007, 0x0010 to 0x0022, TAP0, TAP1,
+  WEIGHT_I, WEIGHT_Q) has status 2, which comes before status 3.
 * Every READ data word is read when its beat is formed. Bits of a register
   that have no field read 0. Weights read sign-extended to 32 bits.
 * The response to a WRITE is sent after the last word of the request has
@@ -427,7 +436,7 @@ with status 2. Counters are 32 bits and wrap.
      - RO
      - 0
      - ``clk_core`` cycles of the last update, from its start to its last
-       result written
+       result written. It counts up from 1 while an update runs
    * - 0x0017
      - RLS_RESETS
      - RO
