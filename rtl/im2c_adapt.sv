@@ -517,6 +517,8 @@ module im2c_adapt #(
   logic signed [43:0] accumulator_q;
   logic        sample_valid;
   logic [9:0]  pair_even;
+  logic signed [15:0] tap_old_i;
+  logic signed [15:0] tap_old_q;
   logic signed [15:0] tap_new_i;
   logic signed [15:0] tap_new_q;
 
@@ -525,8 +527,19 @@ module im2c_adapt #(
   assign sum_q = (result_first ? 44'sd0 : accumulator_q) + tree_q;
   assign sample_valid = sample >= 9'(FIRST_SAMPLE) && sample <= 9'(LAST_SAMPLE);
   assign pair_even = {sample - 9'(PAIR_LAG), 1'b0};
-  assign tap_new_i = saturate16(64'(tap_i[result_index / 12][result_index % 12]) + 64'(sum_i >>> 11));
-  assign tap_new_q = saturate16(64'(tap_q[result_index / 12][result_index % 12]) + 64'(sum_q >>> 11));
+  assign tap_new_i = saturate16(64'(tap_old_i) + 64'(sum_i >>> 11));
+  assign tap_new_q = saturate16(64'(tap_old_q) + 64'(sum_q >>> 11));
+
+  always_comb begin
+    tap_old_i = '0;
+    tap_old_q = '0;
+    for (int n = 0; n < 24; n++) begin
+      if (result_index == 5'(n)) begin
+        tap_old_i = tap_i[n / 12][n % 12];
+        tap_old_q = tap_q[n / 12][n % 12];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (result_valid) begin

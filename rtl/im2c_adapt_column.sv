@@ -29,10 +29,8 @@ module im2c_adapt_column #(
   logic signed [18:0] narrow_i;
   logic signed [18:0] narrow_q;
 
-  logic signed [18:0] operand_a_i;
-  logic signed [18:0] operand_a_q;
-  logic signed [18:0] operand_b_i;
-  logic signed [18:0] operand_b_q;
+  logic signed [18:0] operand_a [4];    // per multiplier: ac, bd, ad, bc
+  logic signed [18:0] operand_b [4];
   logic signed [37:0] product_ac;
   logic signed [37:0] product_bd;
   logic signed [37:0] product_ad;
@@ -65,18 +63,23 @@ module im2c_adapt_column #(
   assign narrow_q = saturate19(selected_q >>> GRADIENT_SHIFT);
 
   // OPERANDS
+  // Each multiplier has its own copy of its operands, which halves the fan-out of every bit.
   always_ff @(posedge clk) begin
-    operand_a_i <= finish ? narrow_i : a_i;
-    operand_a_q <= finish ? narrow_q : a_q;
-    operand_b_i <= b_i;
-    operand_b_q <= b_q;
+    operand_a[0] <= finish ? narrow_i : a_i;
+    operand_a[1] <= finish ? narrow_q : a_q;
+    operand_a[2] <= finish ? narrow_i : a_i;
+    operand_a[3] <= finish ? narrow_q : a_q;
+    operand_b[0] <= b_i;
+    operand_b[1] <= b_q;
+    operand_b[2] <= b_q;
+    operand_b[3] <= b_i;
   end
 
   // MULTIPLIERS
-  im2c_adapt_multiplier u_multiplier_ac (.clk(clk), .a(operand_a_i), .b(operand_b_i), .product(product_ac));
-  im2c_adapt_multiplier u_multiplier_bd (.clk(clk), .a(operand_a_q), .b(operand_b_q), .product(product_bd));
-  im2c_adapt_multiplier u_multiplier_ad (.clk(clk), .a(operand_a_i), .b(operand_b_q), .product(product_ad));
-  im2c_adapt_multiplier u_multiplier_bc (.clk(clk), .a(operand_a_q), .b(operand_b_i), .product(product_bc));
+  im2c_adapt_multiplier u_multiplier_ac (.clk(clk), .a(operand_a[0]), .b(operand_b[0]), .product(product_ac));
+  im2c_adapt_multiplier u_multiplier_bd (.clk(clk), .a(operand_a[1]), .b(operand_b[1]), .product(product_bd));
+  im2c_adapt_multiplier u_multiplier_ad (.clk(clk), .a(operand_a[2]), .b(operand_b[2]), .product(product_ad));
+  im2c_adapt_multiplier u_multiplier_bc (.clk(clk), .a(operand_a[3]), .b(operand_b[3]), .product(product_bc));
 
   // COMBINE
   always_ff @(posedge clk) begin

@@ -93,6 +93,7 @@ module im2c_adapt_rls (
   // SAMPLE DATAPATH
   logic signed [56:0] pi_sum [6];
   logic signed [18:0] pi [6];
+  logic signed [37:0] scaled [6];
   logic signed [18:0] gain [6];
   logic signed [39:0] sum_low;
   logic signed [39:0] sum_high;
@@ -160,11 +161,12 @@ module im2c_adapt_rls (
       next_b[m] = '0;
       if (step <= 6'd11) begin
         for (int j = 0; j < 6; j++) begin
-          if (step[3:1] == 3'(j))
+          if (step[3:1] == 3'(j)) begin
             entry = p[term_index(m, j)];
+            next_b[m] = 19'(x[j]);
+          end
         end
         next_a[m] = step[0] ? 19'({1'b0, entry[17:0]}) : 19'(signed'(entry[35:18]));
-        next_b[m] = 19'(x[step[3:1]]);
       end else if (step == 6'd15) begin
         next_a[m] = saturate19(64'(pi_sum[m] >>> 18));
         next_b[m] = 19'(x[m]);
@@ -177,22 +179,22 @@ module im2c_adapt_rls (
       end else if (step == 6'd36) begin
         next_a[m] = pi[m];
         next_b[m] = 19'(reciprocal_y);
-      end else if (step == 6'd40) begin
-        next_a[m] = gain[m];
-        next_b[m] = 19'(error_i);
       end else if (step == 6'd41) begin
         next_a[m] = gain[m];
+        next_b[m] = 19'(error_i);
+      end else if (step == 6'd42) begin
+        next_a[m] = gain[m];
         next_b[m] = 19'(error_q);
-      end else if (step >= 6'd42 && step <= 6'd45) begin
+      end else if (step >= 6'd43 && step <= 6'd46) begin
         for (int t = m; t < TERMS; t += 6) begin
-          if (step == 6'(42 + t / 6)) begin
+          if (step == 6'(43 + t / 6)) begin
             next_a[m] = gain[term_row(t)];
             next_b[m] = pi[term_column(t)];
           end
         end
-      end else if (step >= 6'd46 && step <= 6'd52) begin
+      end else if (step >= 6'd47 && step <= 6'd53) begin
         for (int t = m / 2; t < TERMS; t += 3) begin
-          if (step == 6'(46 + t / 3))
+          if (step == 6'(47 + t / 3))
             entry = p[t];
         end
         next_a[m] = m % 2 == 1 ? 19'({1'b0, entry[17:0]}) : 19'(signed'(entry[35:18]));
@@ -225,7 +227,7 @@ module im2c_adapt_rls (
         step <= '0;
       end else if (running) begin
         step <= step + 6'd1;
-        if (step == 6'd56 || (step == 6'd40 && early_overflow))
+        if (step == 6'd57 || (step == 6'd41 && early_overflow))
           running <= 1'b0;
       end
     end
@@ -268,10 +270,15 @@ module im2c_adapt_rls (
   end
 
   // GAIN
+  // The shift by the exponent of alpha and the saturation take a cycle each.
   always_ff @(posedge clk) begin
     if (running && step == 6'd39) begin
       for (int m = 0; m < 6; m++)
-        gain[m] <= saturate19(64'(product[m]) >>> (8 + reciprocal_shift));
+        scaled[m] <= product[m] >>> (8 + reciprocal_shift);
+    end
+    if (running && step == 6'd40) begin
+      for (int m = 0; m < 6; m++)
+        gain[m] <= saturate19(64'(scaled[m]));
     end
   end
 
@@ -289,21 +296,21 @@ module im2c_adapt_rls (
     end
     if (running && step == 6'd21 && q_negative)
       early_overflow <= 1'b1;
-    if (running && step == 6'd39) begin
+    if (running && step == 6'd40) begin
       for (int m = 0; m < 6; m++) begin
-        if (!fits19(64'(product[m]) >>> (8 + reciprocal_shift)))
+        if (!fits19(64'(scaled[m])))
           early_overflow <= 1'b1;
       end
     end
-    if (running && step >= 6'd45 && step <= 6'd48) begin
+    if (running && step >= 6'd46 && step <= 6'd49) begin
       for (int m = 0; m < 6; m++) begin
         for (int t = m; t < TERMS; t += 6) begin
-          if (step == 6'(45 + t / 6) && !fits36(64'(p[t]) - (64'(product[m]) >>> 8)))
+          if (step == 6'(46 + t / 6) && !fits36(64'(p[t]) - (64'(product[m]) >>> 8)))
             late_overflow <= 1'b1;
         end
       end
     end
-    if (running && step >= 6'd49 && step <= 6'd55) begin
+    if (running && step >= 6'd50 && step <= 6'd56) begin
       for (int l = 0; l < 3; l++) begin
         if (!fits36(((64'(product[2*l]) <<< 18) + 64'(product[2*l+1])) >>> 16))
           late_overflow <= 1'b1;
@@ -336,33 +343,33 @@ module im2c_adapt_rls (
           p[t] <= term_row(t) == term_column(t) ? p_initial : '0;
       end
 
-      if (running && step == 6'd43) begin
+      if (running && step == 6'd44) begin
         for (int m = 0; m < 6; m++)
           weight_i[m] <= saturate18(64'(weight_i[m]) + (64'(product[m]) >>> 10));
       end
-      if (running && step == 6'd44) begin
+      if (running && step == 6'd45) begin
         for (int m = 0; m < 6; m++)
           weight_q[m] <= saturate18(64'(weight_q[m]) + (64'(product[m]) >>> 10));
       end
 
-      if (running && step >= 6'd45 && step <= 6'd48) begin
+      if (running && step >= 6'd46 && step <= 6'd49) begin
         for (int m = 0; m < 6; m++) begin
           for (int t = m; t < TERMS; t += 6) begin
-            if (step == 6'(45 + t / 6))
+            if (step == 6'(46 + t / 6))
               p[t] <= 36'(64'(p[t]) - (64'(product[m]) >>> 8));
           end
         end
       end
-      if (running && step >= 6'd49 && step <= 6'd55) begin
+      if (running && step >= 6'd50 && step <= 6'd56) begin
         for (int l = 0; l < 3; l++) begin
           for (int t = l; t < TERMS; t += 3) begin
-            if (step == 6'(49 + t / 3))
+            if (step == 6'(50 + t / 3))
               p[t] <= 36'(((64'(product[2*l]) <<< 18) + 64'(product[2*l+1])) >>> 16);
           end
         end
       end
 
-      if (running && ((step == 6'd40 && early_overflow) || (step == 6'd56 && late_overflow))) begin
+      if (running && ((step == 6'd41 && early_overflow) || (step == 6'd57 && late_overflow))) begin
         reset_event <= 1'b1;
         for (int t = 0; t < TERMS; t++)
           p[t] <= term_row(t) == term_column(t) ? p_initial : '0;
