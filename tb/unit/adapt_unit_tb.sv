@@ -89,13 +89,15 @@ module adapt_unit_tb #(
     address <= read_address;
   end
 
-  always_ff @(posedge clk) begin
-    if (tx_enable)
-      tx_rdata[owner] <= tx_memory[owner][address];
-    if (rx_enable)
-      rx_rdata[owner] <= rx_memory[owner][address];
-    if (reg_enable)
-      reg_rdata[owner] <= reg_memory[owner][address];
+  for (genvar h = 0; h < 2; h++) begin : g_buffer
+    always_ff @(posedge clk) begin
+      if (tx_enable && owner == h)
+        tx_rdata[h] <= tx_memory[h][address];
+      if (rx_enable && owner == h)
+        rx_rdata[h] <= rx_memory[h][address];
+      if (reg_enable && owner == h)
+        reg_rdata[h] <= reg_memory[h][address];
+    end
   end
 
   // RESULTS
@@ -105,16 +107,25 @@ module adapt_unit_tb #(
   int          resets;
   int          errors;
 
+  logic        clear_results;
+
   always_ff @(posedge clk) begin
-    if (coef_write) begin
-      if (written[coef_index])
-        $error("coefficient %0d written twice", coef_index);
-      results[coef_index] <= coef_data;
-      written[coef_index] <= 1'b1;
-      writes <= writes + 1;
+    if (clear_results) begin
+      writes <= 0;
+      resets <= 0;
+      for (int k = 0; k < 36; k++)
+        written[k] <= 1'b0;
+    end else begin
+      if (coef_write) begin
+        if (written[coef_index])
+          $error("coefficient %0d written twice", coef_index);
+        results[coef_index] <= coef_data;
+        written[coef_index] <= 1'b1;
+        writes <= writes + 1;
+      end
+      if (rls_reset_event)
+        resets <= resets + 1;
     end
-    if (rls_reset_event)
-      resets <= resets + 1;
   end
 
   initial begin
@@ -130,9 +141,6 @@ module adapt_unit_tb #(
     $readmemh("tests/cases/adapt/expect.hex", expect_words);
 
     for (int h = 0; h < 2; h++) begin
-      tx_rdata[h] = {4{$urandom()}};
-      rx_rdata[h] = $urandom();
-      reg_rdata[h] = $urandom();
       for (int a = 0; a < 256; a++) begin
         tx_memory[h][a] = {4{$urandom()}};
         rx_memory[h][a] = $urandom();
@@ -140,6 +148,7 @@ module adapt_unit_tb #(
       end
     end
     start = 1'b0;
+    clear_results = 1'b0;
     half = 1'b0;
     owner = 1'b0;
     step_size = '0;
@@ -167,26 +176,26 @@ module adapt_unit_tb #(
         live_taps[32*k +: 32] = setup_words[base + 4 + k];
       for (int k = 0; k < 12; k++)
         live_weights[18*k +: 18] = setup_words[base + 28 + k][17:0];
-      for (int k = 0; k < 36; k++)
-        written[k] = 1'b0;
-      writes = 0;
-      resets = 0;
 
       // RUN
-      @(posedge clk);
-      start <= 1'b1;
-      half <= owner;
-      @(posedge clk);
-      start <= 1'b0;
-      half <= 1'b0;
+      @(negedge clk);
+      clear_results = 1'b1;
+      @(negedge clk);
+      clear_results = 1'b0;
+      start = 1'b1;
+      half = owner;
+      @(negedge clk);
+      start = 1'b0;
+      half = 1'b0;
+      // start is high in the cycle that just ended; cycles counts up to the one with done
       cycles = 1;
       while (!done && cycles < 2 * BUDGET) begin
-        @(posedge clk);
-        cycles++;
-        if (!busy && !done)
+        if (!busy)
           $error("busy dropped before done");
+        @(negedge clk);
+        cycles++;
       end
-      @(posedge clk);
+      @(negedge clk);
       if (busy)
         $error("busy still high after done");
 
