@@ -412,7 +412,10 @@ module im2c_control (
                        : (head[31:28] == OP_SNAPSHOT) ? (~head_last ? STATUS_LENGTH : 4'd0)
                        : STATUS_OPCODE;
 
-  assign snapshot_start = (state == ST_SNAP_WAIT) & ~commit_armed & ~kernel_swap_pending;
+  // A snapshot may start while a commit is armed, which then drops and waits
+  // for the last snapshot word. A stopped TX stream can hold a commit armed
+  // for good, so the snapshot must not wait for it.
+  assign snapshot_start = (state == ST_SNAP_WAIT) & ~commit_now & ~kernel_swap_pending;
 
   // Snapshot order: TAP0[0..11], TAP1[0..11], WEIGHT_I[0..5], WEIGHT_Q[0..5].
   assign snap_item = 6'(issue_index - 9'd1);
