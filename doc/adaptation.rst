@@ -1,0 +1,522 @@
+Adaptation engine
+-----------------
+
+The engine (``im2c_adapt``) turns one captured block into a new set of 24
+leakage taps and 12 kernel weights. It makes one LMS step on the taps, with
+the error propagated back through the kernel, the half-band filter and the
+squarer, and runs RLS with forgetting on the weights, one RX sample at a time.
+The inverse-correlation matrix P of the RLS is the only state that lives from
+one update to the next. Every value is an integer and every shift is an
+arithmetic shift right (floor), so the engine and the model in
+``model/im2c_adapt.py`` agree bit for bit.
+
+We split the work over two datapaths that run side by side:
+
+- ``COLUMNS`` columns (``im2c_adapt_column``, instances ``u_column_0`` up),
+  each one complex multiply-accumulate per cycle on four 19 x 19 signed
+  multipliers. They form the kernel errors, the back-propagation, the filter
+  outputs recomputed from the captured pairs, and the 24 complex tap
+  gradients, which each column keeps for its own taps.
+- The RLS engine (``im2c_adapt_rls``) with six 19 x 19 multipliers of its
+  own, P, a working copy of the weights and the reciprocal
+  (``im2c_adapt_reciprocal``, a table seed and two Newton steps on one more
+  multiplier).
+
+The RLS chain is serial and does not get shorter with more columns, while the
+column work does. Run after the column phases, 251 samples of about 57 cycles
+would add 14,300 cycles to them and miss the budget of 24,576 x 4 /
+``COLUMNS`` cycles at 6 columns. Run beside the columns, they keep an update
+at about 15,500 cycles for every ``COLUMNS`` from 2 to 6.
+
+All multipliers (``im2c_adapt_multiplier``) have registered operands, a first
+stage of three partial products and a second stage that adds them, so a
+product is ready three cycles after its operands are chosen.
+
+Ports
+~~~~~
+
+The engine runs on ``gclk_adapt``. Pulses are one cycle long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - port
+     - dir
+     - use
+   * - ``clk``, ``reset``
+     - in
+     - gated core clock, synchronous reset (active high)
+   * - ``start``, ``half``
+     - in
+     - pulse that starts an update of capture half ``half``; ``half``,
+       ``step_size``, ``forget`` and ``init_diag`` are taken in that cycle
+   * - ``step_size`` [15:0], ``forget`` [17:0], ``init_diag`` [31:0]
+     - in
+     - ``STEP_SIZE``, ``FORGET`` and ``INIT_DIAG``
+   * - ``live_taps`` [767:0]
+     - in
+     - half 0 taps 0 to 11, then half 1; word k at [32k+31:32k], I in
+       [15:0], Q in [31:16]
+   * - ``live_weights`` [215:0]
+     - in
+     - wI[0..5] then wQ[0..5], word k at [18k+17:18k]
+   * - ``read_tx``, ``read_rx``, ``read_reg``, ``read_address`` [7:0]
+     - out
+     - read request, driven from registers
+   * - ``tx_rdata_0``, ``tx_rdata_1`` [127:0], ``rx_rdata_*``,
+       ``reg_rdata_*`` [31:0]
+     - in
+     - read data straight from the macro outputs
+   * - ``coef_write``, ``coef_index`` [5:0], ``coef_data`` [31:0]
+     - out
+     - one result per cycle: 0 to 11 taps of half 0, 12 to 23 taps of half 1,
+       24 to 29 wI, 30 to 35 wQ; taps as I [15:0], Q [31:16]; weights
+       sign-extended to 32 bits
+   * - ``done``
+     - out
+     - pulse in the cycle after the last of the 36 writes
+   * - ``busy``
+     - out
+     - high from the cycle after ``start`` up to the last write
+   * - ``rls_reset_event``
+     - out
+     - pulse for every reload of P after an overflow
+
+The live taps and weights must not change while ``busy`` is high, because the
+columns read them in every slot and the taps again when the results are
+formed. The shadow registers give that for free as long as no commit falls
+inside an update.
+
+Capture reads
+~~~~~~~~~~~~~
+
+Data requested with ``read_*`` high in cycle c is in the landing registers
+after the edge that ends cycle c + 2. We land both halves of every buffer in
+every cycle, straight from the macro outputs with no logic in front of the
+registers, and select the half of the update after them. Only bits [17:0] of
+the regressor words are landed, as the capture stores r sign-extended. The
+engine asks for the RX sample and the regressor value of one address together
+and for the TX word separately, two requests a slot, each at least 25 cycles
+ahead of its use.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - value
+     - bits
+     - definition
+   * - u[i], rx[m], r[m]
+     - 16, 16, 18
+     - as captured; pairs i = 0..511, samples m = 0..255 of the block
+   * - y_t[i]
+     - 18 + 18
+     - sat18((sum over k of h_t[k] u_t[i - k]) >>> 15), u before the block
+       taken as 0
+   * - s[i]
+     - 19 + 19
+     - y_0[i] + y_1[i]
+   * - est[m]
+     - 16 + 16
+     - sat16((sum over k of w[k] r[m - k]) >>> 16), I and Q
+   * - e[m]
+     - 17 + 17
+     - rx[m] - est[m] for m = 5..255, else 0 (live weights)
+   * - g[n]
+     - 19
+     - sat19((sum over k of wI[k] eI[n + k] + wQ[k] eQ[n + k]) >>> 12),
+       e past 255 taken as 0
+   * - b[i], i even
+     - 19
+     - sat19((16 g[i/2 + 1]) >>> 4), which is g[i/2 + 1]
+   * - b[i], i odd
+     - 19
+     - sat19((9 g[a+1] + 9 g[a+2] - g[a] - g[a+3]) >>> 4), a = (i - 1) / 2
+   * - q[i]
+     - 19 + 19
+     - sat19((b[i] s[i]) >>> 12) per component, 0 for i < 11
+   * - G_t[k]
+     - 37 + 37
+     - sum over i = 11..511 of (q[i] conj(u_t[i - k])) >>> 8, per
+       component, wrapping at 37 bits
+   * - new tap
+     - 16 + 16
+     - sat16(h + ((``STEP_SIZE`` x sat19(G >>> 14)) >>> 11))
+   * - P
+     - 21 x 36
+     - upper triangle row by row, value P x 2^-44
+   * - pi_i
+     - 19
+     - sat19((sum over j of P_ij x_j) >>> 18), x_j = r[n - j]
+   * - alpha
+     - 40
+     - (lambda << 8) + sum of x_i pi_i, with lambda = max(``FORGET``, 2^17)
+   * - 1 / alpha
+     - 18, 5
+     - y and z from the reciprocal, 1 / alpha = y 2^(-8 - z) in the units
+       of pi
+   * - k_i
+     - 19
+     - sat19((pi_i y) >>> (8 + z))
+   * - RLS error
+     - 17 + 17
+     - rx[n] - sat16((sum over j of w[j] x_j) >>> 16) with the current weights
+   * - new weight
+     - 18
+     - sat18(w_i + ((k_i e) >>> 10), I and Q
+   * - D_ij
+     - 36
+     - P_ij - ((k_i pi_j) >>> 8), i <= j
+   * - new P_ij
+     - 36
+     - (D_ij x 1/lambda) >>> 16, 1/lambda from the reciprocal in units of
+       2^-16
+
+Rounding is floor everywhere, saturation happens only where the table says
+sat, and the one wrapping sum is the tap gradient, which cannot reach 2^36 for
+19-bit q and 16-bit u over 501 pairs. The products that feed a sum are exact,
+and a 36-bit term of P enters a product as its signed upper 18 bits and its
+unsigned lower 18 bits, so P x and D / lambda are exact too.
+
+LMS step
+~~~~~~~~
+
+The errors use the captured regressor, which was formed in streaming with the
+same live taps, so they are the errors that the kernel made on the block.
+Their gradient through est, the half-band filter (taps -1, 0, 9, 16, 9, 0, -1
+and the shift by 5) and p = (sI^2 + sQ^2) / 2^20 is, up to a positive factor,
+
+  sum over i of b[i] s[i] conj(u_t[i - k])
+
+with b the error propagated back through the kernel and the transposed
+half-band filter. The recomputed filter outputs need the 11 pairs before each
+pair, so only pairs 11 to 511 of the block take part, and the errors of
+samples 0 to 4, whose regressor history lies before the block, are 0. The tap
+step is then h + ``STEP_SIZE`` x G, scaled as the table gives.
+
+``STEP_SIZE`` is an unsigned gain. The size of the gradient grows with the
+fourth power of the TX level and with the square of the weights, so the
+value that converges depends on the signal. With uniform TX of +-2^14 per
+component on both transmitters, kernel weights near 1 and the reset taps,
+the reset value 0x0100 takes the cancellation from -5 dB to about -21 dB in
+60 blocks on the synthetic case of the unit vectors. At 0x0200 the
+cancellation reached -10 dB and then fell back to about -4 dB.
+
+RLS
+~~~
+
+For each sample n = 5 to 255, with x_j = r[n - j]:
+
+1. pi = P x, alpha = lambda + x^T pi, and the a priori errors eI, eQ with the
+   current weights.
+2. y, z = reciprocal(alpha); k = pi / alpha.
+3. wI += k eI and wQ += k eQ.
+4. P = (P - k pi^T) / lambda, on the 21 terms i <= j.
+
+I and Q share P because they share the regressor. The sample loop does not
+use samples 0 to 4, whose regressor is incomplete in the block.
+
+At a reset of the engine P is unloaded; the first update after it starts from
+P = INIT_DIAG x I, without counting an event. After that, P carries over from
+one update to the next and is loaded again only after an overflow.
+
+Reciprocal
+~~~~~~~~~~
+
+For a value v of at least 2^17, z is the position of the leading one minus
+17 and m = v >> z lies in [2^17, 2^18). The seed is one of 32 entries, taken
+by m[16:12] and equal to 2^34 over the middle of its interval, rounded. Two
+Newton steps follow, each t = (m y) >> 17, u = 2^18 - t, y = (y u) >> 17, and
+y is close to 2^34 / m from below (relative error under 2^-16 over the range).
+The same unit gives 1 / lambda = y at the start of every update, with z = 0
+because lambda lies in [2^17, 2^18).
+
+Overflow
+~~~~~~~~
+
+The RLS step of a sample overflows when any of these holds:
+
+- a pi_i does not fit 19 bits before saturation,
+- x^T pi is negative,
+- a k_i does not fit 19 bits before saturation,
+- a D_ij or a new P_ij does not fit 36 bits.
+
+P is then loaded with min(INIT_DIAG x 2^8, 2^35 - 1) on the diagonal and 0
+elsewhere, and ``rls_reset_event`` pulses once. An overflow of pi, alpha or k
+skips the weight step of that sample. One in D or the new P comes after the
+weight step, which stands.
+
+``INIT_DIAG`` is therefore in units of 2^-36. P x must stay under 2^36 in the
+units of P right after a reload, so INIT_DIAG times the largest regressor
+value should stay below 2^28; the reset value 0x00010000 holds up to r of
+4,096. A larger value reloads P at every sample of a loud block, and the
+weights then stay where they are. With the regressor at 0, P grows by
+1 / lambda a sample and overflows after about 11 / log2(1 / lambda) samples,
+72 at lambda = 0.9.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+An update runs 265 slots, M = 0 to 264. Slot M forms the error of sample M
+(kept for M = 5..255), propagates back the error of sample M - 6, and handles
+pairs 2(M - 9) and 2(M - 9) + 1: filter outputs, the product q and the
+gradient. The lags are the least that let every slot find its inputs in the
+windows of earlier slots. The RLS sample n runs in slot n.
+
+With K = ceil(6 / COLUMNS) and H = ceil(12 / COLUMNS), column c issues one
+complex product a cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - pass
+     - cycles
+     - column c, step s
+   * - E
+     - K
+     - (wI[k], wQ[k]) x (r[M - k], 0), k = c + COLUMNS s
+   * - G
+     - K
+     - (wI[k], wQ[k]) x (eI, -eQ)[M - 6 + k]
+   * - F0, F1
+     - 2H each
+     - h_t[k] x u_t[i - k], t = s div H, k = c + COLUMNS (s mod H)
+   * - Q0, Q1
+     - 1 each
+     - column 0: s[i] x (b[i], 0)
+   * - D0, D1
+     - 2H each
+     - q[i] x conj(u_t[i - k]) into gradient slot s of the column
+
+A result reaches its register six cycles after its product is issued (three
+in the multiplier, one to combine, one to add the columns and one to
+accumulate), and the filter sum and the odd-pair b one cycle later, so the
+passes start at these cycles of the slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - COLUMNS
+     - E
+     - G
+     - F0
+     - F1
+     - Q0
+     - Q1
+     - D0
+     - D1
+     - end
+   * - 2
+     - 0
+     - 3
+     - 6
+     - 18
+     - 30
+     - 36
+     - 37
+     - 49
+     - 61
+   * - 3
+     - 0
+     - 2
+     - 4
+     - 12
+     - 20
+     - 26
+     - 27
+     - 35
+     - 43
+   * - 4, 5
+     - 0
+     - 2
+     - 4
+     - 10
+     - 16
+     - 22
+     - 23
+     - 29
+     - 35
+   * - 6
+     - 0
+     - 1
+     - 2
+     - 6
+     - 12
+     - 16
+     - 18
+     - 22
+     - 26
+
+A slot ends when the columns have reached its end cycle and the RLS engine is
+idle. It then takes one more cycle, in which the windows move on by one
+sample and two pairs. COLUMNS = 5 has the schedule of 4, because 12 taps do
+not split evenly over five columns.
+
+RLS sample schedule
+~~~~~~~~~~~~~~~~~~~
+
+The RLS engine starts a sample in the first cycle of its slot; step s below is
+slot cycle s + 1. Multiplier m (0 to 5) takes row m of P x and then entry m
+of every vector. Operands chosen in step s give a product in step s + 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - step
+     - action
+   * - 0 to 11
+     - P x: step 2j takes P_mj[35:18] x x_j, step 2j + 1 P_mj[17:0] x x_j
+   * - 3 to 14
+     - sums of P x, 57 bits
+   * - 15
+     - pi = sat19(sum >>> 18), overflow check; pi_m x x_m
+   * - 16, 17
+     - wI[m] x x_m, wQ[m] x x_m
+   * - 18 to 20
+     - x^T pi in two adder stages, alpha and its sign; estimate I
+   * - 21
+     - reciprocal of alpha starts; estimate Q; error I
+   * - 22
+     - error Q
+   * - 21 to 36
+     - reciprocal: leading one (0), normalise (1), seed (2), m y (3 to 5),
+       u (5), y u (6 to 8), m y (9 to 11), u (11), y u (12 to 14), y valid
+       at its cycle 15
+   * - 36
+     - pi_m x y
+   * - 39
+     - shift by 8 + z
+   * - 40
+     - k = sat19, overflow check
+   * - 41
+     - after an overflow: P reloaded, sample ends; else k_m x eI
+   * - 42
+     - k_m x eQ
+   * - 43 to 46
+     - the 21 products k_i x pi_j, six a step in term order
+   * - 44, 45
+     - new wI, new wQ
+   * - 46 to 49
+     - D into the P registers, overflow check
+   * - 47 to 53
+     - D[35:18] x 1/lambda and D[17:0] x 1/lambda, three terms a step
+   * - 50 to 56
+     - new P, overflow check
+   * - 57
+     - after an overflow: P reloaded; sample ends
+
+A sample therefore takes 58 steps and its slot 60 cycles, or 43 when the
+sample ends at step 41.
+
+Update cycles
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - phase
+     - cycles
+   * - start and prime
+     - 17: 1/lambda on the reciprocal, P loaded if unloaded, windows cleared,
+       first read
+   * - slots 0 to 4 and 256 to 264
+     - 14 S, no RLS sample
+   * - slots 5 to 255
+     - 251 max(S, 60)
+   * - results
+     - 47: 24 tap results (one a cycle, each through its column), then 12
+       weights
+
+S is the slot end of the schedule table plus one. From the cycle with
+``start`` high to the cycle with ``done`` high, an update takes
+
+  N = 17 + 14 S + 251 max(S, 60) + 47
+
+cycles, less 60 - max(S, 43) for each sample whose RLS step ends at step 41.
+
+.. list-table::
+   :header-rows: 1
+
+   * - COLUMNS
+     - S
+     - N
+     - budget 98,304 / COLUMNS
+     - N x COLUMNS
+   * - 2
+     - 62
+     - 16,494
+     - 49,152
+     - 32,988
+   * - 3
+     - 44
+     - 15,740
+     - 32,768
+     - 47,220
+   * - 4
+     - 36
+     - 15,628
+     - 24,576
+     - 62,512
+   * - 5
+     - 36
+     - 15,628
+     - 19,660
+     - 78,140
+   * - 6
+     - 27
+     - 15,502
+     - 16,384
+     - 93,012
+
+At 6 columns the margin is 882 cycles (5.4%). Every column beyond 2 only
+shortens slots 0 to 4 and 256 to 264, so the column count buys little time;
+it is still the parameter that sets the size.
+
+Verification
+~~~~~~~~~~~~
+
+``tb/unit/adapt_unit_tb.sv`` runs the engine alone against vectors that
+``tb/unit/gen_adapt_vectors.py`` writes into ``tests/cases/adapt/`` from the
+model. The four updates run back to back without a reset, so P carries over
+as in operation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - update
+     - half
+     - content
+   * - 0
+     - 0
+     - reset taps, weights 0, P loaded from INIT_DIAG, default parameters
+   * - 1
+     - 1
+     - the results of update 0 as live set, a new block
+   * - 2
+     - 0
+     - regressor 0 and lambda = 0.9: P reloaded three times
+   * - 3
+     - 1
+     - full-scale TX, ``STEP_SIZE`` 0x0400, weights near both rails, a
+       smaller INIT_DIAG: P reloaded once at the first sample, after which
+       the weights adapt
+
+The other half of each buffer holds different data, so a wrong half select
+fails. The bench checks all 36 results bit for bit, that each index is written
+once, the number of ``rls_reset_event`` pulses, ``busy`` and ``done``, and the
+cycle budget. It prints the cycles of each update and ``FIGURE
+update_column_cycles`` (mean cycles times COLUMNS).
+
+We ran it in Verilator for COLUMNS = 2, 3, 4, 5 and 6 and in the simulator
+for COLUMNS = 4; all pass with the cycle counts of the table (16 fewer in
+update 3, where the first sample ends early). The convergence figure of the
+LMS section comes from the model alone, run for 60 blocks on the same
+synthetic case. The engine has not yet run inside the top-level bench.
