@@ -67,11 +67,13 @@ $(PLACE_ODB) $(PLACED_DEF) &: $(STAMPS)/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS)/placed.def $(PLACED_DEF)
 
+# The picture is drawn at a row height a pixel and then reduced to a small file.
 image: $(LAYOUT_IMAGE)
 $(LAYOUT_IMAGE): $(PLACED_DEF) scripts/layout_image.tcl
-	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$@ \
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(BUILD)/placed_full.png \
 	  LAYOUT_LEFS="$(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)" \
 	  openroad -no_init -exit scripts/layout_image.tcl
+	convert $(BUILD)/placed_full.png -resize 640x -colors 32 $@
 
 # COLUMN COUNT
 # Synthesizes every accepted COLUMNS value and tabulates the cells per unit.

@@ -11,7 +11,8 @@ RTL_SOURCES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(
 FUNC_SDC ?= $(DESIGN_ROOT)/constraints/im2c_func.sdc
 SDC_HELPER_DIR = /opt/signoff
 export SDC_FILE = $(FUNC_SDC)
-COLUMNS ?= 4
+# The first synthesis at each accepted value came nearest 50,000 cells at two columns.
+COLUMNS ?= 2
 
 # LIBRARIES
 # RVT is the primary threshold (flops, taps, ties, fill); LVT is free for logic, and SLVT is

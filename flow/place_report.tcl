@@ -35,11 +35,13 @@ puts $out [format "%-12s %10.2f %12.1f %8s %10.2f" all [worst_slack -max] [total
 close $out
 puts [exec cat $reports/place_timing.txt]
 
-with_output_to_variable text {
-  report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1
-}
 set out [open $reports/place_paths.txt w]
-puts $out $text
+foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
+  with_output_to_variable text {
+    report_checks -path_delay max -path_group $clock -group_path_count 10 -fields {fanout cap slew} -digits 1
+  }
+  puts $out $text
+}
 close $out
 
 source $::env(DESIGN_ROOT)/scripts/utilization.tcl

@@ -1,0 +1,243 @@
+Floorplan and power grid
+========================
+
+The block is one flat level with ten macros. TX samples enter on the west
+edge, pass the TX FIFO and the delay line, and flow east through the filter
+halves, the regressor and the kernel to the RX egress FIFO on the east edge.
+The capture buffers stand along the south edge, where capture writes them and
+the adaptation columns read them, and control sits under the message port on
+the north edge. The scripts in ``flow/`` build this floorplan and find every
+object by query, so the figures below follow from the netlist.
+
+Outline
+-------
+
+The outline is sized from the synthesized netlist at 56% utilization, with an
+aspect ratio of at most 1.3. Every flop that the scan swap will replace is
+counted at the size of its SDFH twin (SDFHx1 is 1.350 um wide against 1.080
+um for DFFHQNx1, so each flop grows by 0.0729 um2). Taps, the clock tree and
+repair buffers come on top of the 56%.
+
+For ``COLUMNS`` = 2, synthesized from commit 76b341c:
+
+===================================== ==============
+Item                                  Value
+===================================== ==============
+Standard cells (92,201 cells)         13,395.6 um2
+Scan growth (16,472 flops)             1,200.8 um2
+Macros (ten)                           5,243.4 um2
+Core at 56%                           35,432.2 um2
+Core, width x height                  212.004 x 167.130 um
+Aspect ratio                          1.268
+Core margin on every side             1.08 um
+Die, width x height                   214.164 x 169.290 um
+===================================== ==============
+
+We keep the plan's aspect ratio of about 1.27. The height must hold the
+84 um capture band on the south edge with the streaming units above it, and
+the width carries the TX to RX flow across the die. The height is rounded up
+to whole rows (0.270 um) and the width to whole sites (0.054 um). The outline
+is 35% larger than the planned 178 x 140 um, because the netlist has 92,201
+cells against the 59,500 of the plan's estimate.
+
+Once the outline is frozen, ``FLOORPLAN_DIE_SIZE`` in ``flow/config.mk``
+holds it and the script no longer derives it.
+
+Pins
+----
+
+======== ================================================= =====
+Side     Ports                                             Layer
+======== ================================================= =====
+West     ``tx_*``, ``clk_tx``, ``rst_tx_n``                M4
+East     ``rx_*``, ``clk_rx``, ``rst_rx_n``                M4
+North    ``msg_*``, ``clk_core``, ``rst_core_n``           M5
+South    ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``  M5
+======== ================================================= =====
+
+``clk_core`` is fixed at the middle of the north edge, where the trunk will
+start. Each side's other pins are placed by the pin placer within the
+longest stretch of that edge that no flush macro covers, with 3 um of
+clearance to the macro. On the first outline this gave the west pins 2 to 98
+um, the east pins 2 to 109 um, the north pins 12 to 202 um and the scan pins
+120 to 212 um along their edges. All pins are fixed before placement.
+
+Macros
+------
+
+Every macro is upright, in R0 or MY. The kit's macros have all their signal
+pins on the left edge, on M4, so MY turns the pins east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Position (um)
+     - Pins face
+   * - ``u_ingress/u_tx_fifo/u_ram``
+     - fakeregfile_128x64
+     - MY
+     - 1.1, 134.5
+     - east
+   * - ``u_ingress/u_delay/u_ram``
+     - fakeregfile_128x64
+     - MY
+     - 1.1, 100.8
+     - east
+   * - ``u_ingress/u_rx_fifo/u_ram``
+     - fakeregfile_64x64
+     - R0
+     - 204.6, 140.1
+     - west
+   * - ``u_egress/u_rx_fifo/u_ram``
+     - fakeregfile_64x64
+     - R0
+     - 204.6, 112.0
+     - west
+   * - ``u_capture/u_tx_buf_0``
+     - fakeram_256x128
+     - MY
+     - 28.0, 1.1
+     - east
+   * - ``u_capture/u_tx_buf_1``
+     - fakeram_256x128
+     - R0
+     - 64.8, 1.1
+     - west
+   * - ``u_capture/u_rx_buf_0``
+     - fakeram7_256x32
+     - MY
+     - 81.6, 1.1
+     - east
+   * - ``u_capture/u_rx_buf_1``
+     - fakeram7_256x32
+     - MY
+     - 81.6, 43.2
+     - east
+   * - ``u_capture/u_reg_buf_0``
+     - fakeram7_256x32
+     - MY
+     - 108.9, 1.1
+     - east
+   * - ``u_capture/u_reg_buf_1``
+     - fakeram7_256x32
+     - MY
+     - 108.9, 43.2
+     - east
+
+Positions are the lower left corners of the first outline. The rules behind
+them:
+
+- The TX FIFO and the delay line stand flush with the west edge, the TX FIFO
+  in the north-west corner, so that the TX pins and ingress reach both.
+- The RX ingress and egress FIFOs stand flush with the east edge in the
+  north-east corner, beside the RX pins.
+- The two TX buffers stand flush with the south edge and face each other
+  across a 20 um capture channel. The channel holds capture's write register
+  and the 128-bit read select, so that only one registered bus leaves for
+  the columns.
+- The RX and regressor buffers form two columns of two east of TX buffer 1,
+  pins east. The RX column abuts TX buffer 1, whose east side has no pins.
+  Each column is followed by a channel, and adaptation takes the area north
+  and east of them.
+- A macro is flush with the core edge or well clear of it. Where a macro
+  stands beside another one or beside the edge, the rows between them are
+  either none or at least 14 um long after the 2 um row halos, because
+  shorter rows beside a macro get no tap. That sets TX buffer 0 at 27 um
+  from the west edge (8.36 um of delay line, two halos and 14 um of row) and
+  the regressor column 19 um east of the RX column.
+- Stacked macros are placed from the box of the one below, 0.1 um apart,
+  because the macro placer moves a macro by part of a track pitch to put its
+  pins on tracks.
+
+Rows and taps
+-------------
+
+Rows are cut 2 um around each macro, and tap cells (TAPCELL_ASAP7_75t_R) are
+placed every 25 um in each row, with one at each row end. The first outline
+got 1,587 taps and 3,156 end caps. The tap rule of sign-off (every cell within
+30 um of a tap on both wells) passed on the placed design.
+
+Power grid
+----------
+
+======== ========== ======= ======= ===============================
+Layer    Direction  Width   Pitch   Use
+======== ========== ======= ======= ===============================
+M1, M2   rows       0.018   row     rails on every row
+M5       vertical   0.120   5.4     mesh, and 2.16 over each macro
+M6       horizontal 0.288   5.4     mesh
+M7       vertical   0.288   10.8    feeds M6 from M8
+M8       horizontal 1.600   21.6    block supply pins
+M9       vertical   1.600   21.6    block supply pins
+======== ========== ======= ======= ===============================
+
+Widths and pitches are in um. VDD and VSS alternate within each pitch.
+
+- Every macro has its VDD and VSS pins on M4, running across its full width.
+  A macro grid adds M5 straps at a pitch of 2.16 um over each macro, so that
+  even the 8.36 um wide macros are crossed by three straps of each net, and
+  joins them to M4 below and to the M6 mesh above.
+- Vias between M6 and M7 use a cut pitch of 0.078 um, because the stock
+  arrays leave 34 nm between cuts where the rules want 45. Vias between M8
+  and M9 use a cut pitch of 0.114 um, because the stock arrays break the GDS
+  wires there.
+- The platform gives M8 and M9 no resistance, so ``flow/setrc.tcl`` sets the
+  extraction rules' values (8.4e-3 and 8.9e-3 kohm/um) for every stage.
+- Signals stay on M1 to M7 (``MAX_ROUTING_LAYER`` M7).
+
+The drop limit is 2% of 0.63 V at SS, 12.6 mV a rail. A vectorless estimate
+of the placed design at SS gave 17 mW of logic and 28.6 mW of macros, about
+46 mW before the clock tree, or 73 mA. We planned the grid against that as
+follows:
+
+- A row's rails are fed by M5 straps every 5.4 um. At 1.3 uW/um2 a rail
+  carries about 0.55 uA/um, and with M2 at 46 ohm/um the drop between two
+  straps is under 0.1 mV.
+- A 256x128 buffer draws 7.9 mA at 5 mW. Spread over its eight VDD straps
+  on M5, each 84 um long and fed by M6 every 5.4 um, the drop along the
+  straps stays under 0.5 mV.
+- The supply enters on M8 and M9 over the whole die, so no point lies more
+  than 11 um from a block pin.
+
+The drop has not been analysed yet. Sign-off's ir check runs on the routed
+design with the workload's activity and the specification's macro powers.
+
+Scan
+----
+
+Every flop but the synchronizer stages (the flops of ``im2c_sync`` and
+``im2c_reset_sync``, whose paths synthesis lists) becomes its SDFH twin after
+the floorplan, with SE on ``scan_en``. The chains are stitched by location
+after a first global placement: the ``clk_core`` flops are split into six
+strips of equal count from west to east, and each strip is walked up its
+west half and down its east half, so that both ends lie near the south edge.
+Chain 6 takes the ``clk_tx`` flops and chain 7 the ``clk_rx`` flops, so no
+chain crosses a clock and none touches a synchronizer. ``scan_out`` is tied
+low in the RTL; the stitch removes the tie cell and drives the port from the
+last flop. The placer's repair then buffers ``scan_en`` into a tree.
+
+SDFH has only a QN output, so each stage inverts. A bit shifted in at
+``scan_in[i]`` leaves ``scan_out[i]`` inverted when the chain is odd in
+length. The stitch writes ``scan_chains.tsv`` (chain, position, instance)
+into the flow's results and the lengths and parities below into its reports.
+
+===== ========== ====== ======
+Chain Clock      Flops  Parity
+===== ========== ====== ======
+0-4   clk_core   2,697  1
+5     clk_core   2,694  0
+6     clk_tx     100    0
+7     clk_rx     193    1
+===== ========== ====== ======
+
+Placement
+---------
+
+Global placement is timing-driven and routability-driven at a target
+density of 0.64, with the functional SDC. The clocks are still ideal at this
+stage, so the placed timing has the SDC's uncertainty, the 5% derates and the
+port budgets, but no clock skew or insertion delay. The placed figures are in
+``runs/``.

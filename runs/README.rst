@@ -1,0 +1,41 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Times are in
+ps at SS (0.63 V, 100 C) with the functional constraints; placed timing has
+ideal clocks. Cell area is that of the placed standard cells with taps and
+buffers, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - COLUMNS
+     - Stage reached
+     - Setup WNS clk_core / clk_tx / clk_rx
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `r01 <r01_columns.rst>`_
+     - 76b341c
+     - 2 to 6
+     - synthesis
+     - +1 (2 columns, estimate)
+     - 0
+     - not timed
+     - none
+     - none
+     - 13,396 (2 columns, synthesis)
+   * - `r02 <r02_first_place.rst>`_
+     - 76b341c
+     - 2
+     - detailed placement
+     - +13.9 / +3023.7 / +8175.2
+     - 0
+     - +23.1
+     - 0.0999
+     - not routed
+     - 15,182.5
