@@ -81,7 +81,7 @@ module fifo_unit_lane #(
 
   task automatic fail(string what);
     errors++;
-    if (errors <= 10) begin
+    if (errors <= 100) begin
       $display("%t %s: ERROR %s", $time, NAME, what);
     end
   endtask
@@ -96,12 +96,21 @@ module fifo_unit_lane #(
     exact = 0;
   endtask
 
+  // Every word pushed from now on must arrive, but those reported dropped.
+  task automatic start_exact();
+    exact = 1;
+    expect_seq = next_seq;
+    episode_open = 0;
+  endtask
+
   // Presents one word at the next write edge, whatever push_percent says.
   task automatic send_probe();
     probe_pending = 1;
   endtask
 
   // WRITE SIDE
+  bit write_reset_seen = 0;
+  always @(posedge write_clk) if (write_reset && $time > 60_000) write_reset_seen = 1;
   bit write_reset_before = 1;
   bit [WIDTH-1:0] last_word;
   int unsigned presented_seq = 0;
@@ -113,6 +122,9 @@ module fifo_unit_lane #(
     forever begin
       @(posedge write_clk);
       #(WRITE_DRIVE_PS / 2);
+      if (write_reset_seen && $isunknown({write_drop, write_flush_event})) begin
+        fail("unknown control output on the write side");
+      end
       // the beat of this edge
       if (presented) begin
         pushes++;
@@ -124,10 +136,10 @@ module fifo_unit_lane #(
           if (debug) $display("%t %s drop %0d", $time, NAME, presented_seq);
           write_drops++;
         end
-      end else if (write_drop) begin
+      end else if (write_drop && write_reset_seen) begin
         fail("drop without a push");
       end
-      if (write_flush_event) begin
+      if (write_flush_event && write_reset_seen) begin
         write_events++;
       end
       write_reset_before = write_reset;
@@ -149,6 +161,10 @@ module fifo_unit_lane #(
   end
 
   // READ SIDE
+  // No output is judged before the read reset has acted once, which is certain only after the
+  // first few edges of a random start.
+  bit read_reset_seen = 0;
+  always @(posedge read_clk) if (read_reset && $time > 60_000) read_reset_seen = 1;
   int pop_wait = 0;
   bit read_reset_before = 1;
 
@@ -166,7 +182,10 @@ module fifo_unit_lane #(
     forever begin
       @(posedge read_clk);
       #(READ_DRIVE_PS);
-      if (read_valid) begin
+      if (read_reset_seen && $isunknown({read_valid, read_drop, read_flush_event})) begin
+        fail("unknown control output on the read side");
+      end
+      if (read_valid && read_reset_seen) begin
         int unsigned seq;
         seq = seq_of(read_data);
         reads++;
@@ -204,10 +223,10 @@ module fifo_unit_lane #(
         end
         last_read_seq = seq;
       end
-      if (read_drop) begin
+      if (read_drop && read_reset_seen) begin
         read_drops++;
       end
-      if (read_flush_event) begin
+      if (read_flush_event && read_reset_seen) begin
         read_events++;
         if (episode_open) begin
           stale_limit = episode_first;
@@ -217,5 +236,14 @@ module fifo_unit_lane #(
       read_reset_before = read_reset;
     end
   end
+
+  // Flush state of both sides, for a run that hangs.
+  task automatic dump_state();
+    $display("%s write flag %b done %b ack %b blocked %b, read flag %b done %b ack %b blocked %b, events %0d %0d",
+             NAME, g_fifo.u_dut.u_write.u_flush.flag, g_fifo.u_dut.u_write.u_flush.done_q,
+             g_fifo.u_dut.u_write.u_flush.ack, g_fifo.u_dut.u_write.u_flush.blocked,
+             g_fifo.u_dut.u_read.u_flush.flag, g_fifo.u_dut.u_read.u_flush.done_q,
+             g_fifo.u_dut.u_read.u_flush.ack, g_fifo.u_dut.u_read.u_flush.blocked, write_events, read_events);
+  endtask
 
 endmodule

@@ -188,6 +188,9 @@ module fifo_unit_tb;
     wait (u_tx.write_events > 0 && u_tx.read_events > 0 && u_rx.write_events > 0 && u_rx.read_events > 0 &&
           u_eg.write_events > 0 && u_eg.read_events > 0);
     settle();
+    u_tx.start_exact();
+    u_rx.start_exact();
+    u_eg.start_exact();
   endtask
 
   // TESTS
@@ -410,6 +413,9 @@ module fifo_unit_tb;
   // WATCHDOG
   initial begin
     #(2_000_000_000);
+    u_tx.dump_state();
+    u_rx.dump_state();
+    u_eg.dump_state();
     $display("UNIT FAIL watchdog");
     $fatal(1);
   end

@@ -18,7 +18,7 @@ module ingress_egress_unit_tb;
 
   task automatic fail(string what);
     errors++;
-    if (errors <= 12) begin
+    if (errors <= 100) begin
       $display("%t ERROR %s", $time, what);
     end
   endtask
@@ -220,6 +220,13 @@ module ingress_egress_unit_tb;
     end
   end
 
+  // No output is judged before the reset of its clock has acted once, which is certain only
+  // after the first few edges of a random start.
+  bit rx_reset_seen = 0;
+  bit core_reset_seen = 0;
+  always @(posedge clk_rx) if (rx_reset && $time > 3 * RX_PS) rx_reset_seen = 1;
+  always @(posedge clk_core) if (core_reset && $time > 3 * CORE_PS) core_reset_seen = 1;
+
   // STAND-IN KERNEL
   // cancel_data is the raw sample XOR a mask, three cycles after raw_valid, and only for some
   // samples; the expected RX out word follows the rule of the egress select.
@@ -265,9 +272,10 @@ module ingress_egress_unit_tb;
     forever begin
       @(posedge clk_core);
       #50;
-      if (raw_valid_3 && !core_reset) begin
+      if (raw_valid_3 && !core_reset && core_reset_seen) begin
         expect_queue.push_back((use_3 && cancel_valid) ? raw_data_3 ^ CANCEL_MASK : raw_data_3);
         expect_time.push_back($time);
+        if (debug && expect_queue.size() < 3 && $time < 2_000_000) $display("%t expect %h", $time, expect_queue[$]);
       end
       if ($urandom_range(99) < 2) begin
         use_cancel = !use_cancel;
@@ -282,7 +290,7 @@ module ingress_egress_unit_tb;
 
   always @(posedge clk_core) begin
     #200;
-    if (rx_valid) begin
+    if (rx_valid && core_reset_seen) begin
       rx_reads++;
       if (core_reset) fail("rx_valid in core reset");
       if (rx_forbidden.exists(rx_data)) fail($sformatf("RX sample %h taken in reset reached the core", rx_data));
@@ -315,7 +323,10 @@ module ingress_egress_unit_tb;
     forever begin
       @(posedge clk_rx);
       #150;
-      if (rx_out_tvalid) begin
+      if (rx_reset_seen && $isunknown(rx_out_tvalid)) begin
+        fail("rx_out_tvalid unknown");
+      end
+      if (rx_out_tvalid && rx_reset_seen) begin
         logic [31:0] raw;
         int latency;
         rx_outs++;
@@ -381,11 +392,15 @@ module ingress_egress_unit_tb;
     if (tx_flush_event && debug) $display("%t TX flush event", $time);
     if (rx_flush_event) rx_events++;
     if (egress_flush_event) egress_events++;
-    if (core_reset && (pair_valid || rx_valid || tx_flush_event || rx_flush_event || tx_drop || rx_drop ||
+    if (core_reset_seen && $isunknown({pair_valid, rx_valid, tx_flush_event, rx_flush_event, tx_drop, rx_drop,
+                                        egress_flush_event, egress_drop})) begin
+      fail("unknown control output in the core");
+    end
+    if (core_reset_seen && core_reset && (pair_valid || rx_valid || tx_flush_event || rx_flush_event || tx_drop || rx_drop ||
                        egress_flush_event || egress_drop)) begin
       fail("ingress or egress output active in core reset");
     end
-    if (pair_valid) begin
+    if (pair_valid && core_reset_seen) begin
       int unsigned seq;
       pairs++;
       if (cycles_since_pair < pair_gap_min) pair_gap_min = cycles_since_pair;
@@ -424,6 +439,9 @@ module ingress_egress_unit_tb;
     end
   end
 
+  bit exact_tx = 1;     // no TX drop in this test, so read index and seq map one to one
+  int next_delay = 0;
+
   // Restart as the control unit would: after each TX or RX flush, and when the test asks.
   task automatic do_restart(int new_delay);
     @(posedge clk_core);
@@ -440,8 +458,6 @@ module ingress_egress_unit_tb;
     line_known = tx_base != 0 && exact_tx;
   endtask
 
-  bit exact_tx = 1;     // no TX drop in this test, so read index and seq map one to one
-  int next_delay = 0;
 
   always @(posedge clk_core) begin
     #500;
@@ -548,6 +564,8 @@ module ingress_egress_unit_tb;
     if (expect_queue.size() != 0) fail($sformatf("%0d RX samples did not leave", expect_queue.size()));
   endtask
 
+  int delay_list [6] = '{0, 127, 1, 64, 127, 0};
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "stream";
     #(RX_PS * RX_RESET_CYCLES);
@@ -619,8 +637,6 @@ module ingress_egress_unit_tb;
       $fatal(1);
     end
   end
-
-  int delay_list [6] = '{0, 127, 1, 64, 127, 0};
 
   // WATCHDOG
   initial begin
