@@ -34,7 +34,7 @@ module im2c_adapt #(
   // pairs 2(M - 9) and 2(M - 9) + 1 (filter, product and gradient).
   localparam int H = (12 + COLUMNS - 1) / COLUMNS;      // cycles per filter half
   localparam int K = (6 + COLUMNS - 1) / COLUMNS;       // cycles per kernel pass
-  localparam int LATENCY = 6;                           // issue to result register
+  localparam int LATENCY = 7;                           // issue to result register
   localparam int E_START = 0;
   localparam int G_START = K;
   localparam int F0_START = 2 * K;
@@ -92,6 +92,8 @@ module im2c_adapt #(
 
   state_t      state;
   logic [6:0]  cycle;                 // slot or finish cycle
+  logic [63:0] slot_at;               // one-hot copy of cycle in a slot
+  logic [63:0] finish_at;             // one-hot copy of cycle while the results are formed
   logic [8:0]  sample;                // slot index M
   logic [15:0] step_q;
   logic        half_q;
@@ -259,11 +261,15 @@ module im2c_adapt #(
     if (reset) begin
       state <= IDLE;
       cycle <= '0;
+      slot_at <= '0;
+      finish_at <= '0;
       sample <= '0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       cycle <= cycle + 7'd1;
+      slot_at <= slot_at << 1;
+      finish_at <= finish_at << 1;
       case (state)
         IDLE: begin
           cycle <= '0;
@@ -274,6 +280,7 @@ module im2c_adapt #(
           if (shift_windows) begin
             state <= SLOT;
             cycle <= '0;
+            slot_at <= 64'd1;
             sample <= '0;
           end
         end
@@ -281,13 +288,19 @@ module im2c_adapt #(
           if (slot_last) begin
             cycle <= '0;
             sample <= sample + 9'd1;
-            if (sample == 9'(LAST_SLOT))
+            if (sample == 9'(LAST_SLOT)) begin
               state <= FINISH;
+              slot_at <= '0;
+              finish_at <= 64'd1;
+            end else begin
+              slot_at <= 64'd1;
+            end
           end
         end
         FINISH: begin
           if (cycle == 7'(DONE_AT)) begin
             state <= IDLE;
+            finish_at <= '0;
             done <= 1'b1;
           end
         end
@@ -338,16 +351,16 @@ module im2c_adapt #(
       accumulate[c] = 1'b0;
       finish[c] = 1'b0;
       slot[c] = '0;
-      if (state == SLOT) begin
+      begin
         // kernel estimate and back-propagation
         for (int e = 0; e < K; e++) begin
           if (c + COLUMNS * e < 6) begin
-            if (cycle == 7'(E_START + e)) begin
+            if (slot_at[E_START + e]) begin
               a_i[c] = 19'(weight_i[c + COLUMNS * e]);
               a_q[c] = 19'(weight_q[c + COLUMNS * e]);
               b_i[c] = 19'(r_window[c + COLUMNS * e]);
             end
-            if (cycle == 7'(G_START + e)) begin
+            if (slot_at[G_START + e]) begin
               a_i[c] = 19'(weight_i[c + COLUMNS * e]);
               a_q[c] = 19'(weight_q[c + COLUMNS * e]);
               b_i[c] = 19'(error_i[c + COLUMNS * e]);
@@ -360,13 +373,13 @@ module im2c_adapt #(
         for (int p = 0; p < 2; p++) begin
           for (int f = 0; f < 2 * H; f++) begin
             if (c + COLUMNS * (f % H) < 12) begin
-              if (cycle == 7'((p == 0 ? F0_START : F1_START) + f)) begin
+              if (slot_at[(p == 0 ? F0_START : F1_START) + f]) begin
                 a_i[c] = 19'(tap_i[f / H][c + COLUMNS * (f % H)]);
                 a_q[c] = 19'(tap_q[f / H][c + COLUMNS * (f % H)]);
                 b_i[c] = 19'(u_i[f / H][11 + p - c - COLUMNS * (f % H)]);
                 b_q[c] = 19'(u_q[f / H][11 + p - c - COLUMNS * (f % H)]);
               end
-              if (cycle == 7'((p == 0 ? D0_START : D1_START) + f)) begin
+              if (slot_at[(p == 0 ? D0_START : D1_START) + f]) begin
                 a_i[c] = q_i[p];
                 a_q[c] = q_q[p];
                 b_i[c] = 19'(u_i[f / H][11 + p - c - COLUMNS * (f % H)]);
@@ -379,12 +392,12 @@ module im2c_adapt #(
         end
 
         // error times filter output
-        if (c == 0 && cycle == 7'(Q0_AT)) begin
+        if (c == 0 && slot_at[Q0_AT]) begin
           a_i[c] = s_i[0];
           a_q[c] = s_q[0];
           b_i[c] = scale_even;
         end
-        if (c == 0 && cycle == 7'(Q1_AT)) begin
+        if (c == 0 && slot_at[Q1_AT]) begin
           a_i[c] = s_i[1];
           a_q[c] = s_q[1];
           b_i[c] = scale_odd;
@@ -392,11 +405,12 @@ module im2c_adapt #(
       end
 
       // tap update, step size times the column's own gradient
-      if (state == FINISH) begin
+      begin
         for (int n = 0; n < 24; n++) begin
-          if ((n % 12) % COLUMNS == c && cycle == 7'(TAPS_AT + n)) begin
-            finish[c] = 1'b1;
+          if ((n % 12) % COLUMNS == c && finish_at[TAPS_AT + n - 1])
             slot[c] = 4'((n / 12) * H + (n % 12) / COLUMNS);
+          if ((n % 12) % COLUMNS == c && finish_at[TAPS_AT + n]) begin
+            finish[c] = 1'b1;
             b_i[c] = 19'({1'b0, step_q});
           end
         end
@@ -433,15 +447,15 @@ module im2c_adapt #(
     tag_last = 1'b0;
     tag_dest = '0;
     tag_index = '0;
-    if (state == SLOT) begin
+    begin
       for (int e = 0; e < K; e++) begin
-        if (cycle == 7'(E_START + e)) begin
+        if (slot_at[E_START + e]) begin
           tag_valid = 1'b1;
           tag_first = e == 0;
           tag_last = e == K - 1;
           tag_dest = DEST_EST;
         end
-        if (cycle == 7'(G_START + e)) begin
+        if (slot_at[G_START + e]) begin
           tag_valid = 1'b1;
           tag_first = e == 0;
           tag_last = e == K - 1;
@@ -450,7 +464,7 @@ module im2c_adapt #(
       end
       for (int p = 0; p < 2; p++) begin
         for (int f = 0; f < 2 * H; f++) begin
-          if (cycle == 7'((p == 0 ? F0_START : F1_START) + f)) begin
+          if (slot_at[(p == 0 ? F0_START : F1_START) + f]) begin
             tag_valid = 1'b1;
             tag_first = f % H == 0;
             tag_last = f % H == H - 1;
@@ -458,19 +472,21 @@ module im2c_adapt #(
           end
         end
       end
-      if (cycle == 7'(Q0_AT) || cycle == 7'(Q1_AT)) begin
+      if (slot_at[Q0_AT] || slot_at[Q1_AT]) begin
         tag_valid = 1'b1;
         tag_first = 1'b1;
         tag_last = 1'b1;
-        tag_dest = cycle == 7'(Q0_AT) ? DEST_Q : DEST_Q + 4'd1;
+        tag_dest = slot_at[Q0_AT] ? DEST_Q : DEST_Q + 4'd1;
       end
     end
-    if (state == FINISH && cycle >= 7'(TAPS_AT) && cycle < 7'(TAPS_AT + 24)) begin
-      tag_valid = 1'b1;
-      tag_first = 1'b1;
-      tag_last = 1'b1;
-      tag_dest = DEST_TAP;
-      tag_index = 5'(cycle - 7'(TAPS_AT));
+    for (int n = 0; n < 24; n++) begin
+      if (finish_at[TAPS_AT + n]) begin
+        tag_valid = 1'b1;
+        tag_first = 1'b1;
+        tag_last = 1'b1;
+        tag_dest = DEST_TAP;
+        tag_index = 5'(n);
+      end
     end
   end
 
@@ -521,53 +537,67 @@ module im2c_adapt #(
   logic signed [15:0] tap_old_q;
   logic signed [15:0] tap_new_i;
   logic signed [15:0] tap_new_q;
+  logic        store_valid;
+  logic [3:0]  store_dest;
+  logic [4:0]  store_index;
 
   assign {result_valid, result_first, result_last, result_dest, result_index} = tag_pipe[4];
   assign sum_i = (result_first ? 44'sd0 : accumulator_i) + tree_i;
   assign sum_q = (result_first ? 44'sd0 : accumulator_q) + tree_q;
   assign sample_valid = sample >= 9'(FIRST_SAMPLE) && sample <= 9'(LAST_SAMPLE);
   assign pair_even = {sample - 9'(PAIR_LAG), 1'b0};
-  assign tap_new_i = saturate16(64'(tap_old_i) + 64'(sum_i >>> 11));
-  assign tap_new_q = saturate16(64'(tap_old_q) + 64'(sum_q >>> 11));
+  assign tap_new_i = saturate16(64'(tap_old_i) + 64'(accumulator_i >>> 11));
+  assign tap_new_q = saturate16(64'(tap_old_q) + 64'(accumulator_q >>> 11));
 
   always_comb begin
     tap_old_i = '0;
     tap_old_q = '0;
     for (int n = 0; n < 24; n++) begin
-      if (result_index == 5'(n)) begin
+      if (store_index == 5'(n)) begin
         tap_old_i = tap_i[n / 12][n % 12];
         tap_old_q = tap_q[n / 12][n % 12];
       end
     end
   end
 
+  // A finished sum is stored, and its result formed, in the cycle after its last addition.
   always_ff @(posedge clk) begin
+    if (reset) begin
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= result_valid && result_last;
+    end
+    store_dest <= result_dest;
+    store_index <= result_index;
     if (result_valid) begin
       accumulator_i <= sum_i;
       accumulator_q <= sum_q;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (clear_windows) begin
       error_new_i <= '0;
       error_new_q <= '0;
       back_new <= '0;
-    end else if (result_valid && result_last) begin
-      if (result_dest == DEST_EST) begin
-        error_new_i <= sample_valid ? 17'(signed'(rx_current[15:0])) - 17'(saturate16(64'(sum_i >>> 16))) : '0;
-        error_new_q <= sample_valid ? 17'(signed'(rx_current[31:16])) - 17'(saturate16(64'(sum_q >>> 16))) : '0;
+    end else if (store_valid) begin
+      if (store_dest == DEST_EST) begin
+        error_new_i <= sample_valid ? 17'(signed'(rx_current[15:0])) - 17'(saturate16(64'(accumulator_i >>> 16))) : '0;
+        error_new_q <= sample_valid ? 17'(signed'(rx_current[31:16])) - 17'(saturate16(64'(accumulator_q >>> 16))) : '0;
       end
-      if (result_dest == DEST_GR)
-        back_new <= saturate19(64'(sum_i >>> 12));
+      if (store_dest == DEST_GR)
+        back_new <= saturate19(64'(accumulator_i >>> 12));
       for (int p = 0; p < 2; p++) begin
         for (int t = 0; t < 2; t++) begin
-          if (result_dest == DEST_Y + 4'(2 * p + t)) begin
-            y_i[p][t] <= saturate18(64'(sum_i >>> 15));
-            y_q[p][t] <= saturate18(64'(sum_q >>> 15));
+          if (store_dest == DEST_Y + 4'(2 * p + t)) begin
+            y_i[p][t] <= saturate18(64'(accumulator_i >>> 15));
+            y_q[p][t] <= saturate18(64'(accumulator_q >>> 15));
           end
         end
-        if (result_dest == DEST_Q + 4'(p)) begin
+        if (store_dest == DEST_Q + 4'(p)) begin
           if (sample >= 9'(PAIR_LAG) && pair_even + 10'(p) >= 10'(FIRST_PAIR)) begin
-            q_i[p] <= saturate19(64'(sum_i >>> 12));
-            q_q[p] <= saturate19(64'(sum_q >>> 12));
+            q_i[p] <= saturate19(64'(accumulator_i >>> 12));
+            q_q[p] <= saturate19(64'(accumulator_q >>> 12));
           end else begin
             q_i[p] <= '0;
             q_q[p] <= '0;
@@ -617,9 +647,9 @@ module im2c_adapt #(
       coef_data <= '0;
     end else begin
       coef_write <= 1'b0;
-      if (result_valid && result_dest == DEST_TAP) begin
+      if (store_valid && store_dest == DEST_TAP) begin
         coef_write <= 1'b1;
-        coef_index <= 6'(result_index);
+        coef_index <= 6'(store_index);
         coef_data <= {tap_new_q, tap_new_i};
       end
       for (int k = 0; k < 12; k++) begin

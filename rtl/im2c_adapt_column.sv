@@ -7,7 +7,7 @@ module im2c_adapt_column #(
   input  logic               reset,
   input  logic               clear,            // zero every gradient accumulator
   input  logic               accumulate,       // add this product to the gradient of slot
-  input  logic               finish,           // take operand a from the gradient of slot
+  input  logic               finish,           // take operand a from the gradient of the last slot
   input  logic [3:0]         slot,
   input  logic signed [18:0] a_i,
   input  logic signed [18:0] a_q,
@@ -59,8 +59,12 @@ module im2c_adapt_column #(
     end
   end
 
-  assign narrow_i = saturate19(selected_i >>> GRADIENT_SHIFT);
-  assign narrow_q = saturate19(selected_q >>> GRADIENT_SHIFT);
+  // The slot is given one cycle ahead of finish, so the selection and the saturation have a
+  // cycle of their own.
+  always_ff @(posedge clk) begin
+    narrow_i <= saturate19(selected_i >>> GRADIENT_SHIFT);
+    narrow_q <= saturate19(selected_q >>> GRADIENT_SHIFT);
+  end
 
   // OPERANDS
   // Each multiplier has its own copy of its operands, which halves the fan-out of every bit.
