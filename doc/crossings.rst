@@ -65,11 +65,33 @@ ports on ``clk_core`` and is not a crossing.
 
 Every synchronizer output is a flop, and no synchronizer has a reset in the
 FIFOs (their ``reset`` port is tied low). The first stage of each feeds only
-the second. The crossing paths should be bounded in the constraints by
-``set_max_delay -ignore_clock_latency`` of one period of the faster of the
-two clocks (1111 ps for every FIFO), so that the skew between the bits of a
-pointer, and between a pointer and a flag, stays below one period of the
-receiving clock.
+the second. The sources of the crossing bits are registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source register (in each FIFO)
+     - synchronizer
+   * - ``u_write.write_gray``
+     - ``u_read.u_sync_write`` (with the drop toggle)
+   * - ``u_write.drop_toggle``
+     - ``u_read.u_sync_write``
+   * - ``u_read.read_gray``
+     - ``u_write.u_sync_read_gray``
+   * - ``u_write.u_flush.flag``, ``u_write.u_flush.ack``
+     - ``u_read.u_flush.u_sync``
+   * - ``u_read.u_flush.flag``, ``u_read.u_flush.ack``
+     - ``u_write.u_flush.u_sync``
+
+The FIFOs are ``u_ingress.u_tx_fifo``, ``u_ingress.u_rx_fifo`` and
+``u_egress.u_rx_fifo``. The drop toggle of the egress FIFO has no reader and
+is removed by synthesis.
+
+Each crossing path must be bounded by ``set_max_delay -ignore_clock_latency``
+of 1.0 ns, with its hold check cut. The bound keeps the skew between the bits
+of a Gray pointer below one ``clk_core`` period, and it keeps a pointer that
+was cleared one source cycle before its flag changed from arriving after the
+flag. Both are needed for the flush argument below.
 
 Two-clock FIFOs
 ---------------
@@ -296,3 +318,99 @@ RX period minus the setup time and the crossing delay bound. The egress
 pointer is therefore always taken at the second RX edge after the beat, and
 the latency is 7 cycles at every phase of the three clocks, against the
 limit of 10.
+
+Verification
+------------
+
+The unit benches are ``tb/unit/fifo_unit_tb.sv`` (with
+``tb/unit/fifo_unit_lane.sv``) and ``tb/unit/ingress_egress_unit_tb.sv``.
+``tb/unit/fifo_ingress_egress_unit.py`` builds them in Verilator under
+``build/cdc/unit`` and runs them. Every run ends with ``UNIT PASS`` or
+``UNIT FAIL``.
+
+The FIFO bench holds three FIFOs at the clock ratios of the design. The TX
+case is written on ``clk_tx`` and read on ``clk_core`` with the pacing of the
+ingress, the RX case is written on ``clk_rx`` and the egress case on
+``clk_core``. Every word carries a serial number, and the lanes check that
+words arrive uncorrupted, in order and without repeats, that no word arrives
+that was reported dropped or that was taken while the write side was in
+reset, that no word is delivered while the read side is in reset, and that
+no word from before a flush arrives after the read side has reported its
+end. Without resets every accepted word must arrive.
+
+The ingress and egress bench joins both units as the top does, with a
+stand-in kernel that answers some RX samples three cycles later. It checks
+every pair against u[j] = tx[j - delay] and the read count against the pair
+index, the zero pairs after each restart, the RX port indices, the select
+rule of the egress for every sample, the spacing of the pairs, the drops, the
+outputs during each reset, and the RX latency at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``traffic``
+     - 200 us at the full TX and RX rates, egress at 6% of the core cycles
+   * - ``overflow``
+     - each FIFO filled with reads held, then drained and refilled
+   * - ``reset_core``, ``reset_tx``, ``reset_rx``
+     - the reset alone at its minimum length, 40 to 60 times in traffic, with
+       a word in the first write cycle after the release edge
+   * - ``sweep_core``, ``sweep_tx``, ``sweep_rx``
+     - the reset asserted at every 250 ps from 3 cycles before to 3 periods
+       after the push of a lone word, on each FIFO that the reset touches
+   * - ``together``
+     - the three resets with random lengths, order and overlap, 40 times
+   * - ``power_up``
+     - traffic after the first reset, from random and all-ones flops
+   * - ``stream``
+     - delays 0, 127, 1, 64, 127 and 0, cancel switched at random
+   * - ``tx_overflow``
+     - ``clk_tx`` at 5 ns, faster than the pacing, so the TX FIFO drops
+   * - ``reset_core``, ``reset_tx``, ``reset_rx`` (ingress and egress)
+     - 30 resets at the minimum length in traffic, restarts with random delays
+
+Each run has a second build in which the synchronizer is replaced by
+``tb/unit/fifo_unit_sync_model.sv``. There, a bit that changed less than 300 ps
+before an edge is taken one edge late at random, bit by bit, as a metastable
+first stage may resolve. The benches also pass in the four-state simulator,
+where they check that no control output is unknown after reset.
+
+Results (26 runs, all passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - RX latency, every sample of every run
+     - 7 ``clk_rx`` cycles (limit 10)
+   * - closest pairs at the filter input, TX at 5 ns
+     - 6 ``clk_core`` cycles
+   * - FIFO depth seen by the overflow run
+     - 128, 64 and 64 words
+   * - reset positions swept
+     - 875 (core), 231 (TX) and 1092 (RX) for one seed
+
+``fifo_ingress_egress_unit.py --faults`` plants 37 faults, each in a copy of
+the RTL, and every one is caught by the check that it was aimed at. Examples
+are a pointer published before the macro write, a read side that keeps its
+pointer at a flush, a side that never acknowledges, drop toggles that stick,
+a write side that ignores its reset, reads swapped in order, a delay line off
+by one pair, a missing zero fill, a select that ignores the kernel, a bypass
+one cycle short and synchronizers four stages longer (latency 11). One more
+fault was run by hand in the four-state simulator: an acknowledgment register
+that is never reset, which the checks for unknown control outputs catch.
+
+Two faults that change only the order of events on one edge (pointers
+cleared on the same edge that raises the flag, and the word of the assertion
+edge published) were not caught, even with the synchronizer model. The read
+side drops its reads in flight when it sees a flag, so a pointer seen one
+edge early does no harm, and the benches cannot tell these designs from the
+correct one.
+
+Not covered here: the top-level interaction with the control unit's restarts,
+which the top-level bench checks, and timing of the crossing paths, which
+needs the constraints above and the layout.
+
