@@ -212,9 +212,10 @@ assertion edge on.
 Core reset alone
   The ingress and egress outputs are idle. The core sides of the TX, RX and
   egress FIFOs request a flush. The TX and RX sides stop when they see it,
-  so TX and RX beats that arrive from then on, and for two or three cycles of
-  their clock after the core release edge, are lost. ``rx_out`` stops after
-  the words already read have left.
+  so TX and RX beats that arrive from then on are lost, and so are those
+  taken in the first four cycles of their clock after the core release edge
+  (the unit bench measured 3 TX and 4 RX beats at the full rates).
+  ``rx_out`` stops after the words already read have left.
 
 TX reset alone
   The TX FIFO is flushed. The core side drops the pairs in flight and gives

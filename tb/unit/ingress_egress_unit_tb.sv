@@ -442,6 +442,38 @@ module ingress_egress_unit_tb;
   bit exact_tx = 1;     // no TX drop in this test, so read index and seq map one to one
   int next_delay = 0;
 
+  // Beats lost after a core release: the TX and RX sides resume once they see the core's flag
+  // drop, which is measured here in beats at the full port rates.
+  bit          resume_tx_pending = 0;
+  bit          resume_rx_pending = 0;
+  int unsigned release_tx_seq = 0;
+  int unsigned release_rx_index = 0;
+  int          resume_tx_lost_max = 0;
+  int          resume_rx_lost_max = 0;
+
+  always @(negedge core_reset) begin
+    if (core_reset_seen) begin
+      release_tx_seq = tx_seq;
+      release_rx_index = rx_port_index;
+      resume_tx_pending = 1;
+      resume_rx_pending = 1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    #250;
+    if (resume_rx_pending && rx_valid && rx_sent.exists(rx_index) && rx_index >= release_rx_index) begin
+      if (rx_index - release_rx_index > resume_rx_lost_max) resume_rx_lost_max = rx_index - release_rx_index;
+      resume_rx_pending = 0;
+    end
+    if (resume_tx_pending && pair_valid && pair_data != 64'd0 && pair_j == line_delay && line_known == 0) begin
+      int unsigned first;
+      first = pair_data[31:0] - (pair_j == 0 ? pair_read_count : pair_c0);
+      if (first >= release_tx_seq && first - release_tx_seq > resume_tx_lost_max) resume_tx_lost_max = first - release_tx_seq;
+      resume_tx_pending = 0;
+    end
+  end
+
   // Restart as the control unit would: after each TX or RX flush, and when the test asks.
   task automatic do_restart(int new_delay);
     @(posedge clk_core);
@@ -628,6 +660,9 @@ module ingress_egress_unit_tb;
     $display("RX beats %0d, in core %0d, out %0d; drops %0d and %0d; flush events TX %0d RX %0d egress %0d",
              rx_pushes, rx_reads, rx_outs, rx_drops, egress_drops, tx_events, rx_events, egress_events);
     $display("rx_latency_cycles min %0d max %0d", latency_min, latency_max);
+    if (test == "reset_core") begin
+      $display("beats lost after a core release: TX %0d, RX %0d at most", resume_tx_lost_max, resume_rx_lost_max);
+    end
     if (latency_max > 10) fail("RX latency over 10 cycles");
     if (errors == 0) begin
       $display("UNIT PASS ingress_egress test=%s seed=%0d", test, seed);
