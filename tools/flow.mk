@@ -22,3 +22,19 @@ endef
 # PLACE AND ROUTE
 # The layout tool takes OpenROAD's command line, so the stock flow runs on it unchanged.
 PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
+
+# EQUIVALENCE
+# The reference is the RTL without the scan outputs, which the RTL ties low and the layout
+# stitches; scan_en is held at 0 and the three clocks are checked without the pulse rule.
+# eqcheck refuses links in its paths and inputs in its own folder, so it runs in the resolved
+# folder with the inputs one level below.
+define equiv_run
+@echo "equivalence in $(1)"
+cd $$(realpath $(1)) && $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(foreach lib,$(EQUIV_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+  -G COLUMNS=$(COLUMNS) --ignore-assertions --remove-port scan_out --findings in/ref.found -o in/ref.v \
+  $(RTL_SOURCES) > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
+cp -r $(SYNTH_DIR)/stages $$(realpath $(1))/in/stages
+EQUIV_THREADS=$(THREADS) tclsh $(DESIGN_ROOT)/tools/equiv_prepare.tcl $$(realpath $(1)) $(2) "$(EQUIV_LIBS) $(SYNTH_MACRO_LIBS)"
+cd $$(realpath $(1)) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; \
+  status=$$?; tail -5 eqcheck.out; exit $$status
+endef
