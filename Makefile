@@ -19,7 +19,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   SYNTH_NETLIST_FILES=$(NETLIST) VERILOG_FILES=$(NETLIST)
 
-.PHONY: all synth floorplan global_place place image columns column_run clean FORCE
+EQUIV_DIR := $(BUILD)/equiv
+
+.PHONY: all synth floorplan global_place place image equiv columns column_run clean FORCE
 all: place image
 
 # CONTENT STAMPS
@@ -37,11 +39,13 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SYNTH_DIR)/synchronizers.txt $(FUNC_SDC) flow/c
   flow/scan_common.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/setrc.tcl
 GLOBAL_PLACE_INPUTS := $(FLOORPLAN_ODB) flow/scan_stitch.tcl flow/config.mk
 PLACE_INPUTS := $(GLOBAL_PLACE_ODB) flow/place_report.tcl flow/config.mk
+EQUIV_INPUTS := $(GLOBAL_PLACE_ODB) $(NETLIST) $(RTL_SOURCES) flow/write_netlist.tcl tools/equiv_prepare.tcl tools/flow.mk
 
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),COLUMNS=$(COLUMNS) $(TOOL_VERSIONS)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS)))
 $(eval $(call content_stamp,global_place,$(GLOBAL_PLACE_INPUTS),$(TOOL_VERSIONS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,equiv,$(EQUIV_INPUTS),COLUMNS=$(COLUMNS) $(TOOL_VERSIONS)))
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -66,6 +70,16 @@ place: $(PLACED_DEF)
 $(PLACE_ODB) $(PLACED_DEF) &: $(STAMPS)/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS)/placed.def $(PLACED_DEF)
+
+# EQUIVALENCE
+# The last netlist of the flow that CI runs, after global placement with the chains stitched,
+# against the RTL.
+equiv: $(EQUIV_DIR)/passed
+$(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	env NETLIST_ODB=$(GLOBAL_PLACE_ODB) NETLIST_OUT=$(EQUIV_DIR)/placed.v $(PNR_RUN) flow/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log
+	$(call equiv_run,$(EQUIV_DIR),$(EQUIV_DIR)/placed.v)
+	touch $@
 
 # The picture is drawn at a row height a pixel and then reduced to a small file.
 image: $(LAYOUT_IMAGE)

@@ -29,6 +29,15 @@ export GDS_ALLOW_EMPTY = fake.*
 # (DFFHQx4, DFFLQ, DFFASRHQN), latches, and negative-edge scan flops.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
 
+# Standard cells of every threshold that the layout may use, at SS
+FLOW_CELL_LIBS = $(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_*.lib.gz) \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz) \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_*.lib.gz) \
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_*.lib.gz) \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+EQUIV_LIBS = $(FLOW_CELL_LIBS)
+
 # SYNTHESIS
 # Synthesis also leaves out the scan flops, which the floorplan swaps in, and every SLVT cell.
 SYNTH_VTS = RVT LVT
