@@ -85,9 +85,9 @@ Findings of the first review
        not counted. A radix-2 divider gives 25,200 cycles, over 24,576, and six
        columns give 106,950 column-cycles, over 98,304.
      - medium
-     - 19 x 19 columns, a reciprocal by table and two Newton steps, the RLS
-       chain scheduled cycle by cycle, and the chain shortened before five or
-       six columns are chosen.
+     - 19 x 19 multipliers, a reciprocal by table and two Newton steps, and
+       the RLS chain run beside the columns, one sample a slot, so an update
+       takes 15,502 to 16,494 cycles at every ``COLUMNS`` from 2 to 6.
      - ``workload`` (``FIGURE update_column_cycles``); ``adapt_edges``
    * - R8
      - With the gates at 180 ps, the ICG and three buffer levels of the
