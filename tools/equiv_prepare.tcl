@@ -1,13 +1,10 @@
-# EQUIVALENCE JOB
-# Usage: tclsh equiv_prepare.tcl FOLDER NETLIST STD_LIBS
-# Writes the netlist copy without the scan outputs and the job file; the inputs lie one folder
-# below the job, as eqcheck wants.
 lassign $argv folder netlist libraries
 
 set in [open $netlist]
 set text [read $in]
 close $in
 
+# NETLIST WITHOUT SCAN OUTPUTS
 # The reference has no scan outputs (removed before they are stitched), so the copy loses them
 # too: the port leaves the module header and its declaration becomes a wire.
 regsub {,\s*scan_out\s*\)\s*;} $text ");" text
@@ -20,6 +17,7 @@ set out [open $folder/in/netlist.v w]
 puts -nonewline $out $text
 close $out
 
+# JOB
 # An x that the reference holds (reads past the end of an array, undriven bits) may take any
 # value in the netlist, so the job then treats it as a don't-care.
 set golden_x free
