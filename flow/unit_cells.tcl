@@ -1,4 +1,4 @@
-# Cells and flops per top-level unit of a flat netlist whose instance names keep the unit path.
+# NETLIST
 set netlist [lindex $argv 0]
 set in [open $netlist]
 set text [read $in]

@@ -1,6 +1,5 @@
-# Picture of a placed or routed DEF, drawn without a display: cells, macros and pins, with the
-# supply grid and signal wires left out. Cells under about one pixel are not drawn, so the
-# resolution stays near a row height per pixel.
+# Cells under about one pixel are not drawn, so the resolution stays near a row height per
+# pixel; the supply grid and the wires are left out.
 foreach lef $::env(LAYOUT_LEFS) { read_lef $lef }
 read_def $::env(LAYOUT_DEF)
 set options {}

@@ -1,4 +1,4 @@
-# Utilization of the core: standard cells, taps and macros over the core area.
+# CELLS, TAPS AND MACROS OVER THE CORE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -1,4 +1,4 @@
-# Share of cells by threshold; fails above the SLVT limit of the specification (32% of cells).
+# CELLS BY THRESHOLD
 set block [ord::get_db_block]
 set counts [dict create R 0 L 0 SL 0 other 0]
 set total 0
@@ -17,4 +17,5 @@ if { [info exists ::env(REPORTS_DIR)] } {
   puts $out $report
   close $out
 }
+# The specification allows at most 32% of cells in SLVT.
 if { $slvt_share > 32.0 } { error "SLVT share [format %.2f $slvt_share]% is over the limit of 32%" }
