@@ -54,15 +54,24 @@ out to 20 and then to 15 loads across the column before an AND5 chain
 selects the operand. It is the first candidate to fail once the tree adds
 skew, and registering the operand select one cycle earlier would remove it.
 
-Early sign-off
---------------
+Checks
+------
 
-``signoff run signoff/im2c.toml --early build/flow/placed.def`` gave SIGNOFF
-PARTIAL with lock, placement (taps, on all 98,631 cells), constrained, sdc
-and exceptions passing, in 4 minutes 31 seconds.
+- ``signoff run signoff/im2c.toml --early build/flow/placed.def`` gave SIGNOFF
+  PARTIAL with lock, placement (taps, on all 98,631 cells), constrained, sdc
+  and exceptions passing, in 4 minutes 8 seconds.
+- ``make equiv`` proved the netlist after global placement, with the chains
+  stitched and ``scan_en`` held at 0, equivalent to the RTL in 50 seconds.
+- ``scripts/check_floorplan.py`` on the placed DEF: FLOORPLAN CHECK PASS, 0
+  misses in 162 items.
+- The threshold check (``scripts/vt_share.tcl``) was seen to fail on this
+  database with 40,000 RVT cells swapped to SLVT (42.46%).
+- A clean clone with an empty ``build/`` reached global placement with
+  ``make global_place`` in 1 minute 7 seconds, and a second call with the
+  files touched but unchanged ran nothing.
 
 Not checked
 -----------
 
 Hold at the fast corner, the clock tree, routing, DRC and the IR drop were not
-run. The equivalence check of this netlist has not been run yet.
+run. The scan shift simulation through the chains does not exist yet.
