@@ -228,8 +228,6 @@ class Im2c:
                     if new_control & bit and not control & bit:
                         history[t] = [zero] * TAPS
                         fresh[t] = 0
-                if not new_control & ADAPT:
-                    capture = None
                 control = new_control
                 self.registers[CONTROL] = control
             streaming = control & (TX0_ON | TX1_ON) and control & (CANCEL | ADAPT)
