@@ -38,7 +38,7 @@ SYNTH_INPUTS := $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT_FILE) flow/config.mk t
 FLOORPLAN_INPUTS := $(NETLIST) $(SYNTH_DIR)/synchronizers.txt $(FUNC_SDC) flow/config.mk flow/floorplan.tcl \
   flow/scan_common.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/setrc.tcl
 GLOBAL_PLACE_INPUTS := $(FLOORPLAN_ODB) flow/scan_stitch.tcl flow/config.mk
-PLACE_INPUTS := $(GLOBAL_PLACE_ODB) flow/place_report.tcl flow/config.mk
+PLACE_INPUTS := $(GLOBAL_PLACE_ODB) flow/place_repair.tcl flow/place_report.tcl flow/config.mk
 EQUIV_INPUTS := $(GLOBAL_PLACE_ODB) $(NETLIST) $(RTL_SOURCES) flow/write_netlist.tcl tools/equiv_prepare.tcl tools/flow.mk
 
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),COLUMNS=$(COLUMNS) $(TOOL_VERSIONS)))

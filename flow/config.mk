@@ -74,6 +74,7 @@ export SKIP_REPAIR_TIE_FANOUT = 0
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(DESIGN_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_ROOT)/flow/place_report.tcl
 export SCAN_CHAINS = 8
 export PLACE_DENSITY = 0.64

@@ -39,3 +39,13 @@ buffers, macros excluded.
      - 0.0999
      - not routed
      - 15,182.5
+   * - `r03 <r03_place_repair.rst>`_
+     - befdb42
+     - 2
+     - detailed placement, setup repair
+     - +21.7 / +3143.6 / +8398.3
+     - 0
+     - +16.4
+     - 0.0993
+     - not routed
+     - 15,629.8
