@@ -237,7 +237,10 @@ Placement
 ---------
 
 Global placement is timing-driven and routability-driven at a target
-density of 0.64, with the functional SDC. The clocks are still ideal at this
+density of 0.64, with the functional SDC. After the placer's design repair,
+a setup repair sizes, buffers and swaps thresholds on the short paths before
+the cells are legalized; SLVT cells come only from these swaps, since
+synthesis uses RVT and LVT alone. The clocks are still ideal at this
 stage, so the placed timing has the SDC's uncertainty, the 5% derates and the
 port budgets, but no clock skew or insertion delay. The placed figures are in
 ``runs/``.
