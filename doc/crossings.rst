@@ -371,6 +371,9 @@ outputs during each reset, and the RX latency at the ports.
      - ``clk_tx`` at 5 ns, faster than the pacing, so the TX FIFO drops
    * - ``reset_core``, ``reset_tx``, ``reset_rx`` (ingress and egress)
      - 30 resets at the minimum length in traffic, restarts with random delays
+   * - ``together`` (ingress and egress)
+     - 20 rounds of the three resets, overlapping, each at its minimum length
+       or up to twice it
 
 Each run has a second build in which the synchronizer is replaced by
 ``tb/unit/fifo_unit_sync_model.sv``. There, a bit that changed less than 300 ps
@@ -378,7 +381,7 @@ before an edge is taken one edge late at random, bit by bit, as a metastable
 first stage may resolve. The benches also pass in the four-state simulator,
 where they check that no control output is unknown after reset.
 
-Results (26 runs, all passed):
+Results (28 runs, all passed):
 
 .. list-table::
    :header-rows: 1

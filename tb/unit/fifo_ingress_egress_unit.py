@@ -49,6 +49,7 @@ RUNS = [
     ("ie", "+test=reset_core +seed=3"),
     ("ie", "+test=reset_tx +seed=4"),
     ("ie", "+test=reset_rx +seed=5"),
+    ("ie", "+test=together +seed=11"),
     ("ie_random", "+test=stream +seed=6 +verilator+rand+reset+2 +verilator+seed+6"),
     ("fifo_jitter", "+test=traffic +seed=12"),
     ("fifo_jitter", "+test=sweep_core +seed=13"),
@@ -59,6 +60,7 @@ RUNS = [
     ("ie_jitter", "+test=reset_core +seed=8"),
     ("ie_jitter", "+test=reset_tx +seed=9"),
     ("ie_jitter", "+test=reset_rx +seed=10"),
+    ("ie_jitter", "+test=together +seed=12"),
 ]
 
 # name, file, text, replacement, bench, plusargs, messages that the failing run must print

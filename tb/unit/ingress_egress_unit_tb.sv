@@ -533,8 +533,13 @@ module ingress_egress_unit_tb;
     tx_base = 0;
     tx_pending_base = 0;
   end
+  // With the core in reset, or just released, the TX side resumes later than its own release.
+  time core_release_time = 0;
+  always @(negedge core_reset) begin
+    core_release_time = $time;
+  end
   always @(negedge tx_reset) begin
-    tx_pending_base = 1;
+    tx_pending_base = !core_reset && $time - core_release_time > 100_000;
   end
   always @(posedge core_reset) begin
     tx_base = 0;
@@ -650,6 +655,32 @@ module ingress_egress_unit_tb;
           if (which == 0) begin
             do_restart(next_delay);
           end
+        end
+        stop_streams();
+      end
+      // The three resets at their minimum lengths or longer, in random order and overlap.
+      "together": begin
+        start_streams();
+        exact = 0;
+        repeat (20) begin
+          #($urandom_range(20 * RX_PS, 60 * RX_PS));
+          next_delay = $urandom_range(127);
+          fork
+            begin
+              #($urandom_range(4 * RX_PS));
+              pulse_reset(0, CORE_RESET_CYCLES + $urandom_range(64));
+            end
+            begin
+              #($urandom_range(4 * RX_PS));
+              pulse_reset(1, TX_RESET_CYCLES + $urandom_range(8));
+            end
+            begin
+              #($urandom_range(4 * RX_PS));
+              pulse_reset(2, RX_RESET_CYCLES + $urandom_range(4));
+            end
+          join
+          #(40 * RX_PS);
+          do_restart(next_delay);
         end
         stop_streams();
       end
