@@ -1,5 +1,5 @@
 // Top level of the IM2 canceller: clock gates, reset synchronizers and the units.
-module im2c #(parameter int COLUMNS = 4) (
+module im2c #(parameter int COLUMNS = 2) (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        clk_tx,
