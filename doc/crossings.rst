@@ -3,7 +3,7 @@ Clock-domain crossings
 
 The block has three asynchronous clocks: ``clk_core`` (1111 ps), ``clk_tx``
 (8138 ps) and ``clk_rx`` (16276 ps). Data crosses between them only through
-four two-clock FIFOs, each built on a two-clock register-file macro. Every
+three two-clock FIFOs, each built on a two-clock register-file macro. Every
 other signal that crosses is a bit of a Gray-coded pointer, a flush flag, a
 flush acknowledgment or a drop toggle, and each passes a two-flop
 synchronizer (``im2c_sync``). The raw reset pins pass ``im2c_reset_sync``.
@@ -181,11 +181,12 @@ to the far request). The steps for a reset of one side are:
    and starts transferring again. The first side raises no new flag before
    it has seen that acknowledgment low.
 
-Each pointer is cleared at least one cycle of its own clock before the flag
-or acknowledgment that releases the far side changes, and the far side only
-looks at the pointer again after that flag has passed its synchronizer. The
-far side therefore never reads a pointer in the middle of its jump to 0, and
-no stale entry can be replayed. A side in reset answers no request, and each
+The requesting side clears its pointers at least one cycle before its flag
+drops, and the far side looks at them again only after the drop has passed
+its synchronizer. The far side clears its pointers on the edge that raises
+its acknowledgment, and the requesting side looks at them one edge after the
+acknowledgment has passed its synchronizer. Neither side therefore reads a
+pointer in the middle of its jump to 0, and no stale entry can be replayed. A side in reset answers no request, and each
 side returns to a legal state from any power-up value once its reset has been
 asserted with the far acknowledgment low.
 
@@ -288,37 +289,31 @@ at ``rx_in`` to the edge at which the receiver takes it from ``rx_out``.
 .. list-table::
    :header-rows: 1
 
-   * - stage
-     - clock
-     - cycles
-   * - input and macro write registers of the RX FIFO
-     - ``clk_rx``
-     - 1
-   * - macro write and ``write_gray``
-     - ``clk_rx``
-     - (in the next cycle)
-   * - RX FIFO crossing, read and landing (5 or 6 core cycles)
-     - ``clk_core``
-     - 6.7 ns or less
-   * - bypass delay or kernel (3), select and egress write registers (1),
-       macro write and ``write_gray`` (1)
-     - ``clk_core``
-     - 5.6 ns
-   * - egress pointer synchronizer
-     - ``clk_rx``
-     - 2
-   * - pop, macro read, landing and output register
-     - ``clk_rx``
-     - 3
-   * - receiver takes the beat
-     - ``clk_rx``
-     - 1
+   * - ``clk_rx`` edge
+     - what happens
+   * - 0
+     - the beat is taken into the write registers of the RX FIFO
+   * - 1
+     - macro write and ``write_gray`` of the RX FIFO
+   * - between 1 and 2
+     - in ``clk_core``: synchronizer, pop, macro read and landing (5 or 6
+       cycles), bypass delay or kernel (3), select into the egress write
+       registers (1), macro write and ``write_gray`` (1)
+   * - 2 and 3
+     - egress pointer synchronizer
+   * - 4
+     - pop into the macro read registers
+   * - 5
+     - macro read
+   * - 6
+     - landing register, ``rx_out_tvalid`` rises
+   * - 7
+     - the receiver takes the beat
 
 The core part takes at most 11 core cycles (12.2 ns), which is less than one
 RX period minus the setup time and the crossing delay bound. The egress
-pointer is therefore always taken at the second RX edge after the beat, and
-the latency is 7 cycles at every phase of the three clocks, against the
-limit of 10.
+pointer is therefore always taken at edge 2, and the latency is 7 cycles at
+every phase of the three clocks, against the limit of 10.
 
 Verification
 ------------
