@@ -1,0 +1,10 @@
+KIT = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram_256x128.lef
+export FLOORPLAN_UTILIZATION = 70
+export FLOORPLAN_ASPECT = 3
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M9
+export SCAN_CHAINS = 8
