@@ -64,7 +64,7 @@ The delay line (``u_ingress/u_delay/u_ram``) uses a two-clock macro with both
 ports on ``clk_core`` and is not a crossing.
 
 Every synchronizer output is a flop, and no synchronizer has a reset in the
-FIFOs (their ``reset`` port is tied low). The first stage of each feeds only
+FIFOs (they are built with ``RESETTABLE`` = 0). The first stage of each feeds only
 the second. The sources of the crossing bits are registers:
 
 .. list-table::

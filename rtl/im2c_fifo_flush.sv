@@ -21,7 +21,8 @@ module im2c_fifo_flush (
   // They are never reset, so that an acknowledgment from before our own reset stays visible
   // and is not taken for the answer to a new request.
   im2c_sync #(
-    .WIDTH (2)
+    .WIDTH      (2),
+    .RESETTABLE (1'b0)
   ) u_sync (
     .clk   (clk),
     .reset (1'b0),

@@ -50,7 +50,8 @@ module im2c_fifo_read_side #(
   );
 
   im2c_sync #(
-    .WIDTH (ADDR_WIDTH + 2)
+    .WIDTH      (ADDR_WIDTH + 2),
+    .RESETTABLE (1'b0)
   ) u_sync_write (
     .clk   (clk),
     .reset (1'b0),

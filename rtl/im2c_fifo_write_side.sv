@@ -46,7 +46,8 @@ module im2c_fifo_write_side #(
   );
 
   im2c_sync #(
-    .WIDTH (ADDR_WIDTH + 1)
+    .WIDTH      (ADDR_WIDTH + 1),
+    .RESETTABLE (1'b0)
   ) u_sync_read_gray (
     .clk   (clk),
     .reset (1'b0),

@@ -115,9 +115,11 @@ FAULTS = [
     ("egress_slow", "rtl/im2c_egress.sv", ".pop_enable        (1'b1),",
      ".pop_enable        (!rx_out_tvalid),", "ie", "+test=stream +seed=1", "was due"),
     ("long_synchronizers", "rtl/im2c_sync.sv",
-     ("logic [WIDTH-1:0] meta_q;", "q <= meta_q;"),
+     ("logic [WIDTH-1:0] meta_q;", "  end else begin : g_plain\n    always_ff @(posedge clk) begin\n"
+      "      meta_q <= d;\n      q <= meta_q;"),
      ("logic [WIDTH-1:0] meta_q;\n  logic [WIDTH-1:0] extra_q [4];",
-      "extra_q[0] <= meta_q;\n      extra_q[1] <= extra_q[0];\n      extra_q[2] <= extra_q[1];\n"
+      "  end else begin : g_plain\n    always_ff @(posedge clk) begin\n      meta_q <= d;\n"
+      "      extra_q[0] <= meta_q;\n      extra_q[1] <= extra_q[0];\n      extra_q[2] <= extra_q[1];\n"
       "      extra_q[3] <= extra_q[2];\n      q <= extra_q[3];"),
      "ie", "+test=stream +seed=1", "latency over 10"),
     ("egress_stuck", "rtl/im2c_egress.sv", ".pop_enable        (1'b1),",

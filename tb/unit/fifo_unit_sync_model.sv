@@ -3,7 +3,8 @@
 // Simulation model of im2c_sync in which a bit that changed close before a clock edge may be
 // taken one edge late, as a metastable first stage would resolve.
 module im2c_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH      = 1,
+  parameter bit RESETTABLE = 1'b1
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -33,7 +34,7 @@ module im2c_sync #(
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (RESETTABLE && reset) begin
       meta_q <= '0;
       q <= '0;
     end else begin
