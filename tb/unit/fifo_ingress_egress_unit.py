@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Build and run the FIFO and ingress/egress unit benches in Verilator, or plant faults in a copy
-of the RTL and check that the benches catch each one (--faults)."""
+of the RTL and check that the benches catch each one (--faults). --files prints the top and the
+files of one bench, for other simulators."""
 
 import argparse
 import os
@@ -236,6 +237,11 @@ if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("--faults", action="store_true")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--files", choices=sorted(BENCHES), help="print a bench's top and files, and stop")
     arguments = parser.parse_args()
+    if arguments.files:
+        top, files = BENCHES[arguments.files]
+        print("\n".join([top] + files))
+        sys.exit(0)
     ok = fault_runs(arguments.threads) if arguments.faults else bench_runs(arguments.threads)
     sys.exit(0 if ok else 1)
