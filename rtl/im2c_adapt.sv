@@ -66,26 +66,26 @@ module im2c_adapt #(
 
   typedef enum logic [2:0] {IDLE, PRIME, SLOT, FINISH} state_t;
 
-  function automatic logic signed [15:0] saturate16(input logic signed [63:0] value);
-    if (value > 64'sd32767)
+  function automatic logic signed [15:0] saturate16(input logic signed [47:0] value);
+    if (value > 48'sd32767)
       return 16'sd32767;
-    if (value < -64'sd32768)
+    if (value < -48'sd32768)
       return -16'sd32768;
     return value[15:0];
   endfunction
 
-  function automatic logic signed [17:0] saturate18(input logic signed [63:0] value);
-    if (value > 64'sd131071)
+  function automatic logic signed [17:0] saturate18(input logic signed [47:0] value);
+    if (value > 48'sd131071)
       return 18'sd131071;
-    if (value < -64'sd131072)
+    if (value < -48'sd131072)
       return -18'sd131072;
     return value[17:0];
   endfunction
 
-  function automatic logic signed [18:0] saturate19(input logic signed [63:0] value);
-    if (value > 64'sd262143)
+  function automatic logic signed [18:0] saturate19(input logic signed [47:0] value);
+    if (value > 48'sd262143)
       return 19'sd262143;
-    if (value < -64'sd262144)
+    if (value < -48'sd262144)
       return -19'sd262144;
     return value[18:0];
   endfunction
@@ -154,15 +154,28 @@ module im2c_adapt #(
   logic shift_windows;
   logic clear_windows;
   logic slot_last;
+  logic prime_last;
 
-  logic rls_idle;
+  logic rls_idle_next;
   logic rls_begin;
   logic [12*18-1:0] rls_weights;
 
   assign rx_fetch = sample + 9'd1 <= 9'(LAST_SAMPLE);
   assign tx_fetch = sample >= 9'(PAIR_LAG - 1) && sample - 9'(PAIR_LAG - 1) <= 9'(LAST_SAMPLE);
-  assign slot_last = state == SLOT && cycle >= 7'(SLOT_END) && rls_idle;
-  assign shift_windows = slot_last || (state == PRIME && cycle >= 7'd5 && rls_idle);
+  assign shift_windows = slot_last || prime_last;
+
+  // SLOT END
+  // The end of a slot is found a cycle ahead from the engine's next idle state, so that the
+  // window shift, which enables some 1,300 registers, starts at a register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_last <= 1'b0;
+      prime_last <= 1'b0;
+    end else begin
+      slot_last <= state == SLOT && !slot_last && cycle + 7'd1 >= 7'(SLOT_END) && rls_idle_next;
+      prime_last <= state == PRIME && !prime_last && cycle + 7'd1 >= 7'd5 && rls_idle_next;
+    end
+  end
   assign clear_windows = state == PRIME && cycle == 7'd0;
 
   // READ REQUESTS
@@ -546,8 +559,8 @@ module im2c_adapt #(
   assign sum_q = (result_first ? 44'sd0 : accumulator_q) + tree_q;
   assign sample_valid = sample >= 9'(FIRST_SAMPLE) && sample <= 9'(LAST_SAMPLE);
   assign pair_even = {sample - 9'(PAIR_LAG), 1'b0};
-  assign tap_new_i = saturate16(64'(tap_old_i) + 64'(accumulator_i >>> 11));
-  assign tap_new_q = saturate16(64'(tap_old_q) + 64'(accumulator_q >>> 11));
+  assign tap_new_i = saturate16(48'(tap_old_i) + 48'(accumulator_i >>> 11));
+  assign tap_new_q = saturate16(48'(tap_old_q) + 48'(accumulator_q >>> 11));
 
   always_comb begin
     tap_old_i = '0;
@@ -582,22 +595,22 @@ module im2c_adapt #(
       back_new <= '0;
     end else if (store_valid) begin
       if (store_dest == DEST_EST) begin
-        error_new_i <= sample_valid ? 17'(signed'(rx_current[15:0])) - 17'(saturate16(64'(accumulator_i >>> 16))) : '0;
-        error_new_q <= sample_valid ? 17'(signed'(rx_current[31:16])) - 17'(saturate16(64'(accumulator_q >>> 16))) : '0;
+        error_new_i <= sample_valid ? 17'(signed'(rx_current[15:0])) - 17'(saturate16(48'(accumulator_i >>> 16))) : '0;
+        error_new_q <= sample_valid ? 17'(signed'(rx_current[31:16])) - 17'(saturate16(48'(accumulator_q >>> 16))) : '0;
       end
       if (store_dest == DEST_GR)
-        back_new <= saturate19(64'(accumulator_i >>> 12));
+        back_new <= saturate19(48'(accumulator_i >>> 12));
       for (int p = 0; p < 2; p++) begin
         for (int t = 0; t < 2; t++) begin
           if (store_dest == DEST_Y + 4'(2 * p + t)) begin
-            y_i[p][t] <= saturate18(64'(accumulator_i >>> 15));
-            y_q[p][t] <= saturate18(64'(accumulator_q >>> 15));
+            y_i[p][t] <= saturate18(48'(accumulator_i >>> 15));
+            y_q[p][t] <= saturate18(48'(accumulator_q >>> 15));
           end
         end
         if (store_dest == DEST_Q + 4'(p)) begin
           if (sample >= 9'(PAIR_LAG) && pair_even + 10'(p) >= 10'(FIRST_PAIR)) begin
-            q_i[p] <= saturate19(64'(accumulator_i >>> 12));
-            q_q[p] <= saturate19(64'(accumulator_q >>> 12));
+            q_i[p] <= saturate19(48'(accumulator_i >>> 12));
+            q_q[p] <= saturate19(48'(accumulator_q >>> 12));
           end else begin
             q_i[p] <= '0;
             q_q[p] <= '0;
@@ -608,12 +621,22 @@ module im2c_adapt #(
   end
 
   // FILTER SUM AND HALF-BAND TRANSPOSE
+  // The three older terms only change at a slot boundary, so their sum is formed in registers
+  // over two cycles and the newest term is subtracted after it.
+  logic signed [23:0] transpose_pair;
+  logic signed [23:0] transpose_older;
+  logic signed [23:0] transpose_odd;
+
+  assign transpose_odd = transpose_older - 24'(back_new);
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       s_i[p] <= 19'(y_i[p][0]) + 19'(y_i[p][1]);
       s_q[p] <= 19'(y_q[p][0]) + 19'(y_q[p][1]);
     end
-    scale_odd <= saturate19((9 * (64'(back[2]) + 64'(back[3])) - 64'(back[1]) - 64'(back_new)) >>> 4);
+    transpose_pair <= 24'(back[2]) + 24'(back[3]);
+    transpose_older <= 24'sd9 * transpose_pair - 24'(back[1]);
+    scale_odd <= saturate19(48'(transpose_odd >>> 4));
   end
 
   // RLS
@@ -634,7 +657,7 @@ module im2c_adapt #(
     .sample_enable (sample_valid),
     .regressor     (rls_regressor),
     .rx_sample     (rx_current),
-    .idle          (rls_idle),
+    .idle_next     (rls_idle_next),
     .weights       (rls_weights),
     .reset_event   (rls_reset_event)
   );

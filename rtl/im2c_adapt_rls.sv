@@ -10,7 +10,7 @@ module im2c_adapt_rls (
   input  logic             sample_enable,    // the slot carries a sample with a full regressor
   input  logic [6*18-1:0]  regressor,        // r[n - j] at [18j+17:18j], held for the slot
   input  logic [31:0]      rx_sample,        // held for the slot
-  output logic             idle,
+  output logic             idle_next,        // no sample and no start in the next cycle
   output logic [12*18-1:0] weights,
   output logic             reset_event
 );
@@ -41,34 +41,34 @@ module im2c_adapt_rls (
     return term_row(t) + t - term_index(term_row(t), term_row(t));
   endfunction
 
-  function automatic logic fits19(input logic signed [63:0] value);
-    return value >= -64'sd262144 && value <= 64'sd262143;
+  function automatic logic fits19(input logic signed [47:0] value);
+    return value >= -48'sd262144 && value <= 48'sd262143;
   endfunction
 
-  function automatic logic fits36(input logic signed [63:0] value);
-    return value >= -64'sh8_0000_0000 && value <= 64'sh7_FFFF_FFFF;
+  function automatic logic fits36(input logic signed [47:0] value);
+    return value >= -48'sh8_0000_0000 && value <= 48'sh7_FFFF_FFFF;
   endfunction
 
-  function automatic logic signed [18:0] saturate19(input logic signed [63:0] value);
-    if (value > 64'sd262143)
+  function automatic logic signed [18:0] saturate19(input logic signed [47:0] value);
+    if (value > 48'sd262143)
       return 19'sd262143;
-    if (value < -64'sd262144)
+    if (value < -48'sd262144)
       return -19'sd262144;
     return value[18:0];
   endfunction
 
-  function automatic logic signed [17:0] saturate18(input logic signed [63:0] value);
-    if (value > 64'sd131071)
+  function automatic logic signed [17:0] saturate18(input logic signed [47:0] value);
+    if (value > 48'sd131071)
       return 18'sd131071;
-    if (value < -64'sd131072)
+    if (value < -48'sd131072)
       return -18'sd131072;
     return value[17:0];
   endfunction
 
-  function automatic logic signed [15:0] saturate16(input logic signed [63:0] value);
-    if (value > 64'sd32767)
+  function automatic logic signed [15:0] saturate16(input logic signed [47:0] value);
+    if (value > 48'sd32767)
       return 16'sd32767;
-    if (value < -64'sd32768)
+    if (value < -48'sd32768)
       return -16'sd32768;
     return value[15:0];
   endfunction
@@ -85,6 +85,7 @@ module im2c_adapt_rls (
   logic               running;
   logic               starting;
   logic [5:0]         step;
+  logic [63:0]        step_at;         // one-hot copy of step
 
   logic signed [17:0] x [6];
   logic signed [15:0] rx_i;
@@ -131,7 +132,9 @@ module im2c_adapt_rls (
     assign weights[18*(k+6) +: 18] = weight_q[k];
   end
 
-  assign idle = !running && !starting;
+  assign idle_next = !(sample_start && sample_enable) && !begin_update
+                     && !(running && !step_at[57] && !(step_at[41] && early_overflow))
+                     && !(starting && !reciprocal_done);
 
   // MULTIPLIERS
   for (genvar m = 0; m < 6; m++) begin : g_multiplier
@@ -148,7 +151,7 @@ module im2c_adapt_rls (
     .shift (reciprocal_shift)
   );
 
-  assign reciprocal_start = begin_update || (running && step == 6'd21);
+  assign reciprocal_start = begin_update || (running && step_at[21]);
   assign reciprocal_value = begin_update ? 40'(forget < 18'h20000 ? 18'h20000 : forget) : alpha;
 
   // OPERANDS
@@ -159,7 +162,7 @@ module im2c_adapt_rls (
       entry = '0;
       next_a[m] = '0;
       next_b[m] = '0;
-      if (step <= 6'd11) begin
+      if (|step_at[11:0]) begin
         for (int j = 0; j < 6; j++) begin
           if (step[3:1] == 3'(j)) begin
             entry = p[term_index(m, j)];
@@ -167,34 +170,34 @@ module im2c_adapt_rls (
           end
         end
         next_a[m] = step[0] ? 19'({1'b0, entry[17:0]}) : 19'(signed'(entry[35:18]));
-      end else if (step == 6'd15) begin
-        next_a[m] = saturate19(64'(pi_sum[m] >>> 18));
+      end else if (step_at[15]) begin
+        next_a[m] = saturate19(48'(pi_sum[m] >>> 18));
         next_b[m] = 19'(x[m]);
-      end else if (step == 6'd16) begin
+      end else if (step_at[16]) begin
         next_a[m] = 19'(weight_i[m]);
         next_b[m] = 19'(x[m]);
-      end else if (step == 6'd17) begin
+      end else if (step_at[17]) begin
         next_a[m] = 19'(weight_q[m]);
         next_b[m] = 19'(x[m]);
-      end else if (step == 6'd36) begin
+      end else if (step_at[36]) begin
         next_a[m] = pi[m];
         next_b[m] = 19'(reciprocal_y);
-      end else if (step == 6'd41) begin
+      end else if (step_at[41]) begin
         next_a[m] = gain[m];
         next_b[m] = 19'(error_i);
-      end else if (step == 6'd42) begin
+      end else if (step_at[42]) begin
         next_a[m] = gain[m];
         next_b[m] = 19'(error_q);
-      end else if (step >= 6'd43 && step <= 6'd46) begin
+      end else if (|step_at[46:43]) begin
         for (int t = m; t < TERMS; t += 6) begin
-          if (step == 6'(43 + t / 6)) begin
+          if (step_at[43 + t / 6]) begin
             next_a[m] = gain[term_row(t)];
             next_b[m] = pi[term_column(t)];
           end
         end
-      end else if (step >= 6'd47 && step <= 6'd53) begin
+      end else if (|step_at[53:47]) begin
         for (int t = m / 2; t < TERMS; t += 3) begin
-          if (step == 6'(47 + t / 3))
+          if (step_at[47 + t / 3])
             entry = p[t];
         end
         next_a[m] = m % 2 == 1 ? 19'({1'b0, entry[17:0]}) : 19'(signed'(entry[35:18]));
@@ -216,6 +219,7 @@ module im2c_adapt_rls (
       running <= 1'b0;
       starting <= 1'b0;
       step <= '0;
+      step_at <= '0;
     end else begin
       if (begin_update)
         starting <= 1'b1;
@@ -225,94 +229,122 @@ module im2c_adapt_rls (
       if (sample_start && sample_enable) begin
         running <= 1'b1;
         step <= '0;
+        step_at <= 64'd1;
       end else if (running) begin
         step <= step + 6'd1;
-        if (step == 6'd57 || (step == 6'd41 && early_overflow))
+        step_at <= step_at << 1;
+        if (step_at[57] || (step_at[41] && early_overflow)) begin
           running <= 1'b0;
+          step_at <= '0;
+        end
       end
     end
   end
 
   // P X
   always_ff @(posedge clk) begin
-    if (running && step >= 6'd3 && step <= 6'd14) begin
+    if (running && |step_at[14:3]) begin
       for (int m = 0; m < 6; m++) begin
         logic signed [56:0] addend;
         addend = step[0] ? 57'(product[m]) <<< 18 : 57'(product[m]);
-        pi_sum[m] <= (step == 6'd3 ? 57'sd0 : pi_sum[m]) + addend;
+        pi_sum[m] <= (step_at[3] ? 57'sd0 : pi_sum[m]) + addend;
       end
     end
-    if (running && step == 6'd15) begin
+    if (running && step_at[15]) begin
       for (int m = 0; m < 6; m++)
-        pi[m] <= saturate19(64'(pi_sum[m] >>> 18));
+        pi[m] <= saturate19(48'(pi_sum[m] >>> 18));
     end
   end
 
   // ALPHA AND A PRIORI ERRORS
   always_ff @(posedge clk) begin
-    if (running && step >= 6'd18 && step <= 6'd20) begin
+    if (running && |step_at[20:18]) begin
       sum_low <= 40'(product[0]) + 40'(product[1]) + 40'(product[2]);
       sum_high <= 40'(product[3]) + 40'(product[4]) + 40'(product[5]);
     end
-    if (running && step == 6'd19)
+    if (running && step_at[19])
       q <= sum_low + sum_high;
-    if (running && step == 6'd20) begin
+    if (running && step_at[20]) begin
       alpha <= 40'(q + 40'({forget_q, 8'd0}));
       q_negative <= q < 0;
       estimate_i <= sum_low + sum_high;
     end
-    if (running && step == 6'd21) begin
+    if (running && step_at[21]) begin
       estimate_q <= sum_low + sum_high;
-      error_i <= 17'(rx_i) - 17'(saturate16(64'(estimate_i >>> 16)));
+      error_i <= 17'(rx_i) - 17'(saturate16(48'(estimate_i >>> 16)));
     end
-    if (running && step == 6'd22)
-      error_q <= 17'(rx_q) - 17'(saturate16(64'(estimate_q >>> 16)));
+    if (running && step_at[22])
+      error_q <= 17'(rx_q) - 17'(saturate16(48'(estimate_q >>> 16)));
   end
 
   // GAIN
   // The shift by the exponent of alpha and the saturation take a cycle each.
   always_ff @(posedge clk) begin
-    if (running && step == 6'd39) begin
+    if (running && step_at[39]) begin
       for (int m = 0; m < 6; m++)
         scaled[m] <= product[m] >>> (8 + reciprocal_shift);
     end
-    if (running && step == 6'd40) begin
+    if (running && step_at[40]) begin
       for (int m = 0; m < 6; m++)
-        gain[m] <= saturate19(64'(scaled[m]));
+        gain[m] <= saturate19(48'(scaled[m]));
     end
+  end
+
+  // P UPDATE UNITS
+  // Multiplier m updates terms m, m + 6, m + 12 and m + 18 in turn, and multiplier pair l
+  // scales terms l, l + 3, ..., so one subtractor per multiplier and one adder per pair serve
+  // all 21 terms.
+  // The term that a product updates is fetched one step ahead; P does not change between the
+  // fetch and the update.
+  logic signed [35:0] term [6];
+  logic signed [36:0] difference [6];
+  logic signed [53:0] scaled_term [3];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 6; m++) begin
+      for (int t = m; t < TERMS; t += 6) begin
+        if (step_at[45 + t / 6])
+          term[m] <= p[t];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 6; m++)
+      difference[m] = 37'(term[m]) - 37'(product[m] >>> 8);
+    for (int l = 0; l < 3; l++)
+      scaled_term[l] = ((54'(product[2*l]) <<< 18) + 54'(product[2*l+1])) >>> 16;
   end
 
   // OVERFLOW FLAGS
   always_ff @(posedge clk) begin
-    if (running && step == 6'd0) begin
+    if (running && step_at[0]) begin
       early_overflow <= 1'b0;
       late_overflow <= 1'b0;
     end
-    if (running && step == 6'd15) begin
+    if (running && step_at[15]) begin
       for (int m = 0; m < 6; m++) begin
-        if (!fits19(64'(pi_sum[m] >>> 18)))
+        if (!fits19(48'(pi_sum[m] >>> 18)))
           early_overflow <= 1'b1;
       end
     end
-    if (running && step == 6'd21 && q_negative)
+    if (running && step_at[21] && q_negative)
       early_overflow <= 1'b1;
-    if (running && step == 6'd40) begin
+    if (running && step_at[40]) begin
       for (int m = 0; m < 6; m++) begin
-        if (!fits19(64'(scaled[m])))
+        if (!fits19(48'(scaled[m])))
           early_overflow <= 1'b1;
       end
     end
-    if (running && step >= 6'd46 && step <= 6'd49) begin
+    if (running && |step_at[49:46]) begin
       for (int m = 0; m < 6; m++) begin
-        for (int t = m; t < TERMS; t += 6) begin
-          if (step == 6'(46 + t / 6) && !fits36(64'(p[t]) - (64'(product[m]) >>> 8)))
-            late_overflow <= 1'b1;
-        end
+        if ((!step_at[49] || m < TERMS - 18) && !fits36(48'(difference[m])))
+          late_overflow <= 1'b1;
       end
     end
-    if (running && step >= 6'd50 && step <= 6'd56) begin
+    if (running && |step_at[56:50]) begin
       for (int l = 0; l < 3; l++) begin
-        if (!fits36(((64'(product[2*l]) <<< 18) + 64'(product[2*l+1])) >>> 16))
+        if (!fits36(48'(scaled_term[l])))
           late_overflow <= 1'b1;
       end
     end
@@ -343,33 +375,33 @@ module im2c_adapt_rls (
           p[t] <= term_row(t) == term_column(t) ? p_initial : '0;
       end
 
-      if (running && step == 6'd44) begin
+      if (running && step_at[44]) begin
         for (int m = 0; m < 6; m++)
-          weight_i[m] <= saturate18(64'(weight_i[m]) + (64'(product[m]) >>> 10));
+          weight_i[m] <= saturate18(48'(weight_i[m]) + (48'(product[m]) >>> 10));
       end
-      if (running && step == 6'd45) begin
+      if (running && step_at[45]) begin
         for (int m = 0; m < 6; m++)
-          weight_q[m] <= saturate18(64'(weight_q[m]) + (64'(product[m]) >>> 10));
+          weight_q[m] <= saturate18(48'(weight_q[m]) + (48'(product[m]) >>> 10));
       end
 
-      if (running && step >= 6'd46 && step <= 6'd49) begin
+      if (running && |step_at[49:46]) begin
         for (int m = 0; m < 6; m++) begin
           for (int t = m; t < TERMS; t += 6) begin
-            if (step == 6'(46 + t / 6))
-              p[t] <= 36'(64'(p[t]) - (64'(product[m]) >>> 8));
+            if (step_at[46 + t / 6])
+              p[t] <= 36'(difference[m]);
           end
         end
       end
-      if (running && step >= 6'd50 && step <= 6'd56) begin
+      if (running && |step_at[56:50]) begin
         for (int l = 0; l < 3; l++) begin
           for (int t = l; t < TERMS; t += 3) begin
-            if (step == 6'(50 + t / 3))
-              p[t] <= 36'(((64'(product[2*l]) <<< 18) + 64'(product[2*l+1])) >>> 16);
+            if (step_at[50 + t / 3])
+              p[t] <= 36'(scaled_term[l]);
           end
         end
       end
 
-      if (running && ((step == 6'd41 && early_overflow) || (step == 6'd57 && late_overflow))) begin
+      if (running && ((step_at[41] && early_overflow) || (step_at[57] && late_overflow))) begin
         reset_event <= 1'b1;
         for (int t = 0; t < TERMS; t++)
           p[t] <= term_row(t) == term_column(t) ? p_initial : '0;
