@@ -88,10 +88,11 @@ The FIFOs are ``u_ingress.u_tx_fifo``, ``u_ingress.u_rx_fifo`` and
 is removed by synthesis.
 
 Each crossing path must be bounded by ``set_max_delay -ignore_clock_latency``
-of 1.0 ns, with its hold check cut. The bound keeps the skew between the bits
-of a Gray pointer below one ``clk_core`` period, and it keeps a pointer that
-was cleared one source cycle before its flag changed from arriving after the
-flag. Both are needed for the flush argument below.
+of one ``clk_core`` period (1111 ps), with its hold check cut. The bound keeps
+the skew between the bits of a Gray pointer within one ``clk_core`` period,
+and it keeps a pointer that was cleared one source cycle before its flag
+changed from arriving more than one receiving edge after the flag. The flush
+argument below leaves one more receiving edge of margin for that case.
 
 Two-clock FIFOs
 ---------------
