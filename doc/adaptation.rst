@@ -28,9 +28,12 @@ would add 14,300 cycles to them and miss the budget of 24,576 x 4 /
 ``COLUMNS`` cycles at 6 columns. Run beside the columns, they keep an update
 at about 15,500 cycles for every ``COLUMNS`` from 2 to 6.
 
-All multipliers (``im2c_adapt_multiplier``) have registered operands, a first
-stage of three partial products and a second stage that adds them, so a
-product is ready three cycles after its operands are chosen.
+All multipliers (``im2c_adapt_multiplier``) have registered operands. Their
+first stage reduces the 20 rows of a modified Baugh-Wooley product to
+carry-save form with seven levels of 3:2 compressors, and the second stage is
+one 38-bit carry-propagate adder, so a product is ready three cycles after its
+operands are chosen. We write the compressors out because a plain product
+lets synthesis put most of its carry chain before the register.
 
 Ports
 ~~~~~
@@ -83,7 +86,8 @@ The engine runs on ``gclk_adapt``. Pulses are one cycle long.
      - out
      - pulse for every reload of P after an overflow
 
-The live taps and weights must not change while ``busy`` is high, because the
+A ``start`` while ``busy`` is high is ignored. The live taps and weights must
+not change while ``busy`` is high, because the
 columns read them in every slot and the taps again when the results are
 formed. The shadow registers give that for free as long as no commit falls
 inside an update.
@@ -293,10 +297,10 @@ complex product a cycle:
      - 2H each
      - q[i] x conj(u_t[i - k]) into gradient slot s of the column
 
-A result reaches its register six cycles after its product is issued (three
-in the multiplier, one to combine, one to add the columns and one to
-accumulate), and the filter sum and the odd-pair b one cycle later, so the
-passes start at these cycles of the slot:
+A result reaches its register seven cycles after its product is issued
+(three in the multiplier, one to combine, one to add the columns, one to
+accumulate and one to shift and saturate), and the filter sum and the
+odd-pair b one cycle later, so the passes start at these cycles of the slot:
 
 .. list-table::
    :header-rows: 1
@@ -317,40 +321,40 @@ passes start at these cycles of the slot:
      - 6
      - 18
      - 30
-     - 36
      - 37
-     - 49
-     - 61
+     - 38
+     - 50
+     - 62
    * - 3
      - 0
      - 2
      - 4
      - 12
      - 20
-     - 26
      - 27
-     - 35
-     - 43
+     - 28
+     - 36
+     - 44
    * - 4, 5
      - 0
      - 2
      - 4
      - 10
-     - 16
-     - 22
+     - 17
      - 23
-     - 29
-     - 35
+     - 24
+     - 30
+     - 36
    * - 6
      - 0
      - 1
      - 2
      - 6
-     - 12
-     - 16
-     - 18
-     - 22
-     - 26
+     - 13
+     - 17
+     - 20
+     - 24
+     - 28
 
 A slot ends when the columns have reached its end cycle and the RLS engine is
 idle. It then takes one more cycle, in which the windows move on by one
@@ -411,8 +415,8 @@ of every vector. Operands chosen in step s give a product in step s + 3.
    * - 57
      - after an overflow: P reloaded; sample ends
 
-A sample therefore takes 58 steps and its slot 60 cycles, or 43 when the
-sample ends at step 41.
+A sample therefore takes 58 steps, and the engine is idle again in slot
+cycle 59, or in cycle 43 when the sample ends at step 41.
 
 Update cycles
 ~~~~~~~~~~~~~
@@ -431,15 +435,15 @@ Update cycles
    * - slots 5 to 255
      - 251 max(S, 60)
    * - results
-     - 47: 24 tap results (one a cycle, each through its column), then 12
+     - 48: 24 tap results (one a cycle, each through its column), then 12
        weights
 
 S is the slot end of the schedule table plus one. From the cycle with
 ``start`` high to the cycle with ``done`` high, an update takes
 
-  N = 17 + 14 S + 251 max(S, 60) + 47
+  N = 17 + 14 S + 251 max(S, 60) + 48
 
-cycles, less 60 - max(S, 43) for each sample whose RLS step ends at step 41.
+cycles, less 60 - max(S, 44) for each sample whose RLS step ends at step 41.
 
 .. list-table::
    :header-rows: 1
@@ -450,34 +454,80 @@ cycles, less 60 - max(S, 43) for each sample whose RLS step ends at step 41.
      - budget 98,304 / COLUMNS
      - N x COLUMNS
    * - 2
-     - 62
-     - 16,494
+     - 63
+     - 16,760
      - 49,152
-     - 32,988
+     - 33,520
    * - 3
-     - 44
-     - 15,740
+     - 45
+     - 15,755
      - 32,768
-     - 47,220
+     - 47,265
    * - 4
-     - 36
-     - 15,628
+     - 37
+     - 15,643
      - 24,576
-     - 62,512
+     - 62,572
    * - 5
-     - 36
-     - 15,628
+     - 37
+     - 15,643
      - 19,660
-     - 78,140
+     - 78,215
    * - 6
-     - 27
-     - 15,502
+     - 29
+     - 15,531
      - 16,384
-     - 93,012
+     - 93,186
 
-At 6 columns the margin is 882 cycles (5.4%). Every column beyond 2 only
+At 6 columns the margin is 853 cycles (5.2%). Every column beyond 2 only
 shortens slots 0 to 4 and 256 to 264, so the column count buys little time;
 it is still the parameter that sets the size.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+We synthesized the engine alone at the slow corner (SS, RVT and LVT cells, no
+SLVT, no scan flops), with its clock at 1111 ps and 33 ps of uncertainty and
+200 ps on every other port. The cell counts are before scan and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - registers
+   * - engine, COLUMNS = 2
+     - 59,250
+     - 9,410
+   * - engine, COLUMNS = 4
+     - 66,175
+     - 10,849
+   * - engine, COLUMNS = 6
+     - 77,642
+     - 12,329
+   * - one column (COLUMNS = 4, six gradient slots)
+     - 7,325
+     - 1,188
+   * - RLS engine with reciprocal
+     - 23,891
+     - 3,515
+   * - one multiplier
+     - about 1,180
+     - 114
+
+The engine is about 2.5 times the size that the plan allows for it (8,000
+cells plus 4,500 a column). The 23 multipliers at COLUMNS = 4 take about
+27,000 cells, the gradient accumulators 1,776 registers with their adders,
+and the RLS engine, apart from its multipliers, about 15,600.
+
+Synthesis against 1111 ps trades the slack for area and then misses its own
+layout estimate by 46 ps at 4 columns and 61 ps at 6, mostly in the P x sums
+of the RLS (57-bit) and the multiplier stages. Against 940 ps, which leaves
+about 790 ps of logic after the clock-to-output, setup and uncertainty of the
+plan's budget, the same engine misses by 19 ps, inside the 3% by which a
+layout departs from the estimate. Its latest paths there are the multiplier
+stages (the compressor tree before the carry-save registers and the 38-bit
+adder after them) and the P update of the RLS.
 
 Verification
 ~~~~~~~~~~~~
@@ -516,7 +566,7 @@ cycle budget. It prints the cycles of each update and ``FIGURE
 update_column_cycles`` (mean cycles times COLUMNS).
 
 We ran it in Verilator for COLUMNS = 2, 3, 4, 5 and 6 and in the simulator
-for COLUMNS = 4; all pass with the cycle counts of the table (16 fewer in
-update 3, where the first sample ends early). The convergence figure of the
+for COLUMNS = 4; all pass with the cycle counts of the table, less 60 -
+max(S, 44) in update 3, where the first sample ends early. The convergence figure of the
 LMS section comes from the model alone, run for 60 blocks on the same
 synthetic case. The engine has not yet run inside the top-level bench.
