@@ -194,9 +194,9 @@ Resets together
   with any overlap. Each domain behaves as for its reset alone. A core reset
   leaves the core at its reset values whatever else is in reset. The flushes
   finish once every domain involved is out of reset, and transfers resume
-  then. The start events that the flushes raise are merged into restarts, and
-  ``RESTARTS`` counts the restarts that take place after the core reset has
-  been released.
+  then. A TX or RX reset that overlaps a core reset adds no start event, so
+  ``RESTARTS`` reads 0 after a core reset until the first start event that
+  the host causes (a CONTROL write, a command) or a later TX or RX reset.
 
 Streaming, pairing and start events
 -----------------------------------
@@ -218,7 +218,9 @@ with estimate 0, and so on. Start events are:
 * the kernel starting to stream, which is whenever the condition
   (``tx0_on`` or ``tx1_on``) and (``cancel`` or ``adapt``) goes from false to
   true, for example a transmitter switched on after both were off,
-* a flush of the TX FIFO or of either RX FIFO (a reset of any domain),
+* a flush of the TX FIFO or of either RX FIFO caused by a reset of
+  ``clk_tx`` or ``clk_rx`` (the flushes of a core reset belong to that reset
+  and start nothing, because the reset has cleared the core already),
 * an underrun or an overrun of the estimate queue,
 * a drift of the queue occupancy at pairing time by more than one from its
   value at m = 0,

@@ -650,10 +650,26 @@ module im2c_control (
   logic restart_issue;
   logic restart_q;
 
+  // The first flush event of each FIFO after a core reset ends the flush of
+  // that reset, which has cleared the core already, so it starts nothing.
+  // Every core reset gives exactly one such event per FIFO after its release.
+  logic [2:0] reset_flush;
+  logic [2:0] flush_event;
+
+  assign flush_event = {egress_flush_event, rx_flush_event, tx_flush_event};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_flush <= 3'b111;
+    end else begin
+      reset_flush <= reset_flush & ~flush_event;
+    end
+  end
+
   assign restart_event = restart_request
                        | (kernel_mode & ~kernel_mode_q)
                        | (cancel_on & ~cancel_q)
-                       | tx_flush_event | rx_flush_event | egress_flush_event
+                       | (|(flush_event & ~reset_flush))
                        | (stream_q & (underrun | overrun | drift));
   assign restart_issue = restart_pending & ready[FILTER0] & ready[FILTER1] & ready[KERNEL] & ready[CAPTURE];
 
