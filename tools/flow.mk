@@ -38,3 +38,9 @@ EQUIV_THREADS=$(THREADS) tclsh $(DESIGN_ROOT)/tools/equiv_prepare.tcl $$(realpat
 cd $$(realpath $(1)) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; \
   status=$$?; tail -5 eqcheck.out; exit $$status
 endef
+
+# CLOCK TREE AND ROUTING
+# laypnr's tree builder takes a slew aim and a skew limit of its own, and its router keeps the
+# trunk nets to M6 and M7 by a command of its own in the global-route hook.
+export CLOCK_TREE_OPTIONS = -buf_list {$(CLOCK_BUFFERS)} -root_buf $(CLOCK_TRUNK_CELL) -max_slew 45 -max_skew 40 -no_inverters
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_ROOT)/tools/route_layers.tcl
