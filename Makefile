@@ -13,6 +13,15 @@ FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
 GLOBAL_PLACE_ODB := $(RESULTS)/3_3_place_gp.odb
 PLACE_ODB := $(RESULTS)/3_place.odb
 PLACED_DEF := $(BUILD)/placed.def
+CTS_ODB := $(RESULTS)/4_cts.odb
+CTS_DEF := $(RESULTS)/4_cts.def
+GRT_ODB := $(RESULTS)/5_1_grt.odb
+ROUTE_ODB := $(RESULTS)/5_2_route.odb
+ROUTE_DEF := $(RESULTS)/5_2_route.def
+ECO_ODB := $(RESULTS)/5_route.odb
+ECO_DEF := $(RESULTS)/5_route.def
+FINAL_DEF := $(BUILD)/final.def
+FINAL_GDS := $(BUILD)/final.gds
 LAYOUT_IMAGE := $(BUILD)/placed.png
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_ROOT)/flow/config.mk \
@@ -21,7 +30,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
 
 EQUIV_DIR := $(BUILD)/equiv
 
-.PHONY: all synth floorplan global_place place image equiv columns column_run clean FORCE
+# The layout tool's databases are read by OpenROAD and sign-off only as DEF.
+define write_def
+env DEF_ODB=$(1) DEF_OUT=$(2) $(PNR_RUN) flow/write_def.tcl > $(2).log
+endef
+
+.PHONY: all synth floorplan global_place place cts route eco gds views signoff final-utilization final-vt-share image equiv columns column_run clean FORCE
 all: place image
 
 # CONTENT STAMPS
@@ -39,12 +53,21 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SYNTH_DIR)/synchronizers.txt $(FUNC_SDC) flow/c
   flow/scan_common.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/setrc.tcl
 GLOBAL_PLACE_INPUTS := $(FLOORPLAN_ODB) flow/scan_stitch.tcl flow/config.mk
 PLACE_INPUTS := $(GLOBAL_PLACE_ODB) flow/place_repair.tcl flow/place_report.tcl flow/config.mk
+CTS_INPUTS := $(PLACE_ODB) $(FUNC_SDC) flow/config.mk tools/flow.mk flow/clock_common.tcl flow/clock_trunk.tcl \
+  flow/clock_post.tcl flow/clock_summary.tcl
+ROUTE_INPUTS := $(CTS_ODB) flow/config.mk tools/flow.mk tools/route_layers.tcl
+ECO_INPUTS := $(ROUTE_ODB) flow/config.mk flow/eco.tcl
+FINISH_INPUTS := $(ECO_ODB) flow/config.mk
 EQUIV_INPUTS := $(GLOBAL_PLACE_ODB) $(NETLIST) $(RTL_SOURCES) flow/write_netlist.tcl tools/equiv_prepare.tcl tools/flow.mk
 
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),COLUMNS=$(COLUMNS) $(TOOL_VERSIONS)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(TOOL_VERSIONS)))
 $(eval $(call content_stamp,global_place,$(GLOBAL_PLACE_INPUTS),$(TOOL_VERSIONS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,finish,$(FINISH_INPUTS),$(TOOL_VERSIONS)))
 $(eval $(call content_stamp,equiv,$(EQUIV_INPUTS),COLUMNS=$(COLUMNS) $(TOOL_VERSIONS)))
 
 # SYNTHESIS
@@ -70,6 +93,89 @@ place: $(PLACED_DEF)
 $(PLACE_ODB) $(PLACED_DEF) &: $(STAMPS)/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS)/placed.def $(PLACED_DEF)
+
+# CLOCK TREE
+cts: $(CTS_DEF)
+$(CTS_ODB) $(CTS_DEF) &: $(STAMPS)/cts.sha
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call write_def,$(CTS_ODB),$(CTS_DEF))
+
+# ROUTING
+route: $(ROUTE_DEF)
+$(ROUTE_ODB) $(ROUTE_DEF) &: $(STAMPS)/route.sha
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_2_route
+	$(call write_def,$(ROUTE_ODB),$(ROUTE_DEF))
+
+# TIMING ECO AND FILLER CELLS
+eco: $(ECO_DEF)
+$(ECO_ODB) $(ECO_DEF) &: $(STAMPS)/eco.sha
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(ECO_ODB),$(ECO_DEF))
+
+# FINAL DATABASE AND GDS
+gds: $(FINAL_GDS)
+$(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/finish.sha
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist and parasitics of the final layout; a timing model for each corner and
+# the constraints of each mode, each written in a session of its own.
+VIEWS := $(BUILD)/views
+FINAL_ODB := $(RESULTS)/6_final.odb
+view_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(ADDITIONAL_LIBS)
+VIEW_FILES := $(addprefix $(VIEWS)/im2c,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+VIEW_RUN = env PLATFORM_DIR=$(KIT) VIEW_ODB=$(FINAL_ODB) VIEW_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) flow/views.tcl
+
+views: $(VIEW_FILES)
+$(VIEWS)/im2c.gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/im2c.v: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.v $@
+$(VIEWS)/im2c.spef: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.spef $@
+$(VIEWS)/im2c.lef: $(FINAL_GDS) flow/views.tcl
+	@mkdir -p $(VIEWS)
+	$(VIEW_RUN:env=env VIEW_KIND=lef VIEW_LIBS="$(call view_libs,SS)" VIEW_OUT=$@) > $@.log
+$(VIEWS)/no_driving_cell.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell $< > $@
+$(VIEWS)/im2c_slow.lib $(VIEWS)/im2c_fast.lib: $(VIEWS)/im2c_%.lib: $(FINAL_GDS) $(VIEWS)/no_driving_cell.sdc flow/views.tcl
+	$(VIEW_RUN:env=env VIEW_KIND=liberty VIEW_NAME=im2c_$* VIEW_SDC=$(VIEWS)/no_driving_cell.sdc \
+	  VIEW_LIBS="$(call view_libs,$(if $(filter slow,$*),SS,FF))" VIEW_OUT=$@) > $@.log
+$(VIEWS)/im2c_func.sdc $(VIEWS)/im2c_shift.sdc: $(VIEWS)/im2c_%.sdc: $(FINAL_GDS) constraints/im2c_%.sdc flow/views.tcl
+	$(VIEW_RUN:env=env VIEW_KIND=sdc VIEW_SDC=$(DESIGN_ROOT)/constraints/im2c_$*.sdc \
+	  VIEW_LIBS="$(call view_libs,SS)" VIEW_OUT=$@) > $@.log
+
+# SIGN-OFF
+# The whole sign-off on the final layout, then the project's own checks of it. Each own check
+# is a make target; SIGNOFF_CHECKS lists them.
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_CHECKS ?= final-utilization final-vt-share
+FINAL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
+FINAL_READ = env FINAL_LEFS="$(FINAL_LEFS)" FINAL_DEF=$(FINAL_DEF) openroad -no_init -threads $(THREADS) -exit
+
+signoff: gds views
+	signoff run signoff/im2c.toml --out $(SIGNOFF_OUT)
+	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+final-utilization: $(FINAL_DEF)
+	FINAL_SCRIPT=scripts/utilization.tcl $(FINAL_READ) flow/read_final.tcl
+final-vt-share: $(FINAL_DEF)
+	FINAL_SCRIPT=scripts/vt_share.tcl $(FINAL_READ) flow/read_final.tcl
 
 # EQUIVALENCE
 # The last netlist of the flow that CI runs, after global placement with the chains stitched,

@@ -25,6 +25,12 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
+# Every step from the floorplan on times the slow and the fast corner, so that setup is repaired
+# at SS and hold at FF. The macros have one typical view, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Cells that the flow never places: the platform's own list, flops without a scan twin
 # (DFFHQx4, DFFLQ, DFFASRHQN), latches, and negative-edge scan flops.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
@@ -82,6 +88,26 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 
+
+# CLOCK TREE
+# The trunk is built by hand before the tree builder runs below the gates and the taps. Timing
+# repair waits for the post-tree hook, where the SDC is read again with the tree built.
+export PRE_CTS_TCL = $(DESIGN_ROOT)/flow/clock_trunk.tcl
+export POST_CTS_TCL = $(DESIGN_ROOT)/flow/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE = $(FUNC_SDC)
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ECO
+# The timing ECO runs on the routed database before the filler cells are placed.
+export PRE_FILLCELL_TCL = $(DESIGN_ROOT)/flow/eco.tcl

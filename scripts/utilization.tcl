@@ -1,4 +1,5 @@
 # CELLS, TAPS AND MACROS OVER THE CORE
+# Filler and decap cells are left out, since they only take what the rest leaves free.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -7,6 +8,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [regexp {^(FILLER|DECAP)} [$master getName]] } { continue }
   set area [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
   if { [$master isBlock] } { set macro_area [expr { $macro_area + $area }] } else { set cell_area [expr { $cell_area + $area }] }
 }

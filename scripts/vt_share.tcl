@@ -1,10 +1,11 @@
 # CELLS BY THRESHOLD
+# Physical cells (filler, decap, taps) are not counted.
 set block [ord::get_db_block]
 set counts [dict create R 0 L 0 SL 0 other 0]
 set total 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isBlock] } { continue }
+  if { [$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] } { continue }
   if { [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt] } { dict incr counts $vt } else { dict incr counts other }
   incr total
 }

@@ -1,0 +1,57 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# The routed design is extracted and timed at both corners. Setup and hold misses are repaired
+# in place, and only the nets of the cells that moved, changed or came in are routed again.
+# With nothing to mend, the database passes unchanged.
+
+set report [open $::env(REPORTS_DIR)/eco.txt w]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts $report [format "before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup_before [total_negative_slack -max] $hold_before]
+
+if { $setup_before >= 0 && $hold_before >= 0 } {
+  puts $report "no edit: every path meets setup and hold"
+  close $report
+  puts [exec cat $::env(REPORTS_DIR)/eco.txt]
+  return
+}
+
+# CELLS BEFORE THE REPAIR
+set block [ord::get_db_block]
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# The hook runs before the filler cells go in, so the rows still have room.
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+
+# REROUTE OF THE TOUCHED NETS
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+}
+puts $report "edited: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
+global_connect
+
+# TIMING AFTER
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts $report [format "after: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+close $report
+puts [exec cat $::env(REPORTS_DIR)/eco.txt]
