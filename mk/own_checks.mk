@@ -27,9 +27,11 @@ OWN_LEFS := $(OWN_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(OWN_MACROS),$(OWN_KIT)/lef/$(macro).lef)
 
 # The kit's cell models are UDPs with timing checks and exist for RVT alone, so every cell of
-# every threshold gets a zero-delay model from its Liberty function instead.
+# every threshold gets a zero-delay model from its Liberty function instead. Netlists take their
+# clock gates from there too; the RTL takes the project's model.
 OWN_CELLS := $(OWN_BUILD)/cells/cells.v
-OWN_MODELS := $(OWN_ROOT)/models/ICGx1_ASAP7_75t_L.v $(foreach macro,$(OWN_MACROS),$(OWN_ROOT)/models/$(macro).v)
+OWN_MACRO_MODELS := $(foreach macro,$(OWN_MACROS),$(OWN_ROOT)/models/$(macro).v)
+OWN_RTL_MODELS := $(OWN_ROOT)/models/ICGx1_ASAP7_75t_L.v $(OWN_MACRO_MODELS)
 $(OWN_CELLS): $(OWN_ROOT)/scripts/scan_shift_cells.tcl
 	@mkdir -p $(dir $@)
 	env CELLS_OUT=$@.new CELLS_LIBS="$(call own_cell_libs,SS)" yosys -q -c $< > $(dir $@)cells.log 2>&1 \
@@ -56,7 +58,7 @@ endef
 # $(1) netlist, $(2) chain table, $(3) folder. Passes only on the bench's own PASS line.
 define scan_shift_run
 mkdir -p $(3) && tclsh $(OWN_ROOT)/scripts/scan_shift.tcl $(2) $(1) $(3)/plusargs.f && \
-  printf '%s\n' $(OWN_CELLS) $(OWN_MODELS) $(1) $(OWN_ROOT)/scripts/scan_shift_tb.sv > $(3)/files.f && \
+  printf '%s\n' $(OWN_CELLS) $(OWN_MACRO_MODELS) $(1) $(OWN_ROOT)/scripts/scan_shift_tb.sv > $(3)/files.f && \
   { $(call sim_run,$(3)/files.f,scan_shift_tb,-f $(3)/plusargs.f,$(3)/sim.log); status=$$?; \
   grep -E "^chain|SCAN SHIFT|ERROR|FATAL" $(3)/sim.log || tail -20 $(3)/sim.log; \
   [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(3)/sim.log; }
@@ -84,9 +86,9 @@ reset-sim: $(OWN_CELLS)
 	@test -f $(RESET_NETLIST) || { echo "no netlist $(RESET_NETLIST)"; exit 1; }
 	@status=0; \
 	echo "reset run on the RTL"; \
-	( $(call reset_sim_run,$(RESET_RTL) $(OWN_MODELS),$(RESET_DIR)/rtl) ) || status=1; \
+	( $(call reset_sim_run,$(RESET_RTL) $(OWN_RTL_MODELS),$(RESET_DIR)/rtl) ) || status=1; \
 	echo "reset run on the synthesized netlist $(RESET_NETLIST)"; \
-	( $(call reset_sim_run,$(OWN_CELLS) $(OWN_MODELS) $(RESET_NETLIST),$(RESET_DIR)/netlist) ) || status=1; \
+	( $(call reset_sim_run,$(OWN_CELLS) $(OWN_MACRO_MODELS) $(RESET_NETLIST),$(RESET_DIR)/netlist) ) || status=1; \
 	exit $$status
 
 # CLOCK REPORT
@@ -147,7 +149,7 @@ own-checks-selftest: $(OWN_CELLS)
 	  > $(SELFTEST_DIR)/reset/rtl/im2c_control.sv
 	@! cmp -s $(OWN_ROOT)/rtl/im2c_control.sv $(SELFTEST_DIR)/reset/rtl/im2c_control.sv \
 	  || { echo "the reset patch no longer applies to rtl/im2c_control.sv"; exit 1; }
-	@if ( $(call reset_sim_run,$(subst $(OWN_ROOT)/rtl/im2c_control.sv,$(SELFTEST_DIR)/reset/rtl/im2c_control.sv,$(RESET_RTL)) $(OWN_MODELS),$(SELFTEST_DIR)/reset/run) ) \
+	@if ( $(call reset_sim_run,$(subst $(OWN_ROOT)/rtl/im2c_control.sv,$(SELFTEST_DIR)/reset/rtl/im2c_control.sv,$(RESET_RTL)) $(OWN_RTL_MODELS),$(SELFTEST_DIR)/reset/run) ) \
 	  > $(SELFTEST_DIR)/reset/make.log 2>&1; then \
 	  echo "reset run passed its bad case"; exit 1; fi
 	@grep -E "unknown in|RESET XCHECK" $(SELFTEST_DIR)/reset/run/sim.log
