@@ -35,7 +35,7 @@ define write_def
 env DEF_ODB=$(1) DEF_OUT=$(2) $(PNR_RUN) flow/write_def.tcl > $(2).log
 endef
 
-.PHONY: all synth floorplan global_place place cts route eco gds views signoff final-utilization final-vt-share image equiv columns column_run clean FORCE
+.PHONY: all synth floorplan global_place place cts route eco gds views signoff final-image final-utilization final-vt-share image equiv columns column_run clean FORCE
 all: place image
 
 # CONTENT STAMPS
@@ -188,12 +188,15 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha
 	touch $@
 
 # The picture is drawn at a row height a pixel and then reduced to a small file.
+LAYOUT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
 image: $(LAYOUT_IMAGE)
-$(LAYOUT_IMAGE): $(PLACED_DEF) scripts/layout_image.tcl
-	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(BUILD)/placed_full.png \
-	  LAYOUT_LEFS="$(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)" \
-	  openroad -no_init -exit scripts/layout_image.tcl
-	convert $(BUILD)/placed_full.png -resize 640x -colors 32 $@
+final-image: $(BUILD)/final.png
+$(BUILD)/placed.png: $(PLACED_DEF) scripts/layout_image.tcl
+$(BUILD)/final.png: $(FINAL_DEF) scripts/layout_image.tcl
+$(BUILD)/placed.png $(BUILD)/final.png: $(BUILD)/%.png:
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/$*.def LAYOUT_IMAGE=$(BUILD)/$*_full.png LAYOUT_CLOCKS=$(if $(filter final,$*),1,0) \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit scripts/layout_image.tcl
+	convert $(BUILD)/$*_full.png -resize 640x -colors 32 $@
 
 # COLUMN COUNT
 # Synthesizes every accepted COLUMNS value and tabulates the cells per unit.

@@ -244,3 +244,83 @@ synthesis uses RVT and LVT alone. The clocks are still ideal at this
 stage, so the placed timing has the SDC's uncertainty, the 5% derates and the
 port budgets, but no clock skew or insertion delay. The placed figures are in
 ``runs/``.
+
+Clock trees
+-----------
+
+``clk_core`` is built as a planned trunk, and the tree builder works only
+below it. ``flow/clock_trunk.tcl`` runs before the tree builder and does the
+following:
+
+- Each regional gate is swapped from the wrapper's ICGx1 to ICGx4 (LVT) and
+  placed at the centroid of the registers that it clocks. Its enable register
+  and the inverter behind it are placed beside it.
+- A root buffer (BUFx16f, LVT) is placed 4 um below the ``clk_core`` pin.
+- The ungated registers are split into thirds of the die width, and each
+  third gets a tap buffer (BUFx4) at the centroid of its registers.
+- One repeater (BUFx16f) a third, at the centroid of the gates and taps of
+  that third, drives them from the root.
+- The trunk nets (``clk_core``, ``clock_trunk_root``, ``clock_trunk_west``,
+  ``_centre`` and ``_east``) get a non-default rule of double width and
+  spacing on M6 and M7, and the router keeps them on those layers. The trunk
+  cells are fixed and kept from repair.
+- The macro clock pins are taken off their clock nets.
+
+The tree builder then builds a tree below each gate, each tap, ``clk_tx``
+and ``clk_rx``, with LVT buffers and no inverters. ``flow/clock_post.tcl``
+runs after it:
+
+- The tree below each gate or tap is balanced alone, so the shallow trees end
+  early. Each branch whose mean latency at SS lies more than 10 ps short of
+  the latest branch gets BUFx4 buffers in series at its root until it meets
+  it. On the first full layout this took 15 buffers in two rounds.
+- Each macro clock pin gets a buffer of its own beside it, of the same cell
+  as the nearest leaf buffer of its clock (not behind a gate), and driven
+  from the same net. The macro is then clocked with the registers around
+  it, and its 25 fF pin slows no leaf.
+- The SDC is read again with the tree built, so that the port budgets count
+  from the mean clock arrival, and setup and hold are repaired at both
+  corners (hold margin 15 ps).
+
+The figures below are those of the routed and extracted layout of run r04
+(latency is the rising edge, midway between early and late arrival):
+
+============================= ========== ========== ==========
+Figure                        SS         FF         Target
+============================= ========== ========== ==========
+clk_core insertion delay      307.4 ps   190.0 ps   350 ps
+clk_core skew, macros in      37.3 ps    21.4 ps    80 ps
+clk_tx insertion delay        89.6 ps    53.7 ps    350 ps
+clk_tx skew                   3.2 ps     3.3 ps     80 ps
+clk_rx insertion delay        103.8 ps   60.0 ps    350 ps
+clk_rx skew, macros in        9.0 ps     4.1 ps     80 ps
+Gate clock pins               88.5-97.9  60.6-68.3  180 ps
+Spread of the five gates      9.4 ps     7.7 ps     40 ps
+Worst enable setup slack      524.1 ps   524.1 ps   positive
+Worst enable hold slack       153.9 ps   153.9 ps   positive
+============================= ========== ========== ==========
+
+The enable slack is the worst over both corners. The clock-pin slew is at
+most 46.7 ps at SS on the registers.
+
+Databases
+---------
+
+The flow writes its databases under ``build/flow/orfs/results/asap7/im2c/base/``
+and a DEF beside each, since OpenROAD and sign-off read the layout only as
+DEF:
+
+================================= =======================================
+Stage                             Files
+================================= =======================================
+Detailed placement                ``3_place.odb``, ``build/flow/placed.def``
+Clock tree and repair             ``4_cts.odb``, ``4_cts.def``, ``4_cts.sdc``
+Detailed routing                  ``5_2_route.odb``, ``5_2_route.def``
+Timing ECO and filler cells       ``5_route.odb``, ``5_route.def``
+Final                             ``6_final.odb``, ``6_final.v``, ``6_final.spef``,
+                                  ``build/flow/final.def``, ``build/flow/final.gds``
+Hand-off views                    ``build/flow/views/``
+================================= =======================================
+
+The scan chain order is in ``scan_chains.tsv`` in the same folder, and the
+macro clock buffers in ``macro_clock_pins.tsv``.
