@@ -16,7 +16,7 @@ DELAY_SETTING = 37
 PERIOD = 4096
 COMMITS = 3
 MARGIN_PAIRS = 1024
-RESERVE = 2
+RESERVE = 6                    # RX samples fewer than estimates
 
 TX_LEVEL_DBFS = -12.0          # complex RMS of each transmitter
 WANTED_RMS = 6.0               # LSB per component
