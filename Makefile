@@ -212,3 +212,6 @@ column_run:
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(WORK_HOME) $(BUILD)/columns $(PLACED_DEF) $(LAYOUT_IMAGE)
+
+# OWN CHECKS
+include mk/own_checks.mk
