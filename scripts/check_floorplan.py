@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
-
 import argparse
 import glob
 import os
@@ -398,7 +396,7 @@ def check_chains(report, design, masters):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--config", required=True, help="the flow's make settings")

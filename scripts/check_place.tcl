@@ -1,5 +1,4 @@
-# INPUTS
-# CHECK_DEF placed layout, CHECK_SDC constraints, CHECK_LEFS and CHECK_LIBS technology first.
+# REPORT
 namespace eval check_place {
   variable misses {}
   variable items 0
@@ -27,6 +26,7 @@ namespace eval check_place {
   }
 }
 
+# INPUTS
 foreach name { CHECK_DEF CHECK_SDC CHECK_LEFS CHECK_LIBS } {
   if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } { check_place::cannot_run "$name is not set" }
 }
