@@ -15,7 +15,7 @@ SEED = 20261
 DELAY_SETTING = 37
 PERIOD = 4096
 COMMITS = 3
-MARGIN_PAIRS = 1024
+MARGIN_PAIRS = 3584               # lets the last update finish before the streams end
 RESERVE = 6                    # RX samples fewer than estimates
 
 TX_LEVEL_DBFS = -12.0          # complex RMS of each transmitter
