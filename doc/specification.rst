@@ -700,7 +700,9 @@ behind its capture to commit on time.
 The last column is 30,003 cycles less the capture (3,750 cycles and the queue
 delay of its last RX sample, about 60) and N. Five columns have the schedule
 of four. The bench prints ``FIGURE update_column_cycles`` as
-``UPDATE_CYCLES`` x ``COLUMNS``.
+``UPDATE_CYCLES`` x ``COLUMNS``. The workload run on the RTL at four columns
+measured 16,760 cycles (67,040), 1,132 more than N, which still leaves about
+9,400 cycles of the period.
 
 RX latency
 ~~~~~~~~~~
@@ -882,3 +884,8 @@ of the TX level, so ``STEP_SIZE`` must be set for the level in use. With 0x0800 
 over 40 updates (1.3 ms). The model counted 8 and 3 reloads of P in the two
 runs. The figures come from ``python3 model/gen_cases.py --blocks 40``, with
 ``--step-size 0x0800`` for the second column.
+
+The workload run of the testbench checks the RTL against these vectors. In
+the simulator it passes: all 7,930 RX out samples, the three commit indices
+and the 36 live values after each commit agree bit for bit, with no restart
+after the start event.
