@@ -177,7 +177,7 @@ Unit pipelines and cycle schedules
 
 Cycles below are ``clk_core`` cycles, and cycle 0 is the cycle in which a
 strobe is high. Every multiplier of 16 x 16 or more is split over two stages,
-each product into two partial products that the next stage adds.
+a stage of partial products and a stage that adds them.
 
 Ingress
 ~~~~~~~
@@ -218,8 +218,8 @@ Filter half
    * - 2 to 7
      - operand registers: two taps and two history samples
    * - 3 to 8
-     - partial products, 16 per cycle (tap x upper and lower byte of the
-       sample)
+     - partial products, 24 per cycle (each tap part times three slices of
+       the sample, bits 15:10, 9:5 and 4:0)
    * - 4 to 9
      - complex sums of the two taps of the phase
    * - 5 to 10
