@@ -167,6 +167,11 @@ own-checks-selftest: $(OWN_CELLS)
 	@cat $(SELFTEST_DIR)/clock/check.log
 	@for miss in $(BAD_CLOCK_MISSES); do \
 	  grep -qF "MISS  SS $$miss" $(SELFTEST_DIR)/clock/check.log || { echo "clock report missed: $$miss"; exit 1; }; done
+	@mkdir -p $(SELFTEST_DIR)/clock/spef
+	@if ( $(call clock_report_run,$(SELFTEST_DIR)/clock/tiny.def,$(OWN_ROOT)/tests/cases/bad_clock/tiny.sdc,$(OWN_ROOT)/tests/cases/bad_clock/tiny.spef,SS,$(call own_cell_libs,SS),$(SELFTEST_DIR)/clock/spef) ) \
+	  > $(SELFTEST_DIR)/clock/spef.log; then echo "clock report passed with bare clock nets"; exit 1; fi
+	@grep -F "MISS  SS clock nets without parasitics clk_core" $(SELFTEST_DIR)/clock/spef.log \
+	  || { echo "clock report missed the bare clock nets"; exit 1; }
 	@if ( $(call clock_report_run,$(SELFTEST_DIR)/clock/absent.def,$(OWN_ROOT)/tests/cases/bad_clock/tiny.sdc,,SS,$(call own_cell_libs,SS),$(SELFTEST_DIR)/clock) ) \
 	  > $(SELFTEST_DIR)/clock/absent.log; then echo "clock report passed without a layout"; exit 1; fi
 	@grep "cannot run" $(SELFTEST_DIR)/clock/absent.log

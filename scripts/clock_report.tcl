@@ -71,9 +71,20 @@ set ::clock_tree_built 1
 if { [catch { read_sdc $::env(CLOCK_SDC) } error] } { clock_report::cannot_run "the SDC stops: $error" }
 set_propagated_clock [all_clocks]
 
+# Drivers whose nets the SPEF leaves bare, in whole or in part, are kept to be held against the trees.
+set bare_drivers [dict create]
 if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" } {
   if { [catch { read_spef $::env(CLOCK_SPEF) } error] } { clock_report::cannot_run "the SPEF stops: $error" }
   set parasitics "extracted ([file tail $::env(CLOCK_SPEF)])"
+  sta::redirect_string_begin
+  set failed [catch { report_parasitic_annotation -report_unannotated } error]
+  set text [sta::redirect_string_end]
+  if { $failed } { clock_report::cannot_run "parasitic annotation: $error" }
+  foreach line [split $text \n] {
+    if { [regexp {^Found \d+ } $line] || [regexp {^  \S} $line] || [string trim $line] eq "" } { continue }
+    if { ![regexp {^ (\S+)$} $line -> driver] } { clock_report::cannot_run "unparsed annotation line: $line" }
+    dict set bare_drivers $driver 1
+  }
 } elseif { [info exists ::env(CLOCK_RC)] && $::env(CLOCK_RC) ne "" } {
   source $::env(CLOCK_RC)
   estimate_parasitics -placement
@@ -162,6 +173,14 @@ foreach clock $clock_report::domains {
   if { [get_clocks -quiet $clock] eq "" } { clock_report::cannot_run "the SDC defines no clock $clock" }
   lassign [clock_report::trace $clock] sinks gates tree_pins tree_cells stray
   lappend all_tree_pins {*}$tree_pins
+
+  set bare {}
+  foreach pin [list [get_ports $clock] {*}$tree_pins] {
+    if { [dict exists $bare_drivers [get_full_name $pin]] } { lappend bare [get_full_name $pin] }
+  }
+  if { [llength $bare] } {
+    clock_report::row "clock nets without parasitics" $clock "[llength $bare] ([lindex $bare 0])" 0 0
+  }
   if { ![llength $sinks] } { clock_report::cannot_run "$clock reaches no register" }
   foreach name $stray { clock_report::row "clock reaches a data pin" $name $clock "a clock pin" 0 }
   clock_report::row "clock tree cells" $clock $tree_cells "at least 1" [expr { $tree_cells > 0 }]
