@@ -79,7 +79,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=burst",
