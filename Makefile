@@ -215,3 +215,4 @@ clean:
 
 # OWN CHECKS
 include mk/own_checks.mk
+include mk/checks.mk
