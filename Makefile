@@ -162,7 +162,7 @@ $(VIEWS)/im2c_func.sdc $(VIEWS)/im2c_shift.sdc: $(VIEWS)/im2c_%.sdc: $(FINAL_GDS
 # The whole sign-off on the final layout, then the project's own checks of it. Each own check
 # is a make target; SIGNOFF_CHECKS lists them.
 SIGNOFF_OUT := build/signoff/full
-SIGNOFF_CHECKS ?= final-utilization final-vt-share
+SIGNOFF_CHECKS ?= final-utilization final-vt-share own-checks
 FINAL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
 FINAL_READ = env FINAL_LEFS="$(FINAL_LEFS)" FINAL_DEF=$(FINAL_DEF) openroad -no_init -threads $(THREADS) -exit
 

@@ -167,11 +167,11 @@ Power grid
 Layer    Direction  Width   Pitch   Use
 ======== ========== ======= ======= ===============================
 M1, M2   rows       0.018   row     rails on every row
-M5       vertical   0.120   5.4     mesh, and 2.16 over each macro
+M5       vertical   0.120   1.8     mesh, and 2.16 over each macro
 M6       horizontal 0.288   5.4     mesh
-M7       vertical   0.288   10.8    feeds M6 from M8
-M8       horizontal 1.600   21.6    block supply pins
-M9       vertical   1.600   21.6    block supply pins
+M7       vertical   0.288   5.4     feeds M6 from M8
+M8       horizontal 1.600   10.8    block supply pins
+M9       vertical   1.600   10.8    block supply pins
 ======== ========== ======= ======= ===============================
 
 Widths and pitches are in um. VDD and VSS alternate within each pitch.
@@ -188,22 +188,31 @@ Widths and pitches are in um. VDD and VSS alternate within each pitch.
   extraction rules' values (8.4e-3 and 8.9e-3 kohm/um) for every stage.
 - Signals stay on M1 to M7 (``MAX_ROUTING_LAYER`` M7).
 
-The drop limit is 2% of 0.63 V at SS, 12.6 mV a rail. A vectorless estimate
-of the placed design at SS gave 17 mW of logic and 28.6 mW of macros, about
-46 mW before the clock tree, or 73 mA. We planned the grid against that as
-follows:
+The drop limit is 2% of 0.63 V at SS, 12.6 mV a rail. We sized the grid
+with the flow's own static analysis on the routed layout: SS libraries,
+vectorless activity (167 mW of logic, far more than a workload gives), the
+specification's macro powers added to each macro, and the supply fed over
+the M8 and M9 straps. The first grid (M5 at 5.4 um, M7 at 10.8 um, M8 and M9
+at 21.6 um) dropped 27.6 mV on VDD, at the filter halves.
 
-- A row's rails are fed by M5 straps every 5.4 um. At 1.3 uW/um2 a rail
-  carries about 0.55 uA/um, and with M2 at 46 ohm/um the drop between two
-  straps is under 0.1 mV.
-- A 256x128 buffer draws 7.9 mA at 5 mW. Spread over its eight VDD straps
-  on M5, each 84 um long and fed by M6 every 5.4 um, the drop along the
-  straps stays under 0.5 mV.
-- The supply enters on M8 and M9 over the whole die, so no point lies more
-  than 11 um from a block pin.
+================================== ===============
+Change to the first grid           Worst VDD drop
+================================== ===============
+none                               27.6 mV
+M7 5.4, M8 and M9 10.8             18.3 mV
+and M6 0.576 wide                  17.1 mV
+and M5 2.7                         11.5 mV
+and M5 1.8                         9.2 mV
+M5 2.7 alone                       18.6 mV
+================================== ===============
 
-The drop has not been analysed yet. Sign-off's ir check runs on the routed
-design with the workload's activity and the specification's macro powers.
+The M5 pitch counts most, because every crossing of a row rail and an M5
+strap is a stack of three single vias (about 46 ohm), and the number of
+crossings sets the resistance from the rails to the mesh. We took M5 at
+1.8 um with M7 at 5.4 um and M8 and M9 at 10.8 um. The straps then block
+about a fifth of the M5 tracks, where global routing had used 18%. On the
+rebuilt layout the same analysis gives 8.1 mV on VDD and 8.8 mV on VSS (178 mW).
+Sign-off's ir check, at the workload's power, decides.
 
 Scan
 ----

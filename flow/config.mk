@@ -101,7 +101,9 @@ export CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export SETUP_SLACK_MARGIN = 0
+# Repairs keep 20 ps of setup and 15 ps of hold in hand, because sign-off extracts the layout
+# afresh and its slack can differ from the flow's by some tens of ps.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
