@@ -885,7 +885,7 @@ over 40 updates (1.3 ms). The model counted 8 and 3 reloads of P in the two
 runs. The figures come from ``python3 model/gen_cases.py --blocks 40``, with
 ``--step-size 0x0800`` for the second column.
 
-The workload run of the testbench checks the RTL against these vectors. In
-the simulator it passes: all 7,930 RX out samples, the three commit indices
-and the 36 live values after each commit agree bit for bit, with no restart
-after the start event.
+The workload run of the testbench checks the RTL against these vectors. It
+passes in Verilator and in the simulator: all 7,930 RX out samples, the three
+commit indices and the 36 live values after each commit agree bit for bit,
+with no restart after the start event.
