@@ -593,11 +593,10 @@ regressor buffers stand in two columns of two east of the second TX buffer,
 pins east. A macro is flush with the core edge or leaves at least 14 um of
 row beside it after its 2 um halo, because shorter rows get no tap.
 
-The power grid has M1 and M2 rails, an M5 and M6 mesh at 5.4 um, M7 straps
-feeding M6 from M8, and M8 and M9 top straps at 21.6 um that are the block's
-supply pins. Extra M5 straps at 2.16 um cross every macro's M4 supply pins.
-Signals route on M1 to M7. The floorplan note gives the positions, layers
-and widths.
+The power grid has M1 and M2 rails, an M5 and M6 mesh, M7 straps feeding M6
+from M8, and M8 and M9 top straps that are the block's supply pins. Extra M5
+straps cross every macro's M4 supply pins. Signals route on M1 to M7. The
+floorplan note gives the positions, pitches and widths.
 
 Budgets
 -------
@@ -822,9 +821,9 @@ block is flat, so the whole figure belongs to this level. The macros take
 2 x 5 + 4 x 2.5 + 4 x 2 = 28 mW, 44.4 mA at 0.63 V. A vectorless estimate of
 the placed design adds 17 mW of logic before the clock tree, so the grid is
 planned for about 46 mW, 73 mA per rail. The largest local load is a 256x128
-buffer at 7.9 mA, spread over its M5 straps. The floorplan note (section
-Power grid) estimates the drop of each part of the grid, and sign-off's ir
-check gives the measured figure on the routed design.
+buffer at 7.9 mA, spread over the M5 straps that cross it. The floorplan
+note (section Power grid) estimates the drop of each part of the grid, and
+sign-off's ir check gives the measured figure on the routed design.
 
 Reference model and vectors
 ---------------------------
