@@ -424,7 +424,11 @@ With the enable register placed beside its gate the setup slack at SS is
 Hold on the same path at the fast corner is positive by the full difference
 of the two clock arrivals less the ICG hold time. ``scripts/clock_report``
 measures the arrival, the spread and the enable slack of every gate on the
-final layout at SS and FF.
+final layout at SS and FF. On the routed layout of run r04 (floorplan note,
+section Clock trees) the gates were reached at 88.5 to 97.9 ps at SS, within
+9.4 ps of each other, the ``clk_core`` insertion delay was 307.4 ps with
+37.3 ps of skew, and the worst enable slack was 524.1 ps for setup and
+153.9 ps for hold.
 
 Resets
 ------
@@ -811,7 +815,8 @@ of control (1,134), the core sides of ingress and egress (about 720 of
 1,086), the capture macro address and enable registers (about 60) and the
 core reset synchronizer (2), about 1,920. The share is about 88%, and at
 least 86% if every ingress and egress flop is counted as ungated, against
-the target of 70%. ``scripts/clock_report`` counts it on the final layout.
+the target of 70%. On the first routed layout ``scripts/clock_report``
+counted 88.9% (15,464 of 17,400 flops).
 
 IR drop
 ~~~~~~~
