@@ -1,0 +1,267 @@
+Own checks
+==========
+
+Three checks of our own cover what the sign-off command does not measure. The
+scan chains are shifted through in simulation, the block is run in four
+states through its resets, and the clock trees are held to the clocking
+targets of the specification. The make targets are in ``mk/own_checks.mk``:
+
+.. code-block:: sh
+
+   make scan-shift          # OWN_STAGE=placed, cts or final (default final)
+   make reset-sim
+   make clock-report        # OWN_STAGE as above
+   make own-checks          # all three, each run even when another fails
+   make own-checks-selftest # every bad case must fail
+
+Each check fails on a miss and also whenever it cannot run: a missing
+netlist, layout, SPEF, model, clock or regional gate, a table line that it
+cannot read, a simulator error or a time-out. A pass is only taken from the
+check's own PASS line together with a zero exit status. Outputs go to
+``build/own_checks/`` and are never committed.
+
+Scan shift
+----------
+
+The flow stitches eight chains and writes their order to
+``scan_chains.tsv`` in its results folder (chain, position, instance). The
+check reads that table with the netlist of the chosen stage. The netlist is
+written from ``3_place.odb`` or ``4_cts.odb`` by the layout tool, or taken
+from the flow's ``6_final.v``.
+
+- ``scripts/scan_shift.tcl`` reads the table, requires chains 0 to 7 with
+  positions counted from 0 without a gap, and requires every scan flop of the
+  netlist to stand on a chain. It hands each chain's length and parity to the
+  bench.
+- ``scripts/scan_shift_tb.sv`` holds ``scan_en`` at 1, so every regional gate
+  is open through its test enable, and runs ``clk_core``, ``clk_tx`` and
+  ``clk_rx`` at 10 ns. Each chain is fed from its own 31-bit LFSR, so a
+  shortened, lengthened or swapped chain shows. SDFH has only QN, so every
+  stage inverts. A bit that enters chain ``i`` at edge ``n`` leaves
+  ``scan_out[i]`` after edge ``n + L - 1``, inverted when the length ``L`` is
+  odd. The bench compares 256 bits at every output, unknown values included.
+- The kit's Verilog cell models are UDPs with timing checks and exist for
+  RVT alone. ``scripts/scan_shift_cells.tcl`` therefore builds a zero-delay
+  model of every cell of all three thresholds from its Liberty function. Its
+  flops update on a nonblocking assignment, so a clock tree of buffers
+  cannot race the data. Clock gates have no Liberty function, and every ICG
+  size gets a latch that is open while ``CLK`` is low. The macros use the
+  project's models.
+
+Four-state reset runs
+---------------------
+
+``make reset-sim`` runs ``tb/reset_xcheck.sv`` on the RTL and on the
+synthesized netlist (``build/flow/synth/im2c.v``), both from an unknown state.
+The three resets are asserted together at power-up, each for exactly its
+minimum length (Deggendorf-IM2C interface, Clocks and resets), and each pin
+rises on the falling edge after its last low rising edge:
+
+============== ==================
+Reset          Rising edges low
+============== ==================
+``rst_core_n`` 64 ``clk_core``
+``rst_tx_n``   8 ``clk_tx``
+``rst_rx_n``   8 ``clk_rx``
+============== ==================
+
+The bench then reads ``ID`` over the message port, streams TX and RX beats,
+applies the RX, TX and core resets one after another alone in traffic, and
+reads ``ID`` again. From the end of a domain's first reset on, its outputs are
+sampled at every falling edge of its clock:
+
+=================== ========= ===========================================
+Output              Clock     Must be known
+=================== ========= ===========================================
+``msg_in_tready``   clk_core  always
+``msg_out_tvalid``  clk_core  always
+``msg_out_tlast``   clk_core  always
+``msg_out_tdata``   clk_core  while ``msg_out_tvalid`` is high
+``rx_out_tvalid``   clk_rx    always
+``rx_out_tdata``    clk_rx    while ``rx_out_tvalid`` is high
+=================== ========= ===========================================
+
+The run also fails unless both reads return ``0x494D3243`` and RX beats
+leave at ``rx_out``, so that the data outputs were in fact sampled while
+valid.
+
+Clock report
+------------
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` in one OpenROAD
+session at SS and one at FF, on the DEF of the chosen stage with the
+functional SDC and clocks propagated. The final stage reads the flow's
+extracted ``6_final.spef``. The placed and clock tree stages have no SPEF, so
+their parasitics are estimated from the placement with ``flow/setrc.tcl``.
+The script follows each clock from its port through every cell with one
+output. A register clock pin or a macro clock pin ends a branch, and a
+gate's ``CLK`` pin continues on ``GCLK``, which marks the branch as gated.
+
+================== ======================================================= ==========
+Item               Measured as                                             Limit
+================== ======================================================= ==========
+insertion delay    latest rising arrival at any sink of the domain         350 ps
+skew               latest minus earliest of those arrivals                 80 ps
+gate arrival       rising arrival at each regional gate's ``CLK`` pin      180 ps
+gate spread        latest minus earliest of the five gate arrivals         40 ps
+enable slack       setup slack at each regional gate's ``ENA`` pin         above 0
+gated share        ``clk_core`` flops behind a gate over all of them       70 %
+clock pin slew     worst slew at every pin of the trees                    the SDC's
+================== ======================================================= ==========
+
+Arrivals are the late ones, with the SDC's derates, at the corner of the
+session. Sinks are every register clock pin and every macro clock pin that
+the clock reaches, so the SRAM clock pins count towards insertion and skew.
+The gated share counts flops alone, and the ten macros are left out. The pin
+slew is measured only where the SDC sets ``set_max_transition -clock_path``.
+The functional SDC sets none at present, and the report then says so. The
+report also fails when one of ``u_cg_filter0``, ``u_cg_filter1``,
+``u_cg_kernel``, ``u_cg_capture`` or ``u_cg_adapt`` is not found, when a gate
+that is not one of them is found, when a clock has no tree cell, and when a
+clock reaches a pin that is not a clock pin.
+
+Where a SPEF is read, every driver of a clock tree net must be fully
+annotated by it, or the report fails.
+
+The hand-off view is
+``build/own_checks/clock_report/STAGE/clock_report.csv``, with the columns
+corner, item, name, value, limit and result for both corners. Beside it,
+``sinks_SS.csv`` and ``sinks_FF.csv`` give the latency of every sink.
+
+Bad cases
+---------
+
+``make own-checks-selftest`` runs every check on its bad input and fails
+unless each check fails with the planted fault named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Failure seen
+   * - scan shift
+     - placed netlist copied with the scan input of the middle flop of chain 3 taken from two
+       places up (``tests/cases/bad_scan_shift/break_chain.tcl``)
+     - ``SCAN SHIFT FAIL: 1 of 8 chains wrong``, 126 of 256 bits wrong on chain 3
+   * - scan shift
+     - chain table with a short line (``tests/cases/bad_scan_shift/bad_table.tsv``)
+     - ``cannot run``, line 3 named
+   * - reset run
+     - RTL copy in ``build/`` whose response queue count keeps its value through reset
+       (``tests/cases/bad_reset/unreset_out_count.sed``)
+     - ``msg_out_tvalid`` unknown in 1,825 samples, ``msg_in_tready`` in 1,734, no read answered
+   * - reset run
+     - RTL without the macro and clock gate models
+     - simulator error, no PASS line
+   * - clock report
+     - small layout with one gate behind twelve buffers, a flop behind twenty, a late enable,
+       a missing gate and a 10 ps clock path limit (``tests/cases/bad_clock/``)
+     - 11 misses, among them insertion 725.6 ps, skew 637.9 ps, gated share 25 %, gate arrival
+       470.9 ps, enable slack -83.9 ps, ``u_cg_adapt`` missing and spread 370.6 ps
+   * - clock report
+     - the small layout with a SPEF that annotates one net (``tests/cases/bad_clock/tiny.spef``)
+     - 37 ``clk_core`` tree drivers without parasitics
+   * - clock report
+     - absent DEF
+     - ``cannot run``
+
+Results
+-------
+
+Figures from the routed layout of the flow at commit 3232e6a, built with flow
+settings that were still being changed in the work tree, and from the
+synthesized netlist of the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Stage
+     - Result
+   * - scan shift
+     - placed, clock tree, final
+     - pass: chains 0 to 4 of 2,890 flops, 5 of 2,888, 6 of 100 and 7 of 193, 256 bits each
+   * - reset run
+     - RTL and netlist
+     - fail: ``msg_out_tlast`` unknown in 84 of 1,512 samples, from the core release until the first response
+   * - clock report
+     - final, SS
+     - fail: 30 ``clk_core``, 1 ``clk_tx`` and 2 ``clk_rx`` tree drivers only partly annotated by the SPEF
+   * - clock report
+     - final, FF
+     - fail: the same drivers
+
+Apart from the bare nets, every target was met on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - FF
+     - Limit
+   * - ``clk_core`` insertion delay
+     - 269.7 ps
+     - 160.3 ps
+     - 350 ps
+   * - ``clk_core`` skew
+     - 42.6 ps
+     - 24.0 ps
+     - 80 ps
+   * - ``clk_tx`` insertion delay and skew
+     - 99.5 and 8.1 ps
+     - 57.6 and 5.1 ps
+     - 350 and 80 ps
+   * - ``clk_rx`` insertion delay and skew
+     - 97.8 and 6.8 ps
+     - 56.5 and 4.9 ps
+     - 350 and 80 ps
+   * - gate arrival
+     - 51.7 to 53.5 ps
+     - 30.0 to 31.1 ps
+     - 180 ps
+   * - gate spread
+     - 1.7 ps
+     - 1.1 ps
+     - 40 ps
+   * - least enable slack
+     - 623.3 ps
+     - 840.8 ps
+     - above 0
+   * - gated share
+     - 88.9 %
+     - 88.9 %
+     - 70 %
+
+The share counts 15,464 of 17,400 ``clk_core`` flops behind a gate.
+
+The SPEF names the trunk, delay and macro clock nets (``clock_trunk_root``,
+``clock_delay_0`` and so on) exactly like the buffers that drive them. The
+timer reads their internal nodes as pins of those buffers, drops them with a
+warning, and leaves the nets partly annotated. An extraction in a session of
+our own on the same layout gave gate arrivals within 2 ps of those from the
+SPEF (51.6 against 53.5 ps at ``u_cg_filter0``, SS), so the figures above
+hold. The miss stays listed until the flow gives those nets names of their own.
+
+``msg_out_tlast`` is driven by the head of the response queue, which has no
+reset, so it stays unknown until the first response is written while
+``msg_out_tvalid`` is low. This miss stays listed until the control unit
+gives the queue's last flags a reset value.
+
+At the clock tree stage the parasitics are estimates from the placement and
+read far above the extracted figures (483.3 ps insertion and 91.5 ps skew at
+SS on an earlier tree, with four gates above 180 ps). Only the final stage is
+judged for the hand-off.
+
+Not checked
+-----------
+
+- The scan shift runs with zero delay, so it proves the connections and the
+  order of the chains but not their timing, which sign-off's shift mode
+  covers. Capture and scan-in of a pattern into the functional logic are not
+  simulated.
+- The reset runs use one seed and one set of clock phases. Random start
+  states and resets in every cycle of a transfer are the testbench's.
+- The clock report reads the flow's SPEF, not the fresh extraction that
+  sign-off makes.
