@@ -276,7 +276,17 @@ module im2c_control (
     end
     for (int k = 0; k < 4; k++) begin
       out_data[k] <= out_pop ? shift_data[k] : keep_data[k];
-      out_last[k] <= out_pop ? shift_last[k] : keep_last[k];
+    end
+  end
+
+  // The last flags are reset so that msg_out_tlast is known from the first cycle after reset.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (reset) begin
+        out_last[k] <= 1'b0;
+      end else begin
+        out_last[k] <= out_pop ? shift_last[k] : keep_last[k];
+      end
     end
   end
 
