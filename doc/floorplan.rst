@@ -269,10 +269,12 @@ following:
   third gets a tap buffer (BUFx4) at the centroid of its registers.
 - One repeater (BUFx16f) a third, at the centroid of the gates and taps of
   that third, drives them from the root.
-- The trunk nets (``clk_core``, ``clock_trunk_root``, ``clock_trunk_west``,
-  ``_centre`` and ``_east``) get a non-default rule of double width and
-  spacing on M6 and M7, and the router keeps them on those layers. The trunk
-  cells are fixed and kept from repair.
+- The trunk nets (``clk_core`` and the outputs of the root buffer and the
+  repeaters, ``clock_trunk_root_out``, ``clock_trunk_west_out``,
+  ``clock_trunk_centre_out`` and ``clock_trunk_east_out``) get a
+  non-default rule of double width and spacing on M6 and M7, and the router
+  keeps them on those layers. The trunk cells are fixed and kept from
+  repair.
 - The macro clock pins are taken off their clock nets.
 
 The tree builder then builds a tree below each gate, each tap, ``clk_tx``

@@ -33,13 +33,14 @@ namespace eval clock {
   }
 
   # NETLIST EDITS
-  # A new buffer takes the given loads off their net and drives them from a net of its own name.
+  # A new buffer takes the given loads off their net and drives them from its own output net,
+  # named after it with _out (a cell and a net of one name break the netlist's readers).
   proc add_buffer { master_name name input_net loads x y } {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     if { $master eq "NULL" } { error "no cell $master_name" }
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     foreach load $loads {
       $load disconnect

@@ -103,7 +103,7 @@ dict for {third pins} $loads {
   lassign [clock::centroid $pins] x y
   set repeater [clock::add_buffer $trunk_cell clock_trunk_$third $trunk_net $pins $x $y]
   lappend trunk_cells $repeater
-  lappend trunk_nets clock_trunk_$third
+  lappend trunk_nets [[[$repeater findITerm Y] getNet] getName]
   puts [format "Repeater %-7s %d loads at %6.1f %6.1f" $third [llength $pins] $x $y]
 }
 global_connect

@@ -82,6 +82,10 @@ export SKIP_REPAIR_TIE_FANOUT = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(DESIGN_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_ROOT)/flow/place_report.tcl
+# Design repair keeps a fifth of the slew and capacitance limits in hand, because the extracted
+# wires of the scan enable tree came out up to 17% slower than their estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SCAN_CHAINS = 8
 export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1

@@ -3,9 +3,17 @@
 # in place, and only the nets of the cells that moved, changed or came in are routed again.
 # With nothing to mend, the database passes unchanged.
 
+# The extracted parasitics are written and read back for each corner, since an extraction in a
+# session of two corners annotates only one of them.
+proc extract_both_corners { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+}
+
 set report [open $::env(REPORTS_DIR)/eco.txt w]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_both_corners $::env(RESULTS_DIR)/5_eco_before.spef
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts $report [format "before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup_before [total_negative_slack -max] $hold_before]
@@ -25,9 +33,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The hook runs before the filler cells go in, so the rows still have room.
+# The hook runs before the filler cells go in, so the rows still have room. Only the kind of
+# check that fails is repaired, so that a hold repair does not resize the paths that meet setup.
 global_route -start_incremental
-repair_timing_helper
+set kinds {}
+if { $setup_before < 0 } { lappend kinds -setup }
+if { $hold_before < 0 } { lappend kinds -hold }
+repair_timing_helper {*}$kinds
 detailed_placement
 
 # REROUTE OF THE TOUCHED NETS
@@ -51,7 +63,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
 global_connect
 
 # TIMING AFTER
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_both_corners $::env(RESULTS_DIR)/5_eco_after.spef
 puts $report [format "after: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/eco.txt]
