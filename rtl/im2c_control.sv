@@ -307,6 +307,8 @@ module im2c_control (
   // cycle for the enable register, one for the latch of the gate.
   assign ready = enable_q & enable_delayed;
 
+  logic commit_now;                     // pair boundary of a commit
+
   // DECODER
   typedef enum logic [2:0] {
     ST_HEADER,
@@ -729,7 +731,6 @@ module im2c_control (
   logic adapt_commit_due;
   logic adapt_commit_blocking;
   logic capture_allowed;
-  logic commit_now;
   logic late_update;
   logic capture_finished;
   logic update_finished;
