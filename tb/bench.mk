@@ -1,0 +1,43 @@
+# TESTBENCH
+# Verilator build and runs of the top-level testbench, one run per name.
+BENCH_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BENCH_OUT ?= $(BENCH_ROOT)/build/bench
+BENCH_THREADS ?= 4
+BENCH_SEED ?= 1
+BENCH_RUNS := workload burst latency reset_core reset_tx reset_rx reset_all tx_switch gated_writes \
+  snapshot_commit adapt_edges fifo_faults
+BENCH_MODELS := $(sort $(wildcard $(BENCH_ROOT)/models/*.v))
+BENCH_RTL ?= $(if $(RTL_SOURCES),$(RTL_SOURCES),$(sort $(wildcard $(BENCH_ROOT)/rtl/*.sv)))
+BENCH_TB := $(addprefix $(BENCH_ROOT)/tb/,im2c_tb_map_pkg.sv im2c_tb_model_pkg.sv im2c_tb_scoreboard_pkg.sv \
+  im2c_tb_clock.sv im2c_tb_msg_port.sv im2c_tb_stream_source.sv im2c_tb_stream_sink.sv im2c_tb.sv)
+BENCH_FILES := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
+BENCH_EXE := $(BENCH_OUT)/obj/im2c_tb
+
+.PHONY: bench bench-build bench-list $(addprefix bench-,$(BENCH_RUNS))
+
+bench-list: $(BENCH_OUT)/files.f
+$(BENCH_OUT)/files.f: $(BENCH_FILES)
+	@mkdir -p $(BENCH_OUT)
+	@printf '%s\n' $(BENCH_FILES) > $@
+
+bench-build: $(BENCH_EXE)
+$(BENCH_EXE): $(BENCH_OUT)/files.f
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module im2c_tb \
+	  --x-initial unique --x-assign unique --output-groups $(BENCH_THREADS) --output-split-cfuncs 1000 \
+	  -j $(BENCH_THREADS) -CFLAGS -O1 -Mdir $(BENCH_OUT)/obj -o im2c_tb -f $< > $(BENCH_OUT)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_OUT)/build.log; exit 1; }
+
+# A run passes only on its own last line, BENCH PASS.
+define bench_rule
+bench-$(1): $(BENCH_EXE)
+	@cd $(BENCH_ROOT) && start=$$$$(date +%s.%N) && \
+	  $(BENCH_EXE) +verilator+seed+$(BENCH_SEED) +test=$(1) +period_ns=1.111 > $(BENCH_OUT)/$(1).log 2>&1; \
+	  end=$$$$(date +%s.%N); \
+	  printf "%-16s %6.2f s  %s\n" $(1) $$$$(awk "BEGIN{print $$$$end - $$$$start}") "$$$$(tail -1 $(BENCH_OUT)/$(1).log)"; \
+	  tail -1 $(BENCH_OUT)/$(1).log | grep -qx 'BENCH PASS'
+endef
+$(foreach run,$(BENCH_RUNS),$(eval $(call bench_rule,$(run))))
+
+bench: $(BENCH_EXE)
+	@failed=0; for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run || failed=$$((failed + 1)); done; \
+	  echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
