@@ -244,12 +244,15 @@ module im2c_tb;
   int                known_commits;
   bit                engine_commits;     // commits come from adaptation, so read them back
   bit                regime_open;
-  int                poll_out_mark;
+  int                poll_out_mark;      // outputs seen when the previous poll started
+  int                poll_out_older;     // and when the one before it started
   int                out_offset;         // RX out n is RX in n + out_offset in the logs
   int                rx_base;            // log position of RX port index 0
   int                tx_base;            // log position of TX port index 0
   bit                tx_base_unknown;    // TX beats were lost in a core flush
   int                tx_search_low;
+  int                tx_base_before;     // bases before the last core reset
+  int                rx_base_before;
   int                tx_search_high;
   im2c_tb_coef_set   snapshots [$];      // live set read after each adaptation commit
   logic [31:0]       st [$];             // last status read, from 0x0010
@@ -346,16 +349,6 @@ module im2c_tb;
 
   task automatic wait_rx(input int samples);
     repeat (samples) @(posedge clk_rx);
-  endtask
-
-  // Holds both streams for the same time, which keeps two TX pairs to one RX sample.
-  task automatic pause_both(input int rx_samples, output int tx_resume);
-    u_tx.hold = 1;
-    u_rx.hold = 1;
-    #(rx_samples * rx_period_ps);
-    tx_resume = u_tx.taken.size();
-    u_tx.hold = 0;
-    u_rx.hold = 0;
   endtask
 
   // MESSAGE HELPERS
@@ -488,8 +481,10 @@ module im2c_tb;
         if (!allow_restarts)
           miss($sformatf("%0d start event(s) that the bench did not cause (RESTARTS %0d)",
                          delta - expected_restarts, restarts));
+        // The counter can move a little after the output has returned to bypass, so the window
+        // reaches back two polls.
         if (regime_open)
-          board.close(poll_out_mark + out_offset, in_mark);
+          board.close(poll_out_older + out_offset, in_mark);
         regime_open = 0;
       end
       expected_restarts = (delta > expected_restarts) ? 0 : expected_restarts - delta;
@@ -518,6 +513,7 @@ module im2c_tb;
     end
     if (!regime_open && expected_restarts == 0 && wants_regime(control) && st[0][STATUS_PAIRING])
       open_regime();
+    poll_out_older = poll_out_mark;
     poll_out_mark = out_mark;
   endtask
 
@@ -590,11 +586,15 @@ module im2c_tb;
     int resume;
     previous = control;
     if (regime_open && wants_regime(value) && value[1:0] != previous[1:0]) begin
+      longint resume_at;
+      resume_at = $time + 12 * rx_period_ps;
       u_tx.hold = 1;
       u_rx.hold = 1;
       #(4 * rx_period_ps);
       write_reg(A_CONTROL, value);
-      #(4 * rx_period_ps);
+      if ($time > resume_at)
+        miss("the CONTROL write took longer than the pause around it");
+      #(resume_at - $time);
       resume = u_tx.taken.size();
       u_tx.hold = 0;
       u_rx.hold = 0;
@@ -660,78 +660,83 @@ module im2c_tb;
     end
   endtask
 
-  // Finds the log position of the first output after a core reset, which is RX port index 0.
-  task automatic find_rx_base(input int first_out, input int search_from);
-    int found;
-    found = -1;
-    while (u_out.seen.size() <= first_out)
-      @(posedge clk_rx);
-    for (int k = search_from; k < u_rx.taken.size(); k++)
-      if (u_rx.taken[k] == u_out.seen[first_out]) begin
-        found = k;
-        break;
-      end
-    if (found < 0) begin
-      miss($sformatf("RX out %0d (0x%08h) after the reset hits no RX sample taken after sample %0d",
-                     first_out, u_out.seen[first_out], search_from));
-      return;
-    end
-    out_offset = found - first_out;
-    rx_base = found;
-  endtask
-
-  // After a core reset the TX beats lost in the flush are not seen at the ports, so the log position
-  // of TX port index 0 is found from the cancelled output. Exactly one candidate must match.
-  task automatic find_tx_base(input int low, input int high);
+  // After a core reset the TX beats lost in the flush are not seen at the ports, so TX port index 0
+  // is found from the cancelled output, and exactly one candidate must match. Port indices start
+  // again at every flush; a block that keeps counting from its stream reset is reported once and
+  // then followed, so that the rest of the run still checks the arithmetic.
+  task automatic find_alignment(input int low, input int high);
     im2c_tb_regime item;
+    int start_pair_port;
+    int start_rx_port;
     int hits;
-    int chosen;
-    int first;
+    int chosen_tx;
+    int chosen_rx;
+    int rx_choice [2];
     item = board.regime[$];
-    first = item.start_rx - out_offset;
-    while (u_out.seen.size() < first + 40)
+    start_pair_port = item.start_pair - tx_base;
+    start_rx_port = item.start_rx - rx_base;
+    rx_choice = '{rx_base, rx_base_before};
+    while (u_out.seen.size() < start_rx_port + rx_base_before - out_offset + 40
+           || u_out.seen.size() < start_rx_port + rx_base - out_offset + 40)
       @(posedge clk_rx);
     hits = 0;
-    chosen = -1;
-    for (int base = low; base <= high; base++) begin
-      im2c_tb_stream_model model;
-      im2c_tb_regime trial;
-      bit good;
-      bit on0;
-      bit on1;
-      int first_pair;
-      on0 = control[CTRL_TX0];
-      on1 = control[CTRL_TX1];
-      first_pair = item.start_pair - tx_base + base;
-      model = new(live, on0, on1, -100, -100);
-      trial = new(model, first_pair, item.start_rx, item.delay);
-      trial.fill(u_tx.taken);
-      good = 1;
-      for (int m = 0; m < 40 && good; m++) begin
-        logic [31:0] estimate;
-        if (!trial.model.estimate(m, estimate))
-          good = 0;
-        else if (cancel(u_rx.taken[item.start_rx + m], estimate) !== u_out.seen[first + m])
-          good = 0;
+    chosen_tx = -1;
+    chosen_rx = -1;
+    for (int r = 0; r < 2; r++)
+      for (int base = low - 1; base <= high; base++) begin
+        im2c_tb_stream_model model;
+        im2c_tb_regime trial;
+        bit good;
+        bit on0;
+        bit on1;
+        int first_pair;
+        int first_rx;
+        int first_out;
+        int tx_candidate;
+        tx_candidate = (base < low) ? tx_base_before : base;
+        if (r == 1 && rx_choice[1] == rx_choice[0])
+          continue;
+        on0 = control[CTRL_TX0];
+        on1 = control[CTRL_TX1];
+        first_pair = start_pair_port + tx_candidate;
+        first_rx = start_rx_port + rx_choice[r];
+        first_out = first_rx - out_offset;
+        model = new(live, on0, on1, -100, -100);
+        trial = new(model, first_pair, first_rx, item.delay);
+        trial.fill(u_tx.taken);
+        good = 1;
+        for (int m = 0; m < 40 && good; m++) begin
+          logic [31:0] estimate;
+          if (!trial.model.estimate(m, estimate))
+            good = 0;
+          else if (cancel(u_rx.taken[first_rx + m], estimate) !== u_out.seen[first_out + m])
+            good = 0;
+        end
+        if (good) begin
+          hits++;
+          chosen_tx = tx_candidate;
+          chosen_rx = rx_choice[r];
+        end
       end
-      if (good) begin
-        hits++;
-        chosen = base;
-      end
-    end
     if (hits != 1) begin
-      miss($sformatf("after the core reset %0d TX alignments in [%0d, %0d] match the output, expected 1",
-                     hits, low, high));
+      miss($sformatf("after the core reset %0d TX and RX alignments match the output, expected 1", hits));
       return;
     end
-    item.start_pair = item.start_pair - tx_base + chosen;
+    if (chosen_rx != rx_base)
+      miss($sformatf("after the core flush START_RX %0d counts from the RX reset (RX sample %0d), not from the flush (RX sample %0d)",
+                     start_rx_port, start_rx_port + chosen_rx, start_rx_port + rx_base));
+    if (chosen_tx < low || chosen_tx > high)
+      miss($sformatf("after the core flush START_PAIR %0d counts from the TX reset (TX beat %0d), not from the flush (TX beats %0d to %0d)",
+                     start_pair_port, start_pair_port + chosen_tx, start_pair_port + low, start_pair_port + high));
+    item.start_pair = start_pair_port + chosen_tx;
+    item.start_rx = start_rx_port + chosen_rx;
     item.model.pair.delete();
     item.model.power.delete();
     item.model.power_set.delete();
     item.model.regressor.delete();
     item.model.regressor_set.delete();
-    tx_base = chosen;
-    note($sformatf("TX port index 0 after the core flush is bench beat %0d", chosen));
+    tx_base = chosen_tx;
+    rx_base = chosen_rx;
   endtask
 
   // RUNS
@@ -1119,25 +1124,25 @@ module im2c_tb;
   endtask
 
   // RESETS IN TRAFFIC
-  // Outputs that continue the old sequence may still leave after a core reset, before the flush
-  // reaches the RX side. The first one that does not must be a sample taken after them.
-  task automatic resync_rx(input int out_from, input int search_from);
+  // After a core reset, outputs up to two clk_rx edges past the core release edge may still be old
+  // samples. Every later one must be a sample taken after the flush began, and the first of them is
+  // RX port index 0.
+  task automatic resync_rx(input longint release_edge, input int search_from);
     int n;
     int found;
-    n = out_from;
-    for (int wait_cycles = 0; wait_cycles < 200 && u_out.seen.size() <= n + 1; wait_cycles++)
+    for (int wait_cycles = 0; wait_cycles < 400 && (u_out.seen.size() == 0 || u_out.seen_cycle[$] <= release_edge + 2);
+         wait_cycles++)
       @(posedge clk_rx);
-    while (n < u_out.seen.size() && n + out_offset >= 0 && n + out_offset < u_rx.taken.size()
-           && u_out.seen[n] === u_rx.taken[n + out_offset])
-      n++;
-    for (int wait_cycles = 0; wait_cycles < 200 && u_out.seen.size() <= n; wait_cycles++)
-      @(posedge clk_rx);
+    n = u_out.seen.size();
+    while (n > 0 && u_out.seen_cycle[n - 1] > release_edge + 2)
+      n--;
     if (n >= u_out.seen.size()) begin
-      miss("no RX output after the reset");
+      miss("no RX output after the core reset");
       return;
     end
-    if (n + out_offset > search_from)
-      search_from = n + out_offset;
+    foreach (board.regime[r])
+      board.regime[r].fill(u_tx.taken);
+    board.check(u_rx.taken, u_out.seen, out_offset, n);
     found = -1;
     for (int k = search_from; k < u_rx.taken.size(); k++)
       if (u_rx.taken[k] === u_out.seen[n]) begin
@@ -1145,12 +1150,18 @@ module im2c_tb;
         break;
       end
     if (found < 0) begin
-      miss($sformatf("RX out %0d (0x%08h) after the reset is no RX sample taken after sample %0d", n,
-                     u_out.seen[n], search_from));
+      int earlier_k;
+      earlier_k = -1;
+      for (int k = 0; k < search_from && k < u_rx.taken.size(); k++)
+        if (u_rx.taken[k] === u_out.seen[n])
+          earlier_k = k;
+      miss($sformatf("RX out %0d (0x%08h, rx edge %0d) after the core reset is RX in %0d, taken before the flush began at RX in %0d",
+                     n, u_out.seen[n], u_out.seen_cycle[n], earlier_k, search_from));
       return;
     end
-    board.check(u_rx.taken, u_out.seen, out_offset, n);
     board.next_out = n;
+    note($sformatf("after the core reset RX out %0d (rx edge %0d, release edge %0d) is RX in %0d (rx edge %0d); the flush began at RX in %0d",
+                   n, u_out.seen_cycle[n], release_edge, found, u_rx.taken_cycle[found], search_from));
     out_offset = found - n;
     rx_base = found;
   endtask
@@ -1185,19 +1196,23 @@ module im2c_tb;
     logic [31:0] value;
     logic [31:0] counts [$];
     int counts_before [3];
+    int core_assert_in;
+    longint core_release_edge;
     check_outputs();
     out_mark = u_out.seen.size();
     in_mark = u_rx.taken.size();
     tx_mark = u_tx.taken.size();
-    if (mask[1])
-      freeze_regimes();
-    poll_now();
-    counts_before = '{status_word(A_UNDERRUNS), status_word(A_OVERRUNS), status_word(A_RESTARTS)};
+    if (!mask[0]) begin
+      poll_now();
+      counts_before = '{status_word(A_UNDERRUNS), status_word(A_OVERRUNS), status_word(A_RESTARTS)};
+    end
     u_msg.quiet = 1;
     fork
       if (mask[0]) begin
         #(start_ps[0]);
+        core_assert_in = u_rx.taken.size();
         pulse_reset(0, 1);
+        core_release_edge = u_out.cycle;
         u_msg.ready_low_until = 0;
         first_access();
       end
@@ -1205,6 +1220,11 @@ module im2c_tb;
       if (mask[2]) begin #(start_ps[2]); pulse_reset(2, 1); end
     join
     u_msg.quiet = 0;
+    if (mask[1])
+      foreach (board.regime[r]) begin
+        board.regime[r].fill(u_tx.previous);
+        board.regime[r].frozen = 1;
+      end
     tx_high = u_tx.taken.size() + 40;
     #(64'd1_500_000);
 
@@ -1222,6 +1242,8 @@ module im2c_tb;
       tx_base = 0;
 
     if (mask[0]) begin
+      tx_base_before = mask[1] ? 0 : tx_base;
+      rx_base_before = mask[2] ? 0 : rx_base;
       forget_block();
       take_snapshot(live);
       compare_sets("live set after the core reset", shadow, live);
@@ -1230,7 +1252,7 @@ module im2c_tb;
       expect_value("CONTROL after the core reset", 0, value);
       read_reg(A_COMMIT_COUNT, value);
       expect_value("COMMIT_COUNT after the core reset", 0, value);
-      resync_rx(out_mark, in_mark);
+      resync_rx(core_release_edge, mask[2] ? 0 : core_assert_in);
       tx_base_unknown = 1;
       tx_search_low = mask[1] ? 0 : tx_mark;
       tx_search_high = tx_high;
@@ -1243,8 +1265,8 @@ module im2c_tb;
       int extra;
       extra = counts[2] - counts_before[2] - (counts[0] - counts_before[0]) - (counts[1] - counts_before[1]);
       if (!mask[0] && (mask[1] ^ mask[2]) && (extra < 1 || extra > 2))
-        miss($sformatf("%0d restarts from one stream reset beyond queue underruns and overruns, expected 1 or 2",
-                       extra));
+        miss($sformatf("%0d restarts from one stream reset beyond queue faults, expected 1 or 2 (RESTARTS +%0d, UNDERRUNS +%0d, OVERRUNS +%0d)",
+                       extra, counts[2] - counts_before[2], counts[0] - counts_before[0], counts[1] - counts_before[1]));
     end
     if (!mask[0] && counts[2] <= counts_before[2])
       miss($sformatf("RESTARTS %0d after both stream resets, expected more than %0d", counts[2], counts_before[2]));
@@ -1260,7 +1282,7 @@ module im2c_tb;
     set_control(value);
     wait_pairing(64'd10_000_000);
     if (tx_base_unknown && regime_open) begin
-      find_tx_base(tx_search_low, tx_search_high);
+      find_alignment(tx_search_low, tx_search_high);
       tx_base_unknown = 0;
     end
   endtask
@@ -1383,6 +1405,7 @@ module im2c_tb;
   // FIFO FAULTS RUN
   task automatic run_fifo_faults();
     im2c_tb_coef_set coefficients;
+    im2c_tb_coef_set readback;
     logic [31:0] counts [$];
     logic [31:0] previous [$];
     int taken_at_clear;
@@ -1395,25 +1418,6 @@ module im2c_tb;
     set_control(32'h1);
     wait_rx(50);
     check_outputs();
-
-    // TX FIFO OVERFLOW
-    // A pair every 3.6 core cycles for 1500 pairs overfills the 128-pair FIFO.
-    u_tx.hold = 1;
-    #(64'd2_000_000);
-    clear_counters();
-    taken_at_clear = u_tx.taken.size();
-    tx_period_ps = 4000;
-    u_tx.hold = 0;
-    #(1500 * 4000);
-    u_tx.hold = 1;
-    tx_period_ps = TX_PERIOD_PS;
-    #(64'd3_000_000);
-    u_msg.read_words(A_FILTER_PAIRS, 4, ST_OK, counts);
-    if (counts[3] == 0)
-      miss("no TX_FIFO_DROPS after overfilling the TX FIFO");
-    expect_value("FILTER_PAIRS + TX_FIFO_DROPS against TX beats taken", u_tx.taken.size() - taken_at_clear,
-                 counts[0] + counts[3]);
-    u_tx.hold = 0;
 
     // RX FIFO OVERFLOW
     // RX beats every 1.0 ns arrive faster than clk_core can take them.
@@ -1435,6 +1439,7 @@ module im2c_tb;
     expect_value("RX_FIFO_DROPS against RX samples that never left",
                  (u_rx.taken.size() - in_from) - (u_out.seen.size() - out_from), counts[0]);
     check_subsequence(out_from, lost);
+    out_offset = u_rx.taken.size() - u_out.seen.size();
     u_rx.hold = 0;
     wait_rx(50);
     check_outputs();
@@ -1444,6 +1449,8 @@ module im2c_tb;
     coefficients = random_set(6000, 70000);
     write_set(coefficients, ST_OK);
     host_commit();
+    take_snapshot(readback);
+    compare_sets("snapshot after the commit that follows the FIFO faults", coefficients, readback);
     set_control(32'h3);
     set_control(32'h7);
     wait_pairing(64'd10_000_000);
@@ -1491,6 +1498,34 @@ module im2c_tb;
     wait_pairing(64'd10_000_000);
     run_for(100 * rx_period_ps);
     check_outputs();
+
+    // TX FIFO OVERFLOW
+    // A pair every 3.6 core cycles for 1500 pairs overfills the 128-pair FIFO. Cancelling is off
+    // meanwhile, because the bench cannot tell which beats the full FIFO drops.
+    set_control(32'h3);
+    u_tx.hold = 1;
+    #(64'd2_000_000);
+    clear_counters();
+    taken_at_clear = u_tx.taken.size();
+    tx_period_ps = 4000;
+    u_tx.hold = 0;
+    #(1500 * 4000);
+    u_tx.hold = 1;
+    tx_period_ps = TX_PERIOD_PS;
+    #(64'd3_000_000);
+    u_msg.read_words(A_FILTER_PAIRS, 4, ST_OK, counts);
+    if (counts[3] == 0)
+      miss("no TX_FIFO_DROPS after overfilling the TX FIFO");
+    expect_value("FILTER_PAIRS + TX_FIFO_DROPS against TX beats taken", u_tx.taken.size() - taken_at_clear,
+                 counts[0] + counts[3]);
+    u_tx.hold = 0;
+
+    // CANCELLING AFTER THE TX OVERFLOW
+    set_control(32'h7);
+    wait_pairing(64'd10_000_000);
+    run_for(150 * rx_period_ps);
+    check_outputs();
+
     if (board.cancelled < 1000)
       miss($sformatf("only %0d cancelled samples checked", board.cancelled));
   endtask
@@ -1530,15 +1565,15 @@ module im2c_tb;
   endtask
 
   task automatic new_scene();
+    tx_feed = 0;
+    rx_feed = 0;
+    u_tx.pending.delete();
+    u_rx.pending.delete();
     power_up();
     board.reset_epoch();
     out_offset = 0;
     rx_base = 0;
     tx_base = 0;
-    tx_feed = 0;
-    rx_feed = 0;
-    u_tx.pending.delete();
-    u_rx.pending.delete();
     tx_made.delete();
     tx_next = 0;
     rx_next = 0;
@@ -1919,11 +1954,14 @@ module im2c_tb;
     allow_restarts = 0;
     engine_commits = 0;
     poll_out_mark = 0;
+    poll_out_older = 0;
     out_offset = 0;
     rx_base = 0;
     tx_base = 0;
     tx_base_unknown = 0;
     tx_search_low = 0;
+    tx_base_before = 0;
+    rx_base_before = 0;
     tx_search_high = 0;
     watchdog_ps = 64'd400_000_000;
     if (!$value$plusargs("test=%s", run))

@@ -91,6 +91,23 @@ package im2c_tb_scoreboard_pkg;
       end
     endfunction
 
+    // True when value is RX in k unchanged or cancelled as its pairing gives.
+    function bit plausible(logic [31:0] rx_in [$], int k, logic [31:0] value);
+      int found;
+      logic [31:0] estimate;
+      if (k < 0 || k >= rx_in.size())
+        return 0;
+      if (value === rx_in[k])
+        return 1;
+      found = -1;
+      foreach (regime[r])
+        if (regime[r].start_rx <= k)
+          found = r;
+      if (found < 0 || !regime[found].model.estimate(k - regime[found].start_rx, estimate))
+        return 0;
+      return value === cancel(rx_in[k], estimate);
+    endfunction
+
     function void miss(string text);
       if (errors < 12)
         $display("MISS t=%0t ns %s scoreboard: %s", $time / 1000, run, text);

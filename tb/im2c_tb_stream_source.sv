@@ -14,6 +14,7 @@ module im2c_tb_stream_source #(
   logic [WIDTH-1:0] pending [$];     // beats waiting to be driven
   bit               hold;            // drive nothing while set
   logic [WIDTH-1:0] taken [$];       // beats accepted since this domain's reset ended
+  logic [WIDTH-1:0] previous [$];    // beats of the epoch before the last reset
   longint           taken_cycle [$];
   longint           cycle;           // rising edges so far
   longint           sent_in_reset;   // beats driven while the port must ignore them
@@ -35,6 +36,8 @@ module im2c_tb_stream_source #(
   always @(posedge clk) begin
     cycle = cycle + 1;
     if (sync_reset) begin
+      if (taken.size() > 0)
+        previous = taken;
       taken.delete();
       taken_cycle.delete();
       if (tvalid === 1'b1)
