@@ -1204,7 +1204,9 @@ module im2c_tb;
     tx_mark = u_tx.taken.size();
     if (!mask[0]) begin
       poll_now();
-      counts_before = '{status_word(A_UNDERRUNS), status_word(A_OVERRUNS), status_word(A_RESTARTS)};
+      counts_before[0] = status_word(A_UNDERRUNS);
+      counts_before[1] = status_word(A_OVERRUNS);
+      counts_before[2] = status_word(A_RESTARTS);
     end
     u_msg.quiet = 1;
     fork
@@ -1259,14 +1261,18 @@ module im2c_tb;
     end
 
     // A stream reset restarts once. The stream stops at the assertion edge, so the queue can also
-    // drift once before the flush arrives, and overruns while RX is held add their own restarts.
+    // drift once before the flush arrives, queue faults add their own restarts, and restarts that
+    // meet are merged, so the count lies between 1 and 2 more than the queue faults.
     u_msg.read_words(A_UNDERRUNS, 3, ST_OK, counts);
     begin
-      int extra;
-      extra = counts[2] - counts_before[2] - (counts[0] - counts_before[0]) - (counts[1] - counts_before[1]);
-      if (!mask[0] && (mask[1] ^ mask[2]) && (extra < 1 || extra > 2))
-        miss($sformatf("%0d restarts from one stream reset beyond queue faults, expected 1 or 2 (RESTARTS +%0d, UNDERRUNS +%0d, OVERRUNS +%0d)",
-                       extra, counts[2] - counts_before[2], counts[0] - counts_before[0], counts[1] - counts_before[1]));
+      int faults;
+      int restarts;
+      faults = (counts[0] - counts_before[0]) + (counts[1] - counts_before[1]);
+      restarts = counts[2] - counts_before[2];
+      if (!mask[0] && (mask[1] ^ mask[2]) && (restarts < 1 || restarts > faults + 2))
+        miss($sformatf("RESTARTS %0d to %0d after one stream reset with %0d queue faults (UNDERRUNS +%0d, OVERRUNS +%0d), expected 1 to %0d more",
+                       counts_before[2], counts[2], faults, counts[0] - counts_before[0], counts[1] - counts_before[1],
+                       faults + 2));
     end
     if (!mask[0] && counts[2] <= counts_before[2])
       miss($sformatf("RESTARTS %0d after both stream resets, expected more than %0d", counts[2], counts_before[2]));
