@@ -27,14 +27,16 @@ $(BENCH_EXE): $(BENCH_OUT)/files.f
 	  -j $(BENCH_THREADS) -CFLAGS -O1 -Mdir $(BENCH_OUT)/obj -o im2c_tb -f $< > $(BENCH_OUT)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_OUT)/build.log; exit 1; }
 
-# A run passes only on its own last line, BENCH PASS.
+# A run passes only on its own last line, BENCH PASS. Lines that the simulator prints after
+# $finish begin with "- " and are not the bench's.
 define bench_rule
 bench-$(1): $(BENCH_EXE)
 	@cd $(BENCH_ROOT) && start=$$$$(date +%s.%N) && \
-	  $(BENCH_EXE) +verilator+seed+$(BENCH_SEED) +test=$(1) +period_ns=1.111 > $(BENCH_OUT)/$(1).log 2>&1; \
+	  $(BENCH_EXE) +verilator+quiet +verilator+seed+$(BENCH_SEED) +test=$(1) +period_ns=1.111 > $(BENCH_OUT)/$(1).log 2>&1; \
 	  end=$$$$(date +%s.%N); \
-	  printf "%-16s %6.2f s  %s\n" $(1) $$$$(awk "BEGIN{print $$$$end - $$$$start}") "$$$$(tail -1 $(BENCH_OUT)/$(1).log)"; \
-	  tail -1 $(BENCH_OUT)/$(1).log | grep -qx 'BENCH PASS'
+	  last=$$$$(grep -v '^- ' $(BENCH_OUT)/$(1).log | tail -1); \
+	  printf "%-16s %6.2f s  %s\n" $(1) $$$$(awk "BEGIN{print $$$$end - $$$$start}") "$$$$last"; \
+	  test "$$$$last" = "BENCH PASS"
 endef
 $(foreach run,$(BENCH_RUNS),$(eval $(call bench_rule,$(run))))
 
