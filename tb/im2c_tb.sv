@@ -239,7 +239,6 @@ module im2c_tb;
   int                delay;
   int                known_restarts;
   int                expected_restarts;
-  int                unexpected_restarts;
   bit                allow_restarts;
   int                known_commits;
   bit                engine_commits;     // commits come from adaptation, so read them back
@@ -477,7 +476,6 @@ module im2c_tb;
       int delta;
       delta = restarts - known_restarts;
       if (delta > expected_restarts) begin
-        unexpected_restarts += delta - expected_restarts;
         if (!allow_restarts)
           miss($sformatf("%0d start event(s) that the bench did not cause (RESTARTS %0d)",
                          delta - expected_restarts, restarts));
@@ -567,13 +565,6 @@ module im2c_tb;
     foreach (board.regime[r])
       board.regime[r].fill(u_tx.taken);
     board.check(u_rx.taken, u_out.seen, out_offset, u_out.seen.size());
-  endtask
-
-  task automatic freeze_regimes();
-    foreach (board.regime[r]) begin
-      board.regime[r].fill(u_tx.taken);
-      board.regime[r].frozen = 1;
-    end
   endtask
 
   // CONTROL
@@ -1935,6 +1926,9 @@ module im2c_tb;
     core_phase_ps = $urandom_range(core_period_ps - 1);
     tx_phase_ps = $urandom_range(tx_period_ps - 1);
     rx_phase_ps = $urandom_range(rx_period_ps - 1);
+    void'($value$plusargs("core_phase_ps=%d", core_phase_ps));
+    void'($value$plusargs("tx_phase_ps=%d", tx_phase_ps));
+    void'($value$plusargs("rx_phase_ps=%d", rx_phase_ps));
     rst_core_n = 1'b0;
     rst_tx_n = 1'b0;
     rst_rx_n = 1'b0;
@@ -1956,7 +1950,6 @@ module im2c_tb;
     truth_lag = 0;
     vector_tx_count = 0;
     vector_rx_count = 0;
-    unexpected_restarts = 0;
     allow_restarts = 0;
     engine_commits = 0;
     poll_out_mark = 0;
@@ -1974,8 +1967,8 @@ module im2c_tb;
       run = "workload";
     board = new(run);
     forget_block();
-    $display("RUN %s: clk_core %0d ps, clk_tx %0d ps, clk_rx %0d ps", run, core_period_ps, tx_period_ps,
-             rx_period_ps);
+    $display("RUN %s: clk_core %0d ps, clk_tx %0d ps, clk_rx %0d ps, phases +core_phase_ps=%0d +tx_phase_ps=%0d +rx_phase_ps=%0d",
+             run, core_period_ps, tx_period_ps, rx_period_ps, core_phase_ps, tx_phase_ps, rx_phase_ps);
     if (!(run inside {"workload", "burst", "latency", "reset_core", "reset_tx", "reset_rx", "reset_all", "tx_switch", "gated_writes", "snapshot_commit", "adapt_edges", "fifo_faults"})) begin
       miss($sformatf("no run named %s", run));
       finish_run();

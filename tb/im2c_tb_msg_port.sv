@@ -30,10 +30,6 @@ module im2c_tb_msg_port (
   logic [31:0] partial [$];             // response words before tlast
   logic [31:0] response_word [$];       // complete responses, back to back
   int          response_length [$];
-  longint      response_done_cycle [$];
-  longint      in_beats;                // request words accepted
-  longint      out_beats;               // response words accepted
-  longint      ready_during_response; // cycles msg_in_tready was high while a response was due
   bit          out_pending;             // a response beat was offered and not taken
   logic [31:0] out_pending_data;
   logic        out_pending_last;
@@ -49,9 +45,6 @@ module im2c_tb_msg_port (
     sync_reset = 1'b1;
     released = 1'b0;
     errors = 0;
-    in_beats = 0;
-    out_beats = 0;
-    ready_during_response = 0;
     out_pending = 0;
     out_pending_data = 0;
     out_pending_last = 0;
@@ -105,17 +98,14 @@ module im2c_tb_msg_port (
         miss("response beat changed before it was accepted");
       out_pending = 0;
       if (awaiting && msg_in_tready === 1'b1) begin
-        ready_during_response = ready_during_response + 1;
         miss("msg_in_tready high before the response to the previous request was taken");
       end
       if (msg_out_tvalid === 1'b1 && msg_out_tready) begin
-        out_beats = out_beats + 1;
         partial.push_back(msg_out_tdata);
         if (msg_out_tlast === 1'b1) begin
           foreach (partial[i])
             response_word.push_back(partial[i]);
           response_length.push_back(partial.size());
-          response_done_cycle.push_back(cycle + 1);
           partial.delete();
           awaiting = 0;
         end
@@ -125,7 +115,6 @@ module im2c_tb_msg_port (
         out_pending_last = msg_out_tlast;
       end
       if (msg_in_tvalid && msg_in_tready === 1'b1) begin
-        in_beats = in_beats + 1;
         if (first_beat_edge == 0)
           first_beat_edge = cycle + 1;
         if (msg_in_tlast)
@@ -235,7 +224,6 @@ module im2c_tb_msg_port (
     for (int i = 0; i < response_length[0]; i++)
       job_response.push_back(response_word.pop_front());
     void'(response_length.pop_front());
-    void'(response_done_cycle.pop_front());
     job_ok = 1;
   endtask
 
@@ -352,8 +340,5 @@ module im2c_tb_msg_port (
     job(JOB_SNAPSHOT, 16'h0, '{}, SNAPSHOT_WORDS, ST_OK, -1, 0, 0, data, status, ok);
   endtask
 
-  task automatic wait_cycles(input longint count);
-    repeat (count) @(posedge clk);
-  endtask
 
 endmodule

@@ -16,7 +16,6 @@ module im2c_tb_stream_sink #(
   logic             sync_reset;
   logic             released;        // the domain has left its first reset
   int               errors;
-  longint           sent_in_reset;
 
   initial begin
     cycle = 0;
@@ -24,7 +23,6 @@ module im2c_tb_stream_sink #(
     sync_reset = 1'b1;
     released = 1'b0;
     errors = 0;
-    sent_in_reset = 0;
   end
 
   always @(posedge clk) begin
@@ -44,7 +42,6 @@ module im2c_tb_stream_sink #(
   always @(negedge clk) begin
     if (sync_reset) begin
       if (released && tvalid !== 1'b0) begin
-        sent_in_reset = sent_in_reset + 1;
         if (errors < 10)
           $display("MISS t=%0t ns %m: tvalid %b while its domain is in reset", $time / 1000, tvalid);
         errors = errors + 1;

@@ -17,16 +17,12 @@ module im2c_tb_stream_source #(
   logic [WIDTH-1:0] previous [$];    // beats of the epoch before the last reset
   longint           taken_cycle [$];
   longint           cycle;           // rising edges so far
-  longint           sent_in_reset;   // beats driven while the port must ignore them
-  longint           idle_cycles;     // cycles with nothing to drive
   logic             sync_first;      // bench copy of the reset synchronizer
   logic             sync_reset;
 
   initial begin
     hold = 1'b0;
     cycle = 0;
-    sent_in_reset = 0;
-    idle_cycles = 0;
     sync_first = 1'b1;
     sync_reset = 1'b1;
   end
@@ -40,8 +36,6 @@ module im2c_tb_stream_source #(
         previous = taken;
       taken.delete();
       taken_cycle.delete();
-      if (tvalid === 1'b1)
-        sent_in_reset = sent_in_reset + 1;
     end else if (tvalid === 1'b1) begin
       taken.push_back(tdata);
       taken_cycle.push_back(cycle);
@@ -60,10 +54,8 @@ module im2c_tb_stream_source #(
       if (!hold && pending.size() > 0) begin
         tvalid = 1'b1;
         tdata = pending.pop_front();
-      end else begin
+      end else
         tvalid = 1'b0;
-        idle_cycles = idle_cycles + 1;
-      end
     end
   end
 
