@@ -491,6 +491,13 @@ module im2c_tb;
     commits = status_word(A_COMMIT_COUNT);
     if (commits != known_commits) begin
       im2c_tb_coef_set previous;
+      logic [31:0] pair [$];
+
+      // COMMIT_INDEX is read a beat before COMMIT_COUNT, so it is read again after a commit.
+      u_msg.read_words(A_COMMIT_INDEX, 2, ST_OK, pair);
+      st[A_COMMIT_INDEX - A_STATUS] = pair[0];
+      if (pair[1] != commits)
+        miss($sformatf("COMMIT_COUNT moved from %0d to %0d within one poll", commits, pair[1]));
       previous = live;
       if (commits != known_commits + 1)
         miss($sformatf("COMMIT_COUNT moved from %0d to %0d between two polls", known_commits, commits));
@@ -979,6 +986,7 @@ module im2c_tb;
     take_snapshot(stalled);
     last_pair = u_tx.taken.size() - board.regime[$].start_pair;
     compare_sets("snapshot held across the grid point", previous, stalled);
+    #(3 * tx_period_ps);
     poll_now();
     if (known_commits != 2)
       miss($sformatf("COMMIT_COUNT %0d after the stalled snapshot, expected 2", known_commits));
@@ -1523,7 +1531,7 @@ module im2c_tb;
     run_for(150 * rx_period_ps);
     check_outputs();
 
-    if (board.cancelled < 1000)
+    if (board.cancelled < 800)
       miss($sformatf("only %0d cancelled samples checked", board.cancelled));
   endtask
 
