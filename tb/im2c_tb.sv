@@ -662,7 +662,7 @@ module im2c_tb;
   // is found from the cancelled output, and exactly one candidate must match. Port indices start
   // again at every flush; a block that keeps counting from its stream reset is reported once and
   // then followed, so that the rest of the run still checks the arithmetic.
-  task automatic find_alignment(input int low, input int high);
+  task automatic find_alignment(input int low, input int high, input string tx_alternative);
     im2c_tb_regime item;
     int start_pair_port;
     int start_rx_port;
@@ -717,15 +717,16 @@ module im2c_tb;
         end
       end
     if (hits != 1) begin
-      miss($sformatf("after the core reset %0d TX and RX alignments match the output, expected 1", hits));
+      miss($sformatf("%0d TX and RX alignments match the output, expected 1", hits));
       return;
     end
     if (chosen_rx != rx_base)
       miss($sformatf("after the core flush START_RX %0d counts from the RX reset (RX sample %0d), not from the flush (RX sample %0d)",
                      start_rx_port, start_rx_port + chosen_rx, start_rx_port + rx_base));
     if (chosen_tx < low || chosen_tx > high)
-      miss($sformatf("after the core flush START_PAIR %0d counts from the TX reset (TX beat %0d), not from the flush (TX beats %0d to %0d)",
-                     start_pair_port, start_pair_port + chosen_tx, start_pair_port + low, start_pair_port + high));
+      miss($sformatf("START_PAIR %0d %s: it is TX beat %0d, expected TX beat %0d to %0d",
+                     start_pair_port, tx_alternative, start_pair_port + chosen_tx, start_pair_port + low,
+                     start_pair_port + high));
     item.start_pair = start_pair_port + chosen_tx;
     item.start_rx = start_rx_port + chosen_rx;
     item.model.pair.delete();
@@ -1287,7 +1288,7 @@ module im2c_tb;
     set_control(value);
     wait_pairing(64'd10_000_000);
     if (tx_base_unknown && regime_open) begin
-      find_alignment(tx_search_low, tx_search_high);
+      find_alignment(tx_search_low, tx_search_high, "counts from the TX reset, not from the core flush");
       tx_base_unknown = 0;
     end
   endtask
@@ -1409,6 +1410,7 @@ module im2c_tb;
 
   // FIFO FAULTS RUN
   task automatic run_fifo_faults();
+    logic [31:0] later [$];
     im2c_tb_coef_set coefficients;
     im2c_tb_coef_set readback;
     logic [31:0] counts [$];
@@ -1526,10 +1528,23 @@ module im2c_tb;
     u_tx.hold = 0;
 
     // CANCELLING AFTER THE TX OVERFLOW
+    // Dropped beats were taken at the port, so they count in the TX port index.
     set_control(32'h7);
     wait_pairing(64'd10_000_000);
+    tx_base_before = tx_base + counts[3];
+    rx_base_before = rx_base;
+    find_alignment(tx_base, tx_base, "leaves out the beats that the full TX FIFO dropped");
     run_for(150 * rx_period_ps);
     check_outputs();
+    u_tx.hold = 1;
+    u_rx.hold = 1;
+    #(64'd2_000_000);
+    u_msg.read_words(A_FILTER_PAIRS, 4, ST_OK, later);
+    expect_value("pairs filtered after the TX overflow against TX beats taken", u_tx.taken.size() - taken_at_clear,
+                 later[0] + later[3]);
+    expect_value("TX_FIFO_DROPS after the FIFO has drained", counts[3], later[3]);
+    u_tx.hold = 0;
+    u_rx.hold = 0;
 
     if (board.cancelled < 800)
       miss($sformatf("only %0d cancelled samples checked", board.cancelled));
