@@ -1113,11 +1113,16 @@ module im2c_tb;
     check_outputs();
 
     // CANCELLING OFF AND ON
-    set_control(32'h9);
-    run_for(60 * rx_period_ps);
-    set_control(32'hD);
-    wait_pairing(64'd10_000_000);
-    run_for(150 * rx_period_ps);
+    // The write that turns cancelling on steps through one RX period in eight places.
+    for (int step = 0; step < 8; step++) begin
+      set_control(32'h9);
+      run_for(30 * rx_period_ps);
+      @(posedge clk_rx);
+      #(step * rx_period_ps / 8);
+      set_control(32'hD);
+      wait_pairing(64'd10_000_000);
+      run_for(40 * rx_period_ps);
+    end
     check_outputs();
     if (board.cancelled < 1200)
       miss($sformatf("only %0d cancelled samples checked", board.cancelled));
