@@ -3,8 +3,10 @@ Runs
 
 Each run that decided something has a record beside this table. Times are in
 ps at SS (0.63 V, 100 C) with the functional constraints; placed timing has
-ideal clocks. Cell area is that of the placed standard cells with taps and
-buffers, macros excluded.
+ideal clocks, and hold of a routed run is at FF. Routed figures are sign-off's
+(setup of clk_tx and clk_rx from the flow's timing of the final SPEF). Cell
+area is that of the placed standard cells with taps and buffers, macros,
+fillers and decap excluded.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +51,27 @@ buffers, macros excluded.
      - 0.0993
      - not routed
      - 15,629.8
+   * - `r04 <r04_first_route.rst>`_
+     - 3aceb0c
+     - 2
+     - GDS, whole sign-off
+     - +22.0 / not timed / not timed
+     - 0
+     - +7.2
+     - 6 tracks (global route)
+     - 0 router, 0 KLayout
+     - 16,229
+   * - `r05 <r05_signoff.rst>`_
+     - a72ca43
+     - 2
+     - GDS, whole sign-off
+     - +54.9 / +3295.5 / +8618.5
+     - 0
+     - +10.4
+     - 6 tracks (global route)
+     - 0 router, 0 KLayout
+     - 16,450
+
+The layout databases of the latest run are listed in the floorplan note
+(section Databases): the final DEF and GDS are ``build/flow/final.def`` and
+``build/flow/final.gds``.
