@@ -12,7 +12,7 @@ endef
 # Four-state runs of the top-level testbench from the file list that tb/bench.mk writes. The run
 # names come from that include, so they are read when the recipe runs.
 .PHONY: bench-sim
-bench-sim: $(BENCH_OUT)/files.f
+bench-sim: bench-list
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  $(call sim_run,$(BENCH_OUT)/files.f,im2c_tb,--cache $(BENCH_OUT)/sim_cache +test=$$run +period_ns=1.111,$(BENCH_OUT)/sim_$$run.log); \
