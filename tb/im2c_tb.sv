@@ -359,13 +359,6 @@ module im2c_tb;
     u_msg.read(address, data);
   endtask
 
-  task automatic write_status(input logic [15:0] address, input logic [31:0] data, input logic [3:0] expected);
-    logic [31:0] list [$];
-    logic [3:0] status;
-    list.push_back(data);
-    u_msg.write_words(address, list, expected, status);
-  endtask
-
   task automatic write_set(input im2c_tb_coef_set coefficients, input logic [3:0] expected);
     logic [31:0] words [$];
     logic [3:0] status;
@@ -914,14 +907,14 @@ module im2c_tb;
     u_msg.read_words(A_TAP0 + 16'd10, 4, ST_BAD_ADDRESS, words);
     if (words[0] !== live.word(10) || words[1] !== live.word(11) || words[2] !== 32'h0 || words[3] !== 32'h0)
       miss("READ across the end of TAP0 returns wrong words");
-    write_status(16'h0050, 32'h1, ST_BAD_ADDRESS);
+    u_msg.write_counted(16'h0050, '{32'h1}, ST_BAD_ADDRESS, 0);
     write_errors++;
-    write_status(A_ID, 32'h1, ST_REFUSED);
+    u_msg.write_counted(A_ID, '{32'h1}, ST_REFUSED, 0);
     write_errors++;
-    write_status(A_STATUS, 32'h1, ST_REFUSED);
+    u_msg.write_counted(A_STATUS, '{32'h1}, ST_REFUSED, 0);
     write_errors++;
     words = '{32'h2000, 32'h0, 32'h5};
-    u_msg.write_words(A_CAPTURE_PERIOD, words, ST_BAD_ADDRESS, status);
+    u_msg.write_counted(A_CAPTURE_PERIOD, words, ST_BAD_ADDRESS, 2);
     write_errors++;
     expect_register("CAPTURE_PERIOD after a WRITE that runs into a hole", A_CAPTURE_PERIOD, 32'h2000);
     expect_register("COMMAND reads", A_COMMAND, 32'h0);
@@ -955,12 +948,12 @@ module im2c_tb;
 
     // REFUSED WHILE ADAPT IS ON
     set_control(32'h8);
-    write_status(A_TAP0 + 16'd3, 32'h1234, ST_REFUSED);
+    u_msg.write_counted(A_TAP0 + 16'd3, '{32'h1234}, ST_REFUSED, 0);
     write_errors++;
     words = '{32'h1, 32'h2, 32'h3, 32'h4, 32'h5, 32'h6};
-    u_msg.write_words(A_WEIGHT_I, words, ST_REFUSED, status);
+    u_msg.write_counted(A_WEIGHT_I, words, ST_REFUSED, 0);
     write_errors += 6;
-    write_status(A_COMMAND, CMD_COMMIT, ST_REFUSED);
+    u_msg.write_counted(A_COMMAND, '{CMD_COMMIT}, ST_REFUSED, 0);
     write_errors++;
     read_reg(A_WRITE_ERRORS, value);
     expect_value("WRITE_ERRORS", write_errors, value);
@@ -1050,7 +1043,7 @@ module im2c_tb;
     run_for(200 * rx_period_ps);
 
     // PARTIAL WRITE KEEPS THE REST OF THE SHADOW SET
-    write_status(A_TAP1 + 16'd3, 32'h0123_0456, ST_OK);
+    write_reg(A_TAP1 + 16'd3, 32'h0123_0456);
     shadow.tap[1][3] = 32'h0123_0456;
     host_commit();
     run_for(150 * rx_period_ps);

@@ -242,8 +242,7 @@ module im2c_tb_msg_port (
     case (job_kind)
       JOB_WRITE: begin
         length = 1;
-        head = {OP_WRITE, (job_expected == ST_OK) ? 8'(job_data.size()) : job_response[0][27:20], job_expected,
-                job_address};
+        head = {OP_WRITE, (job_count >= 0) ? 8'(job_count) : job_response[0][27:20], job_expected, job_address};
       end
       JOB_READ: begin
         length = job_count + 1;
@@ -309,14 +308,23 @@ module im2c_tb_msg_port (
                              input logic [3:0] expected, output logic [3:0] status);
     logic [31:0] result [$];
     bit ok;
-    job(JOB_WRITE, address, data, 0, expected, -1, 0, 0, result, status, ok);
+    job(JOB_WRITE, address, data, (expected == ST_OK) ? data.size() : -1, expected, -1, 0, 0, result, status, ok);
+  endtask
+
+  // Also checks the count of words written that the response gives.
+  task automatic write_counted(input logic [15:0] address, input logic [31:0] data [$], input logic [3:0] expected,
+                               input int written);
+    logic [31:0] result [$];
+    logic [3:0] status;
+    bit ok;
+    job(JOB_WRITE, address, data, written, expected, -1, 0, 0, result, status, ok);
   endtask
 
   task automatic write(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] result [$];
     logic [3:0] status;
     bit ok;
-    job(JOB_WRITE, address, '{data}, 0, ST_OK, -1, 0, 0, result, status, ok);
+    job(JOB_WRITE, address, '{data}, 1, ST_OK, -1, 0, 0, result, status, ok);
   endtask
 
   task automatic read_words(input logic [15:0] address, input int count, input logic [3:0] expected,
