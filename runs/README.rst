@@ -71,6 +71,16 @@ fillers and decap excluded.
      - 6 tracks (global route)
      - 0 router, 0 KLayout
      - 16,450
+   * - `r06 <r06_recorded.rst>`_
+     - a72ca43
+     - 2
+     - GDS, whole sign-off, recorded
+     - +54.9 / +3295.5 / +8618.5
+     - 0
+     - +10.4
+     - 6 tracks (global route)
+     - 0 router, 0 KLayout
+     - 16,450
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and
