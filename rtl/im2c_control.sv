@@ -627,10 +627,12 @@ module im2c_control (
   // STREAMING STATE
   // Each flag follows CONTROL once the gate behind it is open; the units
   // sample it with their strobes, so a change lands on a pair or sample
-  // boundary.
+  // boundary. use_cancel rises only with the restart pulse, because every
+  // rise is a start event and a sample in flight before it must leave raw.
   logic [1:0] half_on_q;
   logic       stream_q;
   logic       use_cancel_q;
+  logic       restart_q;
   logic       kernel_mode_q;
   logic       cancel_q;
 
@@ -645,7 +647,7 @@ module im2c_control (
       half_on_q[0] <= tx0_on & (half_on_q[0] | ready[FILTER0]);
       half_on_q[1] <= tx1_on & (half_on_q[1] | ready[FILTER1]);
       stream_q <= kernel_mode & (stream_q | ready[KERNEL]);
-      use_cancel_q <= cancel_on & (tx0_on | tx1_on);
+      use_cancel_q <= cancel_on & (tx0_on | tx1_on) & (use_cancel_q | restart_q);
       kernel_mode_q <= kernel_mode;
       cancel_q <= cancel_on;
     end
@@ -660,7 +662,6 @@ module im2c_control (
   // has its gate open; then one pulse goes to all of them.
   logic restart_event;
   logic restart_issue;
-  logic restart_q;
 
   // The first flush event of each FIFO after a core reset ends the flush of
   // that reset, which has cleared the core already, so it starts nothing.
