@@ -118,10 +118,15 @@ signed two's complement integers.
      - scan chain outputs, 0 in the RTL
 
 A TX beat is one pair (TX0 and TX1 at the same instant). The receive path
-runs at half the TX rate, so one RX sample belongs to two TX pairs. Every
-TX pair and every RX sample that is taken at the port is counted from the
-last flush of its FIFO, starting at 0. These port indices are the ones that
-``START_PAIR`` and ``START_RX`` report.
+runs at half the TX rate, so one RX sample belongs to two TX pairs. The two
+indices that ``START_PAIR`` and ``START_RX`` report are counted as follows:
+
+- A TX pair is counted when it is read from the TX FIFO, from 0 after every
+  flush of that FIFO. A beat dropped by a full FIFO never enters it and is not
+  counted (``TX_FIFO_DROPS`` counts it).
+- An RX sample is counted when it is taken at ``rx_in``, from 0 after every RX
+  reset. A flush of the RX FIFO by a core reset does not restart the count,
+  and dropped samples are counted.
 
 Every RX beat taken at ``rx_in`` leaves at ``rx_out`` exactly once, in order,
 unless a FIFO overflows or a reset flushes it. Whether a sample leaves
@@ -421,13 +426,13 @@ with status 2. Counters are 32 bits and wrap.
      - START_PAIR
      - RO
      - 0
-     - TX port index of the pair read from the TX FIFO in the slot that
-       delivered pair j = 0
+     - TX index (read count since the TX FIFO's last flush) of the pair read
+       in the slot that delivered pair j = 0
    * - 0x0014
      - START_RX
      - RO
      - 0
-     - RX port index of sample m = 0
+     - RX index (count since the RX reset) of sample m = 0
    * - 0x0015
      - UPDATE_COUNT
      - RO
@@ -525,7 +530,7 @@ with status 2. Counters are 32 bits and wrap.
 
 ``START_PAIR`` and ``START_RX`` are latched at every start event, when pair
 j = 0 and sample m = 0 arrive. With ``DELAY`` = d, pair j = d is the TX pair
-whose port index ``START_PAIR`` gives, and pair j < d is a zero pair.
+whose TX index ``START_PAIR`` gives, and pair j < d is a zero pair.
 
 ``COMMAND`` bits act in the order clear, restart, commit when several are
 set in one word. A COMMAND word that asks for a commit while a host commit

@@ -652,9 +652,10 @@ module im2c_tb;
   endtask
 
   // After a core reset the TX beats lost in the flush are not seen at the ports, so TX port index 0
-  // is found from the cancelled output, and exactly one candidate must match. Port indices start
-  // again at every flush; a block that keeps counting from its stream reset is reported once and
-  // then followed, so that the rest of the run still checks the arithmetic.
+  // is found from the cancelled output, and exactly one candidate must match. The TX index starts
+  // again at every flush of the TX FIFO and the RX index only at an RX reset; a block that breaks
+  // either rule is reported once and then followed, so that the rest of the run still checks the
+  // arithmetic.
   task automatic find_alignment(input int low, input int high, input string tx_alternative);
     im2c_tb_regime item;
     int start_pair_port;
@@ -713,9 +714,9 @@ module im2c_tb;
       miss($sformatf("%0d TX and RX alignments match the output, expected 1", hits));
       return;
     end
-    if (chosen_rx != rx_base)
-      miss($sformatf("after the core flush START_RX %0d counts from the RX reset (RX sample %0d), not from the flush (RX sample %0d)",
-                     start_rx_port, start_rx_port + chosen_rx, start_rx_port + rx_base));
+    if (chosen_rx != rx_base_before)
+      miss($sformatf("START_RX %0d restarts at the core flush (RX sample %0d), not at the RX reset (RX sample %0d)",
+                     start_rx_port, start_rx_port + chosen_rx, start_rx_port + rx_base_before));
     if (chosen_tx < low || chosen_tx > high)
       miss($sformatf("START_PAIR %0d %s: it is TX beat %0d, expected TX beat %0d to %0d",
                      start_pair_port, tx_alternative, start_pair_port + chosen_tx, start_pair_port + low,
@@ -1526,12 +1527,12 @@ module im2c_tb;
     u_tx.hold = 0;
 
     // CANCELLING AFTER THE TX OVERFLOW
-    // Dropped beats were taken at the port, so they count in the TX port index.
+    // Dropped beats never reach the TX FIFO, so the TX index leaves them out.
     set_control(32'h7);
     wait_pairing(64'd10_000_000);
-    tx_base_before = tx_base + counts[3];
+    tx_base_before = tx_base;
     rx_base_before = rx_base;
-    find_alignment(tx_base, tx_base, "leaves out the beats that the full TX FIFO dropped");
+    find_alignment(tx_base + counts[3], tx_base + counts[3], "counts the beats that the full TX FIFO dropped");
     run_for(150 * rx_period_ps);
     check_outputs();
     u_tx.hold = 1;
