@@ -510,7 +510,7 @@ utilization of 56%, counting the cells, the growth of every flop to its scan
 twin and the macros over the core area, so the core area is
 (A_cells + A_scan + A_macros) / 0.56. The first synthesis at two columns
 gives the figures below, which the floorplan note (section Outline) derives
-from the netlist. The outline is fixed at RTL freeze.
+from the netlist. The outline is fixed at RTL freeze (section RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -802,7 +802,7 @@ columns come nearest, and ``COLUMNS`` = 2. The count is 84% over the
 outside its columns (the RLS engine with six multipliers, the reciprocal
 and the sequencing, about 46,000 cells against 8,000 planned), which does
 not scale with ``COLUMNS``. Nothing was padded or cut to move the count. The
-final figure is recorded at RTL freeze.
+figure at RTL freeze is given in section RTL freeze.
 
 Gated share
 ~~~~~~~~~~~
@@ -893,3 +893,38 @@ The workload run of the testbench checks the RTL against these vectors. It
 passes in Verilator and in the simulator: all 7,930 RX out samples, the three
 commit indices and the 36 live values after each commit agree bit for bit,
 with no restart after the start event.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The last changes
+before freeze came from the four-state reset run (the response queue's last
+flags now reset, so ``msg_out_tlast`` is known after reset) and from the
+``tx_switch`` bench run (``use_cancel`` rises only with the restart pulse, so
+a sample in flight when cancelling is switched on leaves raw). Later RTL
+changes need a reason from a report, a review finding or a failing test.
+
+The outline was recomputed from the synthesis of the frozen RTL at two
+columns (14,089.4 um2 of cells, 1,285.3 um2 of scan growth on 17,631 flops,
+5,243.4 um2 of macros, 56% utilization, aspect 1.27) and is now fixed in the
+flow settings (``FLOORPLAN_DIE_SIZE``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - die, width x height
+     - 218.268 x 172.530 um
+   * - die area
+     - 37,657.8 um2
+   * - core, width x height (1.08 um margin)
+     - 216.108 x 170.370 um
+   * - core area
+     - 36,818.3 um2
+   * - aspect ratio
+     - 1.268
+   * - ``COLUMNS``
+     - 2
+

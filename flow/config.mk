@@ -65,6 +65,8 @@ SYNTH_EFFORT = high
 export FLOORPLAN_UTILIZATION = 56
 export FLOORPLAN_ASPECT = 1.27
 export FLOORPLAN_MARGIN = 1.08
+# Outline frozen at RTL freeze, from the synthesized area with scan at 56% utilization
+export FLOORPLAN_DIE_SIZE = 218.268 172.530
 export PRE_FLOORPLAN_TCL = $(DESIGN_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_ROOT)/flow/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_ROOT)/flow/pins.tcl

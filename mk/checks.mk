@@ -35,7 +35,7 @@ ci:
 
 # SIGN-OFF ON THE SOURCES
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_SIGNOFF_OUT)/ci_bench -j $(CHECK_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_SIGNOFF_OUT)/ci_bench -j $(CHECK_THREADS)
 
 # FLOW THROUGH PLACEMENT
 ci-flow:
