@@ -300,15 +300,17 @@ module im2c_tb;
     endcase
   endtask
 
+  int reset_cycles [3] = '{CORE_RESET_CYCLES, TX_RESET_CYCLES, RX_RESET_CYCLES};
+
   function automatic int reset_length_ps(int domain);
     case (domain)
-      0: return CORE_RESET_CYCLES * core_period_ps;
-      1: return TX_RESET_CYCLES * tx_period_ps;
-      default: return RX_RESET_CYCLES * rx_period_ps;
+      0: return reset_cycles[0] * core_period_ps;
+      1: return reset_cycles[1] * tx_period_ps;
+      default: return reset_cycles[2] * rx_period_ps;
     endcase
   endfunction
 
-  // Holds the pin low for exactly the minimum number of rising edges of its clock.
+  // Holds the pin low for exactly reset_cycles rising edges of its clock.
   task automatic pulse_reset(input int domain, input bit aligned);
     if (!aligned)
       mid_cycle(domain);
@@ -1317,6 +1319,12 @@ module im2c_tb;
 
     for (int round = 0; round < 3; round++) begin
       start_ps = '{0, 0, 0};
+
+      // SHORT CORE RESET IN THE LAST ROUND
+      // The pin is released after 16 cycles, before the RX acknowledgment can arrive, and the flushes
+      // must still finish completely and replay no old word.
+      if (round == 2 && domain == 0)
+        reset_cycles[0] = 16;
       mid_cycle(domain);
       if (domain == 0)
         fork
@@ -1328,6 +1336,7 @@ module im2c_tb;
         join
       else
         reset_in_traffic(mask, start_ps);
+      reset_cycles = '{CORE_RESET_CYCLES, TX_RESET_CYCLES, RX_RESET_CYCLES};
       if (domain == 0)
         configure_and_cancel(coefficients, 32'h7);
       else
