@@ -1,7 +1,7 @@
 # TIMING ECO ON THE ROUTED DATABASE
-# The routed design is extracted and timed at both corners. Setup and hold misses are repaired
-# in place, and only the nets of the cells that moved, changed or came in are routed again.
-# With nothing to mend, the database passes unchanged.
+# The routed design is extracted and timed at both corners. Slew, setup and hold misses are
+# repaired in place, and only the nets of the cells that moved, changed or came in are routed
+# again. With nothing to mend, the database passes unchanged.
 
 # The extracted parasitics are written and read back for each corner, since an extraction in a
 # session of two corners annotates only one of them.
@@ -16,14 +16,8 @@ set report [open $::env(REPORTS_DIR)/eco.txt w]
 extract_both_corners $::env(RESULTS_DIR)/5_eco_before.spef
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts $report [format "before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup_before [total_negative_slack -max] $hold_before]
-
-if { $setup_before >= 0 && $hold_before >= 0 } {
-  puts $report "no edit: every path meets setup and hold"
-  close $report
-  puts [exec cat $::env(REPORTS_DIR)/eco.txt]
-  return
-}
+set slew_before [sta::max_slew_violation_count]
+puts $report [format "before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew misses" $setup_before [total_negative_slack -max] $hold_before $slew_before]
 
 # CELLS BEFORE THE REPAIR
 set block [ord::get_db_block]
@@ -36,10 +30,17 @@ foreach inst [$block getInsts] {
 # The hook runs before the filler cells go in, so the rows still have room. Only the kind of
 # check that fails is repaired, so that a hold repair does not resize the paths that meet setup.
 global_route -start_incremental
+
+# Sign-off's own extraction put a few scan_en pins 5 ps over the 320 ps slew limit where this
+# extraction had them just under it, so the routed slews are always repaired to a 30% margin.
+repair_design -slew_margin 30 -cap_margin 30
+
 set kinds {}
 if { $setup_before < 0 } { lappend kinds -setup }
 if { $hold_before < 0 } { lappend kinds -hold }
-repair_timing_helper {*}$kinds
+if { [llength $kinds] > 0 } {
+  repair_timing_helper {*}$kinds
+}
 detailed_placement
 
 # REROUTE OF THE TOUCHED NETS
@@ -54,6 +55,12 @@ foreach inst [$block getInsts] {
     if { $net ne "NULL" && ![$net isSpecial] } { dict set touched [$net getName] $net }
   }
 }
+if { [dict size $touched] == 0 } {
+  puts $report "no edit: every path meets setup and hold, and every pin its slew limit with margin"
+  close $report
+  puts [exec cat $::env(REPORTS_DIR)/eco.txt]
+  return
+}
 foreach net [dict values $touched] {
   if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
 }
@@ -64,6 +71,6 @@ global_connect
 
 # TIMING AFTER
 extract_both_corners $::env(RESULTS_DIR)/5_eco_after.spef
-puts $report [format "after: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+puts $report [format "after: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew misses" [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [sta::max_slew_violation_count]]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/eco.txt]
