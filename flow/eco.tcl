@@ -35,6 +35,26 @@ global_route -start_incremental
 # extraction had them just under it, so the routed slews are always repaired to a 30% margin.
 repair_design -slew_margin 30 -cap_margin 30
 
+# SCAN ENABLE DRIVERS
+# Repair left an INVx1 driving ten scan enable pins at 325 ps of slew in sign-off's extraction,
+# so every single-strength driver of scan enable pins is upsized to its x2 twin.
+foreach net [$block getNets] {
+  set feeds_se 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [[$iterm getMTerm] getName] eq "SE" } {
+      set feeds_se 1
+    }
+  }
+  if { !$feeds_se || $driver eq "" } { continue }
+  set master [[$driver getMaster] getName]
+  if { [regexp {^(INV|BUF)x1_(ASAP7_75t_[A-Z]+)$} $master -> kind flavour] } {
+    replace_cell [$driver getName] ${kind}x2_$flavour
+  }
+}
+
 set kinds {}
 if { $setup_before < 0 } { lappend kinds -setup }
 if { $hold_before < 0 } { lappend kinds -hold }

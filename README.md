@@ -5,65 +5,78 @@ second-order intermodulation term that two transmitters leak into one receive pa
 model to the received signal with an LMS loop on the leakage taps and an RLS loop on the kernel
 weights, and subtracts the estimate from every RX sample. The block is one flat ASAP7 level with
 ten SRAM macros and three asynchronous clocks (`clk_core` at 900 MHz, `clk_tx` at 122.88 MHz,
-`clk_rx` at 61.44 MHz), and it is timed in two modes, functional (`func`) and scan shift (`shift`).
-The specification, the interface note and the floorplan are in `doc/`, and the run records in
-`runs/`.
+`clk_rx` at 61.44 MHz), timed in two modes, functional (`func`) and scan shift (`shift`).
+The specification, the interface note, the crossing note and the floorplan note are in `doc/`,
+and the run records in `runs/`.
 
-![Placed layout of the first full placement](runs/r02_placed.png)
+![Routed layout, run r05](runs/r05_routed.png)
 
-The design is not signed off. The figures below rest on the placed layout. The flow has since
-gained the clock trees, routing and the GDS, but no routed result is recorded here yet, and the
-whole sign-off run is still to come. Every open item stands in `signoff/pending`.
+**The design is not signed off.** The whole sign-off run r07 (commit b3da4d3, RTL frozen)
+ended in SIGNOFF FAIL with 26 checks passed and two failed: `electrical` (11 `scan_en` pins
+up to 4.6 ps over the 320 ps slew limit) and `rtl` (a register-name mismatch, see Open). The
+slew miss was then repaired by the ECO stage at commit c5e074e and checked again with
+`--only electrical,slack` (run r08); the `rtl` item stands in `signoff/pending`.
 
 ## Targets and measured results
 
-The figures come from a run of `make ci` in a clean clone of commit 94327a5 ("CI" below), with
-the layout placed and the clocks ideal at SS, unless the run column names the run record r02
-(commit 76b341c) in `runs/`.
+Figures are sign-off's own (run r07, commit b3da4d3, routed layout with extracted parasitics),
+unless the run column names another run. r08 is the same layout after the slew ECO
+(commit c5e074e). The clock figures come from `scripts/clock_report.tcl` on the final layout of
+commit c5e074e (run "clock report").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup at SS, 5% OCV | 1111 ps (900 MHz) | WNS +39.9 ps, ideal clocks | CI |
-| `clk_tx`, `clk_rx` setup at SS | 8138 ps, 16276 ps | WNS +3095.4 ps, +8423.7 ps | CI |
-| Hold at SS and FF | 10 ps uncertainty | WNS +20.0 ps at SS, ideal clocks; FF not measured yet | CI |
-| Setup uncertainty | 3% of each period | 33.3, 244.1, 488.3 ps in the SDC, sign-off `sdc` passes | early sign-off, CI |
-| Insertion delay per domain, SRAM clock pins included | at most 350 ps | not measured yet | |
-| Skew per domain, SRAM clock pins included | at most 80 ps | not measured yet | |
-| Regional gate clock pin arrival | at most 180 ps | not measured yet | |
-| Spread of the five gates | at most 40 ps | not measured yet | |
-| Enable slack of the gates, SS and FF | positive | not measured yet | |
-| `clk_core` flops behind a regional gate | at least 70% | not measured yet | |
-| Message port budget | 550 ps in, 500 ps out | in the SDC from the mean clock arrival, `sdc` passes | early sign-off, CI |
-| TX budget | 3.7 ns in | in the SDC, `sdc` passes | early sign-off, CI |
-| RX budgets | 6.5 ns in, 6.5 ns out | in the SDC, `sdc` passes | early sign-off, CI |
-| SLVT share of cells | at most 32% | 3.76% of 103,374 cells | r02 |
-| Static IR drop per rail at SS | at most 2% (12.6 mV) | not measured yet | |
-| RX in to cancelled RX out (`bench_rx_latency_cycles`) | at most 10 `clk_rx` cycles | not measured yet (the bench does not pass) | |
-| Streaming (`bench_stream_cycles_per_pair`) | at most 7.0 core cycles a pair | not measured yet (the bench does not pass) | |
-| Update (`bench_update_column_cycles`) | at most 98,304 | not measured yet (the bench does not pass) | |
-| Macro area (`macro_area_um2`) | at least 5,100 um2 | 5,243.4 um2 | r02 |
-| Outline aspect ratio | at most 1.3 | 1.263 (die 218.65 x 173.07 um) | `check_floorplan.py`, CI |
-| Utilization at the floorplan | 56% | 56.0% | `check_floorplan.py`, CI |
-| Signal routing layers | M1 to M7 | M2 to M7 in the flow's settings | `check_floorplan.py`, CI |
-| Synthesized cells | at most 150,000 (1.5 x 100,000 planned) | 97,638 | CI synthesis |
+| `clk_core` setup at SS, 5% OCV, func | 1111 ps (900 MHz), 3% uncertainty | WNS +52.0 ps, TNS 0 | r07 |
+| Setup at SS, shift (10 ns) | 10 ns | WNS +745.2 ps | r07 |
+| Hold at FF (both modes) | 10 ps uncertainty | WNS +11.3 ps | r07 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 11 pins over by up to 4.6 ps; repaired by the ECO | r07, r08 |
+| Insertion delay per domain, SRAM clock pins included | at most 350 ps | `clk_core` 335.1, `clk_tx` 100.9, `clk_rx` 99.3 ps at SS (207.6, 59.7, 57.4 at FF) | clock report |
+| Skew per domain, SRAM clock pins included | at most 80 ps | 41.0, 10.6, 7.5 ps at SS (24.5, 7.5, 6.0 at FF) | clock report |
+| Regional gate clock pin arrival | at most 180 ps | 98.0 to 109.3 ps at SS, 67.3 to 76.3 ps at FF | clock report |
+| Spread of the five gates | at most 40 ps | 11.3 ps at SS, 9.0 ps at FF | clock report |
+| Enable slack of the gates | positive at SS and FF | at least +513.5 ps at SS, +794.4 ps at FF | clock report |
+| `clk_core` flops behind a regional gate | at least 70% | 88.9% (15,464 of 17,400) | clock report |
+| Port budgets (message 550/500 ps, TX 3.7 ns, RX 6.5/6.5 ns) | as stated | in the SDC from the mean clock arrival; `sdc`, `slack`, `clocks` pass | r07 |
+| SLVT share of cells | at most 32% | 3.20% (3,486 of 108,906 cells) | final layout, `scripts/vt_share.tcl` |
+| Static IR drop per rail at SS | at most 2% (12.6 mV) | 1.83% (11.5 mV, VSS) | r07 |
+| RX in to RX out (`bench_rx_latency_cycles`) | at most 10 `clk_rx` cycles | 7 | r07 bench |
+| Streaming (`bench_stream_cycles_per_pair`) | at most 7.0 core cycles a pair | 6.01 | r07 bench |
+| Update (`bench_update_column_cycles`) | at most 98,304 | 33,520 (16,760 cycles x 2 columns) | r07 bench |
+| Macro area (`macro_area_um2`) | at least 5,100 um2 | 5,243.4 um2 | r07 |
+| Outline | aspect at most 1.3, 56% at the floorplan | 218.268 x 172.530 um (aspect 1.27), 59.3% after routing | r07 |
+| Signal routing layers | M1 to M7 | M2 to M7 used | r07 |
+| DRC, LVS, antennas | clean | 0 router and 0 deck violations; LVS passes; the kit has no antenna rules | r07 |
+| Coverage | 90% of lines and branches | 99.0% lines, 98.5% branches | r07 |
+| Mutants | 85% of 30, 70% of 20 control | 93.3%, 80.0% | r07 |
+| Synthesized cells | at most 150,000 (1.5 x 100,000 planned) | 96,687 | r07 |
+| Workload power at SS | | 79.8 mW | r07 |
+
+`COLUMNS` is 2, the value nearest to the requirements' estimate of 50,000 cells. The count is
+96,687 cells, mostly because the adaptation engine runs RLS on its own six multipliers beside
+the columns (specification, section Cells and COLUMNS).
 
 ## Closed and open
 
-Closed:
+Closed, with RTL freeze declared at commit b3da4d3 (specification, section RTL freeze):
 
-- Constraints for both modes. An early sign-off run passes `sdc`, `constrained` and
-  `exceptions` at every corner, and `crossings` passes on the placed layout with every
-  crossing listed in `signoff/im2c.toml`.
-- The placed layout meets the floorplan and scan targets (`scripts/check_floorplan.py`) and has
-  no unconstrained endpoint, unmatched SDC query, illegal macro or loose supply pin
-  (`scripts/check_place.tcl`).
-- The netlist after global placement, with the scan chains stitched, is proved equal to the RTL
-  (CI).
+- All twelve bench runs pass on the RTL and on both netlists (`gatesim`), with coverage and
+  mutants above their bars.
+- Timing in both modes at SS, TT and FF, clocks, port skew, the power grid and IR drop, DRC,
+  LVS, routing, placement, macros, crossings, structure and equivalence of the final netlist.
+- Our own checks: scan shift through all eight chains, the four-state reset run on RTL and
+  netlist, and the clock report (hand-off gate report), each seen to fail on a bad input.
 
 Open:
 
-- The top-level bench does not pass yet, so coverage, mutants and the bench figures are open.
-- Clock trees, routing, the IR drop, DRC, LVS and the whole sign-off run in both modes.
+- `rtl`: 364 registers differ from the RTL only through 2032 array registers that the RTL
+  reader and synthesis name differently. The equivalence checker proves the placed netlist
+  equal to the RTL in CI, and sign-off's `equiv` passes. Listed in `signoff/pending`.
+- Survivors of the mutant draw that still need better tests: 0 (`capture_allowed` in control),
+  22 (chip enable of TX buffer 1 stuck on), 97 and 107 (`store_valid` in the adaptation engine)
+  and 100 (TX FIFO flush done). A TX reset of 2 cycles, below the 8-cycle minimum, failed the
+  scoreboard; its cause is not found.
+- The whole sign-off has not been repeated after the slew ECO; r08 ran `electrical` and `slack`.
+- The VSS drop (11.5 mV of 12.6) and hold at FF (+11.3 ps) have little margin.
 
 ## Test command
 
@@ -72,15 +85,16 @@ make ci
 ```
 
 `.ci/run` installs what the run uses and calls it. `make ci` runs the sign-off command on the
-sources (`lock,design,bench`), the flow through placement, the two own checks on the placed
-layout, the early sign-off run on the placed DEF, the equivalence check of the netlist after global
-placement, and the own checks on their bad cases under `tests/cases/`. It ends with one line that
-counts the steps that passed and failed. In a clean clone on 2 threads it took 15 minutes, of
-which the early sign-off run took 9, with the bench not yet committed. CI runs on 8 threads.
+sources (`lock,design,bench,coverage,mutants`), the flow through placement, the two own checks
+on the placed layout, the early sign-off run on the placed DEF, the equivalence check of the
+netlist after global placement, and the own checks on their bad cases under `tests/cases/`. It
+ends with one line that counts the steps that passed and failed. `make signoff` rebuilds the
+layout to GDS and runs the whole sign-off and our own checks; `make views` writes the hand-off
+views.
 
 ## Tools
 
 The project needs the installed `signoff` command, OpenROAD (for the own checks and the layout
-picture), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Python 3, Tcl and GNU
-make. The synthesis, place-and-route, simulation and equivalence tools, their versions and the
-step that each one runs are given in `tools/README.rst`.
+picture), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Verilator, KLayout,
+Python 3, Tcl and GNU make. The synthesis, place-and-route, simulation and equivalence tools,
+their versions and the step that each one runs are given in `tools/README.rst`.
