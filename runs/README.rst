@@ -81,6 +81,26 @@ fillers and decap excluded.
      - 6 tracks (global route)
      - 0 router, 0 KLayout
      - 16,450
+   * - `r07 <r07_frozen_signoff.rst>`_
+     - b3da4d3
+     - 2
+     - GDS, whole sign-off of the frozen RTL, recorded
+     - +52.0 (sign-off)
+     - 0
+     - +11.3
+     - converged
+     - 0 router, 0 KLayout
+     - 16,439
+   * - `r08, r09 <r07_frozen_signoff.rst>`_
+     - c5e074e, 46eee49
+     - 2
+     - slew ECO, electrical, slack and routing checks
+     - +42.4 (flow)
+     - 0
+     - +11.1 (flow)
+     - converged
+     - 0 router
+     - about 16,440
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and

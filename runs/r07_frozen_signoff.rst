@@ -35,9 +35,16 @@ upsizes every single-strength driver of scan enable pins to its x2 twin
 ===================================== ========== ==========
 Figure                                r07        after ECO
 ===================================== ========== ==========
-Slew misses (sign-off, SS)            11         see r09 below
+Slew misses (sign-off, SS)            11         0 (r09)
 Driver of ``net1500``                 INVx1      INVx2
 ===================================== ========== ==========
+
+r09, ``--only electrical,slack,routing`` on the layout after this ECO:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
 
 rtl
 ---

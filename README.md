@@ -14,14 +14,15 @@ and the run records in `runs/`.
 **The design is not signed off.** The whole sign-off run r07 (commit b3da4d3, RTL frozen)
 ended in SIGNOFF FAIL with 26 checks passed and two failed: `electrical` (11 `scan_en` pins
 up to 4.6 ps over the 320 ps slew limit) and `rtl` (a register-name mismatch, see Open). The
-slew miss was then repaired by the ECO stage at commit c5e074e and checked again with
-`--only electrical,slack` (run r08); the `rtl` item stands in `signoff/pending`.
+slew miss was then repaired by the ECO stage at commit 46eee49 and checked again with
+`--only electrical,slack,routing` (run r09: electrical 13 of 13 and slack 36 of 36 pass); the
+`rtl` item stands in `signoff/pending`.
 
 ## Targets and measured results
 
 Figures are sign-off's own (run r07, commit b3da4d3, routed layout with extracted parasitics),
-unless the run column names another run. r08 is the same layout after the slew ECO
-(commit c5e074e). The clock figures come from `scripts/clock_report.tcl` on the final layout of
+unless the run column names another run. r09 is the same layout after the slew ECO
+(commit 46eee49). The clock figures come from `scripts/clock_report.tcl` on the final layout of
 commit c5e074e (run "clock report").
 
 | Target | Limit | Measured | Run |
@@ -29,7 +30,7 @@ commit c5e074e (run "clock report").
 | `clk_core` setup at SS, 5% OCV, func | 1111 ps (900 MHz), 3% uncertainty | WNS +52.0 ps, TNS 0 | r07 |
 | Setup at SS, shift (10 ns) | 10 ns | WNS +745.2 ps | r07 |
 | Hold at FF (both modes) | 10 ps uncertainty | WNS +11.3 ps | r07 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 11 pins over by up to 4.6 ps; repaired by the ECO | r07, r08 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 11 pins over by up to 4.6 ps; all met after the ECO | r07, r09 |
 | Insertion delay per domain, SRAM clock pins included | at most 350 ps | `clk_core` 335.1, `clk_tx` 100.9, `clk_rx` 99.3 ps at SS (207.6, 59.7, 57.4 at FF) | clock report |
 | Skew per domain, SRAM clock pins included | at most 80 ps | 41.0, 10.6, 7.5 ps at SS (24.5, 7.5, 6.0 at FF) | clock report |
 | Regional gate clock pin arrival | at most 180 ps | 98.0 to 109.3 ps at SS, 67.3 to 76.3 ps at FF | clock report |
@@ -75,7 +76,7 @@ Open:
   22 (chip enable of TX buffer 1 stuck on), 97 and 107 (`store_valid` in the adaptation engine)
   and 100 (TX FIFO flush done). A TX reset of 2 cycles, below the 8-cycle minimum, failed the
   scoreboard; its cause is not found.
-- The whole sign-off has not been repeated after the slew ECO; r08 ran `electrical` and `slack`.
+- The whole sign-off has not been repeated after the slew ECO; r09 ran `electrical`, `slack` and `routing` only.
 - The VSS drop (11.5 mV of 12.6) and hold at FF (+11.3 ps) have little margin.
 
 ## Test command
