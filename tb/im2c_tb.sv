@@ -653,50 +653,33 @@ module im2c_tb;
     end
   endtask
 
-  // After a core reset the TX beats lost in the flush are not seen at the ports, so TX port index 0
-  // is found from the cancelled output, and exactly one candidate must match. The TX index starts
-  // again at every flush of the TX FIFO and the RX index only at an RX reset; a block that breaks
-  // either rule is reported once and then followed, so that the rest of the run still checks the
-  // arithmetic.
-  task automatic find_alignment(input int low, input int high, input string tx_alternative);
+  // Tries every pair of TX and RX bases (log positions of port index 0) on the first 40 outputs of
+  // the open regime.
+  task automatic match_alignment(input int tx_choice [$], input int rx_choice [$], output int hits,
+                                 output int chosen_tx, output int chosen_rx);
     im2c_tb_regime item;
     int start_pair_port;
     int start_rx_port;
-    int hits;
-    int chosen_tx;
-    int chosen_rx;
-    int rx_choice [2];
     item = board.regime[$];
     start_pair_port = item.start_pair - tx_base;
     start_rx_port = item.start_rx - rx_base;
-    rx_choice = '{rx_base, rx_base_before};
-    while (u_out.seen.size() < start_rx_port + rx_base_before - out_offset + 40
-           || u_out.seen.size() < start_rx_port + rx_base - out_offset + 40)
-      @(posedge clk_rx);
+    foreach (rx_choice[r])
+      while (u_out.seen.size() < start_rx_port + rx_choice[r] - out_offset + 40)
+        @(posedge clk_rx);
     hits = 0;
     chosen_tx = -1;
     chosen_rx = -1;
-    for (int r = 0; r < 2; r++)
-      for (int base = low - 1; base <= high; base++) begin
+    foreach (rx_choice[r])
+      foreach (tx_choice[t]) begin
         im2c_tb_stream_model model;
         im2c_tb_regime trial;
         bit good;
-        bit on0;
-        bit on1;
-        int first_pair;
         int first_rx;
         int first_out;
-        int tx_candidate;
-        tx_candidate = (base < low) ? tx_base_before : base;
-        if (r == 1 && rx_choice[1] == rx_choice[0])
-          continue;
-        on0 = control[CTRL_TX0];
-        on1 = control[CTRL_TX1];
-        first_pair = start_pair_port + tx_candidate;
         first_rx = start_rx_port + rx_choice[r];
         first_out = first_rx - out_offset;
-        model = new(live, on0, on1, -100, -100);
-        trial = new(model, first_pair, first_rx, item.delay);
+        model = new(live, control[CTRL_TX0], control[CTRL_TX1], -100, -100);
+        trial = new(model, start_pair_port + tx_choice[t], first_rx, item.delay);
         trial.fill(u_tx.taken);
         good = 1;
         for (int m = 0; m < 40 && good; m++) begin
@@ -708,10 +691,49 @@ module im2c_tb;
         end
         if (good) begin
           hits++;
-          chosen_tx = tx_candidate;
+          chosen_tx = tx_choice[t];
           chosen_rx = rx_choice[r];
         end
       end
+  endtask
+
+  // Moves the open regime to the chosen bases and lets the model refill from them.
+  task automatic adopt_alignment(input int chosen_tx, input int chosen_rx);
+    im2c_tb_regime item;
+    item = board.regime[$];
+    item.start_pair = item.start_pair - tx_base + chosen_tx;
+    item.start_rx = item.start_rx - rx_base + chosen_rx;
+    item.model.pair.delete();
+    item.model.power.delete();
+    item.model.power_set.delete();
+    item.model.regressor.delete();
+    item.model.regressor_set.delete();
+    tx_base = chosen_tx;
+    rx_base = chosen_rx;
+  endtask
+
+  // After a core reset the TX beats lost in the flush are not seen at the ports, so TX port index 0
+  // is found from the cancelled output, and exactly one candidate must match. The TX index starts
+  // again at every flush of the TX FIFO and the RX index only at an RX reset; a block that breaks
+  // either rule is reported once and then followed, so that the rest of the run still checks the
+  // arithmetic.
+  task automatic find_alignment(input int low, input int high, input string tx_alternative);
+    int tx_choice [$];
+    int rx_choice [$];
+    int start_pair_port;
+    int start_rx_port;
+    int hits;
+    int chosen_tx;
+    int chosen_rx;
+    start_pair_port = board.regime[$].start_pair - tx_base;
+    start_rx_port = board.regime[$].start_rx - rx_base;
+    tx_choice = '{tx_base_before};
+    for (int base = low; base <= high; base++)
+      tx_choice.push_back(base);
+    rx_choice = '{rx_base};
+    if (rx_base_before != rx_base)
+      rx_choice.push_back(rx_base_before);
+    match_alignment(tx_choice, rx_choice, hits, chosen_tx, chosen_rx);
     if (hits != 1) begin
       miss($sformatf("%0d TX and RX alignments match the output, expected 1", hits));
       return;
@@ -723,15 +745,27 @@ module im2c_tb;
       miss($sformatf("START_PAIR %0d %s: it is TX beat %0d, expected TX beat %0d to %0d",
                      start_pair_port, tx_alternative, start_pair_port + chosen_tx, start_pair_port + low,
                      start_pair_port + high));
-    item.start_pair = start_pair_port + chosen_tx;
-    item.start_rx = start_rx_port + chosen_rx;
-    item.model.pair.delete();
-    item.model.power.delete();
-    item.model.power_set.delete();
-    item.model.regressor.delete();
-    item.model.regressor_set.delete();
-    tx_base = chosen_tx;
-    rx_base = chosen_rx;
+    adopt_alignment(chosen_tx, chosen_rx);
+  endtask
+
+  // A TX reset shorter than the flush may lose the first beats after its release edge, up to one
+  // for each cycle that it falls short of the 4 that the flush needs. Every later beat must reach
+  // the filter once and in order, so exactly one of those losses must match the output.
+  task automatic find_short_reset_loss(input int cycles);
+    int tx_choice [$];
+    int hits;
+    int chosen_tx;
+    int chosen_rx;
+    for (int lost = 0; lost <= 4 - cycles; lost++)
+      tx_choice.push_back(lost);
+    match_alignment(tx_choice, '{rx_base}, hits, chosen_tx, chosen_rx);
+    if (hits != 1) begin
+      miss($sformatf("after a TX reset of %0d cycles %0d of the losses 0 to %0d match the output, expected 1",
+                     cycles, hits, 4 - cycles));
+      return;
+    end
+    note($sformatf("a TX reset of %0d cycles lost the first %0d beats after its release", cycles, chosen_tx));
+    adopt_alignment(chosen_tx, chosen_rx);
   endtask
 
   // RUNS
@@ -1223,11 +1257,18 @@ module im2c_tb;
       if (mask[2]) begin #(start_ps[2]); pulse_reset(2, 1); end
     join
     u_msg.quiet = 0;
-    if (mask[1])
+
+    // The source moves its log to previous at the first edge that finds its copy of the
+    // synchronized reset high. A pin low for fewer than 3 cycles is released before that edge,
+    // so the log is taken only once it has moved.
+    if (mask[1]) begin
+      while (tx_mark > 0 && u_tx.taken.size() >= tx_mark)
+        @(posedge clk_tx);
       foreach (board.regime[r]) begin
         board.regime[r].fill(u_tx.previous);
         board.regime[r].frozen = 1;
       end
+    end
     tx_high = u_tx.taken.size() + 40;
     #(64'd1_500_000);
 
@@ -1320,11 +1361,14 @@ module im2c_tb;
     for (int round = 0; round < 3; round++) begin
       start_ps = '{0, 0, 0};
 
-      // SHORT CORE RESET IN THE LAST ROUND
-      // The pin is released after 16 cycles, before the RX acknowledgment can arrive, and the flushes
-      // must still finish completely and replay no old word.
+      // SHORT RESET IN THE LAST ROUND
+      // The core pin is released after 16 cycles, before the RX acknowledgment can arrive, and the
+      // TX pin after 2, before the core acknowledgment has crossed back. The flushes must still
+      // finish completely and replay no old word.
       if (round == 2 && domain == 0)
         reset_cycles[0] = 16;
+      if (round == 2 && domain == 1)
+        reset_cycles[1] = 2;
       mid_cycle(domain);
       if (domain == 0)
         fork
@@ -1336,11 +1380,14 @@ module im2c_tb;
         join
       else
         reset_in_traffic(mask, start_ps);
-      reset_cycles = '{CORE_RESET_CYCLES, TX_RESET_CYCLES, RX_RESET_CYCLES};
-      if (domain == 0)
+      if (domain == 0) begin
         configure_and_cancel(coefficients, 32'h7);
-      else
+      end else begin
         wait_pairing(64'd10_000_000);
+        if (domain == 1 && reset_cycles[1] < 4 && regime_open)
+          find_short_reset_loss(reset_cycles[1]);
+      end
+      reset_cycles = '{CORE_RESET_CYCLES, TX_RESET_CYCLES, RX_RESET_CYCLES};
       run_for(200 * rx_period_ps);
       check_outputs();
     end
@@ -1617,6 +1664,7 @@ module im2c_tb;
     real input_power;
     real output_power;
     int last;
+    int first_snapshot;
     watchdog_ps = 64'd300_000_000;
     reset_set = new();
 
@@ -1633,9 +1681,20 @@ module im2c_tb;
       noise_amplitude = 8;
       rx_mode = RX_LEAKAGE;
       engine_commits = 1;
+      first_snapshot = snapshots.size();
       start_scene((32'h1 << half) | 32'hC);
       while (known_commits < 2 && $time < watchdog_ps - 64'd10_000_000)
         run_for(64'd4_000_000);
+
+      // Update 0 runs with the reset weights, which are zero, so the error that it propagates back
+      // and every tap gradient are zero, and the first commit must leave all 24 taps as they were.
+      if (snapshots.size() > first_snapshot)
+        for (int index = 0; index < 24; index++)
+          if (snapshots[first_snapshot].word(index) !== reset_set.word(index))
+            miss($sformatf("TX%0d alone: tap word %0d (0x%04h) is 0x%08h after update 0 with zero weights, expected 0x%08h",
+                           half, index, snapshot_address(index), snapshots[first_snapshot].word(index),
+                           reset_set.word(index)));
+
       run_for(300 * rx_period_ps);
       check_outputs();
       last = u_out.seen.size();
