@@ -166,7 +166,9 @@ Minimum lengths, in cycles of the reset's own clock:
 
 At these lengths every FIFO can transfer from the first cycle after the
 release edge. A shorter reset still flushes every FIFO completely and resets
-every register, but it delays the first transfer after the release. At
+every register, but it delays the first transfer after the release. Beats
+offered during that delay are lost and are not counted in ``TX_FIFO_DROPS``
+(after a TX reset of n cycles with n below 4, up to 4 - n TX beats). At
 power-up all three resets must be asserted together, each for at least its
 minimum length.
 

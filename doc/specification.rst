@@ -928,3 +928,23 @@ flow settings (``FLOORPLAN_DIE_SIZE``):
    * - ``COLUMNS``
      - 2
 
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - change
+     - reason
+     - effect
+   * - ``b_part`` in the filter halves and ``u_i``, ``u_q``, ``y_i`` and
+       ``y_q`` in the adaptation engine are declared as packed vectors of
+       signed words in place of two-level unpacked arrays
+     - sign-off's ``rtl`` check could not pair 2032 of these registers by
+       name, because synthesis named their bits by element and the RTL
+       reader counted over each row
+     - none on function (all bench runs match the model bit for bit), one
+       cell more after synthesis (96,688), every register named alike by
+       both readers

@@ -65,6 +65,8 @@ module im2c_adapt #(
   localparam logic [3:0] DEST_TAP = 4'd10;
 
   typedef enum logic [2:0] {IDLE, PRIME, SLOT, FINISH} state_t;
+  typedef logic signed [15:0] sample_t;
+  typedef logic signed [17:0] estimate_t;
 
   function automatic logic signed [15:0] saturate16(input logic signed [47:0] value);
     if (value > 48'sd32767)
@@ -140,8 +142,8 @@ module im2c_adapt #(
   logic signed [17:0] next_r;
   logic [31:0]        rx_current;
   logic signed [17:0] r_window [6];             // r[M - j]
-  logic signed [15:0] u_i [2][13];              // pairs 2(M - 9) - 11 .. 2(M - 9) + 1
-  logic signed [15:0] u_q [2][13];
+  sample_t [12:0]     u_i [2];                  // pairs 2(M - 9) - 11 .. 2(M - 9) + 1
+  sample_t [12:0]     u_q [2];
   logic signed [16:0] error_i [6];              // e[M - 6 + k]
   logic signed [16:0] error_q [6];
   logic signed [18:0] back [4];                 // g[M - 10 + n]
@@ -348,8 +350,8 @@ module im2c_adapt #(
   logic signed [18:0] s_q [2];
   logic signed [18:0] q_i [2];
   logic signed [18:0] q_q [2];
-  logic signed [17:0] y_i [2][2];
-  logic signed [17:0] y_q [2][2];
+  estimate_t [1:0]    y_i [2];
+  estimate_t [1:0]    y_q [2];
   logic signed [18:0] scale_even;
   logic signed [18:0] scale_odd;
 

@@ -147,11 +147,13 @@ module im2c_filter_half (
   // are added in the next stage with the complex sums.
   localparam int SLICES = 3;
 
+  typedef logic signed [21:0] slice_product_t;
+
   logic        b_valid;
   logic        b_first;
   logic        b_last;
   logic        b_fresh;
-  logic signed [21:0] b_part [2][4][SLICES];
+  slice_product_t [3:0][SLICES-1:0] b_part [2];    // packed, so that every tool names its bits alike
 
   function automatic logic signed [21:0] slice_product(input logic [15:0] tap, input logic [15:0] sample, input int slice);
     case (slice)
@@ -194,7 +196,7 @@ module im2c_filter_half (
   logic signed [33:0] real_sum;
   logic signed [33:0] imag_sum;
 
-  function automatic logic signed [33:0] product(input logic signed [21:0] part [SLICES]);
+  function automatic logic signed [33:0] product(input slice_product_t [SLICES-1:0] part);
     return (34'(part[2]) <<< 10) + (34'(part[1]) <<< 5) + 34'(part[0]);
   endfunction
 
