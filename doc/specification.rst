@@ -945,6 +945,6 @@ Changes after freeze
      - sign-off's ``rtl`` check could not pair 2032 of these registers by
        name, because synthesis named their bits by element and the RTL
        reader counted over each row
-     - none on function (all bench runs match the model bit for bit), one
-       cell more after synthesis (96,688), every register named alike by
-       both readers
+     - none on function (all bench runs match the model bit for bit),
+       96,678 cells after synthesis against 96,687 (sign-off's count, run
+       r10), every register named alike by both readers

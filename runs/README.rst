@@ -101,6 +101,16 @@ fillers and decap excluded.
      - converged
      - 0 router
      - about 16,440
+   * - `r10 <r10_signoff_pass.rst>`_
+     - 8c71279
+     - 2
+     - GDS, whole sign-off, recorded, SIGNOFF PASS
+     - +63.6 (sign-off)
+     - 0
+     - +10.3
+     - converged
+     - 0 router, 0 KLayout
+     - 16,456
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and
