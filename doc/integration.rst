@@ -316,8 +316,8 @@ with that driver, the views of r10 see an edge of 20.8 ps at ``clk_core`` and
 slower edge at the pin lengthens the insertion delay. In the slow view of r10
 the rising clock-tree path of ``clk_core`` is 312.6 ps at a 20 ps edge and
 332.9 ps at 160 ps, while the clock report of r10 leaves 15.8 ps to the
-350 ps limit. The chip should therefore deliver ``clk_core`` with an edge close to
-that of a ``BUFx4`` at the pin.
+350 ps limit. The chip should therefore deliver ``clk_core`` with an edge
+close to that of a ``BUFx4`` at the pin.
 
 Resets
 ------
@@ -421,10 +421,10 @@ budgets in shift mode.
 
 The Liberty views give the block's own side. We read the figures below from
 the views of r10 by timing each one with a ``BUFx4_ASAP7_75t_R`` on every
-input, 5 fF on every output and propagated clocks. Times count from the edge at the block's
-clock pin, and each row gives the worst bit. The early and late
-clock-to-output values come from the two arcs that each view holds per
-output.
+input, 5 fF on every output and propagated clocks. Times count from the
+edge at the block's clock pin, and each row gives the worst bit. The early
+and late clock-to-output values come from the two arcs that each view holds
+per output.
 
 .. list-table::
    :header-rows: 1
