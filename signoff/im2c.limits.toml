@@ -71,3 +71,13 @@ max = 10
 [[goal]]
 figure = "macro_area_um2"
 min = 5100
+
+[[goal]]
+figure = "die_area_um2"
+max = 37658
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 0.769
+max = 1.3
