@@ -63,6 +63,12 @@ Crossings
 The delay line (``u_ingress/u_delay/u_ram``) uses a two-clock macro with both
 ports on ``clk_core`` and is not a crossing.
 
+In shift mode no functional data crosses. Each of the eight scan chains
+stays on one clock (six on ``clk_core``, one on ``clk_tx``, one on
+``clk_rx``), and sign-off's crossing check searches only the functional mode.
+The synchronizer and reset entries of the sign-off configuration therefore
+cover every crossing, and no entry names shift mode alone.
+
 Every synchronizer output is a flop, and no synchronizer has a reset in the
 FIFOs (they are built with ``RESETTABLE`` = 0). The first stage of each feeds only
 the second. The sources of the crossing bits are registers:

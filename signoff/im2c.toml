@@ -102,12 +102,6 @@ scheme = "synchroniser"
 from = ["u_ingress.u_tx_fifo.u_write.drop_toggle", "u_ingress.u_rx_fifo.u_write.drop_toggle"]
 reason = "drop toggles, which change once per beat lost to a full FIFO and are edge-detected after their synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-modes = ["shift"]
-reason = "in shift mode every chain flop takes its scan input and each chain stays on one clock, so no crossing carries functional data"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
