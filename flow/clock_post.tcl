@@ -9,51 +9,6 @@ read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# BRANCH BALANCE
-# The tree builder balances the tree below each gate and each tap alone, and the shallow trees
-# of the taps and of the small gated regions end early. Each branch whose mean latency at SS
-# lies short of the latest branch gets buffers in series at its root until it meets it. A buffer
-# adds 18 to 28 ps there, so each round adds what the gap surely takes and measures again.
-set delay_cell $::env(CLOCK_DELAY_CELL)
-set step 28.0
-set tolerance 10.0
-set added 0
-set target ""
-for { set round 0 } { $round < 8 } { incr round } {
-  set branches [branch_latencies clk_core slow]
-  set means [dict map {branch values} $branches { mean $values }]
-  if { $target eq "" } { set target [tcl::mathfunc::max {*}[dict values $means]] }
-  set changed 0
-  dict for {branch value} $means {
-    set gap [expr { $target - $value }]
-    if { $gap < $tolerance } { continue }
-    if { [string match clock_tap_* $branch] } {
-      set root_net [$block findNet $branch]
-    } else {
-      set root_net [[[$block findInst $branch] findITerm GCLK] getNet]
-    }
-    set driver [[$root_net getFirstOutput] getInst]
-    lassign [clock::location $driver] x y
-    set count [expr { max(1, int($gap / $step)) }]
-    for { set i 0 } { $i < $count } { incr i } {
-      set loads {}
-      foreach iterm [$root_net getITerms] {
-        if { ![$iterm isOutputSignal] } { lappend loads $iterm }
-      }
-      set buffer [clock::add_buffer $delay_cell clock_delay_$added $root_net $loads [expr { $x + 1.0 }] $y]
-      set root_net [[$buffer findITerm Y] getNet]
-      incr added
-    }
-    puts [format "Branch %-22s mean %6.1f ps, %5.1f ps short of %6.1f: %d buffers" $branch $value $gap $target $count]
-    set changed 1
-  }
-  if { !$changed } { break }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-}
-puts "Branch balance: $added delay buffers"
-
 # MACRO CLOCK PINS ONTO THE REGISTER TREES
 # Each macro clock pin takes a buffer of its own beside it, driven from the same net as the leaf
 # buffer of its own clock that stands nearest (not behind a gate, not inverted). The macro is
@@ -91,6 +46,54 @@ close $hung
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+
+# BRANCH BALANCE
+# The tree builder balances the tree below each gate and each tap alone, and the shallow trees
+# of the taps and of the small gated regions end early. Each branch whose latest sink at SS lies
+# short of the latest sink of all gets buffers in series at its root. A buffer adds 18 to 28 ps
+# there, so a branch takes one buffer for each 28 ps of its gap, and one for a gap of 20 to 28 ps.
+# No branch then ends more than 10 ps beyond the latest one, which sets the insertion delay.
+# The macro clock pins hang on their trees before this, so their loads and arrivals count.
+set delay_cell $::env(CLOCK_DELAY_CELL)
+set step 28.0
+set smallest 20.0
+set added 0
+set target ""
+for { set round 0 } { $round < 8 } { incr round } {
+  set branches [branch_latencies clk_core slow]
+  set latest [dict map {branch values} $branches { tcl::mathfunc::max {*}$values }]
+  if { $target eq "" } { set target [tcl::mathfunc::max {*}[dict values $latest]] }
+  set changed 0
+  dict for {branch value} $latest {
+    set gap [expr { $target - $value }]
+    if { $gap < $smallest } { continue }
+    if { [string match clock_tap_* $branch] } {
+      set root_net [$block findNet $branch]
+    } else {
+      set root_net [[[$block findInst $branch] findITerm GCLK] getNet]
+    }
+    set driver [[$root_net getFirstOutput] getInst]
+    lassign [clock::location $driver] x y
+    set count [expr { max(1, int($gap / $step)) }]
+    for { set i 0 } { $i < $count } { incr i } {
+      set loads {}
+      foreach iterm [$root_net getITerms] {
+        if { ![$iterm isOutputSignal] } { lappend loads $iterm }
+      }
+      set buffer [clock::add_buffer $delay_cell clock_delay_$added $root_net $loads [expr { $x + 1.0 }] $y]
+      set root_net [[$buffer findITerm Y] getNet]
+      incr added
+    }
+    puts [format "Branch %-22s latest %6.1f ps, %5.1f ps short of %6.1f: %d buffers" $branch $value $gap $target $count]
+    set changed 1
+  }
+  if { !$changed } { break }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Branch balance: $added delay buffers"
 
 # The mean arrival moved with the balance, so the port budgets are read once more.
 read_sdc $::env(FUNC_SDC_FILE)

@@ -117,5 +117,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # ECO
-# The timing ECO runs on the routed database before the filler cells are placed.
+# The timing ECO runs on the routed database before the filler cells are placed. It mends hold
+# to 20 ps on the extracted layout, so that sign-off reads at least 15 ps at FF.
 export PRE_FILLCELL_TCL = $(DESIGN_ROOT)/flow/eco.tcl
+export ECO_HOLD_SLACK_MARGIN = 20

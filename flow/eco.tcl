@@ -1,7 +1,7 @@
 # TIMING ECO ON THE ROUTED DATABASE
-# The routed design is extracted and timed at both corners. Slew, setup and hold misses are
-# repaired in place, and only the nets of the cells that moved, changed or came in are routed
-# again. With nothing to mend, the database passes unchanged.
+# The routed design is extracted and timed at both corners. Slew and setup misses and hold
+# below its margin are repaired in place, and only the nets of the cells that moved, changed or
+# came in are routed again. With nothing to mend, the database passes unchanged.
 
 # The extracted parasitics are written and read back for each corner, since an extraction in a
 # session of two corners annotates only one of them.
@@ -55,9 +55,13 @@ foreach net [$block getNets] {
   }
 }
 
+# Hold is mended up to its own margin here, because the extracted wires take about 6 ps from
+# the margin that the repair after the tree left on estimated ones, and a top that times four
+# instances flat reads a few ps less again.
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 set kinds {}
 if { $setup_before < 0 } { lappend kinds -setup }
-if { $hold_before < 0 } { lappend kinds -hold }
+if { $hold_before < $::env(ECO_HOLD_SLACK_MARGIN) } { lappend kinds -hold }
 if { [llength $kinds] > 0 } {
   repair_timing_helper {*}$kinds
 }
