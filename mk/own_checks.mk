@@ -92,7 +92,8 @@ reset-sim: $(OWN_CELLS)
 	exit $$status
 
 # CLOCK REPORT
-# One timing session a corner; both always run, and the hand-off view holds both.
+# One timing session a corner; both always run. make views copies the final stage's report into
+# the view folder as the regional gate report.
 clock_def_placed := $(OWN_ROOT)/build/flow/placed.def
 clock_def_cts := $(OWN_RESULTS)/4_cts.def
 clock_def_final := $(OWN_ROOT)/build/flow/final.def
@@ -117,7 +118,7 @@ clock-report:
 	( $(call clock_report_run,$(clock_def_$(OWN_STAGE)),$(OWN_ROOT)/constraints/im2c_func.sdc,$(clock_spef_$(OWN_STAGE)),FF,$(call own_cell_libs,FF),$(CLOCK_DIR)) ) || status=1; \
 	for corner in SS FF; do test -f $(CLOCK_DIR)/report_$$corner.csv || status=1; done; \
 	{ cat $(CLOCK_DIR)/report_SS.csv; tail -n +2 $(CLOCK_DIR)/report_FF.csv; } > $(CLOCK_DIR)/clock_report.csv 2>/dev/null; \
-	echo "hand-off view: $(CLOCK_DIR)/clock_report.csv"; \
+	echo "report: $(CLOCK_DIR)/clock_report.csv"; \
 	exit $$status
 
 # BAD INPUTS
@@ -167,6 +168,17 @@ own-checks-selftest: $(OWN_CELLS)
 	@cat $(SELFTEST_DIR)/clock/check.log
 	@for miss in $(BAD_CLOCK_MISSES); do \
 	  grep -qF "MISS  SS $$miss" $(SELFTEST_DIR)/clock/check.log || { echo "clock report missed: $$miss"; exit 1; }; done
+	@echo "=== clock report with the capture gate's enable at 0 ps minimum input delay"
+	@mkdir -p $(SELFTEST_DIR)/clock/hold
+	{ cat $(OWN_ROOT)/tests/cases/bad_clock/tiny.sdc; \
+	  echo 'set_input_delay -clock clk_core -min 0 [get_ports late_enable]'; } > $(SELFTEST_DIR)/clock/hold/hold.sdc
+	@if ( $(call clock_report_run,$(SELFTEST_DIR)/clock/tiny.def,$(SELFTEST_DIR)/clock/hold/hold.sdc,,SS,$(call own_cell_libs,SS),$(SELFTEST_DIR)/clock/hold) ) \
+	  > $(SELFTEST_DIR)/clock/hold.log; then echo "clock report passed a hold miss"; exit 1; fi
+	@grep -F "enable hold slack" $(SELFTEST_DIR)/clock/hold.log
+	@grep -qF "MISS  SS enable hold slack (ps) u_cg_capture" $(SELFTEST_DIR)/clock/hold.log \
+	  || { echo "clock report missed: enable hold slack (ps) u_cg_capture"; exit 1; }
+	@grep -q "^SS,enable hold slack (ps),u_cg_filter0,[0-9.]*,above 0,met$$" $(SELFTEST_DIR)/clock/hold/report_SS.csv \
+	  || { echo "clock report did not pass the hold of u_cg_filter0"; exit 1; }
 	@mkdir -p $(SELFTEST_DIR)/clock/spef
 	@if ( $(call clock_report_run,$(SELFTEST_DIR)/clock/tiny.def,$(OWN_ROOT)/tests/cases/bad_clock/tiny.sdc,$(OWN_ROOT)/tests/cases/bad_clock/tiny.spef,SS,$(call own_cell_libs,SS),$(SELFTEST_DIR)/clock/spef) ) \
 	  > $(SELFTEST_DIR)/clock/spef.log; then echo "clock report passed with bare clock nets"; exit 1; fi

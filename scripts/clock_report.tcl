@@ -255,6 +255,12 @@ foreach gate $clock_report::gates {
   } else {
     clock_report::row "enable slack (ps)" $gate [clock_report::ps $slack] "above 0" [expr { $slack > 0 }]
   }
+  set hold [get_property $enable slack_min]
+  if { ![string is double -strict $hold] || abs($hold) > 1e20 } {
+    clock_report::row "enable hold slack (ps)" $gate "unconstrained" "above 0" 0
+  } else {
+    clock_report::row "enable hold slack (ps)" $gate [clock_report::ps $hold] "above 0" [expr { $hold > 0 }]
+  }
 }
 set extra [lsearch -all -inline -not -regexp [dict keys $gate_found] "^([join $clock_report::gates |])\\."]
 foreach inst $extra { clock_report::row "gate outside the plan" $inst present absent 0 }
