@@ -126,16 +126,20 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/finish.sha
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist and parasitics of the final layout; a timing model for each corner and
-# the constraints of each mode, each written in a session of its own.
+# GDS, abstract, netlist and parasitics of the final layout; a timing model for each corner, the
+# constraints of each mode and the regional gate report, each written in a session of its own.
+# The view folder holds the views alone: logs and intermediate constraints go to VIEWS_WORK.
 VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
 FINAL_ODB := $(RESULTS)/6_final.odb
 view_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(ADDITIONAL_LIBS)
-VIEW_FILES := $(addprefix $(VIEWS)/im2c,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/im2c,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc _clock_gates.csv)
 VIEW_RUN = env PLATFORM_DIR=$(KIT) VIEW_ODB=$(FINAL_ODB) VIEW_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) flow/views.tcl
 
 views: $(VIEW_FILES)
+	@for file in $(VIEWS)/*; do case " $(VIEW_FILES) " in *" $$file "*) ;; *) echo "removed $$file"; rm -rf $$file;; esac; done
+	@ls -l $(VIEW_FILES)
 $(VIEWS)/im2c.gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS)
 	cp $< $@
@@ -146,17 +150,32 @@ $(VIEWS)/im2c.spef: $(FINAL_GDS)
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.spef $@
 $(VIEWS)/im2c.lef: $(FINAL_GDS) flow/views.tcl
-	@mkdir -p $(VIEWS)
-	$(VIEW_RUN:env=env VIEW_KIND=lef VIEW_LIBS="$(call view_libs,SS)" VIEW_OUT=$@) > $@.log
-$(VIEWS)/no_driving_cell.sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)
+	$(VIEW_RUN:env=env VIEW_KIND=lef VIEW_LIBS="$(call view_libs,SS)" VIEW_OUT=$@) > $(VIEWS_WORK)/$(@F).log
+$(VIEWS_WORK)/no_driving_cell.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS_WORK)
 	grep -v set_driving_cell $< > $@
-$(VIEWS)/im2c_slow.lib $(VIEWS)/im2c_fast.lib: $(VIEWS)/im2c_%.lib: $(FINAL_GDS) $(VIEWS)/no_driving_cell.sdc flow/views.tcl
-	$(VIEW_RUN:env=env VIEW_KIND=liberty VIEW_NAME=im2c_$* VIEW_SDC=$(VIEWS)/no_driving_cell.sdc \
-	  VIEW_LIBS="$(call view_libs,$(if $(filter slow,$*),SS,FF))" VIEW_OUT=$@) > $@.log
+$(VIEWS)/im2c_slow.lib $(VIEWS)/im2c_fast.lib: $(VIEWS)/im2c_%.lib: $(FINAL_GDS) $(VIEWS_WORK)/no_driving_cell.sdc flow/views.tcl
+	@mkdir -p $(VIEWS)
+	$(VIEW_RUN:env=env VIEW_KIND=liberty VIEW_NAME=im2c_$* VIEW_SDC=$(VIEWS_WORK)/no_driving_cell.sdc \
+	  VIEW_LIBS="$(call view_libs,$(if $(filter slow,$*),SS,FF))" VIEW_OUT=$@) > $(VIEWS_WORK)/$(@F).log
+
+# The mode constraints must stand alone, so a view that still sources a file is removed.
 $(VIEWS)/im2c_func.sdc $(VIEWS)/im2c_shift.sdc: $(VIEWS)/im2c_%.sdc: $(FINAL_GDS) constraints/im2c_%.sdc flow/views.tcl
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)
 	$(VIEW_RUN:env=env VIEW_KIND=sdc VIEW_SDC=$(DESIGN_ROOT)/constraints/im2c_$*.sdc \
-	  VIEW_LIBS="$(call view_libs,SS)" VIEW_OUT=$@) > $@.log
+	  VIEW_LIBS="$(call view_libs,SS)" VIEW_OUT=$@) > $(VIEWS_WORK)/$(@F).log
+	@if grep -nE '^[[:space:]]*source[[:space:]]' $@; then echo "$@ sources another file"; rm -f $@; exit 1; fi
+
+# The clock report of the final layout at SS and FF. A missed target is written into the view as
+# MISS and fails make clock-report, not the views; a corner that cannot run fails here.
+$(VIEWS)/im2c_clock_gates.csv: $(FINAL_GDS) $(FUNC_SDC) scripts/clock_report.tcl
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)/clock_gates
+	-@$(MAKE) --no-print-directory clock-report OWN_STAGE=final CLOCK_DIR=$(VIEWS_WORK)/clock_gates
+	@for corner in SS FF; do test -s $(VIEWS_WORK)/clock_gates/report_$$corner.csv \
+	  || { echo "no clock report at $$corner"; exit 1; }; done
+	cp $(VIEWS_WORK)/clock_gates/clock_report.csv $@
+	@awk -F, '$$6 == "MISS"' $@ | wc -l | sed 's/^/rows missed in the gate report: /'
 
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks of it. Each own check
@@ -216,3 +235,4 @@ clean:
 # OWN CHECKS
 include mk/own_checks.mk
 include mk/checks.mk
+include mk/views_check.mk

@@ -1,0 +1,191 @@
+View read-back
+==============
+
+The block goes to chip integration as a set of views in ``build/flow/views/``,
+and the transceiver places four instances of it. ``make views`` writes them,
+and ``make views-check`` reads every one of them back once, the way a new
+user would, with tools that did not write them. The figures below were read
+from the layout of run r10 (commit b59542f). The same target will read the
+final run's views again.
+
+Views
+-----
+
+============================ ==================================================
+File                         Content
+============================ ==================================================
+``im2c.gds``                 routed layout
+``im2c.lef``                 abstract: outline, signal and supply pins, obstructions
+``im2c.v``                   routed netlist
+``im2c.spef``                extracted parasitics
+``im2c_slow.lib``            timing model at SS (0.63 V, 100 C)
+``im2c_fast.lib``            timing model at FF (0.77 V, 0 C)
+``im2c_func.sdc``            functional constraints as written on the routed layout
+``im2c_shift.sdc``           scan shift constraints, the same way
+``im2c_clock_gates.csv``     regional gate report at SS and FF
+============================ ==================================================
+
+The folder holds these nine files and nothing else. Logs and the
+intermediate SDC without ``set_driving_cell``, from which the timing models
+are written, stay in ``build/flow/views_work/``, because that copy still
+sources the sign-off helper. A mode SDC that sources or reads another file
+is removed by ``make views`` and fails the read-back.
+
+The gate report is the clock report of the final layout (own checks note,
+section Clock report), run once at SS and once at FF. Besides the rows that
+it had, it now gives the enable hold slack of every regional gate, which must
+be above 0. A missed row is written as ``MISS`` and fails ``make
+clock-report``, but it does not stop ``make views``. A corner that cannot run
+fails both.
+
+How the views are read
+----------------------
+
+=================== ============ ====================================================
+View                Tool         Read with
+=================== ============ ====================================================
+all files           tclsh        presence, size, no stray file, no ``source`` in an
+                                 SDC, every row of the gate report at both corners
+netlist, SPEF, SDC  OpenROAD     ``im2c.v`` linked with the kit's LEFs and libraries,
+                                 ``im2c.spef`` and both SDC views read on it, at SS
+                                 and at FF. Any warning fails the read, except the
+                                 kit libraries' own STA-1212.
+LEF                 OpenROAD     tech, cell and macro LEFs with ``im2c.lef``, held to
+                                 the ports of ``rtl/im2c.sv``, the sides and layers
+                                 of ``flow/pins.tcl`` and the die and pins of
+                                 ``build/flow/final.def``
+Liberty             OpenROAD     each model alone, around a top written from the LEF
+                                 pins with one instance ``u_block``
+GDS                 KLayout      top cell box, pin shapes and labels, supply straps,
+                                 on the GDS layers of the kit's own layer map
+=================== ============ ====================================================
+
+The top around each model gets the constraints of the SDC view:
+``clk_core`` at 1111 ps and propagated, 33.3 ps setup and 10 ps hold
+uncertainty, 5% OCV derate, a ``BUFx4_ASAP7_75t_R`` on every input, 5 fF on
+every output and 0 ps input delay on the message inputs. The block side is
+timed from the netlist, SPEF and func SDC views at the same corner, with its
+message inputs also set to 0 ps. The view's own input budgets refer to the
+clock pin of an inner register (``-reference_pin``), which the model does not
+have. The hold slacks of the inputs are therefore negative on both sides,
+and they serve only for the comparison.
+
+A model value must be within 5 ps or 3% of the block's. Beyond that it may
+only lie on the safe side (a longer clock-to-output, a smaller slack), by at
+most 20 ps, and every such value is listed as a ``NOTE``. The fast model must
+also stay outside that tolerance of the slow model's clock-to-output on
+``msg_out_tvalid``.
+
+Results
+-------
+
+The read-back of the r10 views passes. We saw these matches:
+
+- All 224 port bits of the RTL top are LEF pins and pins of both models with
+  the same direction, and there is no other signal pin. ``VDD`` and ``VSS``
+  are on M8 and M9.
+- The LEF macro is of class BLOCK at 218.268 x 172.530 um, which is the die of
+  the final DEF, and so is the GDS top cell box at the origin.
+- 72 pins are on M5 at the north edge, 17 on M5 at the south edge, 67 on M4
+  at the west edge and 68 on M4 at the east edge, as the pin script places
+  them. ``clk_core`` is at x = 109.116 um, the middle of the north edge.
+  Every LEF pin has the same shape and place as its pin in the final DEF.
+- Each of the 224 signal pins has its pin shape and its text label in the GDS
+  (135 on M4 at 40/251 and 40/2, 89 on M5 at 50/251 and 50/2). All 36 LEF
+  rectangles of ``VDD`` and all 36 of ``VSS`` are drawn metal.
+- The netlist, SPEF and both SDC views read together without a warning at
+  both corners (108,272 instances). The 952 drivers that the SPEF leaves
+  without parasitics drive nothing (unused adder carries and SRAM read bits).
+- Each model has 105 arcs on the message port: clock-to-output on each of
+  the 35 outputs and setup and hold on each of the 35 inputs.
+
+======================================== ================ ================
+Message port, model against block (r10)  slow view        fast view
+======================================== ================ ================
+``msg_out_tvalid`` clock-to-output min   457.2 / 457.4 ps 258.6 / 258.9 ps
+``msg_out_tvalid`` clock-to-output max   643.1 / 642.5 ps 365.3 / 364.9 ps
+``msg_in_tvalid`` setup slack at 0 ps    978.2 / 979.8 ps 1051.8 / 1052.7 ps
+``msg_in_tvalid`` hold slack at 0 ps     -193.5 / -194.2  -141.1 / -141.7
+worst output difference, 35 outputs      0.7 ps           0.4 ps
+worst input difference, 35 inputs        15.8 ps          8.0 ps
+======================================== ================ ================
+
+The fast model's 365.3 ps on ``msg_out_tvalid`` is well apart from the slow
+model's 643.1 ps, so the fast view does not carry the slow values. These
+figures carry the 5% OCV derate and the input driver. The model's arcs hold
+underated delays, and without the derate the same top reads 481.3 to
+612.5 ps on the slow view and 272.2 to 347.9 ps on the fast view.
+
+======================= ========== ========== ========== ========== ========== ==========
+Regional gate (r10)     arrival SS setup SS   hold SS    arrival FF setup FF   hold FF
+======================= ========== ========== ========== ========== ========== ==========
+``u_cg_filter0``        107.0      701.3      297.3      74.5       874.4      155.5
+``u_cg_filter1``        106.4      592.9      388.3      73.0       824.3      199.6
+``u_cg_kernel``         97.6       627.4      353.7      67.1       843.4      182.3
+``u_cg_capture``        104.1      686.5      301.4      70.8       864.2      162.8
+``u_cg_adapt``          104.3      521.3      452.0      71.1       798.9      222.4
+======================= ========== ========== ========== ========== ========== ==========
+
+All values are in ps, with the enable setup and hold slack at each gate.
+The spread of the arrivals is 9.4 ps at SS and 7.5 ps at FF, and 88.9% of the
+``clk_core`` flops sit behind a gate. Insertion and skew are 334.2 and 33.2 ps
+for ``clk_core``, 95.8 and 8.0 ps for ``clk_tx`` and 102.0 and 8.4 ps for
+``clk_rx`` at SS. At FF they are 206.7 and 23.7 ps, 56.2 and 6.0 ps, and 59.0
+and 5.2 ps. Every row of the report is met at both corners.
+
+Integration hazards
+-------------------
+
+- The clock at the top must be propagated. With an ideal clock the timer
+  takes the model's clock tree path (306.8 ps at SS) as part of the ideal
+  network and drops it from every arc. Without driver and derate,
+  ``msg_out_tvalid`` then reads 294 ps instead of 601 ps on the slow view.
+- The models hold no OCV derate, so the top applies its own.
+- The SDC views refer their port budgets to inner register clock pins. They
+  serve timing on the netlist and SPEF, not on the abstract.
+
+Bad views
+---------
+
+``make views-check-selftest`` writes a copy of the view folder with planted
+faults (``scripts/views_check_bad.py``) and requires each part of the
+read-back to fail with the fault named. The faults and the lines that we saw:
+
+- ``msg_out_tvalid`` moved to the south edge and ``scan_en`` removed in the
+  LEF: "RTL port scan_en is no pin of the LEF macro", "LEF pin
+  msg_out_tvalid is on M5 at the bottom edge, the pin script puts it on M5 at
+  the top edge", a mismatch against the final DEF, and in KLayout "no M5.PIN
+  (50, 251) shape" and "no M5.LABEL (50, 2) text".
+- A GDS with a 1 um box past the north-east corner: "GDS top cell box (0.000
+  0.000) (219.268 173.530) um, LEF SIZE 218.268 x 172.530 um", and the same
+  against the die.
+- The slow model under the fast model's name: "im2c_fast carries the other
+  corner's clock-to-output on msg_out_tvalid", and every message port value
+  off the FF block timing (for example ``msg_in_tready`` clock-to-output min
+  optimistic by 188.8 ps).
+- ``source /opt/signoff/sdc.tcl`` appended to the func SDC, the shift SDC
+  missing, the intermediate SDC left in the folder and the gate report without
+  its hold rows: each fails the file check by name. An absent folder fails
+  with all nine views missing.
+
+The own-check self-test also has a hold case now. The capture gate's enable
+gets a 0 ps minimum input delay on the small bad layout, and the clock report
+must give "MISS SS enable hold slack (ps) u_cg_capture" (-450.0 ps) while the
+filter0 gate's hold is met.
+
+Not checked
+-----------
+
+- Values of the model arcs other than the message port's. TX, RX, scan and
+  reset pins are checked for presence and direction only.
+- The hold arc of ``msg_in_tdata[24]`` is 15.8 ps (SS) and 8.0 ps (FF) more
+  pessimistic than the block. It is listed as a note, and we have not found
+  its cause.
+- Shift mode timing. The shift SDC view is read on the netlist, but no figure
+  of it is compared.
+- The SDC views are not compared line by line with ``constraints/``. The
+  netlist view is linked only, not simulated or proved equal here.
+- GDS contents beyond the outline, pins and supply straps. DRC and LVS belong
+  to the sign-off, and the kit's SRAM cells are empty in the GDS.
+- The LEF obstructions, and the model's power and capacitance values.
+- More than one instance at the top.
