@@ -179,14 +179,17 @@ $(VIEWS)/im2c_clock_gates.csv: $(FINAL_GDS) $(FUNC_SDC) scripts/clock_report.tcl
 
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks of it. Each own check
-# is a make target; SIGNOFF_CHECKS lists them.
-SIGNOFF_OUT := build/signoff/full
-SIGNOFF_CHECKS ?= final-utilization final-vt-share own-checks
+# is a make target; SIGNOFF_CHECKS lists them. SIGNOFF_OPTIONS passes options to sign-off, such
+# as --release --record for a release run.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OPTIONS ?=
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_CHECKS ?= final-utilization final-vt-share own-checks views-check
 FINAL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
 FINAL_READ = env FINAL_LEFS="$(FINAL_LEFS)" FINAL_DEF=$(FINAL_DEF) openroad -no_init -threads $(THREADS) -exit
 
 signoff: gds views
-	signoff run signoff/im2c.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/im2c.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
