@@ -11,19 +11,21 @@ port on ``clk_core``. What is seen at the ports and registers is specified in
 the Deggendorf-IM2C interface note. ``ID`` reads 0x494D3243 in all four
 instances, so the chip tells them apart by the message port that it drives.
 
-The block was signed off in run r10, a whole sign-off of the layout of commit
-8c71279 in both modes at SS, TT and FF, which ended in SIGNOFF PASS and was
-recorded in commit b59542f (run record of r10). Every figure below names the
-run that it comes from. All of them are of r10 for now, and they will be
-brought to the release run.
+The figures below are of run r11, a whole sign-off of the layout of commit
+17eb9aa in both modes at SS, TT and FF, which ended in SIGNOFF PASS. Against
+run r10 (layout of commit 8c71279), the clock tree of r11 hangs the macro
+clock pins first and balances each branch by its latest sink, and the ECO on
+the routed layout mends hold to 20 ps. The outline, the pins and the supply
+straps did not change. Every figure names the run that it comes from, and
+the figures will be brought to the release run.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/flow/views/``, and ``make signoff`` writes them before it runs the
-sign-off. The views there now were written in run r10 from the layout of
-commit 8c71279.
+sign-off. The views there now were written in run r11 from the layout of
+commit 17eb9aa.
 
 .. list-table::
    :header-rows: 1
@@ -48,11 +50,15 @@ commit 8c71279.
      - the constraints of each mode as they read on the routed layout, with
        each port budget referred to the clock pin of one register
        (``-reference_pin``)
+   * - ``im2c_clock_gates.csv``
+     - the gate report, the clock report of the final layout at SS and FF
+       (own checks note, section Clock report)
 
-The gate report ``im2c_clock_gates.csv`` of ``make views`` carries the enable
-hold slack of every regional gate, and ``make views-check`` reads the views
-back (note View read-back). For r10 the gate figures are those of the clock
-report (own checks note, section Clock report), given under Clocks below.
+The gate report gives the insertion delay and skew of each domain, the
+arrival, enable setup slack and enable hold slack of every regional gate, the
+spread of the gate arrivals and the gated share, all quoted under Clocks
+below. ``make views-check`` read every view of r11 back and passed (note View
+read-back).
 
 The kit's SRAMs exist only as abstracts with typical timing and power views.
 Their cells are empty in ``im2c.gds``, and every figure that rests on their
@@ -65,16 +71,16 @@ Outline, pins and layers
 The outline has been fixed since RTL freeze (specification, section RTL freeze).
 
 ======================== =======================================
-Item (r10)               Value
+Item (r11)               Value
 ======================== =======================================
 Die, width x height      218.268 x 172.530 um (37,657.8 um2)
 Core                     216.108 x 170.370 um, 1.08 um margin
 Aspect ratio             1.27
-Utilization after route  59.3%
+Utilization after route  59.7%
 ======================== =======================================
 
 Pins follow the data flow. All signal pins are 0.024 x 0.084 um shapes on the
-outline, placed as below in the abstract of r10 (positions are the lower
+outline, placed as below in the abstract of r11 (positions are the lower
 left corners of the pin shapes along their edge).
 
 .. list-table::
@@ -85,7 +91,7 @@ left corners of the pin shapes along their edge).
      - ports
      - pins
      - layer
-     - position (um, r10)
+     - position (um, r11)
    * - west
      - ``tx_tvalid``, ``tx_tdata[63:0]``, ``clk_tx``, ``rst_tx_n``
      - 67
@@ -113,7 +119,7 @@ left corners of the pin shapes along their edge).
      - x 120.288 to 130.272
 
 The block owns every layer over its outline. Signals route on M1 to M7 (the
-router used M2 to M7 in r10), and the top supply straps on M8 and M9 are also
+router used M2 to M7 in r11), and the top supply straps on M8 and M9 are also
 the VDD and VSS pins. The abstract obstructs M1 to M9 and the threshold implant
 layers over the whole outline, so no wire of the chip may cross the block
 except to reach the supply pins. It states no halo beyond the outline.
@@ -126,7 +132,7 @@ of its grid (floorplan note, section Power grid). VDD and VSS alternate
 within each pitch.
 
 ======== ========== ===== ======= ===== =========================
-Layer    Direction  Width Spacing Pitch Use (straps of r10)
+Layer    Direction  Width Spacing Pitch Use (straps of r11)
 ======== ========== ===== ======= ===== =========================
 M1, M2   rows       0.018         row   rails on every row
 M5       vertical   0.120 0.072   1.8   mesh, 2.16 over macros
@@ -136,12 +142,12 @@ M8       horizontal 1.6   1.6     10.8  pins, 16 straps a net
 M9       vertical   1.6   1.6     10.8  pins, 20 straps a net
 ======== ========== ===== ======= ===== =========================
 
-Sizes are in um. In the abstract of r10 the first VSS strap lies at 2.28 um
+Sizes are in um. In the abstract of r11 the first VSS strap lies at 2.28 um
 and the first VDD strap at 5.48 um, on M9 from the west edge and on M8 from
 the south edge. The M9 straps run from y 1.071 to 171.459 um and the M8
-straps from x 1.08 to 217.188 um (r10). The chip's grid should join the block on
-the M9 straps, because sign-off feeds each net over every M9 strap along its
-whole length. The drop below therefore assumes that the chip keeps all 20
+straps from x 1.08 to 217.188 um (r11). The chip's grid should join the block
+on the M9 straps, because sign-off feeds each net over every M9 strap along
+its whole length. The drop below therefore assumes that the chip keeps all 20
 straps of each net at the supply voltage.
 
 Sign-off analyses the static drop at SS at the power of the workload run, with
@@ -150,25 +156,26 @@ mW per 256x32, 2 mW per two-clock macro, 28 mW in all). The limit is 2% of
 0.63 V, 12.6 mV a rail.
 
 ========================== =============================================
-Figure (r10, SS, workload) Value
+Figure (r11, SS, workload) Value
 ========================== =============================================
-Total power                80.5 mW, about 128 mA a rail at 0.63 V
+Total power                80.0 mW, about 127 mA a rail at 0.63 V
 Macros                     56.6 mW (the stated 28.0 mW on top of 28.6 mW
                            from their typical views), an estimate
-Sequential, combinational  12.3 mW, 6.7 mW
+Sequential, combinational  12.1 mW, 6.4 mW
 Clock tree                 5.0 mW
-Leakage, included above    2.2 mW
+Leakage, included above    2.0 mW
 VDD drop                   7.42 mV (1.18%), at the RX egress FIFO
 VSS drop                   11.5 mV (1.83%), at the RX ingress FIFO
 ========================== =============================================
 
-Both worst points lie at the RX FIFOs on the east edge (r10). The block is
-flat, so its own grid was given the whole 2% (specification, section IR
-drop). The drop of the chip's grid up to the M9 straps adds to the block's
-own, so the chip's share must leave the block's in hand. If the chip holds
-the 2% from its supply to the cells, only 1.1 mV on VSS and 5.2 mV on VDD are
-left for the chip's grid at each instance (r10). Four instances take about
-322 mW at SS on this workload (four times the r10 figure).
+Both worst points lie at the RX FIFOs on the east edge (r11), where they
+also lay in r10. The block is flat, so its own grid was given the whole 2%
+(specification, section IR drop). The drop of the chip's grid up to the M9
+straps adds to the block's own, so the chip's share must leave the block's in
+hand. If the chip holds the 2% from its supply to the cells, only 1.1 mV on
+VSS and 5.2 mV on VDD are left for the chip's grid at each instance (r11).
+Four instances take about 320 mW at SS on this workload (four times the r11
+figure).
 
 Clocks
 ------
@@ -186,7 +193,7 @@ layout.
      - source
      - func period
      - shift
-     - pin load (r10)
+     - pin load (r11)
    * - ``clk_core``
      - the transceiver's digital PLL
      - 1111 ps (900 MHz)
@@ -196,12 +203,12 @@ layout.
      - the TX DFE, with its stream
      - 8138 ps (122.88 MHz)
      - 10 ns
-     - 7.36 fF slow, 7.82 fF fast
+     - 7.39 fF slow, 7.85 fF fast
    * - ``clk_rx``
      - the RX DFE
      - 16276 ps (61.44 MHz)
      - 10 ns
-     - 7.37 fF slow, 7.83 fF fast
+     - 7.27 fF slow, 7.73 fF fast
 
 Setup uncertainty is 3% of each period in function and 300 ps in shift, hold
 uncertainty 10 ps, with 5% OCV on cells and wires. ``clk_core`` drives a root
@@ -219,7 +226,7 @@ Arrivals are measured from the block's clock pin.
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
-   * - domain (r10)
+   * - domain (r11)
      - insertion SS
      - insertion FF
      - skew SS
@@ -227,97 +234,112 @@ Arrivals are measured from the block's clock pin.
      - port registers SS
      - port registers FF
    * - ``clk_core``
-     - 334.2 ps
-     - 206.7 ps
-     - 33.2 ps
-     - 23.7 ps
-     - 286.3 ps
-     - 181.9 ps
+     - 319.9 ps
+     - 203.0 ps
+     - 42.6 ps
+     - 28.1 ps
+     - 283.0 ps
+     - 180.5 ps
    * - ``clk_tx``
      - 95.8 ps
      - 56.2 ps
      - 8.0 ps
-     - 6.0 ps
-     - 81.0 ps
-     - 47.7 ps
+     - 5.9 ps
+     - 81.3 ps
+     - 47.8 ps
    * - ``clk_rx``
-     - 102.0 ps
-     - 59.0 ps
+     - 101.7 ps
+     - 58.9 ps
      - 8.4 ps
      - 5.2 ps
-     - 89.2 ps
-     - 51.5 ps
+     - 88.0 ps
+     - 51.0 ps
 
-Insertion and skew come from the clock report, the port register arrivals
+Insertion and skew come from the gate report, the port register arrivals
 from sign-off's clocks check, which also found every port register of
-``clk_core`` within 8.6 ps of the mean at SS (r10). The latest ``clk_core``
-sink is the clock pin of RX buffer 0 in capture (r10). The register clock
-pins had at most 35.6 ps of slew at TT (r10, limit 60 ps). The SDC sets no
-clock-path transition limit, so the slew at the other pins of the trees is
-not reported.
+``clk_core`` within 15.7 ps of the mean at SS (r11). In r10 the ``clk_core``
+insertion at SS was 334.2 ps and its skew 33.2 ps, so a chip that was
+balanced to r10 should be balanced again to the figures above. The latest
+``clk_core`` sink at both corners is the clock pin of a register of the RLS
+engine in the adaptation unit (``u_adapt.u_rls.p[17][9]``, r11). The
+register clock pins had at most 35.6 ps of slew at TT (r11, limit 60 ps).
+The SDC sets no clock-path transition limit, so the slew at the other pins
+of the trees is not reported.
 
 The five regional gates sit inside the block and need nothing of the chip
 beyond ``scan_en`` held low in function. Their figures are part of the
-hand-off (own checks note, section Clock report), and the enable slack is
-the setup slack at each gate's enable pin.
+hand-off (own checks note, section Clock report). The enable setup and hold
+slacks are the setup and hold slacks at each gate's enable pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 13 13 13 13
+   :widths: 16 24 10 10 10 10 10 10
 
-   * - gate (r10)
+   * - gate (r11)
      - clock and loads
      - arrival SS
      - arrival FF
-     - enable slack SS
-     - enable slack FF
+     - enable setup SS
+     - enable setup FF
+     - enable hold SS
+     - enable hold FF
    * - ``u_cg_filter0``
      - ``gclk_filter0``, filter half 0
-     - 107.0 ps
-     - 74.5 ps
-     - 701.3 ps
-     - 874.4 ps
+     - 108.5 ps
+     - 75.7 ps
+     - 730.0 ps
+     - 890.6 ps
+     - 271.0 ps
+     - 141.0 ps
    * - ``u_cg_filter1``
      - ``gclk_filter1``, filter half 1
-     - 106.4 ps
-     - 73.0 ps
-     - 592.9 ps
-     - 824.3 ps
+     - 107.9 ps
+     - 74.1 ps
+     - 610.7 ps
+     - 835.8 ps
+     - 372.2 ps
+     - 188.8 ps
    * - ``u_cg_kernel``
      - ``gclk_kernel``, regressor and kernel
-     - 97.6 ps
-     - 67.1 ps
-     - 627.4 ps
-     - 843.4 ps
+     - 98.9 ps
+     - 68.1 ps
+     - 644.4 ps
+     - 855.5 ps
+     - 337.5 ps
+     - 172.3 ps
    * - ``u_cg_capture``
      - ``gclk_capture``, capture write side
-     - 104.1 ps
-     - 70.8 ps
-     - 686.5 ps
-     - 864.2 ps
+     - 106.0 ps
+     - 72.4 ps
+     - 712.7 ps
+     - 879.3 ps
+     - 277.6 ps
+     - 149.1 ps
    * - ``u_cg_adapt``
      - ``gclk_adapt``, adaptation engine
-     - 104.3 ps
-     - 71.1 ps
-     - 521.3 ps
-     - 798.9 ps
+     - 105.9 ps
+     - 72.3 ps
+     - 519.2 ps
+     - 800.6 ps
+     - 450.3 ps
+     - 218.8 ps
 
-The five gates lie within 9.4 ps of each other at SS and 7.5 ps at FF, and
-88.9% of the ``clk_core`` flops (15,464 of 17,400) sit behind a gate (r10,
-limits 180 ps, 40 ps and 70%). The enable hold slack was not measured in r10.
-It was 153.9 ps in r04 (floorplan note, section Clock trees), and the gate
-report ``im2c_clock_gates.csv`` will carry it.
+The five gates lie within 9.6 ps of each other at SS and 7.7 ps at FF, and
+88.9% of the ``clk_core`` flops (15,464 of 17,400) sit behind a gate (r11,
+limits 180 ps, 40 ps and 70%). The smallest enable hold slack is 141.0 ps,
+at ``u_cg_filter0`` at FF (r11, limit above 0).
 
 The SDC drives every input, the three clock ports included, from the output
 of a ``BUFx4_ASAP7_75t_R`` with no wire, and loads every output with 5 fF.
 Sign-off's port entry for all ports assumes the same driver and load. Timed
-with that driver, the views of r10 see an edge of 20.8 ps at ``clk_core`` and
-36.3 ps at ``clk_tx`` and ``clk_rx`` at SS (10.4 ps and 17.1 ps at FF). A
-slower edge at the pin lengthens the insertion delay. In the slow view of r10
-the rising clock-tree path of ``clk_core`` is 312.6 ps at a 20 ps edge and
-332.9 ps at 160 ps, while the clock report of r10 leaves 15.8 ps to the
-350 ps limit. The chip should therefore deliver ``clk_core`` with an edge
-close to that of a ``BUFx4`` at the pin.
+with that driver, the views of r11 see an edge of 20.8 ps at ``clk_core``,
+36.4 ps at ``clk_tx`` and 36.0 ps at ``clk_rx`` at SS (10.4 ps, 17.1 ps and
+17.0 ps at FF). A slower edge at the pin lengthens the insertion delay. In
+the slow view of r11 the rising clock-tree path of ``clk_core`` is 299.1 ps
+at a 20 ps edge and 319.3 ps at 160 ps, while the gate report of r11 leaves
+30.1 ps to the 350 ps limit. The chip should still deliver ``clk_core`` with
+an edge close to that of a ``BUFx4`` at the pin, because the insertion delay
+above and the port budgets were measured with it.
 
 Resets
 ------
@@ -420,46 +442,49 @@ budgets in shift mode.
      - as above
 
 The Liberty views give the block's own side. We read the figures below from
-the views of r10 by timing each one with a ``BUFx4_ASAP7_75t_R`` on every
-input, 5 fF on every output and propagated clocks. Times count from the
-edge at the block's clock pin, and each row gives the worst bit. The early
-and late clock-to-output values come from the two arcs that each view holds
-per output.
+the views of r11 by timing each one with a ``BUFx4_ASAP7_75t_R`` on every
+input, 5 fF on every output and propagated clocks, with no OCV derate. Times
+count from the edge at the block's clock pin, and each row gives the worst
+bit. The early and late clock-to-output values come from the two arcs that
+each view holds per output. The view read-back times the same views with 5%
+OCV and counts from the clock port of its top, before the input buffer, so
+it reads a wider range on ``msg_out_tvalid`` (440 to 658 ps slow, 249 to 371
+ps fast, r11) than the table below, which keeps the method stated here.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
-   * - output (r10)
+   * - output (r11)
      - clock-to-output, slow view
      - clock-to-output, fast view
    * - ``msg_in_tready``
-     - 467 to 594 ps
-     - 265 to 340 ps
+     - 445 to 601 ps
+     - 253 to 343 ps
    * - ``msg_out_tvalid``
-     - 477 to 607 ps
-     - 270 to 345 ps
+     - 459 to 621 ps
+     - 259 to 351 ps
    * - ``msg_out_tdata``
-     - 430 to 509 ps
-     - 248 to 279 ps
+     - 414 to 495 ps
+     - 238 to 270 ps
    * - ``msg_out_tlast``
-     - 473 to 513 ps
-     - 268 to 280 ps
+     - 453 to 492 ps
+     - 256 to 268 ps
    * - ``rx_out_tvalid``
-     - 231 to 276 ps
-     - 118 to 138 ps
+     - 230 to 273 ps
+     - 117 to 137 ps
    * - ``rx_out_tdata``
-     - 212 to 254 ps
-     - 111 to 127 ps
+     - 208 to 254 ps
+     - 109 to 127 ps
    * - ``scan_out[5:0]``
-     - 446 to 573 ps
-     - 256 to 312 ps
+     - 451 to 573 ps
+     - 258 to 312 ps
    * - ``scan_out[6]``
-     - 497 to 522 ps
-     - 245 to 255 ps
+     - 480 to 507 ps
+     - 238 to 248 ps
    * - ``scan_out[7]``
-     - 254 to 272 ps
-     - 142 to 150 ps
+     - 248 to 266 ps
+     - 137 to 144 ps
 
 A negative setup time below means the data may arrive after the clock edge
 at the pin, and a negative hold time that it may change before it.
@@ -468,66 +493,66 @@ at the pin, and a negative hold time that it may change before it.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - input (r10)
+   * - input (r11)
      - setup, slow
      - setup, fast
      - hold, slow
      - hold, fast
    * - ``msg_in_tvalid``
-     - 93 ps
-     - 23 ps
-     - 187 ps
-     - 132 ps
+     - 114 ps
+     - 34 ps
+     - 190 ps
+     - 130 ps
    * - ``msg_in_tdata``
-     - -55 ps
-     - -62 ps
-     - 194 ps
-     - 142 ps
+     - 5 ps
+     - -37 ps
+     - 171 ps
+     - 127 ps
    * - ``msg_in_tlast``
-     - -26 ps
-     - -47 ps
-     - 178 ps
-     - 133 ps
+     - 8 ps
+     - -30 ps
+     - 148 ps
+     - 117 ps
    * - ``msg_out_tready``
-     - 101 ps
-     - 24 ps
-     - 198 ps
-     - 139 ps
+     - 131 ps
+     - 44 ps
+     - 154 ps
+     - 115 ps
    * - ``tx_tvalid``
-     - 1031 ps
-     - 489 ps
-     - -20 ps
-     - 0 ps
+     - 1036 ps
+     - 493 ps
+     - -19 ps
+     - 1 ps
    * - ``tx_tdata``
-     - 91 ps
-     - 38 ps
-     - 22 ps
-     - 22 ps
+     - 151 ps
+     - 57 ps
+     - -1 ps
+     - 11 ps
    * - ``rx_in_tvalid``
-     - 779 ps
+     - 781 ps
      - 365 ps
      - -40 ps
      - -9 ps
    * - ``rx_in_tdata``
-     - 88 ps
-     - 34 ps
-     - 27 ps
-     - 24 ps
+     - 115 ps
+     - 43 ps
+     - 4 ps
+     - 12 ps
    * - ``scan_in[5:0]``
-     - -37 ps
-     - -62 ps
-     - 184 ps
-     - 140 ps
+     - -9 ps
+     - -51 ps
+     - 150 ps
+     - 122 ps
    * - ``scan_in[6]``
-     - 119 ps
-     - 57 ps
-     - -42 ps
-     - -19 ps
+     - 116 ps
+     - 56 ps
+     - -40 ps
+     - -18 ps
    * - ``scan_in[7]``
-     - 96 ps
-     - 41 ps
-     - -25 ps
-     - -5 ps
+     - 85 ps
+     - 35 ps
+     - -14 ps
+     - 0 ps
 
 Sign-off timed the ports against the budgets on the extracted layout. Its
 worst port slacks in function were these:
@@ -536,44 +561,46 @@ worst port slacks in function were these:
    :header-rows: 1
    :widths: 18 13 13 13 43
 
-   * - check (r10)
+   * - check (r11)
      - SS
      - TT
      - FF
      - worst path
    * - output setup
-     - +246.4 ps
-     - +349.0 ps
-     - +408.9 ps
+     - +228.3 ps
+     - +338.1 ps
+     - +400.6 ps
      - ``msg_out_tvalid``, from the core reset synchronizer
    * - output hold
-     - +123.5 ps
-     - +79.4 ps
-     - +54.1 ps
-     - ``rx_out_tdata[20]``
+     - +119.7 ps
+     - +76.7 ps
+     - +51.1 ps
+     - ``rx_out_tdata[15]`` at SS and TT, ``msg_out_tdata[23]`` at FF
    * - input hold
      - not reported apart
-     - +18.5 ps
-     - +10.3 ps
-     - ``rx_in_tdata[2]`` into the RX FIFO's write register
+     - not reported apart
+     - not reported apart
+     - an internal path is worse at every corner
 
-At SS the worst hold path of the block is internal (+26.7 ps, r10), so the
-port paths were not reported there. The hold margins rest on the minimum
-delays of 0, so the chip must not change an input before the block's port
-registers of that clock are clocked. For ``rx_in`` that is 51.5 ps after the
-``clk_rx`` pin at FF, and the block keeps 10.3 ps beyond it (r10).
+The worst hold path of the block is internal at every corner in r11 (+45.2
+ps at SS, +30.7 ps at TT and +19.0 ps at FF, each into the scan input of a
+register), so the input paths were not reported apart, and each of them has
+at least that slack. The hold margins rest on the minimum delays of 0, so the
+chip must not change an input before the block's port registers of that
+clock are clocked. For ``rx_in`` that is 51.0 ps after the ``clk_rx`` pin at
+FF, and the block keeps at least 19.0 ps beyond it (r11).
 
 Scan
 ----
 
 Every flop except the 122 synchronizer flops is an SDFH scan flop (17,631 in
-r10, mostly ``SDFHx1``) on one of eight chains, from ``scan_in[i]`` to
+r11, mostly ``SDFHx1``) on one of eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, and each chain stays on one clock (floorplan note, section
 Scan). SDFH has only a QN output, so every stage inverts, and a chain of odd
 length returns its bits inverted.
 
 ======= ========== ================ ==================
-Chain   Clock      Flops (r10)      At ``scan_out``
+Chain   Clock      Flops (r11)      At ``scan_out``
 ======= ========== ================ ==================
 0 to 4  clk_core   2,890 each       as shifted in
 5       clk_core   2,888            as shifted in
@@ -586,17 +613,17 @@ the lengths and parities in ``scan_chains.txt`` in its reports. In shift mode
 ``scan_en`` is high, which holds the five regional gates open through their
 test enables and selects the scan input of every chain flop. All three clocks
 run at 10 ns (100 MHz), and the tester drives ``scan_in`` and strobes
-``scan_out`` within 3 ns of each cycle. In r10 shift mode closed with +745.3
-ps of setup slack at SS and +10.3 ps of hold at FF, and the shift simulation
-passed 256 bits through each of the eight chains. In function ``scan_en``
-must be held low. It is constant in both modes, so neither its own switching
-nor a capture cycle between shifts was timed.
+``scan_out`` within 3 ns of each cycle. In r11 shift mode closed with +748.9
+ps of setup slack at SS and +19.0 ps of hold at FF, and the shift simulation
+passed 256 bits through each of the eight chains of the routed netlist. In
+function ``scan_en`` must be held low. It is constant in both modes, so
+neither its own switching nor a capture cycle between shifts was timed.
 
 Margins and open items
 ----------------------
 
-The block passed every check in r10. The items below have little margin or
-were not checked in full, as of r10.
+Sign-off of r11 passed every check. The items below have little margin or
+were not checked in full, as of r11.
 
 .. list-table::
    :header-rows: 1
@@ -606,30 +633,31 @@ were not checked in full, as of r10.
      - figure
      - limit or source
    * - VSS static drop at SS
-     - 11.5 mV (r10)
+     - 11.5 mV (r11)
      - 12.6 mV
-   * - hold at FF, ``rx_in_tdata[2]``
-     - +10.3 ps (r10)
+   * - hold at FF, scan input of ``u_ingress.u_delay.ram_wdata_q[24]``
+     - +19.0 ps (r11)
      - above 0, with 10 ps uncertainty
    * - ``clk_core`` insertion delay at SS
-     - 334.2 ps (r10)
+     - 319.9 ps (r11)
      - 350 ps
    * - mutant survivors 0, 22 and 97
-     - judged equivalent by reasoning and by every bench run on a mutated
-       copy, not proved (r10)
+     - judged equivalent by reasoning and by the port traces of every bench
+       run on a mutated copy, not proved (r11)
      - run record of r10
    * - netlist against RTL
-     - 16,536 of 17,753 register next states proved, the other 1,217 rest
-       on 64 random runs (r10)
-     - run record of r10
-   * - enable hold slack of the gates
-     - not measured in r10, 153.9 ps in r04
-     - above 0
+     - 16,535 of 17,753 register next states proved, the other 1,218 rest
+       on 64 random runs (r11)
+     - sign-off of r11
+   * - capture stopped by the kernel
+     - if the kernel stops streaming during a capture, the capture stalls
+       and the capture clock gate stays open until the next start event
+     - interface note, section Capture and update schedule
    * - reset value of ``STEP_SIZE`` (0x0100)
      - about 5.5 dB of cancellation after 40 updates, 19 dB with 0x0800
        (reference model, synthetic scene)
      - set by the host, reset value unchanged
    * - SRAM views
      - typical only and empty in the GDS, so the macro power and the macro
-       clock arrivals are estimates (r10)
+       clock arrivals are estimates (r11)
      - the kit's abstracts
