@@ -111,6 +111,16 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 16,456
+   * - `r11 <r11_closure.rst>`_
+     - 17eb9aa
+     - 2
+     - GDS, whole sign-off, recorded, SIGNOFF PASS
+     - +76.2 (sign-off)
+     - 0
+     - +19.0
+     - converged
+     - 0 router, 0 KLayout
+     - 16,588
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and
