@@ -168,3 +168,83 @@ Cases of the second review
        gating, so both stop on the same edge.
      - ``reset_core``, ``reset_tx``, ``reset_rx``, ``reset_all`` (an access at
        the assertion edge and in the first cycle after release)
+
+Findings on the signed-off layout of run r10
+--------------------------------------------
+
+Run r10 passed sign-off in both modes. A reading of its constraints, records
+and layout picture found the cases below, each now covered by a run or a
+test. Figures are from run r11, which has these fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A ``[[crossing]]`` entry of scheme ``other`` named every source
+       (``*``) in shift mode, a blanket exception that would have hidden a
+       new crossing there. Sign-off's crossing check with ``-v`` showed that
+       it searches only the functional mode and that the entry matched 0
+       crossings.
+     - low
+     - The entry is removed. The synchronizer and reset entries cover all
+       61 crossings, and each scan chain stays on one clock. The crossings
+       note states this.
+     - ``crossings`` in r11 (6 of 6 items)
+   * - L2
+     - The flow repaired hold at FF to 15 ps after the clock tree, on
+       estimated wires, but sign-off read +10.3 ps at FF. The extracted
+       wires took about 6 ps from the margin (the flow's own extraction read
+       9.1 ps after routing), and the ECO stage mended hold only below 0, so
+       nothing restored it. A top that times four instances flat reads a few
+       ps less again. The worst paths were the ``rx_in_tdata`` inputs into
+       the RX FIFO's write data registers.
+     - medium
+     - The ECO stage mends hold to 20 ps (``ECO_HOLD_SLACK_MARGIN``) on the
+       extracted layout. Sign-off hold at FF is +19.0 ps in both modes, for
+       3,600 more hold buffers.
+     - ``slack`` in r11; ``eco.txt`` of the flow's reports
+   * - L3
+     - ``clk_core`` insertion delay was 334.2 ps at SS against 350 ps. The
+       latest sinks were the capture macros (330 to 334 ps) and the centre
+       tap's registers. The macro clock buffers were hung after the branch
+       balance and slowed the centre tap branch, and a one-buffer step for
+       a 15 ps gap put the ``u_cg_filter0`` branch 13 ps beyond the others.
+     - medium
+     - The macro clock pins are hung before the balance, and each branch is
+       balanced by its latest sink without overshoot. Insertion is 319.9 ps
+       at SS, set by the adaptation branch itself (the trunk and a tree four
+       levels deep under the gate).
+     - ``clock-report`` in r11; the run record of r11
+   * - L4
+     - Mutants 0, 22 and 97 survived and rested on reasoning alone.
+     - low
+     - Each was run again with port traces and in-design checkers on all 12
+       bench runs, and with a directed sweep for mutant 0. None shows at a
+       port or in a register read, so they stay listed with the reasons in
+       the run record of r11. The design and the draw are unchanged.
+     - ``mutants`` in r11 (28 of 30, 19 of 20 control)
+   * - L5
+     - The report excerpt of r10 held absolute paths of the build machine.
+     - low
+     - ``scripts/report_excerpt.py`` writes paths relative to the project
+       and fails when one is left over.
+     - the excerpt of r11
+   * - L6
+     - The run records gave no worst paths.
+     - low
+     - The record of r11 lists the five worst setup paths at SS and hold
+       paths at FF with what bounds them.
+     - the run record of r11
+   * - L7
+     - The floorplan note gave the first outline (core 212 x 167 um) and the
+       clock figures of r04.
+     - low
+     - The note gives the frozen outline and the pins, macros, taps, scan
+       chains and clock figures of r11.
+     - the floorplan note

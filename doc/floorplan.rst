@@ -12,33 +12,35 @@ object by query, so the figures below follow from the netlist.
 Outline
 -------
 
-The outline is sized from the synthesized netlist at 56% utilization, with an
-aspect ratio of at most 1.3. Every flop that the scan swap will replace is
+The outline was sized from the synthesized netlist at 56% utilization, with
+an aspect ratio of at most 1.3, and fixed at RTL freeze. Every flop that the scan swap will replace is
 counted at the size of its SDFH twin (SDFHx1 is 1.350 um wide against 1.080
 um for DFFHQNx1, so each flop grows by 0.0729 um2). Taps, the clock tree and
 repair buffers come on top of the 56%.
 
-For ``COLUMNS`` = 2, synthesized from commit 76b341c:
+The frozen outline, and the first one (``COLUMNS`` = 2, synthesized from
+commit 76b341c, 92,201 cells) for comparison:
 
-===================================== ==============
-Item                                  Value
-===================================== ==============
-Standard cells (92,201 cells)         13,395.6 um2
-Scan growth (16,472 flops)             1,200.8 um2
-Macros (ten)                           5,243.4 um2
-Core at 56%                           35,432.2 um2
-Core, width x height                  212.004 x 167.130 um
-Aspect ratio                          1.268
-Core margin on every side             1.08 um
-Die, width x height                   214.164 x 169.290 um
-===================================== ==============
+===================================== ====================== ======================
+Item                                  Frozen                 First outline
+===================================== ====================== ======================
+Die, width x height                   218.268 x 172.530 um   214.164 x 169.290 um
+Die area                              37,657.8 um2           36,255.8 um2
+Die aspect ratio (width / height)     1.265                  1.265
+Core, width x height                  216.108 x 170.370 um   212.004 x 167.130 um
+Core margin on every side             1.08 um                1.08 um
+Macros (ten)                          5,243.4 um2            5,243.4 um2
+===================================== ====================== ======================
+
+The locked limits hold the frozen outline as goals: a die area of at most
+37,658 um2 and a die aspect ratio between 0.769 and 1.3.
 
 We keep the plan's aspect ratio of about 1.27. The height must hold the
 84 um capture band on the south edge with the streaming units above it, and
 the width carries the TX to RX flow across the die. The height is rounded up
 to whole rows (0.270 um) and the width to whole sites (0.054 um). The outline
-is 35% larger than the planned 178 x 140 um, because the netlist has 92,201
-cells against the 59,500 of the plan's estimate.
+is about 51% larger than the planned 178 x 140 um, because the netlist at
+freeze has 96,678 cells against the 59,500 of the plan's estimate.
 
 Once the outline is frozen, ``FLOORPLAN_DIE_SIZE`` in ``flow/config.mk``
 holds it and the script no longer derives it.
@@ -58,9 +60,19 @@ South    ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``  M5
 ``clk_core`` is fixed at the middle of the north edge, where the trunk will
 start. Each side's other pins are placed by the pin placer within the
 longest stretch of that edge that no flush macro covers, with 3 um of
-clearance to the macro. On the first outline this gave the west pins 2 to 98
-um, the east pins 2 to 109 um, the north pins 12 to 202 um and the scan pins
-120 to 212 um along their edges. All pins are fixed before placement.
+clearance to the macro. All pins are fixed before placement. On the final
+layout of run r11 the pins (0.024 x 0.084 um shapes) lie within these
+stretches, given as pin positions along the edge:
+
+======== ===== ==================== ======================================
+Side     Pins  Range (um)           Clock and reset
+======== ===== ==================== ======================================
+West     67    94.668 to 101.004    ``rst_tx_n`` 97.356, ``clk_tx`` 100.140
+East     68    105.804 to 112.236   ``clk_rx`` 109.068, ``rst_rx_n`` 110.124
+North    72    147.084 to 161.004   ``clk_core`` 109.116, ``rst_core_n`` 147.084
+South    17    120.300 to 130.284   none
+======== ===== ==================== ======================================
+
 
 Macros
 ------
@@ -79,56 +91,56 @@ pins on the left edge, on M4, so MY turns the pins east.
    * - ``u_ingress/u_tx_fifo/u_ram``
      - fakeregfile_128x64
      - MY
-     - 1.1, 134.5
+     - 1.080, 137.760
      - east
    * - ``u_ingress/u_delay/u_ram``
      - fakeregfile_128x64
      - MY
-     - 1.1, 100.8
+     - 1.080, 104.064
      - east
    * - ``u_ingress/u_rx_fifo/u_ram``
      - fakeregfile_64x64
      - R0
-     - 204.6, 140.1
+     - 208.728, 143.376
      - west
    * - ``u_egress/u_rx_fifo/u_ram``
      - fakeregfile_64x64
      - R0
-     - 204.6, 112.0
+     - 208.728, 115.296
      - west
    * - ``u_capture/u_tx_buf_0``
      - fakeram_256x128
      - MY
-     - 28.0, 1.1
+     - 28.040, 1.104
      - east
    * - ``u_capture/u_tx_buf_1``
      - fakeram_256x128
      - R0
-     - 64.8, 1.1
+     - 64.760, 1.104
      - west
    * - ``u_capture/u_rx_buf_0``
      - fakeram7_256x32
      - MY
-     - 81.6, 1.1
+     - 81.580, 1.104
      - east
    * - ``u_capture/u_rx_buf_1``
      - fakeram7_256x32
      - MY
-     - 81.6, 43.2
+     - 81.580, 43.248
      - east
    * - ``u_capture/u_reg_buf_0``
      - fakeram7_256x32
      - MY
-     - 108.9, 1.1
+     - 108.940, 1.104
      - east
    * - ``u_capture/u_reg_buf_1``
      - fakeram7_256x32
      - MY
-     - 108.9, 43.2
+     - 108.940, 43.248
      - east
 
-Positions are the lower left corners of the first outline. The rules behind
-them:
+Positions are the lower left corners on the final layout of run r11. The
+rules behind them:
 
 - The TX FIFO and the delay line stand flush with the west edge, the TX FIFO
   in the north-west corner, so that the TX pins and ingress reach both.
@@ -156,9 +168,9 @@ Rows and taps
 -------------
 
 Rows are cut 2 um around each macro, and tap cells (TAPCELL_ASAP7_75t_R) are
-placed every 25 um in each row, with one at each row end. The first outline
-got 1,587 taps and 3,156 end caps. The tap rule of sign-off (every cell within
-30 um of a tap on both wells) passed on the placed design.
+placed every 25 um in each row, with one at each row end. The final layout
+of run r11 has 1,635 taps and 3,180 end caps. The tap rule of sign-off
+(every cell within 30 um of a tap on both wells) passed on it.
 
 Power grid
 ----------
@@ -212,7 +224,9 @@ crossings sets the resistance from the rails to the mesh. We took M5 at
 1.8 um with M7 at 5.4 um and M8 and M9 at 10.8 um. The straps then block
 about a fifth of the M5 tracks, where global routing had used 18%. On the
 rebuilt layout the same analysis gives 8.1 mV on VDD and 8.8 mV on VSS (178 mW).
-Sign-off's ir check, at the workload's power, decides.
+Sign-off's ir check, at the workload's power, decides: on run r11 it reads
+11.5 mV (1.83%) on VSS and 7.4 mV (1.18%) on VDD, both at the RX FIFO macros
+on the east edge, at 80.0 mW.
 
 Scan
 ----
@@ -236,11 +250,13 @@ into the flow's results and the lengths and parities below into its reports.
 ===== ========== ====== ======
 Chain Clock      Flops  Parity
 ===== ========== ====== ======
-0-4   clk_core   2,697  1
-5     clk_core   2,694  0
+0-4   clk_core   2,890  0
+5     clk_core   2,888  0
 6     clk_tx     100    0
 7     clk_rx     193    1
 ===== ========== ====== ======
+
+The lengths are those of run r11.
 
 Placement
 ---------
@@ -281,38 +297,52 @@ The tree builder then builds a tree below each gate, each tap, ``clk_tx``
 and ``clk_rx``, with LVT buffers and no inverters. ``flow/clock_post.tcl``
 runs after it:
 
-- The tree below each gate or tap is balanced alone, so the shallow trees end
-  early. Each branch whose mean latency at SS lies more than 10 ps short of
-  the latest branch gets BUFx4 buffers in series at its root until it meets
-  it. On the first full layout this took 15 buffers in two rounds.
 - Each macro clock pin gets a buffer of its own beside it, of the same cell
   as the nearest leaf buffer of its clock (not behind a gate), and driven
   from the same net. The macro is then clocked with the registers around
   it, and its 25 fF pin slows no leaf.
+- The tree below each gate or tap is balanced alone, so the shallow trees end
+  early. Each branch whose latest sink at SS (macro clock pins included) lies
+  20 ps or more short of the latest sink of all gets BUFx4 buffers in series
+  at its root: one for every 28 ps of the gap, and one for a gap of 20 to
+  28 ps. A buffer adds 18 to 28 ps there, so no branch ends more than 10 ps
+  after the branch that sets the insertion delay. On the layout of run r11
+  this took 10 buffers in two rounds.
 - The SDC is read again with the tree built, so that the port budgets count
   from the mean clock arrival, and setup and hold are repaired at both
   corners (hold margin 15 ps).
+- After routing, the timing ECO mends hold to 20 ps on the extracted layout
+  (see the run record of r11).
 
-The figures below are those of the routed and extracted layout of run r04
-(latency is the rising edge, midway between early and late arrival):
+Up to run r10 the macro clock pins were hung after the balance and each
+branch was balanced by its mean latency. The buffers that the macros added
+then slowed the small centre tap branch after it had been balanced, and a
+one-buffer step of about 25 ps for a 15 ps gap put the ``u_cg_filter0``
+branch 13 ps beyond the others. With both fixed, the insertion delay of
+``clk_core`` at SS fell from 334.2 ps (r10) to 319.9 ps (r11).
+
+The figures below are those of the routed and extracted layout of run r11,
+from the clock report (latency is the rising edge, midway between early and
+late arrival):
 
 ============================= ========== ========== ==========
 Figure                        SS         FF         Target
 ============================= ========== ========== ==========
-clk_core insertion delay      307.4 ps   190.0 ps   350 ps
-clk_core skew, macros in      37.3 ps    21.4 ps    80 ps
-clk_tx insertion delay        89.6 ps    53.7 ps    350 ps
-clk_tx skew                   3.2 ps     3.3 ps     80 ps
-clk_rx insertion delay        103.8 ps   60.0 ps    350 ps
-clk_rx skew, macros in        9.0 ps     4.1 ps     80 ps
-Gate clock pins               88.5-97.9  60.6-68.3  180 ps
-Spread of the five gates      9.4 ps     7.7 ps     40 ps
-Worst enable setup slack      524.1 ps   524.1 ps   positive
-Worst enable hold slack       153.9 ps   153.9 ps   positive
+clk_core insertion delay      319.9 ps   203.0 ps   350 ps
+clk_core skew, macros in      42.6 ps    28.1 ps    80 ps
+clk_tx insertion delay        95.8 ps    56.2 ps    350 ps
+clk_tx skew                   8.0 ps     5.9 ps     80 ps
+clk_rx insertion delay        101.7 ps   58.9 ps    350 ps
+clk_rx skew, macros in        8.4 ps     5.2 ps     80 ps
+Gate clock pins               98.9-108.5 68.1-75.7  180 ps
+Spread of the five gates      9.6 ps     7.7 ps     40 ps
+Worst enable setup slack      519.2 ps   800.6 ps   positive
+Worst enable hold slack       271.0 ps   141.0 ps   positive
 ============================= ========== ========== ==========
 
-The enable slack is the worst over both corners. The clock-pin slew is at
-most 46.7 ps at SS on the registers.
+The latest ``clk_core`` sink lies in the adaptation branch, which no
+balancing buffer delays. Sign-off reads a clock-pin slew of at most 35.6 ps
+at TT on the registers (limit 60 ps).
 
 Databases
 ---------

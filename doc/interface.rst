@@ -613,6 +613,13 @@ A start event aborts a capture in progress and starts the grid again at
 j = 0. An update in progress is not stopped by a start event; it completes,
 and its commit takes place at the first grid point of the new grid.
 
+If the kernel stops streaming during a capture (a ``CONTROL`` write that
+clears both transmitters, or both ``cancel`` and ``adapt``), the capture
+stalls. ``STATUS.capture busy`` stays 1 and the capture clock gate stays
+open until the kernel streams again, which is a start event and aborts the
+capture. A host that stops streaming for long should expect the capture
+gate to stay open meanwhile.
+
 Where requests meet
 -------------------
 
