@@ -5,8 +5,9 @@ The block goes to chip integration as a set of views in ``build/flow/views/``,
 and the transceiver places four instances of it. ``make views`` writes them,
 and ``make views-check`` reads every one of them back once, the way a new
 user would, with tools that did not write them. The figures below were read
-from the layout of run r10 (commit b59542f). The same target will read the
-final run's views again.
+from the views of run r12, the release run of commit d5cfae7. Run r11
+(commit 17eb9aa) has the same final DEF, and its read-back gave the same
+figures.
 
 Views
 -----
@@ -32,9 +33,9 @@ sources the sign-off helper. A mode SDC that sources or reads another file
 is removed by ``make views`` and fails the read-back.
 
 The gate report is the clock report of the final layout (own checks note,
-section Clock report), run once at SS and once at FF. Besides the rows that
-it had, it now gives the enable hold slack of every regional gate, which must
-be above 0. A missed row is written as ``MISS`` and fails ``make
+section Clock report), run once at SS and once at FF. Each corner has 23 rows,
+and among them is the enable hold slack of every regional gate, which must be
+above 0. A missed row is written as ``MISS`` and fails ``make
 clock-report``, but it does not stop ``make views``. A corner that cannot run
 fails both.
 
@@ -79,7 +80,21 @@ also stay outside that tolerance of the slow model's clock-to-output on
 Results
 -------
 
-The read-back of the r10 views passes. We saw these matches:
+In r12, ``make signoff`` wrote the views and then stopped at the sign-off
+command, which does not take ``--release`` together with ``--record``::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make signoff`` ended with exit 2, so the own checks and their ``make
+views-check`` did not run in r12, and r12 is not signed off. The ``make
+views`` that followed ended with exit 0 and rewrote no view. We then ran ``make
+views-check`` and ``make views-check-selftest`` from a checkout of the same
+commit, pointed at the view folder and the final DEF of r12. Eight of the
+nine views are byte-identical to those of r11. The GDS differs only in the
+time stamps of its library and structure headers.
+
+The read-back of the r12 views passes ("VIEWS CHECK PASS: every view read
+back"). We saw these matches:
 
 - All 224 port bits of the RTL top are LEF pins and pins of both models with
   the same direction, and there is no other signal pin. ``VDD`` and ``VSS``
@@ -93,53 +108,66 @@ The read-back of the r10 views passes. We saw these matches:
 - Each of the 224 signal pins has its pin shape and its text label in the GDS
   (135 on M4 at 40/251 and 40/2, 89 on M5 at 50/251 and 50/2). All 36 LEF
   rectangles of ``VDD`` and all 36 of ``VSS`` are drawn metal.
+- Both SDC views have 963 lines and read no other file. The func view sets
+  1111, 8138 and 16276 ps on ``clk_core``, ``clk_tx`` and ``clk_rx``, and the
+  shift view 10000 ps on all three.
 - The netlist, SPEF and both SDC views read together without a warning at
-  both corners (108,272 instances). The 952 drivers that the SPEF leaves
+  both corners (111,639 instances). The 952 drivers that the SPEF leaves
   without parasitics drive nothing (unused adder carries and SRAM read bits).
+- The gate report has all 23 rows at SS and at FF, and none is missed.
 - Each model has 105 arcs on the message port: clock-to-output on each of
   the 35 outputs and setup and hold on each of the 35 inputs.
 
 ======================================== ================ ================
-Message port, model against block (r10)  slow view        fast view
+Message port, model against block (r12)  slow view        fast view
 ======================================== ================ ================
-``msg_out_tvalid`` clock-to-output min   457.2 / 457.4 ps 258.6 / 258.9 ps
-``msg_out_tvalid`` clock-to-output max   643.1 / 642.5 ps 365.3 / 364.9 ps
-``msg_in_tvalid`` setup slack at 0 ps    978.2 / 979.8 ps 1051.8 / 1052.7 ps
-``msg_in_tvalid`` hold slack at 0 ps     -193.5 / -194.2  -141.1 / -141.7
-worst output difference, 35 outputs      0.7 ps           0.4 ps
-worst input difference, 35 inputs        15.8 ps          8.0 ps
+``msg_out_tvalid`` clock-to-output min   439.9 / 439.7 ps 248.7 / 248.6 ps
+``msg_out_tvalid`` clock-to-output max   657.6 / 656.9 ps 371.2 / 370.7 ps
+``msg_in_tvalid`` setup slack at 0 ps    956.9 / 957.8 ps 1041.3 / 1042.0 ps
+``msg_in_tvalid`` hold slack at 0 ps     -196.8 / -195.7  -138.1 / -138.3
+worst output difference, 35 outputs      0.7 ps           0.5 ps
+worst input difference, 35 inputs        8.9 ps           6.6 ps
 ======================================== ================ ================
 
-The fast model's 365.3 ps on ``msg_out_tvalid`` is well apart from the slow
-model's 643.1 ps, so the fast view does not carry the slow values. These
+The slow model has two values on the safe side beyond the tolerance, and
+the fast model has none::
+
+   NOTE msg_out_tready hold slack: model -161.1 ps, block -155.7 ps, pessimistic by 5.4 ps
+   NOTE msg_in_tdata[24] hold slack: model -158.1 ps, block -149.2 ps, pessimistic by 8.9 ps
+
+The worst input difference of the fast model is the setup slack of
+``msg_out_tready`` (1031.2 against 1037.9 ps), which is within 3%.
+
+The fast model's 371.2 ps on ``msg_out_tvalid`` is well apart from the slow
+model's 657.6 ps, so the fast view does not carry the slow values. These
 figures carry the 5% OCV derate and the input driver. The model's arcs hold
-underated delays, and without the derate the same top reads 481.3 to
-612.5 ps on the slow view and 272.2 to 347.9 ps on the fast view.
+underated delays, and without the derate the same top reads 463.0 to
+626.3 ps on the slow view and 261.8 to 353.5 ps on the fast view.
 
 ======================= ========== ========== ========== ========== ========== ==========
-Regional gate (r10)     arrival SS setup SS   hold SS    arrival FF setup FF   hold FF
+Regional gate (r12)     arrival SS setup SS   hold SS    arrival FF setup FF   hold FF
 ======================= ========== ========== ========== ========== ========== ==========
-``u_cg_filter0``        107.0      701.3      297.3      74.5       874.4      155.5
-``u_cg_filter1``        106.4      592.9      388.3      73.0       824.3      199.6
-``u_cg_kernel``         97.6       627.4      353.7      67.1       843.4      182.3
-``u_cg_capture``        104.1      686.5      301.4      70.8       864.2      162.8
-``u_cg_adapt``          104.3      521.3      452.0      71.1       798.9      222.4
+``u_cg_filter0``        108.5      730.0      271.0      75.7       890.6      141.0
+``u_cg_filter1``        107.9      610.7      372.2      74.1       835.8      188.8
+``u_cg_kernel``         98.9       644.4      337.5      68.1       855.5      172.3
+``u_cg_capture``        106.0      712.7      277.6      72.4       879.3      149.1
+``u_cg_adapt``          105.9      519.2      450.3      72.3       800.6      218.8
 ======================= ========== ========== ========== ========== ========== ==========
 
 All values are in ps, with the enable setup and hold slack at each gate.
-The spread of the arrivals is 9.4 ps at SS and 7.5 ps at FF, and 88.9% of the
-``clk_core`` flops sit behind a gate. Insertion and skew are 334.2 and 33.2 ps
-for ``clk_core``, 95.8 and 8.0 ps for ``clk_tx`` and 102.0 and 8.4 ps for
-``clk_rx`` at SS. At FF they are 206.7 and 23.7 ps, 56.2 and 6.0 ps, and 59.0
+The spread of the arrivals is 9.6 ps at SS and 7.7 ps at FF, and 88.9% of the
+``clk_core`` flops sit behind a gate. Insertion and skew are 319.9 and 42.6 ps
+for ``clk_core``, 95.8 and 8.0 ps for ``clk_tx`` and 101.7 and 8.4 ps for
+``clk_rx`` at SS. At FF they are 203.0 and 28.1 ps, 56.2 and 5.9 ps, and 58.9
 and 5.2 ps. Every row of the report is met at both corners.
 
 Integration hazards
 -------------------
 
 - The clock at the top must be propagated. With an ideal clock the timer
-  takes the model's clock tree path (306.8 ps at SS) as part of the ideal
+  takes the model's clock tree path (293.2 ps at SS) as part of the ideal
   network and drops it from every arc. Without driver and derate,
-  ``msg_out_tvalid`` then reads 294 ps instead of 601 ps on the slow view.
+  ``msg_out_tvalid`` then reads 322 ps instead of 615 ps on the slow view.
 - The models hold no OCV derate, so the top applies its own.
 - The SDC views refer their port budgets to inner register clock pins. They
   serve timing on the netlist and SPEF, not on the abstract.
@@ -149,7 +177,8 @@ Bad views
 
 ``make views-check-selftest`` writes a copy of the view folder with planted
 faults (``scripts/views_check_bad.py``) and requires each part of the
-read-back to fail with the fault named. The faults and the lines that we saw:
+read-back to fail with the fault named. On the r12 views every bad case
+failed. The faults and the lines that we saw:
 
 - ``msg_out_tvalid`` moved to the south edge and ``scan_en`` removed in the
   LEF: "RTL port scan_en is no pin of the LEF macro", "LEF pin
@@ -160,9 +189,9 @@ read-back to fail with the fault named. The faults and the lines that we saw:
   0.000) (219.268 173.530) um, LEF SIZE 218.268 x 172.530 um", and the same
   against the die.
 - The slow model under the fast model's name: "im2c_fast carries the other
-  corner's clock-to-output on msg_out_tvalid", and every message port value
-  off the FF block timing (for example ``msg_in_tready`` clock-to-output min
-  optimistic by 188.8 ps).
+  corner's clock-to-output on msg_out_tvalid (651.1 against 657.6 ps)", and
+  every message port value off the FF block timing (for example
+  ``msg_in_tready`` clock-to-output min optimistic by 179.5 ps).
 - ``source /opt/signoff/sdc.tcl`` appended to the func SDC, the shift SDC
   missing, the intermediate SDC left in the folder and the gate report without
   its hold rows: each fails the file check by name. An absent folder fails
@@ -178,9 +207,9 @@ Not checked
 
 - Values of the model arcs other than the message port's. TX, RX, scan and
   reset pins are checked for presence and direction only.
-- The hold arc of ``msg_in_tdata[24]`` is 15.8 ps (SS) and 8.0 ps (FF) more
-  pessimistic than the block. It is listed as a note, and we have not found
-  its cause.
+- The hold arc of ``msg_in_tdata[24]`` is 8.9 ps (SS) and 5.0 ps (FF) more
+  pessimistic than the block, and that of ``msg_out_tready`` 5.4 ps (SS).
+  Both are listed as notes at SS, and we have not found their cause.
 - Shift mode timing. The shift SDC view is read on the netlist, but no figure
   of it is compared.
 - The SDC views are not compared line by line with ``constraints/``. The
