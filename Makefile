@@ -179,8 +179,9 @@ $(VIEWS)/im2c_clock_gates.csv: $(FINAL_GDS) $(FUNC_SDC) scripts/clock_report.tcl
 
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks of it. Each own check
-# is a make target; SIGNOFF_CHECKS lists them. SIGNOFF_OPTIONS passes options to sign-off, such
-# as --release --record for a release run.
+# is a make target; SIGNOFF_CHECKS lists them. SIGNOFF_OPTIONS passes options to sign-off:
+# --record writes the run's figures to runs/signoff.csv, and --release applies the release bars
+# and compares the figures with that record, so the two go in separate runs.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS ?= $(THREADS)
