@@ -7,7 +7,9 @@ halves, the regressor and the kernel to the RX egress FIFO on the east edge.
 The capture buffers stand along the south edge, where capture writes them and
 the adaptation columns read them, and control sits under the message port on
 the north edge. The scripts in ``flow/`` build this floorplan and find every
-object by query, so the figures below follow from the netlist.
+object by query, so the figures below follow from the netlist. Figures of
+the final layout are from run r11. The release run r12 rebuilt the same
+layout from a clean checkout, with a final DEF equal to r11's byte for byte.
 
 Outline
 -------
