@@ -121,6 +121,16 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 16,588
+   * - `r12 <r12_release.rst>`_
+     - e4291fa
+     - 2
+     - release 1.0: clean checkout to GDS, whole sign-off at the release bars, SIGNOFF PASS
+     - +76.2 (sign-off)
+     - 0
+     - +19.0
+     - converged
+     - 0 router, 0 KLayout
+     - 16,588
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and
