@@ -11,21 +11,23 @@ port on ``clk_core``. What is seen at the ports and registers is specified in
 the Deggendorf-IM2C interface note. ``ID`` reads 0x494D3243 in all four
 instances, so the chip tells them apart by the message port that it drives.
 
-The figures below are of run r11, a whole sign-off of the layout of commit
-17eb9aa in both modes at SS, TT and FF, which ended in SIGNOFF PASS. Against
-run r10 (layout of commit 8c71279), the clock tree of r11 hangs the macro
-clock pins first and balances each branch by its latest sink, and the ECO on
-the routed layout mends hold to 20 ps. The outline, the pins and the supply
-straps did not change. Every figure names the run that it comes from, and
-the figures will be brought to the release run.
+The figures below are of run r12, the release run of release 1.0 (commit
+e4291fa), a whole sign-off at the release bars in both modes at SS, TT and FF
+on a layout rebuilt from a clean checkout, which ended in SIGNOFF PASS. Its
+layout equals that of run r11 (commit 17eb9aa) byte for byte in the final
+DEF, and r11 gave the same figures. Against run r10 (layout of commit
+8c71279), the clock tree of r11 hangs the macro clock pins first and
+balances each branch by its latest sink, and the ECO on the routed layout
+mends hold to 20 ps. The outline, the pins and the supply straps did not
+change. Every figure names the run that it comes from.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/flow/views/``, and ``make signoff`` writes them before it runs the
-sign-off. The views there now were written in run r11 from the layout of
-commit 17eb9aa.
+sign-off. The views of release 1.0 were written in run r12 from the layout
+of commit e4291fa.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +59,7 @@ commit 17eb9aa.
 The gate report gives the insertion delay and skew of each domain, the
 arrival, enable setup slack and enable hold slack of every regional gate, the
 spread of the gate arrivals and the gated share, all quoted under Clocks
-below. ``make views-check`` read every view of r11 back and passed (note View
+below. ``make views-check`` read every view of r12 back and passed (note View
 read-back).
 
 The kit's SRAMs exist only as abstracts with typical timing and power views.
@@ -71,7 +73,7 @@ Outline, pins and layers
 The outline has been fixed since RTL freeze (specification, section RTL freeze).
 
 ======================== =======================================
-Item (r11)               Value
+Item (r12)               Value
 ======================== =======================================
 Die, width x height      218.268 x 172.530 um (37,657.8 um2)
 Core                     216.108 x 170.370 um, 1.08 um margin
@@ -80,7 +82,7 @@ Utilization after route  59.7%
 ======================== =======================================
 
 Pins follow the data flow. All signal pins are 0.024 x 0.084 um shapes on the
-outline, placed as below in the abstract of r11 (positions are the lower
+outline, placed as below in the abstract of r12 (positions are the lower
 left corners of the pin shapes along their edge).
 
 .. list-table::
@@ -91,7 +93,7 @@ left corners of the pin shapes along their edge).
      - ports
      - pins
      - layer
-     - position (um, r11)
+     - position (um, r12)
    * - west
      - ``tx_tvalid``, ``tx_tdata[63:0]``, ``clk_tx``, ``rst_tx_n``
      - 67
@@ -119,7 +121,7 @@ left corners of the pin shapes along their edge).
      - x 120.288 to 130.272
 
 The block owns every layer over its outline. Signals route on M1 to M7 (the
-router used M2 to M7 in r11), and the top supply straps on M8 and M9 are also
+router used M2 to M7 in r12), and the top supply straps on M8 and M9 are also
 the VDD and VSS pins. The abstract obstructs M1 to M9 and the threshold implant
 layers over the whole outline, so no wire of the chip may cross the block
 except to reach the supply pins. It states no halo beyond the outline.
@@ -132,7 +134,7 @@ of its grid (floorplan note, section Power grid). VDD and VSS alternate
 within each pitch.
 
 ======== ========== ===== ======= ===== =========================
-Layer    Direction  Width Spacing Pitch Use (straps of r11)
+Layer    Direction  Width Spacing Pitch Use (straps of r12)
 ======== ========== ===== ======= ===== =========================
 M1, M2   rows       0.018         row   rails on every row
 M5       vertical   0.120 0.072   1.8   mesh, 2.16 over macros
@@ -142,10 +144,10 @@ M8       horizontal 1.6   1.6     10.8  pins, 16 straps a net
 M9       vertical   1.6   1.6     10.8  pins, 20 straps a net
 ======== ========== ===== ======= ===== =========================
 
-Sizes are in um. In the abstract of r11 the first VSS strap lies at 2.28 um
+Sizes are in um. In the abstract of r12 the first VSS strap lies at 2.28 um
 and the first VDD strap at 5.48 um, on M9 from the west edge and on M8 from
 the south edge. The M9 straps run from y 1.071 to 171.459 um and the M8
-straps from x 1.08 to 217.188 um (r11). The chip's grid should join the block
+straps from x 1.08 to 217.188 um (r12). The chip's grid should join the block
 on the M9 straps, because sign-off feeds each net over every M9 strap along
 its whole length. The drop below therefore assumes that the chip keeps all 20
 straps of each net at the supply voltage.
@@ -156,7 +158,7 @@ mW per 256x32, 2 mW per two-clock macro, 28 mW in all). The limit is 2% of
 0.63 V, 12.6 mV a rail.
 
 ========================== =============================================
-Figure (r11, SS, workload) Value
+Figure (r12, SS, workload) Value
 ========================== =============================================
 Total power                80.0 mW, about 127 mA a rail at 0.63 V
 Macros                     56.6 mW (the stated 28.0 mW on top of 28.6 mW
@@ -168,13 +170,13 @@ VDD drop                   7.42 mV (1.18%), at the RX egress FIFO
 VSS drop                   11.5 mV (1.83%), at the RX ingress FIFO
 ========================== =============================================
 
-Both worst points lie at the RX FIFOs on the east edge (r11), where they
+Both worst points lie at the RX FIFOs on the east edge (r12), where they
 also lay in r10. The block is flat, so its own grid was given the whole 2%
 (specification, section IR drop). The drop of the chip's grid up to the M9
 straps adds to the block's own, so the chip's share must leave the block's in
 hand. If the chip holds the 2% from its supply to the cells, only 1.1 mV on
-VSS and 5.2 mV on VDD are left for the chip's grid at each instance (r11).
-Four instances take about 320 mW at SS on this workload (four times the r11
+VSS and 5.2 mV on VDD are left for the chip's grid at each instance (r12).
+Four instances take about 320 mW at SS on this workload (four times the r12
 figure).
 
 Clocks
@@ -193,7 +195,7 @@ layout.
      - source
      - func period
      - shift
-     - pin load (r11)
+     - pin load (r12)
    * - ``clk_core``
      - the transceiver's digital PLL
      - 1111 ps (900 MHz)
@@ -226,7 +228,7 @@ Arrivals are measured from the block's clock pin.
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
-   * - domain (r11)
+   * - domain (r12)
      - insertion SS
      - insertion FF
      - skew SS
@@ -257,12 +259,12 @@ Arrivals are measured from the block's clock pin.
 
 Insertion and skew come from the gate report, the port register arrivals
 from sign-off's clocks check, which also found every port register of
-``clk_core`` within 15.7 ps of the mean at SS (r11). In r10 the ``clk_core``
+``clk_core`` within 15.7 ps of the mean at SS (r12). In r10 the ``clk_core``
 insertion at SS was 334.2 ps and its skew 33.2 ps, so a chip that was
 balanced to r10 should be balanced again to the figures above. The latest
 ``clk_core`` sink at both corners is the clock pin of a register of the RLS
-engine in the adaptation unit (``u_adapt.u_rls.p[17][9]``, r11). The
-register clock pins had at most 35.6 ps of slew at TT (r11, limit 60 ps).
+engine in the adaptation unit (``u_adapt.u_rls.p[17][9]``, r12). The
+register clock pins had at most 35.6 ps of slew at TT (r12, limit 60 ps).
 The SDC sets no clock-path transition limit, so the slew at the other pins
 of the trees is not reported.
 
@@ -275,7 +277,7 @@ slacks are the setup and hold slacks at each gate's enable pin.
    :header-rows: 1
    :widths: 16 24 10 10 10 10 10 10
 
-   * - gate (r11)
+   * - gate (r12)
      - clock and loads
      - arrival SS
      - arrival FF
@@ -325,18 +327,18 @@ slacks are the setup and hold slacks at each gate's enable pin.
      - 218.8 ps
 
 The five gates lie within 9.6 ps of each other at SS and 7.7 ps at FF, and
-88.9% of the ``clk_core`` flops (15,464 of 17,400) sit behind a gate (r11,
+88.9% of the ``clk_core`` flops (15,464 of 17,400) sit behind a gate (r12,
 limits 180 ps, 40 ps and 70%). The smallest enable hold slack is 141.0 ps,
-at ``u_cg_filter0`` at FF (r11, limit above 0).
+at ``u_cg_filter0`` at FF (r12, limit above 0).
 
 The SDC drives every input, the three clock ports included, from the output
 of a ``BUFx4_ASAP7_75t_R`` with no wire, and loads every output with 5 fF.
 Sign-off's port entry for all ports assumes the same driver and load. Timed
-with that driver, the views of r11 see an edge of 20.8 ps at ``clk_core``,
+with that driver, the views of r12 see an edge of 20.8 ps at ``clk_core``,
 36.4 ps at ``clk_tx`` and 36.0 ps at ``clk_rx`` at SS (10.4 ps, 17.1 ps and
 17.0 ps at FF). A slower edge at the pin lengthens the insertion delay. In
-the slow view of r11 the rising clock-tree path of ``clk_core`` is 299.1 ps
-at a 20 ps edge and 319.3 ps at 160 ps, while the gate report of r11 leaves
+the slow view of r12 the rising clock-tree path of ``clk_core`` is 299.1 ps
+at a 20 ps edge and 319.3 ps at 160 ps, while the gate report of r12 leaves
 30.1 ps to the 350 ps limit. The chip should still deliver ``clk_core`` with
 an edge close to that of a ``BUFx4`` at the pin, because the insertion delay
 above and the port budgets were measured with it.
@@ -442,20 +444,20 @@ budgets in shift mode.
      - as above
 
 The Liberty views give the block's own side. We read the figures below from
-the views of r11 by timing each one with a ``BUFx4_ASAP7_75t_R`` on every
+the views of r12 by timing each one with a ``BUFx4_ASAP7_75t_R`` on every
 input, 5 fF on every output and propagated clocks, with no OCV derate. Times
 count from the edge at the block's clock pin, and each row gives the worst
 bit. The early and late clock-to-output values come from the two arcs that
 each view holds per output. The view read-back times the same views with 5%
 OCV and counts from the clock port of its top, before the input buffer, so
 it reads a wider range on ``msg_out_tvalid`` (440 to 658 ps slow, 249 to 371
-ps fast, r11) than the table below, which keeps the method stated here.
+ps fast, r12) than the table below, which keeps the method stated here.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
-   * - output (r11)
+   * - output (r12)
      - clock-to-output, slow view
      - clock-to-output, fast view
    * - ``msg_in_tready``
@@ -493,7 +495,7 @@ at the pin, and a negative hold time that it may change before it.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - input (r11)
+   * - input (r12)
      - setup, slow
      - setup, fast
      - hold, slow
@@ -561,7 +563,7 @@ worst port slacks in function were these:
    :header-rows: 1
    :widths: 18 13 13 13 43
 
-   * - check (r11)
+   * - check (r12)
      - SS
      - TT
      - FF
@@ -582,25 +584,25 @@ worst port slacks in function were these:
      - not reported apart
      - an internal path is worse at every corner
 
-The worst hold path of the block is internal at every corner in r11 (+45.2
+The worst hold path of the block is internal at every corner in r12 (+45.2
 ps at SS, +30.7 ps at TT and +19.0 ps at FF, each into the scan input of a
 register), so the input paths were not reported apart, and each of them has
 at least that slack. The hold margins rest on the minimum delays of 0, so the
 chip must not change an input before the block's port registers of that
 clock are clocked. For ``rx_in`` that is 51.0 ps after the ``clk_rx`` pin at
-FF, and the block keeps at least 19.0 ps beyond it (r11).
+FF, and the block keeps at least 19.0 ps beyond it (r12).
 
 Scan
 ----
 
 Every flop except the 122 synchronizer flops is an SDFH scan flop (17,631 in
-r11, mostly ``SDFHx1``) on one of eight chains, from ``scan_in[i]`` to
+r12, mostly ``SDFHx1``) on one of eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, and each chain stays on one clock (floorplan note, section
 Scan). SDFH has only a QN output, so every stage inverts, and a chain of odd
 length returns its bits inverted.
 
 ======= ========== ================ ==================
-Chain   Clock      Flops (r11)      At ``scan_out``
+Chain   Clock      Flops (r12)      At ``scan_out``
 ======= ========== ================ ==================
 0 to 4  clk_core   2,890 each       as shifted in
 5       clk_core   2,888            as shifted in
@@ -613,7 +615,7 @@ the lengths and parities in ``scan_chains.txt`` in its reports. In shift mode
 ``scan_en`` is high, which holds the five regional gates open through their
 test enables and selects the scan input of every chain flop. All three clocks
 run at 10 ns (100 MHz), and the tester drives ``scan_in`` and strobes
-``scan_out`` within 3 ns of each cycle. In r11 shift mode closed with +748.9
+``scan_out`` within 3 ns of each cycle. In r12 shift mode closed with +748.9
 ps of setup slack at SS and +19.0 ps of hold at FF, and the shift simulation
 passed 256 bits through each of the eight chains of the routed netlist. In
 function ``scan_en`` must be held low. It is constant in both modes, so
@@ -622,8 +624,8 @@ neither its own switching nor a capture cycle between shifts was timed.
 Margins and open items
 ----------------------
 
-Sign-off of r11 passed every check. The items below have little margin or
-were not checked in full, as of r11.
+Sign-off of r12 passed every check. The items below have little margin or
+were not checked in full, as of r12.
 
 .. list-table::
    :header-rows: 1
@@ -633,22 +635,22 @@ were not checked in full, as of r11.
      - figure
      - limit or source
    * - VSS static drop at SS
-     - 11.5 mV (r11)
+     - 11.5 mV (r12)
      - 12.6 mV
    * - hold at FF, scan input of ``u_ingress.u_delay.ram_wdata_q[24]``
-     - +19.0 ps (r11)
+     - +19.0 ps (r12)
      - above 0, with 10 ps uncertainty
    * - ``clk_core`` insertion delay at SS
-     - 319.9 ps (r11)
+     - 319.9 ps (r12)
      - 350 ps
    * - mutant survivors 0, 22 and 97
      - judged equivalent by reasoning and by the port traces of every bench
-       run on a mutated copy, not proved (r11)
-     - run record of r10
+       run on a mutated copy, not proved (r12)
+     - run record of r11, section Mutants
    * - netlist against RTL
      - 16,535 of 17,753 register next states proved, the other 1,218 rest
-       on 64 random runs (r11)
-     - sign-off of r11
+       on 64 random runs (r12)
+     - sign-off of r12
    * - capture stopped by the kernel
      - if the kernel stops streaming during a capture, the capture stalls
        and the capture clock gate stays open until the next start event
@@ -659,5 +661,5 @@ were not checked in full, as of r11.
      - set by the host, reset value unchanged
    * - SRAM views
      - typical only and empty in the GDS, so the macro power and the macro
-       clock arrivals are estimates (r11)
+       clock arrivals are estimates (r12)
      - the kit's abstracts

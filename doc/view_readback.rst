@@ -5,7 +5,7 @@ The block goes to chip integration as a set of views in ``build/flow/views/``,
 and the transceiver places four instances of it. ``make views`` writes them,
 and ``make views-check`` reads every one of them back once, the way a new
 user would, with tools that did not write them. The figures below were read
-from the views of run r12, the release run of commit d5cfae7. Run r11
+from the views of run r12, the release run of commit e4291fa. Run r11
 (commit 17eb9aa) has the same final DEF, and its read-back gave the same
 figures.
 
@@ -29,8 +29,8 @@ File                         Content
 The folder holds these nine files and nothing else. Logs and the
 intermediate SDC without ``set_driving_cell``, from which the timing models
 are written, stay in ``build/flow/views_work/``, because that copy still
-sources the sign-off helper. A mode SDC that sources or reads another file
-is removed by ``make views`` and fails the read-back.
+sources the sign-off command's SDC procedures. A mode SDC that sources or
+reads another file is removed by ``make views`` and fails the read-back.
 
 The gate report is the clock report of the final layout (own checks note,
 section Clock report), run once at SS and once at FF. Each corner has 23 rows,
@@ -80,18 +80,12 @@ also stay outside that tolerance of the slow model's clock-to-output on
 Results
 -------
 
-In r12, ``make signoff`` wrote the views and then stopped at the sign-off
-command, which does not take ``--release`` together with ``--record``::
-
-   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
-
-``make signoff`` ended with exit 2, so the own checks and their ``make
-views-check`` did not run in r12, and r12 is not signed off. The ``make
-views`` that followed ended with exit 0 and rewrote no view. We then ran ``make
-views-check`` and ``make views-check-selftest`` from a checkout of the same
-commit, pointed at the view folder and the final DEF of r12. Eight of the
-nine views are byte-identical to those of r11. The GDS differs only in the
-time stamps of its library and structure headers.
+In r12 the read-back ran among the own checks of ``make signoff``, after the
+whole sign-off at the release bars had passed. A first attempt of the release
+run at commit d5cfae7 stopped at the sign-off command, which does not take
+``--release`` together with ``--record``, so its own checks did not run. The
+read-back of those views, run by hand from the same commit, gave the same
+figures as below.
 
 The read-back of the r12 views passes ("VIEWS CHECK PASS: every view read
 back"). We saw these matches:

@@ -52,7 +52,7 @@ write("im2c.lef", lef)
 write("im2c_fast.lib", read("im2c_slow.lib").replace("library (im2c_slow)", "library (im2c_fast)", 1))
 
 # MODE CONSTRAINTS
-# The func view sources the sign-off helper again, and the shift view is missing.
+# The func view sources the sign-off SDC procedures again, and the shift view is missing.
 write("im2c_func.sdc", read("im2c_func.sdc") + "source /opt/signoff/sdc.tcl\n")
 
 # GATE REPORT WITHOUT ITS HOLD ROWS
