@@ -81,8 +81,8 @@ Open:
 
 - Three mutant survivors are judged equivalent by reasoning, port traces and in-design checkers
   on every bench run, not by proof: 0 (`capture_allowed` in control), 22 (chip enable of TX
-  buffer 1 stuck on) and 97 (`store_valid` for `back_new` in the adaptation engine). No test at
-  the ports can kill them (run record of r11).
+  buffer 1 stuck on) and 97 (`store_valid` for `back_new` in the adaptation engine). None of
+  them showed at a port or in a register read in any bench run (run record of r11).
 - 1,218 of the `rtl` check's 54,357 compare points rest on random runs rather than proof; the
   equivalence check in CI proves the placed netlist equal to the RTL.
 - The VSS drop (11.5 of 12.6 mV at SS) has little margin, and the chip's own drop at the block
