@@ -570,3 +570,216 @@ for COLUMNS = 4; all pass with the cycle counts of the table, less 60 -
 max(S, 44) in update 3, where the first sample ends early. The convergence figure of the
 LMS section comes from the model alone, run for 60 blocks on the same
 synthetic case. The engine has not yet run inside the top-level bench.
+
+Area recovery plan (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 synthesizes to 96,688 cells at ``COLUMNS`` = 2 (sign-off counts
+96,678), of which the engine holds 58,821. The other units hold 37,867 in the
+same run, so the engine's budget under the 82,000-cell goal of release 1.1 is
+44,133. All counts below come from one block synthesis each, counted by unit
+path as in run r01 (``flow/unit_cells.tcl``); the "planned" column is a trial
+synthesis of the planned RTL (trial t1, not a layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the engine
+     - 1.0 cells (flops)
+     - planned cells (flops)
+   * - column multipliers, 8
+     - 9,507 (912)
+     - 9,506 (912)
+   * - columns, operands and gradients
+     - 14,706 (2,352)
+     - 11,759 (2,320)
+   * - RLS engine without its multipliers
+     - 15,671 (2,597)
+     - 12,908 (2,369)
+   * - RLS multipliers, 6
+     - 7,107 (684)
+     - none
+   * - reciprocal with its multiplier
+     - 1,801 (234)
+     - 1,834 (234)
+   * - sequencing, windows, result path
+     - 10,029 (2,608)
+     - 10,864 (2,615)
+   * - engine
+     - 58,821 (9,387)
+     - 46,871 (8,450)
+   * - block
+     - 96,688 (17,753)
+     - 84,970 (16,816)
+
+The plan keeps the arithmetic of 1.0 bit for bit and changes two things.
+
+- **Gradients.** Each column kept a 37-bit adder for every gradient it owns
+  (twelve complex gradients at two columns). A gradient pass and the
+  read-out of the results visit a column's taps in the same order, so the
+  gradients become a ring: the head is updated (or read out) and moves to the
+  tail, and one adder and no read selector serve all of them. Trial t0, with
+  the shared adder alone, counted 93,696 cells.
+- **RLS products on the columns.** The six RLS lanes lose their multipliers
+  and operand registers. Lanes 0 to 3 issue on the four multipliers of
+  column 0 and lanes 4 and 5 on the first two of column 1, in the RLS issue
+  steps (0 to 11, 15 to 17, 36 and 41 to 53). The RLS keeps its step timing
+  of 1.0 and has priority: a column pass whose issue cycle meets a claim
+  waits a cycle, and its result tags and gradient writes are held off for
+  that cycle. Waiting never breaks a dependency of the passes, since a pass
+  counter that stands still while the clock runs only leaves a result more
+  time than the schedule assumed. The column sum, the accumulators and the
+  tags keep running on the clock, so a claimed cycle is simply a cycle
+  without a valid result.
+
+The reciprocal keeps its own multiplier. On a column multiplier its four
+Newton products would add four claims a sample, and at two columns the best
+start gives 90 cycles a slot and 23,537 cycles an update, over the 23,000 that
+the locked testbench allows for (see below). It would save about 1,150 cells,
+which does not reach the goal either.
+
+Judged and not taken: RLS after the LMS phases (about 31,000 cycles at two
+columns); the capture landing registers (356 flops), which the registered
+macro read could replace only if the 128-bit read data crossed the die to
+the engine within the cycle, a path that the layout of 1.0 kept registered on
+purpose; removing pipeline registers, which needs a layout on the new RTL to
+show slack first.
+
+Update cycles
+^^^^^^^^^^^^^
+
+The slot length L is now set by the column passes and the claims together.
+The engine starts the RLS sample at slot cycle ``RLS_START``, which is 5 at
+two columns and 0 otherwise: at two columns the claims of a sample starting at
+cycle 0 fall on issue cycles of the passes and a slot takes 92 cycles, while
+a start at cycle 5 lets the pass idle cycles (waiting for the filter sums
+before the odd-pair product) absorb them, for 86. With S as before,
+N = 17 + 14 S + 251 L + 48:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COLUMNS``
+     - S
+     - L
+     - N
+     - budget 98,304 / ``COLUMNS``
+     - margin
+   * - 2
+     - 63
+     - 86
+     - 22,533
+     - 49,152
+     - 26,619
+   * - 3
+     - 45
+     - 73
+     - 19,018
+     - 32,768
+     - 13,750
+   * - 4
+     - 37
+     - 65
+     - 16,898
+     - 24,576
+     - 7,678
+   * - 5
+     - 37
+     - 65
+     - 16,898
+     - 19,660
+     - 2,762
+   * - 6
+     - 29
+     - 60
+     - 15,531
+     - 16,384
+     - 853
+
+A sample whose RLS step ends at step 41 shortens its slot by a few cycles
+(update 3 of the unit vectors is 7 cycles shorter at two columns and 14 at
+six). At six columns the RLS sample sets the slot:
+58 steps from the start cycle, plus the cycle in which the engine turns idle
+and the slot's shift cycle, 60 cycles against the 63 that the budget
+allows ((16,384 - 471) / 251). The sample length is set by nine serial
+products, each three cycles from its operands: P x (last issue step 11),
+x^T pi (15), the four Newton products of the reciprocal (its cycles 3, 6, 9
+and 12), pi y (36), k pi^T (43 to 46) and D / lambda (47 to 53), with the
+sums, the leading one, the shift and the saturations between them. The
+operand selection adds no stage to this chain (see Timing below).
+
+The locked testbench at ``COLUMNS`` = 2 fixes the window. Its runs workload,
+snapshot_commit, tx_switch and adapt_edges start updates, 4 core cycles after
+the capture ends; the others start none. We ran it with a stand-in engine
+whose ``done`` was delayed by a chosen number of cycles (trial t2, seed 1,
+Verilator, release 1.0 RTL) to find each bound to the cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what bounds the update
+     - largest N that passes
+     - margin at 22,533
+   * - workload, adapt_edges
+     - the commit on the next pair grid point
+     - 26,130 and 26,129
+     - 3,597
+   * - snapshot_commit
+     - status poll at pair 3,936 of its 4,096-pair grid
+     - 25,174
+     - 2,641
+   * - workload, ``UPDATE_CYCLES``
+     - read 24,859 cycles after the fourth update starts (seed 1); at the
+       latest timing its waits allow, about 23,430
+     - 23,430 for a correct figure
+     - about 900
+   * - tx_switch
+     - none; the run ends before any update finishes
+     - any
+     - not applicable
+
+An update longer than the read of ``UPDATE_CYCLES`` still passes, with a
+figure that is too small, because the testbench checks ``UPDATE_COUNT``
+against the commits only. We therefore hold the update at two columns to at
+most 23,000 cycles, and the run record shows ``UPDATE_COUNT`` = 4 at the end
+of the workload.
+
+Timing
+^^^^^^
+
+The pipeline stages at 1111 ps stay those of 1.0, with three new paths:
+
+- The RLS operand selection: the RLS step register, through its operand
+  selector of 1.0 (up to 25 sources for operand a), then one 2:1 selection
+  in the column, controlled by the claim (an OR of 29 bits of the one-hot step
+  register), into the column's operand register. In 1.0 the same selector
+  fed a register next to the RLS multiplier; the added delay is the 2:1
+  selection and the wire from the RLS engine to columns 0 and 1.
+- The pass wait: claim AND (pass cycle one-hot AND the issue mask) enables
+  the pass counter and gates the result tags and the gradient writes.
+- The slot end: the pass cycle plus one unless waiting, compared with the
+  end cycle, and the RLS engine's idle flag, into ``slot_last``.
+
+Trial t1 met the clock by the synthesis estimate of the layout with 0 ps to
+spare, the latest path lying in the kernel as in 1.0; none of the three paths
+is among the 20 worst.
+
+Effects on the block
+^^^^^^^^^^^^^^^^^^^^
+
+- Gated share: the engine loses 937 flops, all behind the adaptation gate,
+  so the share falls from 88.9% to about 88.3%, against 70%.
+- Power: the multipliers that go were idle outside RLS steps, so their
+  switching moves to the column multipliers. An update takes 22,533 cycles
+  instead of 16,760, so the adaptation gate is open longer in the workload.
+  We expect workload power within a few percent of 1.0's 80.0 mW; the
+  smaller die lowers the wire capacitance.
+- IR drop: the macros draw the same 28 mW (the requirements' 5, 2.5 and 2 mW
+  each) and the logic about as before, on a die about 8% smaller, so the
+  current per strap rises unless the grid keeps its pitch. We check the drop at
+  placement and aim under 1.0's 11.5 mV on VSS.
+- Floorplan: the outline follows from the new synthesis at 56% (trial t1
+  gives a core of 206.604 x 163.080 um and a die of 208.764 x 165.240 um,
+  34,495.9 um2, 8.4% under 1.0). Macro rows, pins and trunk are placed by
+  query and follow the new edges.

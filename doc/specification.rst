@@ -894,6 +894,38 @@ passes in Verilator and in the simulator: all 7,930 RX out samples, the three
 commit indices and the 36 live values after each commit agree bit for bit,
 with no restart after the start event.
 
+Area recovery for release 1.1
+-----------------------------
+
+Release 1.1 keeps the function and the arithmetic of 1.0 bit for bit and
+aims at 82,000 synthesized cells at two columns (1.0: 96,678 by sign-off's
+count). The plan changes only the adaptation engine: its columns keep their
+gradients in a ring with one adder, and the RLS engine issues its products on
+the column multipliers instead of six of its own. The plan, its cell counts
+by part, the update cycles at every ``COLUMNS``, the timing of the operand
+selection and the effects on the gated share, power, IR drop and outline are
+in the Deggendorf-IM2C adaptation engine note, section Area recovery plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 1.0 cells
+     - planned cells (trial t1)
+   * - adaptation
+     - 58,821
+     - 46,871
+   * - other units
+     - 37,867
+     - 38,099
+   * - block
+     - 96,688
+     - 84,970
+
+The planned count misses the 82,000-cell goal by 2,970 cells; the note
+records what limits it. The update at two columns grows from 16,760 to
+22,533 cycles, inside the 23,000 that the locked testbench leaves.
+
 RTL freeze
 ----------
 
