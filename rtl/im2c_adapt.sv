@@ -58,6 +58,32 @@ module im2c_adapt #(
   localparam int WEIGHTS_AT = TAPS_AT + 24 + LATENCY;
   localparam int DONE_AT = WEIGHTS_AT + 12;
 
+  // The RLS engine claims column multipliers in its issue steps, and the column passes wait
+  // while a claim meets one of their issue cycles. At two columns the RLS sample starts five
+  // cycles into the slot, which lets its claims fall on the passes' idle cycles: a slot then
+  // takes 86 cycles, against 92 with the sample at cycle 0.
+  localparam int RLS_START = COLUMNS == 2 ? 5 : 0;
+
+  function automatic logic [63:0] issue_cycles();
+    logic [63:0] mask;
+    mask = '0;
+    for (int e = 0; e < K; e++) begin
+      mask[E_START + e] = 1'b1;
+      mask[G_START + e] = 1'b1;
+    end
+    for (int f = 0; f < 2 * H; f++) begin
+      mask[F0_START + f] = 1'b1;
+      mask[F1_START + f] = 1'b1;
+      mask[D0_START + f] = 1'b1;
+      mask[D1_START + f] = 1'b1;
+    end
+    mask[Q0_AT] = 1'b1;
+    mask[Q1_AT] = 1'b1;
+    return mask;
+  endfunction
+
+  localparam logic [63:0] ISSUE_CYCLES = issue_cycles();
+
   localparam logic [3:0] DEST_EST = 4'd1;
   localparam logic [3:0] DEST_GR = 4'd2;
   localparam logic [3:0] DEST_Y = 4'd4;                 // + 2 * pair + half
@@ -95,6 +121,10 @@ module im2c_adapt #(
   state_t      state;
   logic [6:0]  cycle;                 // slot or finish cycle
   logic [63:0] slot_at;               // one-hot copy of cycle in a slot
+  logic [6:0]  pass_cycle;            // cycle of the column passes, held while they wait
+  logic [63:0] pass_at;               // one-hot copy of pass_cycle
+  logic        pass_wait;             // a claim meets an issue cycle of the passes
+  logic        rls_claim;
   logic [63:0] finish_at;             // one-hot copy of cycle while the results are formed
   logic [8:0]  sample;                // slot index M
   logic [15:0] step_q;
@@ -174,7 +204,7 @@ module im2c_adapt #(
       slot_last <= 1'b0;
       prime_last <= 1'b0;
     end else begin
-      slot_last <= state == SLOT && !slot_last && cycle + 7'd1 >= 7'(SLOT_END) && rls_idle_next;
+      slot_last <= state == SLOT && !slot_last && pass_cycle + 7'(!pass_wait) >= 7'(SLOT_END) && rls_idle_next;
       prime_last <= state == PRIME && !prime_last && cycle + 7'd1 >= 7'd5 && rls_idle_next;
     end
   end
@@ -326,6 +356,22 @@ module im2c_adapt #(
 
   assign busy = state != IDLE;
 
+  // PASS CYCLE
+  assign pass_wait = rls_claim && |(pass_at & ISSUE_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_cycle <= '0;
+      pass_at <= '0;
+    end else if ((state == PRIME || state == SLOT) && shift_windows) begin
+      pass_cycle <= '0;
+      pass_at <= state == SLOT && sample == 9'(LAST_SLOT) ? 64'd0 : 64'd1;
+    end else if (!pass_wait) begin
+      pass_cycle <= pass_cycle + 7'd1;
+      pass_at <= pass_at << 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == IDLE && start) begin
       step_q <= step_size;
@@ -342,7 +388,11 @@ module im2c_adapt #(
   logic signed [18:0] b_q [COLUMNS];
   logic               accumulate [COLUMNS];
   logic               finish [COLUMNS];
-  logic [3:0]         slot [COLUMNS];
+  logic               take [COLUMNS];
+  logic [4*38-1:0]    products [COLUMNS];
+  logic [6*19-1:0]    rls_a;
+  logic [6*19-1:0]    rls_b;
+  logic [6*38-1:0]    rls_products;
   logic signed [38:0] product_i [COLUMNS];
   logic signed [38:0] product_q [COLUMNS];
 
@@ -365,17 +415,17 @@ module im2c_adapt #(
       b_q[c] = '0;
       accumulate[c] = 1'b0;
       finish[c] = 1'b0;
-      slot[c] = '0;
+      take[c] = 1'b0;
       begin
         // kernel estimate and back-propagation
         for (int e = 0; e < K; e++) begin
           if (c + COLUMNS * e < 6) begin
-            if (slot_at[E_START + e]) begin
+            if (pass_at[E_START + e]) begin
               a_i[c] = 19'(weight_i[c + COLUMNS * e]);
               a_q[c] = 19'(weight_q[c + COLUMNS * e]);
               b_i[c] = 19'(r_window[c + COLUMNS * e]);
             end
-            if (slot_at[G_START + e]) begin
+            if (pass_at[G_START + e]) begin
               a_i[c] = 19'(weight_i[c + COLUMNS * e]);
               a_q[c] = 19'(weight_q[c + COLUMNS * e]);
               b_i[c] = 19'(error_i[c + COLUMNS * e]);
@@ -388,31 +438,30 @@ module im2c_adapt #(
         for (int p = 0; p < 2; p++) begin
           for (int f = 0; f < 2 * H; f++) begin
             if (c + COLUMNS * (f % H) < 12) begin
-              if (slot_at[(p == 0 ? F0_START : F1_START) + f]) begin
+              if (pass_at[(p == 0 ? F0_START : F1_START) + f]) begin
                 a_i[c] = 19'(tap_i[f / H][c + COLUMNS * (f % H)]);
                 a_q[c] = 19'(tap_q[f / H][c + COLUMNS * (f % H)]);
                 b_i[c] = 19'(u_i[f / H][11 + p - c - COLUMNS * (f % H)]);
                 b_q[c] = 19'(u_q[f / H][11 + p - c - COLUMNS * (f % H)]);
               end
-              if (slot_at[(p == 0 ? D0_START : D1_START) + f]) begin
+              if (pass_at[(p == 0 ? D0_START : D1_START) + f]) begin
                 a_i[c] = q_i[p];
                 a_q[c] = q_q[p];
                 b_i[c] = 19'(u_i[f / H][11 + p - c - COLUMNS * (f % H)]);
                 b_q[c] = -19'(u_q[f / H][11 + p - c - COLUMNS * (f % H)]);
-                accumulate[c] = 1'b1;
-                slot[c] = 4'(f);
+                accumulate[c] = !pass_wait;
               end
             end
           end
         end
 
         // error times filter output
-        if (c == 0 && slot_at[Q0_AT]) begin
+        if (c == 0 && pass_at[Q0_AT]) begin
           a_i[c] = s_i[0];
           a_q[c] = s_q[0];
           b_i[c] = scale_even;
         end
-        if (c == 0 && slot_at[Q1_AT]) begin
+        if (c == 0 && pass_at[Q1_AT]) begin
           a_i[c] = s_i[1];
           a_q[c] = s_q[1];
           b_i[c] = scale_odd;
@@ -423,7 +472,7 @@ module im2c_adapt #(
       begin
         for (int n = 0; n < 24; n++) begin
           if ((n % 12) % COLUMNS == c && finish_at[TAPS_AT + n - 1])
-            slot[c] = 4'((n / 12) * H + (n % 12) / COLUMNS);
+            take[c] = 1'b1;
           if ((n % 12) % COLUMNS == c && finish_at[TAPS_AT + n]) begin
             finish[c] = 1'b1;
             b_i[c] = 19'({1'b0, step_q});
@@ -432,21 +481,41 @@ module im2c_adapt #(
       end
     end
 
-    im2c_adapt_column #(.COLUMNS(COLUMNS), .INDEX(c)) u_column (
+    // RLS lanes 0 to 3 claim column 0, lanes 4 and 5 the first two multipliers of column 1.
+    localparam int SHARED = c == 0 ? 4 : (c == 1 ? 2 : 0);
+    logic [4*19-1:0] claim_a;
+    logic [4*19-1:0] claim_b;
+
+    always_comb begin
+      claim_a = '0;
+      claim_b = '0;
+      for (int m = 0; m < SHARED; m++) begin
+        claim_a[19*m +: 19] = rls_a[19*(4*c+m) +: 19];
+        claim_b[19*m +: 19] = rls_b[19*(4*c+m) +: 19];
+      end
+    end
+
+    im2c_adapt_column #(.COLUMNS(COLUMNS), .INDEX(c), .SHARED(SHARED)) u_column (
       .clk        (clk),
       .reset      (reset),
       .clear      (clear_windows),
       .accumulate (accumulate[c]),
       .finish     (finish[c]),
-      .slot       (slot[c]),
+      .take       (take[c]),
       .a_i        (a_i[c]),
       .a_q        (a_q[c]),
       .b_i        (b_i[c]),
       .b_q        (b_q[c]),
+      .claim      (rls_claim),
+      .claim_a    (claim_a),
+      .claim_b    (claim_b),
       .product_i  (product_i[c]),
-      .product_q  (product_q[c])
+      .product_q  (product_q[c]),
+      .products   (products[c])
     );
   end
+
+  assign rls_products = {products[1][2*38-1:0], products[0]};
 
   // RESULT TAGS
   logic        tag_valid;
@@ -464,13 +533,13 @@ module im2c_adapt #(
     tag_index = '0;
     begin
       for (int e = 0; e < K; e++) begin
-        if (slot_at[E_START + e]) begin
+        if (pass_at[E_START + e]) begin
           tag_valid = 1'b1;
           tag_first = e == 0;
           tag_last = e == K - 1;
           tag_dest = DEST_EST;
         end
-        if (slot_at[G_START + e]) begin
+        if (pass_at[G_START + e]) begin
           tag_valid = 1'b1;
           tag_first = e == 0;
           tag_last = e == K - 1;
@@ -479,7 +548,7 @@ module im2c_adapt #(
       end
       for (int p = 0; p < 2; p++) begin
         for (int f = 0; f < 2 * H; f++) begin
-          if (slot_at[(p == 0 ? F0_START : F1_START) + f]) begin
+          if (pass_at[(p == 0 ? F0_START : F1_START) + f]) begin
             tag_valid = 1'b1;
             tag_first = f % H == 0;
             tag_last = f % H == H - 1;
@@ -487,11 +556,11 @@ module im2c_adapt #(
           end
         end
       end
-      if (slot_at[Q0_AT] || slot_at[Q1_AT]) begin
+      if (pass_at[Q0_AT] || pass_at[Q1_AT]) begin
         tag_valid = 1'b1;
         tag_first = 1'b1;
         tag_last = 1'b1;
-        tag_dest = slot_at[Q0_AT] ? DEST_Q : DEST_Q + 4'd1;
+        tag_dest = pass_at[Q0_AT] ? DEST_Q : DEST_Q + 4'd1;
       end
     end
     for (int n = 0; n < 24; n++) begin
@@ -510,7 +579,7 @@ module im2c_adapt #(
       for (int n = 0; n < 5; n++)
         tag_pipe[n] <= '0;
     end else begin
-      tag_pipe[0] <= {tag_valid, tag_first, tag_last, tag_dest, tag_index};
+      tag_pipe[0] <= {tag_valid && !pass_wait, tag_first, tag_last, tag_dest, tag_index};
       for (int n = 1; n < 5; n++)
         tag_pipe[n] <= tag_pipe[n-1];
     end
@@ -655,11 +724,15 @@ module im2c_adapt #(
     .forget        (forget),
     .init_diag     (init_diag),
     .live_weights  (live_weights),
-    .sample_start  (state == SLOT && cycle == 7'd0),
+    .sample_start  (state == SLOT && cycle == 7'(RLS_START)),
     .sample_enable (sample_valid),
     .regressor     (rls_regressor),
     .rx_sample     (rx_current),
     .idle_next     (rls_idle_next),
+    .claim         (rls_claim),
+    .operand_a     (rls_a),
+    .operand_b     (rls_b),
+    .products      (rls_products),
     .weights       (rls_weights),
     .reset_event   (rls_reset_event)
   );

@@ -11,6 +11,10 @@ module im2c_adapt_rls (
   input  logic [6*18-1:0]  regressor,        // r[n - j] at [18j+17:18j], held for the slot
   input  logic [31:0]      rx_sample,        // held for the slot
   output logic             idle_next,        // no sample and no start in the next cycle
+  output logic             claim,            // operands below go to the shared multipliers
+  output logic [6*19-1:0]  operand_a,
+  output logic [6*19-1:0]  operand_b,
+  input  logic [6*38-1:0]  products,         // three cycles after the claim
   output logic [12*18-1:0] weights,
   output logic             reset_event
 );
@@ -108,8 +112,6 @@ module im2c_adapt_rls (
   logic               early_overflow;
   logic               late_overflow;
 
-  logic signed [18:0] operand_a [6];
-  logic signed [18:0] operand_b [6];
   logic signed [18:0] next_a [6];
   logic signed [18:0] next_b [6];
   logic signed [37:0] product [6];
@@ -136,9 +138,17 @@ module im2c_adapt_rls (
                      && !(running && !step_at[57] && !(step_at[41] && early_overflow))
                      && !(starting && !reciprocal_done);
 
-  // MULTIPLIERS
-  for (genvar m = 0; m < 6; m++) begin : g_multiplier
-    im2c_adapt_multiplier u_multiplier (.clk(clk), .a(operand_a[m]), .b(operand_b[m]), .product(product[m]));
+  // SHARED MULTIPLIERS
+  // Lane m issues on a column multiplier in the steps of ISSUE_STEPS and reads its product three
+  // steps later; in every other step the columns keep their multipliers.
+  localparam logic [63:0] ISSUE_STEPS = 64'h003F_FE10_0003_8FFF;
+
+  assign claim = running && |(step_at & ISSUE_STEPS);
+
+  for (genvar m = 0; m < 6; m++) begin : g_lane
+    assign operand_a[19*m +: 19] = next_a[m];
+    assign operand_b[19*m +: 19] = next_b[m];
+    assign product[m] = products[38*m +: 38];
   end
 
   im2c_adapt_reciprocal u_reciprocal (
@@ -203,13 +213,6 @@ module im2c_adapt_rls (
         next_a[m] = m % 2 == 1 ? 19'({1'b0, entry[17:0]}) : 19'(signed'(entry[35:18]));
         next_b[m] = 19'(inverse);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 6; m++) begin
-      operand_a[m] <= running ? next_a[m] : '0;
-      operand_b[m] <= running ? next_b[m] : '0;
     end
   end
 

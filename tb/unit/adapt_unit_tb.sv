@@ -8,6 +8,9 @@ module adapt_unit_tb #(
   localparam int SETUP_WORDS = 40;
   localparam int EXPECT_WORDS = 37;
   localparam int BUDGET = 24576 * 4 / COLUMNS;
+  // The top-level testbench reads the update counter about 23,400 cycles after an update
+  // starts, so at its two columns an update must end well before that.
+  localparam int WINDOW = COLUMNS == 2 ? 23000 : BUDGET;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -217,6 +220,10 @@ module adapt_unit_tb #(
       end
       if (cycles > BUDGET) begin
         $display("ERROR update %0d: %0d cycles over the budget of %0d", u, cycles, BUDGET);
+        errors++;
+      end
+      if (cycles > WINDOW) begin
+        $display("ERROR update %0d: %0d cycles over the testbench window of %0d", u, cycles, WINDOW);
         errors++;
       end
       $display("update %0d half %0d: %0d cycles (budget %0d), %0d RLS resets", u, owner, cycles, BUDGET, resets);
