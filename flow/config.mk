@@ -65,8 +65,8 @@ SYNTH_EFFORT = high
 export FLOORPLAN_UTILIZATION = 56
 export FLOORPLAN_ASPECT = 1.27
 export FLOORPLAN_MARGIN = 1.08
-# Outline frozen at RTL freeze, from the synthesized area with scan at 56% utilization
-export FLOORPLAN_DIE_SIZE = 218.268 172.530
+# Outline frozen at the release 1.1 freeze (release 1.0: 218.268 x 172.530 um), from the synthesized area with scan at 56% utilization
+export FLOORPLAN_DIE_SIZE = 208.764 165.240
 export PRE_FLOORPLAN_TCL = $(DESIGN_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_ROOT)/flow/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_ROOT)/flow/pins.tcl

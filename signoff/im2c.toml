@@ -112,3 +112,19 @@ reason = "the scan flops are swapped in after the floorplan and the eight chains
 # POWER
 [power]
 workload = "test=workload"
+
+# RELEASE 1.1 GOALS
+# The area recovery of release 1.1 aims at 82,000 synthesized cells at two columns, and the
+# outline frozen from its synthesis (208.764 x 165.240 um) stands beside the locked outline goals.
+[[goal]]
+figure = "synth_cells"
+max = 82000
+
+[[goal]]
+figure = "die_area_um2"
+max = 34496
+
+[[goal]]
+figure = "die_aspect_ratio"
+min = 1.263
+max = 1.264
