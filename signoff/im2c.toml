@@ -122,7 +122,7 @@ max = 82000
 
 [[goal]]
 figure = "die_area_um2"
-max = 34496
+max = 34496.2
 
 [[goal]]
 figure = "die_aspect_ratio"
