@@ -10,23 +10,26 @@ one update to the next. Every value is an integer and every shift is an
 arithmetic shift right (floor), so the engine and the model in
 ``model/im2c_adapt.py`` agree bit for bit.
 
-We split the work over two datapaths that run side by side:
+We split the work over two datapaths that run side by side and share the
+column multipliers:
 
 - ``COLUMNS`` columns (``im2c_adapt_column``, instances ``u_column_0`` up),
   each one complex multiply-accumulate per cycle on four 19 x 19 signed
   multipliers. They form the kernel errors, the back-propagation, the filter
   outputs recomputed from the captured pairs, and the 24 complex tap
-  gradients, which each column keeps for its own taps.
-- The RLS engine (``im2c_adapt_rls``) with six 19 x 19 multipliers of its
-  own, P, a working copy of the weights and the reciprocal
-  (``im2c_adapt_reciprocal``, a table seed and two Newton steps on one more
-  multiplier).
+  gradients, which each column keeps for its own taps in a ring with one
+  adder.
+- The RLS engine (``im2c_adapt_rls``) with six lanes, P, a working copy of
+  the weights and the reciprocal (``im2c_adapt_reciprocal``, a table seed and
+  two Newton steps on a multiplier of its own). In its issue steps the lanes
+  claim the four multipliers of column 0 and the first two of column 1, and
+  the column passes wait while a claim meets one of their issue cycles.
 
 The RLS chain is serial and does not get shorter with more columns, while the
 column work does. Run after the column phases, 251 samples of about 57 cycles
 would add 14,300 cycles to them and miss the budget of 24,576 x 4 /
-``COLUMNS`` cycles at 6 columns. Run beside the columns, they keep an update
-at about 15,500 cycles for every ``COLUMNS`` from 2 to 6.
+``COLUMNS`` cycles at 6 columns. Interleaved with the columns, they keep an
+update between 15,531 and 22,533 cycles for every ``COLUMNS`` from 2 to 6.
 
 All multipliers (``im2c_adapt_multiplier``) have registered operands. Their
 first stage reduces the 20 rows of a modified Baugh-Wooley product to
@@ -356,17 +359,21 @@ odd-pair b one cycle later, so the passes start at these cycles of the slot:
      - 24
      - 28
 
-A slot ends when the columns have reached its end cycle and the RLS engine is
-idle. It then takes one more cycle, in which the windows move on by one
+The pass cycles above count on a pass counter that stands still in a cycle
+where an RLS claim meets one of its issue cycles (section Area recovery plan).
+A slot ends when the pass counter has reached the end cycle and the RLS engine
+is idle. It then takes one more cycle, in which the windows move on by one
 sample and two pairs. COLUMNS = 5 has the schedule of 4, because 12 taps do
 not split evenly over five columns.
 
 RLS sample schedule
 ~~~~~~~~~~~~~~~~~~~
 
-The RLS engine starts a sample in the first cycle of its slot; step s below is
-slot cycle s + 1. Multiplier m (0 to 5) takes row m of P x and then entry m
-of every vector. Operands chosen in step s give a product in step s + 3.
+The RLS engine starts a sample in slot cycle ``RLS_START`` (5 at two columns,
+else 0); step s below is slot cycle ``RLS_START`` + s + 1. Lane m (0 to 5)
+takes row m of P x and then entry m of every vector, on the column multiplier
+that it claims in the step. Operands chosen in step s give a product in step
+s + 3.
 
 .. list-table::
    :header-rows: 1
@@ -433,61 +440,31 @@ Update cycles
    * - slots 0 to 4 and 256 to 264
      - 14 S, no RLS sample
    * - slots 5 to 255
-     - 251 max(S, 60)
+     - 251 L, L the slot length with an RLS sample
    * - results
      - 48: 24 tap results (one a cycle, each through its column), then 12
        weights
 
-S is the slot end of the schedule table plus one. From the cycle with
+S is the slot end of the schedule table plus one, and L follows from the
+claims of the RLS sample and the waits of the column passes (in 1.0, before
+the multipliers were shared, it was max(S, 60)). From the cycle with
 ``start`` high to the cycle with ``done`` high, an update takes
 
-  N = 17 + 14 S + 251 max(S, 60) + 48
+  N = 17 + 14 S + 251 L + 48
 
-cycles, less 60 - max(S, 44) for each sample whose RLS step ends at step 41.
-
-.. list-table::
-   :header-rows: 1
-
-   * - COLUMNS
-     - S
-     - N
-     - budget 98,304 / COLUMNS
-     - N x COLUMNS
-   * - 2
-     - 63
-     - 16,760
-     - 49,152
-     - 33,520
-   * - 3
-     - 45
-     - 15,755
-     - 32,768
-     - 47,265
-   * - 4
-     - 37
-     - 15,643
-     - 24,576
-     - 62,572
-   * - 5
-     - 37
-     - 15,643
-     - 19,660
-     - 78,215
-   * - 6
-     - 29
-     - 15,531
-     - 16,384
-     - 93,186
-
-At 6 columns the margin is 853 cycles (5.2%). Every column beyond 2 only
-shortens slots 0 to 4 and 256 to 264, so the column count buys little time;
-it is still the parameter that sets the size.
+cycles, less a few cycles for each sample whose RLS step ends at step 41.
+The figures at every ``COLUMNS``, and those of 1.0, are in the table of
+section Area recovery plan. At two columns N is 22,533, and N x ``COLUMNS``
+is 45,066 against 98,304. Every column beyond 2 shortens the slots, most at
+three columns, and at six the RLS sample sets the slot.
 
 Size and timing
 ~~~~~~~~~~~~~~~
 
-We synthesized the engine alone at the slow corner (SS, RVT and LVT cells, no
-SLVT, no scan flops), with its clock at 1111 ps and 33 ps of uncertainty and
+The figures of this section are those of release 1.0, before the multipliers
+were shared; the block counts of release 1.1 are in section Area recovery
+plan. We synthesized the engine alone at the slow corner (SS, RVT and LVT
+cells, no SLVT, no scan flops), with its clock at 1111 ps and 33 ps of uncertainty and
 200 ps on every other port. The cell counts are before scan and repair.
 
 .. list-table::
@@ -565,9 +542,13 @@ once, the number of ``rls_reset_event`` pulses, ``busy`` and ``done``, and the
 cycle budget. It prints the cycles of each update and ``FIGURE
 update_column_cycles`` (mean cycles times COLUMNS).
 
-We ran it in Verilator for COLUMNS = 2, 3, 4, 5 and 6 and in the simulator
-for COLUMNS = 4; all pass with the cycle counts of the table, less 60 -
-max(S, 44) in update 3, where the first sample ends early. The convergence figure of the
+For release 1.1 we ran it in Verilator for COLUMNS = 2, 3, 4, 5 and 6 on
+commit 91c5547: all pass bit for bit with the cycle counts of the table in
+section Area recovery plan (22,533, 19,018, 16,898, 16,898 and 15,531; update 3
+is 7 to 14 cycles shorter, as its first sample ends early). At two columns the
+bench also holds every update to 23,000 cycles, the window of the top-level
+testbench; with the RLS sample started at cycle 0 (24,039 cycles) that check
+failed, as it must. The simulator run of release 1.0 was not repeated. The convergence figure of the
 LMS section comes from the model alone, run for 60 blocks on the same
 synthetic case. The engine has not yet run inside the top-level bench.
 
@@ -618,17 +599,22 @@ The plan keeps the arithmetic of 1.0 bit for bit and changes two things.
   (twelve complex gradients at two columns). A gradient pass and the
   read-out of the results visit a column's taps in the same order, so the
   gradients become a ring: the head is updated (or read out) and moves to the
-  tail, and one adder and no read selector serve all of them. Trial t0, with
+  tail, and one adder and no read selector serve all of them. The ring holds
+  only the column's real taps (at five columns, columns 2 to 4 own two taps a
+  transmitter, not three), and it moves only on their products and reads, so
+  each pass and the read-out take it round exactly once. Trial t0, with
   the shared adder alone, counted 93,696 cells.
 - **RLS products on the columns.** The six RLS lanes lose their multipliers
   and operand registers. Lanes 0 to 3 issue on the four multipliers of
   column 0 and lanes 4 and 5 on the first two of column 1, in the RLS issue
   steps (0 to 11, 15 to 17, 36 and 41 to 53). The RLS keeps its step timing
   of 1.0 and has priority: a column pass whose issue cycle meets a claim
-  waits a cycle, and its result tags and gradient writes are held off for
-  that cycle. Waiting never breaks a dependency of the passes, since a pass
-  counter that stands still while the clock runs only leaves a result more
-  time than the schedule assumed. The column sum, the accumulators and the
+  waits a cycle, and nothing it would have issued in that cycle produces a
+  result. The valid bit of a tag and the gradient write are decided in the
+  issue cycle and travel with the product, so products issued before a wait
+  are written as usual. Waiting never breaks a dependency of the passes,
+  since a pass counter that stands still while the clock runs only leaves a
+  result more time than the schedule assumed. The column sum, the accumulators and the
   tags keep running on the clock, so a claimed cycle is simply a cycle
   without a valid result.
 
@@ -696,9 +682,9 @@ N = 17 + 14 S + 251 L + 48:
      - 16,384
      - 853
 
-A sample whose RLS step ends at step 41 shortens its slot by a few cycles
-(update 3 of the unit vectors is 7 cycles shorter at two columns and 14 at
-six). At six columns the RLS sample sets the slot:
+A sample whose RLS step ends at step 41 still claims in step 41, and its slot
+then lasts max(pass end, ``RLS_START`` + 43) + 1 cycles: 7 cycles less than L at
+two columns, 12 at three to five and 14 at six (update 3 of the unit vectors). At six columns the RLS sample sets the slot:
 58 steps from the start cycle, plus the cycle in which the engine turns idle
 and the slot's shift cycle, 60 cycles against the 63 that the budget
 allows ((16,384 - 471) / 251). The sample length is set by nine serial
@@ -760,6 +746,11 @@ The pipeline stages at 1111 ps stay those of 1.0, with three new paths:
   the pass counter and gates the result tags and the gradient writes.
 - The slot end: the pass cycle plus one unless waiting, compared with the
   end cycle, and the RLS engine's idle flag, into ``slot_last``.
+- The products of column 0 and 1 back into the RLS sums (the 57-bit sums of
+  P x, the weight update and the P update). In 1.0 the multipliers sat in the
+  RLS engine; now the product registers of the two columns drive it. The
+  layout must keep the RLS engine next to columns 0 and 1; no stage can be
+  added at six columns, where a slot would take 65 cycles against 63.
 
 Trial t1 met the clock by the synthesis estimate of the layout with 0 ps to
 spare, the latest path lying in the kernel as in 1.0; none of the three paths
@@ -776,10 +767,11 @@ Effects on the block
   We expect workload power within a few percent of 1.0's 80.0 mW; the
   smaller die lowers the wire capacitance.
 - IR drop: the macros draw the same 28 mW (the requirements' 5, 2.5 and 2 mW
-  each) and the logic about as before, on a die about 8% smaller, so the
-  current per strap rises unless the grid keeps its pitch. We check the drop at
+  each) and the logic about as before, on a die about 8% smaller. At the same
+  strap pitch there are fewer straps, each carrying more current, so the
+  drop is checked at placement and at sign-off against 12.6 mV. We check the drop at
   placement and aim under 1.0's 11.5 mV on VSS.
 - Floorplan: the outline follows from the new synthesis at 56% (trial t1
   gives a core of 206.604 x 163.080 um and a die of 208.764 x 165.240 um,
-  34,495.9 um2, 8.4% under 1.0). Macro rows, pins and trunk are placed by
+  34,496.2 um2, 8.4% under 1.0). Macro rows, pins and trunk are placed by
   query and follow the new edges.

@@ -248,3 +248,94 @@ test. Figures are from run r11, which has these fixes.
      - The note gives the frozen outline and the pins, macros, taps, scan
        chains and clock figures of r11.
      - the floorplan note
+
+Review of the release 1.1 plan
+------------------------------
+
+The area recovery plan of release 1.1 (adaptation engine note, section Area
+recovery plan) was reviewed as the requirements describe, by a reviewer who
+had no part in it and worked from the requirements and the plan alone. The
+reviewer recomputed the slot lengths and update cycles at two to six columns
+with a slot model of the plan's claim rule and found them as planned (L = 86,
+73, 65, 65, 60; N = 22,533 to 15,531), and worked an RLS overflow at step 41
+and at step 57 inside a shared phase, a core reset in the middle of an
+update, a capture during an update and the operand selection's timing
+without finding a fault there. The findings, with the RTL's answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - At five columns, columns 2 to 4 own four real taps of six gradient
+       places. A ring that moved only on real reads but held six places would
+       hand taps 14, 15, 16, 19, 20 and 21 the wrong gradient.
+     - high
+     - None needed in the RTL: each column's ring holds only its real taps
+       and moves only on their products and reads, so every pass and the
+       read-out go round it once. The plan now says so.
+     - adaptation unit bench at ``COLUMNS`` = 5, bit for bit (commit
+       91c5547)
+   * - A2
+     - If a wait held off the gradient writes of products issued before it,
+       the products issued at cycles 39 to 41 (four columns) and 36 to 41
+       (six columns) would be lost in every slot; two columns never meet
+       this, so the top-level testbench could not show it.
+     - medium
+     - None needed in the RTL: the gradient write and the tag's valid bit are
+       cleared only for the cycle that waits and travel with the product. The
+       plan now says so.
+     - adaptation unit bench at ``COLUMNS`` = 4 and 6, bit for bit
+   * - A3
+     - The products of columns 0 and 1 now drive the RLS sums across the
+       engine, a path that the plan's timing list left out; no stage can be
+       added at six columns (65 cycles a slot against 63).
+     - medium
+     - The plan names the path; the layout shows its slack.
+     - sign-off run r13, worst setup paths
+   * - A4
+     - The smaller outline changes an outline that the locked limits fix.
+     - medium
+     - None needed: the locked goals are a die area of at most 37,658 um2
+       and an aspect ratio of 0.769 to 1.3, which the new outline meets; the
+       new die area and aspect ratio stand as goals of the project's own
+       configuration beside them.
+     - sign-off ``goals`` and the floorplan check in CI
+   * - A5
+     - The plan's rule for a sample that ends at step 41 gave the wrong cycle
+       count at three, four and six columns (update 3 at four columns: 16,886
+       cycles, not the 16,882 of the 1.0 rule).
+     - low
+     - The plan states the rule once: the slot then lasts max(pass end,
+       ``RLS_START`` + 43) + 1 cycles.
+     - adaptation unit bench at every ``COLUMNS``, exact cycle counts
+   * - A6
+     - The plan gave the die area as 34,495.9 um2; 208.764 x 165.240 um is
+       34,496.16 um2.
+     - low
+     - Corrected in the plan, the specification and the goal (34,496.2).
+     - sign-off ``goals``
+   * - A7
+     - The plan's note on the grid had the strap current backwards: at the
+       same pitch a smaller die has fewer straps, each carrying more
+       current.
+     - low
+     - Reworded; the drop is checked against 12.6 mV.
+     - sign-off ``ir`` in run r13
+   * - W1
+     - The locked top-level testbench checks ``UPDATE_COUNT`` only against
+       the commits it saw. With the counter stuck at 3 the workload still
+       passed; an update longer than the wait before the read of
+       ``UPDATE_CYCLES`` would also pass with too small a figure.
+     - medium
+     - The testbench is locked and stays as it is; this is a listed
+       weakness. A probe bound into it prints the counter at the end of the
+       workload and must read 4, and the unit bench holds an update at two
+       columns to 23,000 cycles.
+     - ``make -f tb/bench.mk bench-update-count`` (reads 4; failed on the
+       stuck counter, as it must); adaptation unit bench window check

@@ -961,6 +961,41 @@ flow settings (``FLOORPLAN_DIE_SIZE``):
      - 2
 
 
+Release 1.1 freeze
+~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.1 (commit 91c5547, the area recovery of the adaptation
+engine) is frozen, and the outline was derived again from its synthesis at two
+columns (12,403.1 um2 of cells, 1,217.0 um2 of scan growth on 16,694 flops,
+5,243.4 um2 of macros, 56% utilization, aspect about 1.27). The outline stands
+in the flow settings and, beside the locked goals, as goals of the project's
+sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.0
+   * - die, width x height
+     - 208.764 x 165.240 um
+     - 218.268 x 172.530 um
+   * - die area
+     - 34,496.2 um2
+     - 37,657.8 um2
+   * - core, width x height (1.08 um margin)
+     - 206.604 x 163.080 um
+     - 216.108 x 170.370 um
+   * - core area
+     - 33,693.0 um2
+     - 36,818.3 um2
+   * - die aspect ratio (width / height)
+     - 1.2634
+     - 1.2651
+   * - synthesized cells (``COLUMNS`` = 2)
+     - 84,970
+     - 96,688
+
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -44,3 +44,19 @@ $(foreach run,$(BENCH_RUNS),$(eval $(call bench_rule,$(run))))
 bench: $(BENCH_EXE)
 	@failed=0; for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run || failed=$$((failed + 1)); done; \
 	  echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
+
+# UPDATE COUNTER PROBE
+# The workload checks UPDATE_COUNT only against the commits it saw, so this build binds a probe
+# into the testbench that prints the counter when the run ends; the run must report 4 updates.
+PROBE_OUT := $(BENCH_OUT)/probe
+.PHONY: bench-update-count
+bench-update-count: $(BENCH_OUT)/files.f
+	@mkdir -p $(PROBE_OUT)
+	@{ cat $<; echo $(BENCH_ROOT)/tb/probe_update_count.sv; } > $(PROBE_OUT)/files.f
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module im2c_tb \
+	  --x-initial unique --x-assign unique -j $(BENCH_THREADS) -CFLAGS -O1 -Mdir $(PROBE_OUT)/obj -o im2c_tb \
+	  -f $(PROBE_OUT)/files.f > $(PROBE_OUT)/build.log 2>&1 || { tail -20 $(PROBE_OUT)/build.log; exit 1; }
+	@cd $(BENCH_ROOT) && $(PROBE_OUT)/obj/im2c_tb +verilator+quiet +verilator+seed+$(BENCH_SEED) +test=workload \
+	  +period_ns=1.111 > $(PROBE_OUT)/workload.log 2>&1; \
+	  grep -v '^- ' $(PROBE_OUT)/workload.log | tail -2; \
+	  grep -qx 'BENCH PASS' $(PROBE_OUT)/workload.log && grep -qx 'PROBE UPDATE_COUNT 4' $(PROBE_OUT)/workload.log
