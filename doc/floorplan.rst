@@ -11,6 +11,41 @@ object by query, so the figures below follow from the netlist. Figures of
 the final layout are from run r11. The release run r12 rebuilt the same
 layout from a clean checkout, with a final DEF equal to r11's byte for byte.
 
+Release 1.1 layout
+------------------
+
+Release 1.1 (RTL of commit 91c5547, 84,970 synthesized cells against
+96,688) has a smaller outline, derived again at 56% utilization: a die of
+208.764 x 165.240 um (34,496.2 um2, 8.4% under 1.0's 37,657.8 um2, aspect
+1.263) with a core of 206.604 x 163.080 um. The scripts place every macro,
+pin, tap and trunk buffer by query from the die and core edges and from the
+netlist, so the new layout (run r13) keeps the floorplan of 1.0 and only
+the distances change:
+
+- The capture band keeps its place on the south edge, measured from the
+  south-west corner, so the six capture macros stand where they stood in 1.0
+  (table Macros below). The adaptation engine reads them over the same
+  128-bit buses, and its RLS engine, which now uses the multipliers of
+  columns 0 and 1, is placed with them by the placer.
+- The TX FIFO and delay line macros stay flush with the west edge and the RX
+  FIFOs flush with the east edge, each at the same distance below the north
+  edge as before, so they move down by 7.29 um, and the east pair moves
+  9.504 um west with the east edge: TX FIFO 1.080, 130.464; delay line
+  1.080, 96.768; RX ingress FIFO 199.224, 136.080; RX egress FIFO 199.224,
+  108.000 (lower left corners in um, orientations as in 1.0).
+- The pins keep their sides and layers. ``clk_core`` stays at the middle of
+  the north edge (104.364 um), and each side's other pins lie in the longest
+  stretch that no flush macro covers: west 87.372 to 93.708 um (``clk_tx``
+  93.708), east 98.508 to 104.940 um (``clk_rx`` 103.116), north 103.212 to
+  128.268 um, south 120.300 to 130.956 um with ``scan_in[6]`` and
+  ``scan_in[7]`` at 206.604 and 206.700 um, where the pin placer put them in
+  run r13 (in run r11 all south pins lay between 120.300 and 130.284 um).
+- The trunk, the taps and the five regional gates are placed by the clock
+  scripts from the new core, as in 1.0.
+
+The other figures of this note (pins, taps, grid, clock trunk) describe the
+layout of release 1.0 (run r11) unless they name run r13.
+
 Outline
 -------
 
