@@ -21,6 +21,35 @@ balances each branch by its latest sink, and the ECO on the routed layout
 mends hold to 20 ps. The outline, the pins and the supply straps did not
 change. Every figure names the run that it comes from.
 
+Release 1.1, in progress
+------------------------
+
+Release 1.1 is not released yet, and its views have not been handed off. Its
+record run r13 (commit 0052551) gives what will change for the chip team,
+against release 1.0 (run r12):
+
+- Outline: 208.764 x 165.240 um (34,496.2 um2) instead of 218.268 x
+  172.530 um, aspect 1.263, core margin 1.08 um as before.
+- Pins: the same sides, layers and shapes. Their positions move with the
+  edges: ``clk_core`` at 104.364 um on the north edge (109.116 in 1.0), TX
+  pins on the west edge at 87.372 to 93.708 um, RX pins on the east edge at
+  98.508 to 104.940 um, and ``scan_in[6]`` and ``scan_in[7]`` at the east end
+  of the south edge (floorplan note, section Release 1.1 layout).
+- Power: 81.9 mW at SS on the workload (80.0 mW), because an update takes
+  22,533 core cycles instead of 16,760 and keeps the adaptation gate open
+  longer. The block's own drop is 11.3 mV on VSS (11.5 mV) and 8.25 mV on
+  VDD (7.4 mV), which leaves the chip's grid 1.3 mV on VSS and 4.35 mV on VDD
+  at each instance of the 12.6 mV a rail.
+- Clocks: ``clk_core`` insertion 311.6 ps at SS and 197.8 ps at FF (319.9
+  and 203.0), skew 69.1 ps at SS (42.6), gate arrivals 97.4 to 105.5 ps at
+  SS, spread 8.1 ps; ``clk_tx`` and ``clk_rx`` insertion 101.8 and 100.2 ps
+  at SS.
+- Function and ports: unchanged. ``UPDATE_CYCLES`` reads about 22,533 for an
+  update instead of 16,760, so a host that polls for the end of an update
+  waits longer.
+
+Until 1.1 is released, the rest of this note describes release 1.0.
+
 Views
 -----
 

@@ -131,6 +131,16 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 16,588
+   * - `r13 <r13_release_1_1_record.rst>`_
+     - 0052551
+     - 2
+     - release 1.1 layout: GDS, whole sign-off, recorded, SIGNOFF OPEN (cell goal only)
+     - +46.2 (sign-off)
+     - 0
+     - +19.7
+     - converged
+     - 0 router, 0 KLayout
+     - 14,891
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and

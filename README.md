@@ -9,90 +9,93 @@ ten SRAM macros and three asynchronous clocks (`clk_core` at 900 MHz, `clk_tx` a
 The specification, the interface note, the crossing note, the floorplan note and the
 integration note for the chip team are in `doc/`, and the run records in `runs/`.
 
-![Routed layout, run r12](runs/r12_final.png)
+![Routed layout of release 1.1, run r13](runs/r13_final.png)
 
-**Release 1.0 is commit e4291fa.** Its release run r12 (a clean checkout, an empty build folder,
-`make signoff` at the release bars with `--release`, then `make views`) rebuilt the layout from
-synthesis and ended in SIGNOFF PASS in both modes at SS, TT and FF, with 28 checks passed and
-none open. Its figures were compared with those that run r11 recorded on the same layout, since
-sign-off takes `--record` only in a run of its own. The figures below come from the release run.
-The RTL is frozen (specification, section RTL freeze); the one change after freeze is listed
-there with its reason.
+**Release 1.0 is commit e4291fa and remains the signed-off release.** Its release run r12 (a
+clean checkout, an empty build folder, `make signoff` with `--release`, then `make views`) ended
+in SIGNOFF PASS in both modes at SS, TT and FF, with none open.
+
+**Release 1.1 is in progress and is not signed off.** It keeps the function of 1.0 bit for bit
+and makes the block smaller: the adaptation engine keeps its column gradients in a ring with one
+adder and runs its RLS products on the column multipliers, and the outline was derived again
+from the new synthesis (specification, sections Area recovery for release 1.1 and Release 1.1
+freeze). Its goal of at most 82,000 synthesized cells is missed: the block has 84,960 cells by
+sign-off's count after three attempts (adaptation engine note, section Area recovery plan), and
+that goal stands open in `tb/pending`. The record run r13 on commit 0052551 rebuilt the layout
+from synthesis and ended in SIGNOFF OPEN with 27 checks passed and that goal the only open item;
+every target of 1.0 is met on the new layout. The release run of 1.1 from a clean checkout has
+not yet been recorded. The figures below are those of r13, with r12's for comparison.
 
 ## Targets and measured results
 
-Figures are sign-off's own (run r12 of commit e4291fa, routed layout with extracted parasitics),
-unless the run column names another source. The clock figures come from
+Figures are sign-off's own (run r13 of commit 0052551, routed layout with extracted
+parasitics), unless the run column names another source. The clock figures come from
 `scripts/clock_report.tcl` and the SLVT share from `scripts/vt_share.tcl`, both on the final
-layout of r12.
+layout of r13. Release 1.0's figures are from run r12 of commit e4291fa.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.1 (r13) | Release 1.0 (r12) |
 |---|---|---|---|
-| `clk_core` setup at SS, 5% OCV, func | 1111 ps (900 MHz), 3% uncertainty | WNS +76.2 ps, TNS 0 | r12 |
-| Setup at SS, shift (10 ns) | 10 ns | WNS +748.9 ps | r12 |
-| Hold at FF (both modes) | 10 ps uncertainty | WNS +19.0 ps | r12 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over, worst slew 278.3 ps of 320 | r12 |
-| Insertion delay per domain, SRAM clock pins included | at most 350 ps | `clk_core` 319.9, `clk_tx` 95.8, `clk_rx` 101.7 ps at SS (203.0, 56.2, 58.9 at FF) | r12, clock report |
-| Skew per domain, SRAM clock pins included | at most 80 ps | 42.6, 8.0, 8.4 ps at SS (28.1, 5.9, 5.2 at FF) | r12, clock report |
-| Regional gate clock pin arrival | at most 180 ps | 98.9 to 108.5 ps at SS, 68.1 to 75.7 ps at FF | r12, clock report |
-| Spread of the five gates | at most 40 ps | 9.6 ps at SS, 7.7 ps at FF | r12, clock report |
-| Enable slack of the gates | positive at SS and FF | setup at least +519.2 ps (SS), hold at least +141.0 ps (FF) | r12, clock report |
-| `clk_core` flops behind a regional gate | at least 70% | 88.9% (15,464 of 17,400) | r12, clock report |
-| Port budgets (message 550/500 ps, TX 3.7 ns, RX 6.5/6.5 ns) | as stated | in the SDC from the mean clock arrival; `sdc`, `slack`, `clocks` pass | r12 |
-| SLVT share of cells | at most 32% | 4.98% (5,558 of 111,629 cells) | r12, `scripts/vt_share.tcl` |
-| Static IR drop per rail at SS | at most 2% (12.6 mV) | 1.83% (11.5 mV, VSS), 1.18% (7.4 mV, VDD) | r12 |
-| RX in to RX out (`bench_rx_latency_cycles`) | at most 10 `clk_rx` cycles | 7 | r12 bench |
-| Streaming (`bench_stream_cycles_per_pair`) | at most 7.0 core cycles a pair | 6.01 | r12 bench |
-| Update (`bench_update_column_cycles`) | at most 98,304 | 33,520 (16,760 cycles x 2 columns) | r12 bench |
-| Macro area (`macro_area_um2`) | at least 5,100 um2 | 5,243.4 um2 | r12 |
-| Outline (`die_area_um2`, `die_aspect_ratio`) | at most 37,658 um2, aspect 0.769 to 1.3 | 218.268 x 172.530 um = 37,657.8 um2, aspect 1.265; 59.7% utilization after routing | r12 |
-| Signal routing layers | M1 to M7 | M2 to M7 used | r12 |
-| DRC, LVS, antennas | clean | 0 router and 0 deck violations; LVS passes; the kit has no antenna rules | r12 |
-| Netlist against RTL (`rtl`) | proved, random runs where not | 16,535 of 17,753 next states proved, 0 differences in 64 random runs | r12 |
-| Coverage | 90% of lines and branches | 99.0% lines, 98.5% branches | r12 |
-| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 95.0% (19 of 20) | r12 |
-| Synthesized cells | at most 150,000 (1.5 x 100,000 planned) | 96,678 | r12 |
-| Workload power at SS | | 80.0 mW | r12 |
-
-`COLUMNS` is 2, the value nearest to the requirements' estimate of 50,000 cells. The count is
-96,678 cells, mostly because the adaptation engine runs RLS on its own six multipliers beside
-the columns (specification, section Cells and COLUMNS).
+| `clk_core` setup at SS, 5% OCV, func | 1111 ps (900 MHz), 3% uncertainty | WNS +46.2 ps, TNS 0 | +76.2 ps |
+| Setup at SS, shift (10 ns) | 10 ns | WNS +741.1 ps | +748.9 ps |
+| Hold at FF (both modes) | 10 ps uncertainty | WNS +19.7 ps | +19.0 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over, worst slew 299.5 ps of 320 | 278.3 ps |
+| Insertion delay per domain, SRAM clock pins included | at most 350 ps | `clk_core` 311.6, `clk_tx` 101.8, `clk_rx` 100.2 ps at SS (197.8, 58.1, 58.4 at FF) (clock report) | 319.9, 95.8, 101.7 ps |
+| Skew per domain, SRAM clock pins included | at most 80 ps | 69.1, 8.8, 9.2 ps at SS (clock report) | 42.6, 8.0, 8.4 ps |
+| Regional gate clock pin arrival | at most 180 ps | 97.4 to 105.5 ps at SS, 64.4 to 73.1 ps at FF (clock report) | 98.9 to 108.5 ps |
+| Spread of the five gates | at most 40 ps | 8.1 ps at SS, 8.7 ps at FF (clock report) | 9.6 ps |
+| Enable slack of the gates | positive at SS and FF | setup at least +657.0 ps (SS), hold at least +148.2 ps (FF) (clock report) | +519.2, +141.0 ps |
+| `clk_core` flops behind a regional gate | at least 70% | 88.2% (14,527 of 16,463) | 88.9% |
+| Port budgets (message 550/500 ps, TX 3.7 ns, RX 6.5/6.5 ns) | as stated | in the SDC from the mean clock arrival; `sdc`, `slack`, `clocks` pass | pass |
+| SLVT share of cells | at most 32% | 8.29% (8,477 of 102,246 cells) | 4.98% |
+| Static IR drop per rail at SS | at most 2% (12.6 mV) | 1.79% (11.3 mV, VSS), 1.31% (8.25 mV, VDD) | 11.5 mV, 7.4 mV |
+| RX in to RX out (`bench_rx_latency_cycles`) | at most 10 `clk_rx` cycles | 7 | 7 |
+| Streaming (`bench_stream_cycles_per_pair`) | at most 7.0 core cycles a pair | 6.01 | 6.01 |
+| Update (`bench_update_column_cycles`) | at most 98,304 | 45,066 (22,533 cycles x 2 columns) | 33,520 |
+| Macro area (`macro_area_um2`) | at least 5,100 um2 | 5,243.4 um2 | 5,243.4 um2 |
+| Outline, locked (`die_area_um2`, `die_aspect_ratio`) | at most 37,658 um2, aspect 0.769 to 1.3 | 208.764 x 165.240 um = 34,496.2 um2, aspect 1.263; 60.2% utilization after routing | 37,657.8 um2, 1.265 |
+| Outline of release 1.1 (project goals) | at most 34,496.2 um2, aspect 1.263 to 1.264 | met | not applicable |
+| Synthesized cells (release 1.1 goal) | at most 82,000 | **84,960, open** | 96,678 |
+| Signal routing layers | M1 to M7 | M2 to M7 used | same |
+| DRC, LVS, antennas | clean | 0 router and 0 deck violations; LVS passes; the kit has no antenna rules | same |
+| Netlist against RTL (`rtl`) | proved, random runs where not | 50,327 of 51,546 points proved, the rest on random runs with 0 differences | 1,218 on random runs |
+| Coverage | 90% of lines and branches | 99.0% lines, 98.5% branches | same |
+| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 95.0% (19 of 20) | same |
+| Workload power at SS | | 81.9 mW | 80.0 mW |
 
 ## Closed and open
 
-Closed at release 1.0 (run r12):
+Closed in release 1.1 work (run r13):
 
-- The whole sign-off in both modes at SS, TT and FF at the release bars: SIGNOFF PASS, nothing
-  pending, with the frozen outline met as the locked goals state it.
-- All twelve bench runs pass on the RTL and on both netlists (`gatesim`), with coverage and
-  mutants above their bars.
-- Our own checks on the final layout: scan shift through all eight chains, the four-state reset
-  run on RTL and netlist, the clock report (the hand-off gate report, with enable setup and hold
-  slack), and the read-back of every view, each seen to fail on a bad input; utilization and
-  SLVT share.
-- The hand-off views (`make views`, in `build/flow/views`): GDS, LEF, netlist, SPEF, Liberty at
-  SS and at FF (each written in a session of its own, from an SDC without the driving cell), the
-  SDC of each mode (standing alone) and the gate report. The integration note gives what the
-  chip team needs of them.
-- The findings on the layout of r10 (design review, last section): hold at FF from +10.3 to
-  +19.0 ps and `clk_core` insertion from 334.2 to 319.9 ps at SS (run record of r11).
+- The plan of the area recovery and its design review (design review, section Review of the
+  release 1.1 plan, findings A1 to A7 and the listed weakness W1 of the locked testbench).
+- The new RTL passes the locked top-level testbench unchanged (all twelve runs, on RTL and both
+  netlists), the adaptation unit bench bit for bit at every `COLUMNS` from 2 to 6 (22,533 to
+  15,531 cycles, each within 24,576 x 4 / `COLUMNS`, and within 23,000 at two columns), with
+  coverage and mutants at their bars; the workload's `UPDATE_COUNT` reads 4 at its end
+  (`make -f tb/bench.mk bench-update-count`).
+- The whole sign-off on the new outline in both modes at SS, TT and FF: every check passes but
+  the release 1.1 cell goal. Our own checks (scan shift, four-state reset run, clock report)
+  pass on the r13 layout.
 
 Open:
 
-- Three mutant survivors are judged equivalent by reasoning, port traces and in-design checkers
-  on every bench run, not by proof: 0 (`capture_allowed` in control), 22 (chip enable of TX
-  buffer 1 stuck on) and 97 (`store_valid` for `back_new` in the adaptation engine). None of
-  them showed at a port or in a register read in any bench run (run record of r11).
-- 1,218 of the `rtl` check's 54,357 compare points rest on random runs rather than proof; the
-  equivalence check in CI proves the placed netlist equal to the RTL.
-- The VSS drop (11.5 of 12.6 mV at SS) has little margin, and the chip's own drop at the block
-  adds to it (integration note, section Supplies). Hold at FF (+19.0 ps) was not timed with
-  four instances flat, where a top reads a few ps less.
+- The release 1.1 cell goal: 84,960 cells against 82,000 (`tb/pending`). What remains is eight
+  19 x 19 column multipliers, the RLS datapath and the 24 gradient accumulators; the reciprocal
+  on a column multiplier would save about 1,150 cells at 23,537 cycles an update, over the
+  locked testbench's window.
+- The release run of 1.1 from a clean checkout, the hand-off views of 1.1 read back, and the
+  integration and view read-back notes brought to 1.1 (they still describe 1.0, run r12).
+- The three mutant survivors 0 (`capture_allowed`), 22 (chip enable of TX buffer 1 stuck on) and
+  98 (`store_valid` for `back_new`, 97 in 1.0) are judged equivalent by reasoning and port
+  traces, not by proof (run record of r11).
+- 1,219 of the `rtl` check's 51,546 compare points rest on random runs rather than proof.
+- Setup margin fell to +46.2 ps and `clk_core` skew rose to 69.1 ps of 80 on the smaller die;
+  the VSS drop (11.3 of 12.6 mV) still leaves the chip little; hold (+19.7 ps) was not timed
+  with four instances flat.
 - A capture that the kernel stops by ceasing to stream stalls with the capture clock gate open
   until the next start event (interface note, section Capture and update schedule).
-- The reset value of `STEP_SIZE` (0x0100) converges slowly on the synthetic workload scene
-  (about 5.5 dB after 40 updates in the model, 19 dB with 0x0800). The host sets it; the reset
-  value is unchanged.
+- The reset value of `STEP_SIZE` (0x0100) converges slowly on the synthetic workload scene; the
+  host sets it.
 
 ## Test command
 
