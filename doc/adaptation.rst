@@ -548,7 +548,8 @@ section Area recovery plan (22,533, 19,018, 16,898, 16,898 and 15,531; update 3
 is 7 to 14 cycles shorter, as its first sample ends early). At two columns the
 bench also holds every update to 23,000 cycles, the window of the top-level
 testbench; with the RLS sample started at cycle 0 (24,039 cycles) that check
-failed, as it must. The simulator run of release 1.0 was not repeated. The convergence figure of the
+failed, as it must. ``make -f tb/bench.mk bench-adapt-unit`` runs all five. The simulator run of
+release 1.0 was not repeated. The convergence figure of the
 LMS section comes from the model alone, run for 60 blocks on the same
 synthetic case. The engine has not yet run inside the top-level bench.
 

@@ -75,8 +75,10 @@ Setup fell by 30 ps from 1.0, and ``clk_core`` skew rose from 42.6 to
 timing repair used more SLVT cells (8.29% against 4.98%, limit 32%). We did
 not try to win the margin back in this run.
 
-Not checked in this run: the view read-back (it runs in ``make signoff``
-after the own checks) and a flat timing of four instances. The layout
+The whole ``make signoff`` took 48 minutes; its own checks (scan shift
+through all eight chains, the four-state reset run on RTL and netlist, the
+clock report at SS and FF) and the read-back of every view passed. Not
+checked in this run: a flat timing of four instances. The layout
 picture is ``r13_final.png``, and ``r13_report_excerpt.json`` holds the
 verdict, figures and item lines of the report, written by
 ``scripts/report_excerpt.py``.

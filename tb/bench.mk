@@ -60,3 +60,23 @@ bench-update-count: $(BENCH_OUT)/files.f
 	  +period_ns=1.111 > $(PROBE_OUT)/workload.log 2>&1; \
 	  grep -v '^- ' $(PROBE_OUT)/workload.log | tail -2; \
 	  grep -qx 'BENCH PASS' $(PROBE_OUT)/workload.log && grep -qx 'PROBE UPDATE_COUNT 4' $(PROBE_OUT)/workload.log
+
+# ADAPTATION UNIT BENCH
+# The engine alone against the model's vectors at every accepted COLUMNS value; each run checks
+# the results bit for bit and the update cycles against the budget and the testbench window.
+ADAPT_COLUMNS := 2 3 4 5 6
+ADAPT_OUT := $(BENCH_OUT)/adapt_unit
+ADAPT_RTL := $(addprefix $(BENCH_ROOT)/rtl/,im2c_adapt_multiplier.sv im2c_adapt_column.sv \
+  im2c_adapt_reciprocal.sv im2c_adapt_rls.sv im2c_adapt.sv)
+.PHONY: bench-adapt-unit
+bench-adapt-unit:
+	@failed=0; for columns in $(ADAPT_COLUMNS); do \
+	  mkdir -p $(ADAPT_OUT)/$$columns; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module adapt_unit_tb -GCOLUMNS=$$columns \
+	    -j $(BENCH_THREADS) -CFLAGS -O1 -Mdir $(ADAPT_OUT)/$$columns -o adapt_unit_tb $(ADAPT_RTL) \
+	    $(BENCH_ROOT)/tb/unit/adapt_unit_tb.sv > $(ADAPT_OUT)/$$columns/build.log 2>&1 || { failed=$$((failed + 1)); continue; }; \
+	  (cd $(BENCH_ROOT) && $(ADAPT_OUT)/$$columns/adapt_unit_tb > $(ADAPT_OUT)/$$columns/run.log 2>&1); \
+	  last=$$(grep -v '^- ' $(ADAPT_OUT)/$$columns/run.log | grep -E 'BENCH (PASS|FAIL)' | tail -1); \
+	  echo "COLUMNS=$$columns $$(grep -c '^update' $(ADAPT_OUT)/$$columns/run.log) updates, $$last"; \
+	  test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
