@@ -141,6 +141,16 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 14,891
+   * - `r14 <r14_release_1_1.rst>`_
+     - 00c24d8
+     - 2
+     - release 1.1: clean checkout to GDS, whole sign-off at the release bars, SIGNOFF FAIL (cell goal only)
+     - +46.2 (sign-off)
+     - 0
+     - +19.7
+     - converged
+     - 0 router, 0 KLayout
+     - 14,891
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and

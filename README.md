@@ -23,8 +23,12 @@ freeze). Its goal of at most 82,000 synthesized cells is missed: the block has 8
 sign-off's count after three attempts (adaptation engine note, section Area recovery plan), and
 that goal stands open in `tb/pending`. The record run r13 on commit 0052551 rebuilt the layout
 from synthesis and ended in SIGNOFF OPEN with 27 checks passed and that goal the only open item;
-every target of 1.0 is met on the new layout. The release run of 1.1 from a clean checkout has
-not yet been recorded. The figures below are those of r13, with r12's for comparison.
+every target of 1.0 is met on the new layout. The release run r14 of commit 00c24d8 (a clean
+checkout, an empty build folder, `make signoff` with `--release`) rebuilt the same layout byte
+for byte and ended in SIGNOFF FAIL at the release bars, where nothing may be open, with the cell
+goal the only failing item and 28 checks passed, the record among them. Release 1.1 is
+therefore not signed off on that figure. The figures below are those of r13 (equal in r14),
+with r12's for comparison.
 
 ## Targets and measured results
 
@@ -83,8 +87,9 @@ Open:
   19 x 19 column multipliers, the RLS datapath and the 24 gradient accumulators; the reciprocal
   on a column multiplier would save about 1,150 cells at 23,537 cycles an update, over the
   locked testbench's window.
-- The release run of 1.1 from a clean checkout, the hand-off views of 1.1 read back, and the
-  integration and view read-back notes brought to 1.1 (they still describe 1.0, run r12).
+- Release 1.1 is not signed off (release run r14 fails on the cell goal alone). The
+  integration note lists what 1.1 changes for the chip team; the rest of it and the view
+  read-back note still describe 1.0 (run r12).
 - The three mutant survivors 0 (`capture_allowed`), 22 (chip enable of TX buffer 1 stuck on) and
   98 (`store_valid` for `back_new`, 97 in 1.0) are judged equivalent by reasoning and port
   traces, not by proof (run record of r11).
