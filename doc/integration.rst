@@ -24,9 +24,11 @@ change. Every figure names the run that it comes from.
 Release 1.1, in progress
 ------------------------
 
-Release 1.1 is not released yet, and its views have not been handed off. Its
-record run r13 (commit 0052551) gives what will change for the chip team,
-against release 1.0 (run r12):
+Release 1.1 is not signed off: its release run r14 (commit 00c24d8) failed
+at the release bars on the open cell goal alone, and its views have not been
+handed off. Its record run r13 (commit 0052551, the same layout byte for
+byte) gives what will change for the chip team, against release 1.0 (run
+r12):
 
 - Outline: 208.764 x 165.240 um (34,496.2 um2) instead of 218.268 x
   172.530 um, aspect 1.263, core margin 1.08 um as before.

@@ -31,6 +31,8 @@ which ``tb/pending`` lists, fails the run; every other check passes, the
 same 28 as in r13 plus the record. Release 1.1 is therefore not signed off,
 and release 1.0 (commit e4291fa, run r12) remains the signed-off release.
 Because the sign-off failed, ``make signoff`` stopped before its own checks;
-they passed in r13 on the same layout. ``r14_report_excerpt.json`` holds the
+they passed in r13 on the same layout. ``make views views-check`` then found
+the views written and read every one back: VIEWS CHECK PASS (netlist, SPEF
+and both SDC views at SS and FF, LEF, both Liberty views, GDS). ``r14_report_excerpt.json`` holds the
 verdict, figures and item lines of the report, written by
 ``scripts/report_excerpt.py``.
