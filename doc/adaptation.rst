@@ -776,3 +776,115 @@ Effects on the block
   gives a core of 206.604 x 163.080 um and a die of 208.764 x 165.240 um,
   34,496.2 um2, 8.4% under 1.0). Macro rows, pins and trunk are placed by
   query and follow the new edges.
+
+Fourth attempt: conjugate products, direct macro reads and free-loading registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The three attempts above end at 84,970 cells. The synthesis of that RTL shows
+where the rest goes: the kit has no flip-flop with an enable, so each of the
+11,537 registers with an enable (trial t5 below) takes a 2:1 feedback selection in front of it,
+and each register's QN output takes an inverter wherever its true value is
+read. The fourth attempt removes selections and registers that the function
+does not need, without any change to the schedule, the arithmetic or the
+clock structure:
+
+- **Conjugate in the combine.** The gradient and back-propagation passes
+  multiply by the conjugate of b, and each column formed -b_q in front of its
+  operand register for every source of b (24 TX window words and three errors
+  a column at two columns). The column now takes b_q as it is, with a
+  ``conjugate`` flag that travels three stages with the operands, and its
+  combine adds or subtracts: a b* = (ac + bd) + j(bc - ad). The products are
+  exact 38-bit integers and -(x y) = x (-y), so every result is the same bit
+  for bit.
+- **Direct macro reads.** The read data of a buffer macro is valid in the
+  cycle after its read edge only (the platform's behavioural model of the macro
+  returns x in cycles without a read).
+  The prefetch registers now take it in that cycle, the half selected in
+  front of them, and the 356 landing registers go. The prefetch is loaded one
+  cycle earlier (RX and regressor words in slot cycle 3, the TX word in cycle
+  4) and holds the same word until the window shift, as before.
+- **Registers that load in every cycle.** A register that is read only in the
+  cycle after it is written needs no enable. In the RLS engine these are the
+  P x sums (read in step 15), the sums, q, alpha, its sign and the two
+  estimates (read in steps 19 to 22), the shifted gain products (step 40) and
+  the fetched P terms (steps 46 to 49); in the reciprocal the multiplier
+  operands (read in the cycle after phases 2, 5, 8 and 11); in the capture
+  unit the three write-data registers, which a macro takes at the edge after
+  the write cycle. The reciprocal's 40-bit input register goes: the mantissa
+  is formed from the input at the start, one cycle earlier than before, and
+  is not read in that cycle.
+
+Trials, each one block synthesis of the changed RTL at two columns (not
+layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - block cells
+     - engine cells
+   * - t1
+     - the RTL of the three attempts
+     - 84,970
+     - 46,871
+   * - t3
+     - t1 with direct macro reads
+     - 84,364
+     - 46,223
+   * - t4
+     - t1 with the conjugate in the combine
+     - 83,206
+     - 45,230
+   * - t5
+     - t3 and t4
+     - 83,724
+     - 45,068
+   * - t6
+     - t5 with the RLS registers loading in every cycle
+     - 81,459
+     - 43,514
+   * - t7
+     - t6 with the reciprocal and capture write-data changes (the RTL)
+     - 81,098
+     - 43,353
+
+The synthesis is timing-driven, and the units that did not change move by up
+to 300 cells between trials (t5 against t3 plus t4). The final count, 81,098,
+leaves 902 cells under the goal.
+
+Judged and not taken:
+
+- Clock gates inferred by synthesis for every enable of 64 bits or more
+  (trial t8, on t5): 76,857 cells with 146 gates more. The clock structure is the
+  trunk and five regional gates of the requirements, clk_core's insertion is
+  311.6 of 350 ps and its skew 69.1 of 80 ps (run r13), and a gate below a
+  regional gate adds its delay to its sinks' arrival. Not taken in this
+  release.
+- Registers free to merge or to hold their complement (trial t9, register
+  policy free on t1): 83,418 cells, with registers that no longer pair by name
+  with the RTL for the equivalence and rtl checks.
+- The shift by the exponent of alpha and the saturation in one step, or the P
+  term read without its fetch register: the layout of r13 leaves 182 ps on the
+  shift and 73 ps on the P update, less than the stage that would be added.
+
+Timing of the changed paths, read on the layout of run r13 at SS:
+
+- Macro to prefetch: the read data leaves the macro at 533 ps (294 ps of
+  clock and 240 ps of access); landing to prefetch took 187 ps with 703 ps of
+  slack, and macro to landing had 771 ps. The direct path therefore has about
+  500 ps to spare.
+- b operand: the negation leaves the path into the operand registers, which
+  had 108 ps of slack; the combine gains an add or subtract in place of an
+  add (the combine registers had 147 ps).
+- Free-loading registers: the feedback selection leaves each path.
+
+Effects: the update cycles at every ``COLUMNS`` and the windows of the
+locked testbench stay as in the tables above. The engine loses 756 flops
+behind the adaptation gate (gated share about 88%). The registers that now
+load in every cycle toggle while the adaptation gate is open, so workload
+power may rise slightly; the run record gives the figure. The outline stays
+as frozen from t1 (34,496.2 um2): the synthesized area falls by about 2.5%,
+so the placed utilization at that outline is about 55%, inside the 56 +- 2%
+that the floorplan check holds. A new outline at 56% would be about 4% smaller;
+it is not derived in this release.
