@@ -800,9 +800,13 @@ clock structure:
   cycle after its read edge only (the platform's behavioural model of the macro
   returns x in cycles without a read).
   The prefetch registers now take it in that cycle, the half selected in
-  front of them, and the 356 landing registers go. The prefetch is loaded one
-  cycle earlier (RX and regressor words in slot cycle 3, the TX word in cycle
-  4) and holds the same word until the window shift, as before.
+  front of them, and the 356 landing registers go. The engine raises the RX
+  and regressor read in slot cycle 1 (registered in cycle 0), the capture unit
+  registers the macro's enable and address for cycle 2, and the macro reads at
+  the end of cycle 2, so the word is valid in cycle 3 only; the TX read comes
+  a cycle later and its word is valid in cycle 4 only. The prefetch is loaded
+  in exactly those cycles (one cycle earlier than from the landing registers,
+  and so in PRIME) and holds the word until the window shift, as before.
 - **Registers that load in every cycle.** A register that is read only in the
   cycle after it is written needs no enable. In the RLS engine these are the
   P x sums (read in step 15), the sums, q, alpha, its sign and the two
@@ -810,7 +814,10 @@ clock structure:
   the fetched P terms (steps 46 to 49); in the reciprocal the multiplier
   operands (read in the cycle after phases 2, 5, 8 and 11); in the capture
   unit the three write-data registers, which a macro takes at the edge after
-  the write cycle. The reciprocal's 40-bit input register goes: the mantissa
+  the write cycle (the even pair of a TX word waits in a register of its
+  own, so the write-data register takes both pairs in the write cycle). The
+  sign of q is read only in step 21, by the overflow flag. The reciprocal's
+  40-bit input register goes: the mantissa
   is formed from the input at the start, one cycle earlier than before, and
   is not read in that cycle.
 
@@ -849,9 +856,13 @@ layouts):
      - 81,098
      - 43,353
 
-The synthesis is timing-driven, and the units that did not change move by up
-to 300 cells between trials (t5 against t3 plus t4). The final count, 81,098,
-leaves 902 cells under the goal.
+The synthesis is timing-driven, so the count of a change is not the sum of its
+parts (t5 is 1,124 cells over t1 less the savings of t3 and t4), and the
+units outside the engine move between 37,745 and 38,656 cells over t1 and t3
+to t7 although only the capture unit changed. The goal is judged on the
+synthesis of the landed RTL, which gives the same netlist at 4 and 8 threads:
+81,098 cells, 902 under the goal. A later RTL change can move the count by
+several hundred cells and must be counted again.
 
 Judged and not taken:
 
@@ -880,11 +891,13 @@ Timing of the changed paths, read on the layout of run r13 at SS:
 - Free-loading registers: the feedback selection leaves each path.
 
 Effects: the update cycles at every ``COLUMNS`` and the windows of the
-locked testbench stay as in the tables above. The engine loses 756 flops
-behind the adaptation gate (gated share about 88%). The registers that now
+locked testbench stay as in the tables above. The engine loses 390 flops
+behind the adaptation gate (356 landing and 40 reciprocal input registers
+go, six conjugate flags come), 16,426 flops in the block against 16,816, so
+the gated share stays at about 88%. The registers that now
 load in every cycle toggle while the adaptation gate is open, so workload
 power may rise slightly; the run record gives the figure. The outline stays
-as frozen from t1 (34,496.2 um2): the synthesized area falls by about 2.5%,
-so the placed utilization at that outline is about 55%, inside the 56 +- 2%
-that the floorplan check holds. A new outline at 56% would be about 4% smaller;
-it is not derived in this release.
+as frozen from t1 (34,496.2 um2). The floorplan check reads the
+synthesized cells at their scan size and the macros at 54.4% of the core (placed layout of run r15),
+inside the 56 +- 2% that it holds; 0.4 points above its floor. A new outline at 56% would be about 3% smaller.
+It is not derived in this release.

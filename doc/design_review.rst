@@ -339,3 +339,77 @@ without finding a fault there. The findings, with the RTL's answer:
        columns to 23,000 cycles.
      - ``make -f tb/bench.mk bench-update-count`` (reads 4; failed on the
        stuck counter, as it must); adaptation unit bench window check
+
+Review of the fourth area attempt
+---------------------------------
+
+The fourth area attempt (adaptation engine note, section Fourth attempt) was
+reviewed in the same way, by a reviewer who had no part in it and worked from
+the requirements and the plan alone. The reviewer worked the conjugate flag
+through waits, claims and the passes with a real b, each register that now
+loads in every cycle against the RLS schedule (an early end at step 41,
+back-to-back samples, the 1/lambda run at the start of an update, a
+four-state start), a capture in the other half, a reset in the middle of an
+update and the timing of the changed paths, and found no fault there. The
+findings, with the answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The plan gave no read cycles. If the reads were registered at the
+       end of cycles 0 and 1, the read data would be valid in cycles 1 and 2,
+       and a prefetch in cycles 3 and 4 would take x from the kit's macro
+       model.
+     - high
+     - The plan now gives the read pipeline: request registered in cycle 0
+       (TX: 1), enable and address registered by the capture unit, the macro
+       read at the end of cycle 2 (TX: 3), the word valid in cycle 3 (TX: 4)
+       only, where the prefetch takes it. The project's macro models held
+       their output, so the top-level testbench could not tell the cycle
+       (W2); they now return x as the kit's do.
+     - top-level testbench with the corrected models: 12 of 12 pass; with
+       the RX prefetch one cycle late, workload and adapt_edges fail
+   * - B2
+     - If the TX write-data register took the even pair in one cycle and the
+       odd pair seven cycles later, loading in every cycle would lose every
+       even pair.
+     - medium
+     - None needed in the RTL: the even pair waits in a register of its own
+       and the write-data register takes both pairs in the write cycle. The
+       plan now says so.
+     - top-level testbench, every run that checks captured TX data
+   * - B3
+     - The trials' spread (units outside the engine between 37,745 and
+       38,656 cells over t1 and t3 to t7, and t5 1,124 cells over the sum of
+       its parts) is as large as the 902-cell margin.
+     - medium
+     - The goal is judged on the synthesis of the landed RTL (the same
+       netlist at 4 and 8 threads); a later RTL change is counted again.
+     - sign-off ``goals`` (``synth_cells``) and the cell count of each
+       synthesis
+   * - B4
+     - The plan said the engine loses 756 flops and that a new outline
+       would be 4% smaller; the changes named remove 390 flops net, and
+       2.5% less cell area gives about 2.5 to 3%.
+     - low
+     - Corrected from the synthesis and the floorplan check: 16,426 flops
+       against 16,816, placed utilization 54.4%, a new outline about 3%
+       smaller.
+     - floorplan check in CI
+   * - W2
+     - The project's buffer macro models held their read data while
+       ``ce_in`` was low, where the kit's model returns x. With them the
+       top-level testbench passed an RTL whose RX prefetch takes the read
+       data one cycle late (workload and adapt_edges, seed 1).
+     - medium
+     - Both buffer models now return x in every cycle after an edge without
+       an access, as the kit's model does; their pins are unchanged.
+     - top-level testbench and sign-off's ``bench`` and ``gatesim`` with the
+       corrected models

@@ -911,20 +911,32 @@ in the Deggendorf-IM2C adaptation engine note, section Area recovery plan.
 
    * - unit
      - 1.0 cells
-     - planned cells (trial t1)
+     - three attempts (trial t1)
+     - fourth attempt (trial t7, the RTL)
    * - adaptation
      - 58,821
      - 46,871
+     - 43,353
    * - other units
      - 37,867
      - 38,099
+     - 37,745
    * - block
      - 96,688
      - 84,970
+     - 81,098
 
-The planned count misses the 82,000-cell goal by 2,970 cells; the note
-records what limits it. The update at two columns grows from 16,760 to
-22,533 cycles, inside the 23,000 that the locked testbench leaves.
+The first three attempts (the gradient ring, the RLS products on the column
+multipliers, the reciprocal judged on a column multiplier) ended 2,970 cells
+over the goal. The fourth takes out selections and registers that the
+function does not need: the column combine forms the conjugate product, so
+no b operand is negated in front of the operand registers; the prefetch
+registers take the buffer macros' read data directly; and registers that are
+read only in the cycle after they are written load in every cycle. It ends
+902 cells under the goal, with the schedule and the arithmetic unchanged
+(adaptation engine note, section Fourth attempt). The update at two columns
+grows from 16,760 to 22,533 cycles, inside the 23,000 that the locked
+testbench leaves.
 
 RTL freeze
 ----------
@@ -964,12 +976,14 @@ flow settings (``FLOORPLAN_DIE_SIZE``):
 Release 1.1 freeze
 ~~~~~~~~~~~~~~~~~~
 
-The RTL of release 1.1 (commit 91c5547, the area recovery of the adaptation
-engine) is frozen, and the outline was derived again from its synthesis at two
-columns (12,403.1 um2 of cells, 1,217.0 um2 of scan growth on 16,694 flops,
-5,243.4 um2 of macros, 56% utilization, aspect about 1.27). The outline stands
-in the flow settings and, beside the locked goals, as goals of the project's
-sign-off configuration.
+The outline of release 1.1 was derived from the synthesis of the RTL of the
+first three area attempts (commit 91c5547) at two columns (12,403.1 um2 of
+cells, 1,217.0 um2 of scan growth on 16,694 flops, 5,243.4 um2 of macros, 56%
+utilization, aspect about 1.27). The outline stands in the flow settings and,
+beside the locked goals, as goals of the project's sign-off configuration.
+The RTL was frozen again after the fourth attempt (see Changes after freeze
+below) with the outline kept: its cells take about 2.5% less area, so the
+placed utilization at this outline is about 55%.
 
 .. list-table::
    :header-rows: 1
@@ -993,7 +1007,7 @@ sign-off configuration.
      - 1.2634
      - 1.2651
    * - synthesized cells (``COLUMNS`` = 2)
-     - 84,970
+     - 81,098 (84,970 at the outline's derivation)
      - 96,688
 
 Changes after freeze
@@ -1015,3 +1029,13 @@ Changes after freeze
      - none on function (all bench runs match the model bit for bit),
        96,678 cells after synthesis against 96,687 (sign-off's count, run
        r10), every register named alike by both readers
+   * - release 1.1, fourth area attempt: the conjugate product formed in the
+       column combine, the buffer macros' read data taken directly into the
+       prefetch registers, RLS, reciprocal and capture write-data registers
+       that load in every cycle (the commit that adds this row)
+     - the 82,000-cell goal of release 1.1 was missed by 2,970 cells after
+       three attempts
+     - 81,098 cells (was 84,970); update cycles at every ``COLUMNS`` and all
+       results bit for bit as before (adaptation unit bench at ``COLUMNS`` =
+       2 to 6, the locked testbench 12 of 12, ``UPDATE_COUNT`` 4 at the end
+       of the workload); the outline is kept

@@ -19,13 +19,15 @@ module fakeram7_256x32 (
   reg    [31:0] rd_out;
 
   // A write replaces the word. Every access with ce_in high returns the word held before the
-  // edge, and rd_out holds while ce_in is low.
+  // edge; in a cycle after an edge without an access rd_out is unknown, as in the kit's model.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
       rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 

@@ -148,23 +148,9 @@ module im2c_adapt #(
     assign weight_q[k] = live_weights[18*(k+6) +: 18];
   end
 
-  // CAPTURE READ LANDING
-  // The macro outputs go straight into these registers; the half is selected after them.
-  logic [127:0] tx_land_0;
-  logic [127:0] tx_land_1;
-  logic [31:0]  rx_land_0;
-  logic [31:0]  rx_land_1;
-  logic [17:0]  reg_land_0;            // r is sign-extended in the buffer
-  logic [17:0]  reg_land_1;
-
-  always_ff @(posedge clk) begin
-    tx_land_0 <= tx_rdata_0;
-    tx_land_1 <= tx_rdata_1;
-    rx_land_0 <= rx_rdata_0;
-    rx_land_1 <= rx_rdata_1;
-    reg_land_0 <= reg_rdata_0[17:0];
-    reg_land_1 <= reg_rdata_1[17:0];
-  end
+  // CAPTURE READS
+  // A macro's read data is valid in the cycle after its read edge only, and is taken into the
+  // prefetch registers in that cycle, the half selected in front of them.
 
   // WINDOWS
   logic [127:0]       next_tx;
@@ -239,22 +225,24 @@ module im2c_adapt #(
   end
 
   // PREFETCH
+  // The RX and regressor words are read at slot cycle 0 and valid in cycle 3; the TX word is
+  // read at cycle 1 and valid in cycle 4.
   always_ff @(posedge clk) begin
     if (clear_windows) begin
       next_tx <= '0;
       next_rx <= '0;
       next_r <= '0;
     end
-    if ((state == PRIME || (state == SLOT && rx_fetch)) && cycle == 7'd4) begin
-      next_rx <= half_q ? rx_land_1 : rx_land_0;
-      next_r <= half_q ? reg_land_1 : reg_land_0;
+    if ((state == PRIME || (state == SLOT && rx_fetch)) && cycle == 7'd3) begin
+      next_rx <= half_q ? rx_rdata_1 : rx_rdata_0;
+      next_r <= half_q ? reg_rdata_1[17:0] : reg_rdata_0[17:0];
     end
-    if (state == SLOT && cycle == 7'd4 && !rx_fetch) begin
+    if (state == SLOT && cycle == 7'd3 && !rx_fetch) begin
       next_rx <= '0;
       next_r <= '0;
     end
-    if (state == SLOT && cycle == 7'd5)
-      next_tx <= tx_fetch ? (half_q ? tx_land_1 : tx_land_0) : '0;
+    if (state == SLOT && cycle == 7'd4)
+      next_tx <= tx_fetch ? (half_q ? tx_rdata_1 : tx_rdata_0) : '0;
   end
 
   // WINDOW SHIFT
@@ -387,6 +375,7 @@ module im2c_adapt #(
   logic signed [18:0] b_i [COLUMNS];
   logic signed [18:0] b_q [COLUMNS];
   logic               accumulate [COLUMNS];
+  logic               conjugate [COLUMNS];
   logic               finish [COLUMNS];
   logic               take [COLUMNS];
   logic [4*38-1:0]    products [COLUMNS];
@@ -414,6 +403,7 @@ module im2c_adapt #(
       b_i[c] = '0;
       b_q[c] = '0;
       accumulate[c] = 1'b0;
+      conjugate[c] = 1'b0;
       finish[c] = 1'b0;
       take[c] = 1'b0;
       begin
@@ -429,7 +419,8 @@ module im2c_adapt #(
               a_i[c] = 19'(weight_i[c + COLUMNS * e]);
               a_q[c] = 19'(weight_q[c + COLUMNS * e]);
               b_i[c] = 19'(error_i[c + COLUMNS * e]);
-              b_q[c] = -19'(error_q[c + COLUMNS * e]);
+              b_q[c] = 19'(error_q[c + COLUMNS * e]);
+              conjugate[c] = 1'b1;
             end
           end
         end
@@ -448,7 +439,8 @@ module im2c_adapt #(
                 a_i[c] = q_i[p];
                 a_q[c] = q_q[p];
                 b_i[c] = 19'(u_i[f / H][11 + p - c - COLUMNS * (f % H)]);
-                b_q[c] = -19'(u_q[f / H][11 + p - c - COLUMNS * (f % H)]);
+                b_q[c] = 19'(u_q[f / H][11 + p - c - COLUMNS * (f % H)]);
+                conjugate[c] = 1'b1;
                 accumulate[c] = !pass_wait;
               end
             end
@@ -506,6 +498,7 @@ module im2c_adapt #(
       .a_q        (a_q[c]),
       .b_i        (b_i[c]),
       .b_q        (b_q[c]),
+      .conjugate  (conjugate[c]),
       .claim      (rls_claim),
       .claim_a    (claim_a),
       .claim_b    (claim_b),

@@ -14,6 +14,7 @@ module im2c_adapt_column #(
   input  logic signed [18:0] a_q,
   input  logic signed [18:0] b_i,
   input  logic signed [18:0] b_q,
+  input  logic               conjugate,        // multiply by the conjugate of b
   input  logic               claim,            // RLS operands into the shared multipliers
   input  logic [4*19-1:0]    claim_a,
   input  logic [4*19-1:0]    claim_b,
@@ -44,6 +45,7 @@ module im2c_adapt_column #(
   logic signed [37:0] product [4];
 
   logic [3:0] accumulate_pipe;
+  logic [2:0] conjugate_pipe;
 
   function automatic logic signed [18:0] saturate19(input logic signed [36:0] value);
     if (value > 37'sd262143)
@@ -94,9 +96,16 @@ module im2c_adapt_column #(
   end
 
   // COMBINE
+  // With the conjugate of b, bd and ad change sign: a b* = (ac + bd) + j(bc - ad).
   always_ff @(posedge clk) begin
-    product_i <= 39'(product[0]) - 39'(product[1]);
-    product_q <= 39'(product[2]) + 39'(product[3]);
+    conjugate_pipe <= {conjugate_pipe[1:0], conjugate};
+    if (conjugate_pipe[2]) begin
+      product_i <= 39'(product[0]) + 39'(product[1]);
+      product_q <= 39'(product[3]) - 39'(product[2]);
+    end else begin
+      product_i <= 39'(product[0]) - 39'(product[1]);
+      product_q <= 39'(product[2]) + 39'(product[3]);
+    end
   end
 
   // CONTROL PIPELINE

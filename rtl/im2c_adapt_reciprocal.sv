@@ -9,7 +9,6 @@ module im2c_adapt_reciprocal (
   output logic [4:0]  shift          // value = m * 2^shift, m in [2^17, 2^18)
 );
 
-  logic [39:0] value_q;
   logic [4:0]  shift_next;
   logic [17:0] mantissa;
   logic [17:0] estimate;
@@ -96,16 +95,15 @@ module im2c_adapt_reciprocal (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      value_q <= value;
       shift <= shift_next;
+      mantissa <= 18'(value >> shift_next);
     end
-    if (active && phase == 4'd1)
-      mantissa <= 18'(value_q >> shift);
-    if (active && phase == 4'd2) begin
-      operand_a <= 19'(mantissa);
-      operand_b <= 19'(seed(mantissa[16:12]));
+    // The multiplier reads its operands only in the cycle after phases 2, 5, 8 and 11; in
+    // every other cycle they take those of phase 2.
+    operand_a <= 19'(mantissa);
+    operand_b <= 19'(seed(mantissa[16:12]));
+    if (active && phase == 4'd2)
       estimate <= 18'(seed(mantissa[16:12]));
-    end
     if (active && (phase == 4'd5 || phase == 4'd11)) begin
       operand_a <= 19'(estimate);
       operand_b <= correction;

@@ -245,13 +245,12 @@ module im2c_adapt_rls (
   end
 
   // P X
+  // The sums are read only in step 15, so they load in every cycle and start from zero in step 3.
   always_ff @(posedge clk) begin
-    if (running && |step_at[14:3]) begin
-      for (int m = 0; m < 6; m++) begin
-        logic signed [56:0] addend;
-        addend = step[0] ? 57'(product[m]) <<< 18 : 57'(product[m]);
-        pi_sum[m] <= (step_at[3] ? 57'sd0 : pi_sum[m]) + addend;
-      end
+    for (int m = 0; m < 6; m++) begin
+      logic signed [56:0] addend;
+      addend = step[0] ? 57'(product[m]) <<< 18 : 57'(product[m]);
+      pi_sum[m] <= (step_at[3] ? 57'sd0 : pi_sum[m]) + addend;
     end
     if (running && step_at[15]) begin
       for (int m = 0; m < 6; m++)
@@ -260,20 +259,17 @@ module im2c_adapt_rls (
   end
 
   // ALPHA AND A PRIORI ERRORS
+  // Each of the first seven registers is read only in the step after it is formed (q in step 20,
+  // alpha and the sign in step 21, the estimates in steps 21 and 22), so they load in every cycle.
   always_ff @(posedge clk) begin
-    if (running && |step_at[20:18]) begin
-      sum_low <= 40'(product[0]) + 40'(product[1]) + 40'(product[2]);
-      sum_high <= 40'(product[3]) + 40'(product[4]) + 40'(product[5]);
-    end
-    if (running && step_at[19])
-      q <= sum_low + sum_high;
-    if (running && step_at[20]) begin
-      alpha <= 40'(q + 40'({forget_q, 8'd0}));
-      q_negative <= q < 0;
-      estimate_i <= sum_low + sum_high;
-    end
+    sum_low <= 40'(product[0]) + 40'(product[1]) + 40'(product[2]);
+    sum_high <= 40'(product[3]) + 40'(product[4]) + 40'(product[5]);
+    q <= sum_low + sum_high;
+    alpha <= 40'(q + 40'({forget_q, 8'd0}));
+    q_negative <= q < 0;
+    estimate_i <= sum_low + sum_high;
+    estimate_q <= sum_low + sum_high;
     if (running && step_at[21]) begin
-      estimate_q <= sum_low + sum_high;
       error_i <= 17'(rx_i) - 17'(saturate16(48'(estimate_i >>> 16)));
     end
     if (running && step_at[22])
@@ -281,12 +277,11 @@ module im2c_adapt_rls (
   end
 
   // GAIN
-  // The shift by the exponent of alpha and the saturation take a cycle each.
+  // The shift by the exponent of alpha and the saturation take a cycle each. The shifted
+  // products are read only in step 40 and load in every cycle.
   always_ff @(posedge clk) begin
-    if (running && step_at[39]) begin
-      for (int m = 0; m < 6; m++)
-        scaled[m] <= product[m] >>> (8 + reciprocal_shift);
-    end
+    for (int m = 0; m < 6; m++)
+      scaled[m] <= product[m] >>> (8 + reciprocal_shift);
     if (running && step_at[40]) begin
       for (int m = 0; m < 6; m++)
         gain[m] <= saturate19(48'(scaled[m]));
@@ -298,14 +293,16 @@ module im2c_adapt_rls (
   // scales terms l, l + 3, ..., so one subtractor per multiplier and one adder per pair serve
   // all 21 terms.
   // The term that a product updates is fetched one step ahead; P does not change between the
-  // fetch and the update.
+  // fetch and the update. A term register is read only in the step after a fetch and otherwise
+  // holds any term.
   logic signed [35:0] term [6];
   logic signed [36:0] difference [6];
   logic signed [53:0] scaled_term [3];
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 6; m++) begin
-      for (int t = m; t < TERMS; t += 6) begin
+      term[m] <= p[m];
+      for (int t = m + 6; t < TERMS; t += 6) begin
         if (step_at[45 + t / 6])
           term[m] <= p[t];
       end

@@ -106,21 +106,16 @@ module im2c_capture (
   assign busy = active;
 
   // WRITE DATA
-  // These drive the data pins of both halves; the enables pick the half.
+  // These drive the data pins of both halves; the enables pick the half. A macro takes its word
+  // at the edge after the write cycle, so the registers load in every cycle.
   logic [127:0] tx_wdata;
   logic [31:0]  rx_wdata;
   logic [31:0]  reg_wdata;
 
   always_ff @(posedge write_clk) begin
-    if (tx_write) begin
-      tx_wdata <= {pair_data, even_pair};
-    end
-    if (rx_write) begin
-      rx_wdata <= paired_data;
-    end
-    if (reg_write) begin
-      reg_wdata <= {{14{r_data[17]}}, r_data};
-    end
+    tx_wdata <= {pair_data, even_pair};
+    rx_wdata <= paired_data;
+    reg_wdata <= {{14{r_data[17]}}, r_data};
   end
 
   // MACRO ADDRESS AND ENABLES
