@@ -151,6 +151,16 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 14,891
+   * - `r15 <r15_release_1_1_fourth_attempt.rst>`_
+     - fd9c097
+     - 2
+     - release 1.1 with the fourth area attempt: GDS, whole sign-off, recorded, SIGNOFF PASS
+     - +48.0 (sign-off)
+     - 0
+     - +15.9
+     - converged
+     - 0 router, 0 KLayout
+     - 14,436
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and

@@ -2,17 +2,17 @@ name,figure,value
 im2c,bench_rx_latency_cycles,7
 im2c,bench_stream_cycles_per_pair,6.01
 im2c,bench_update_column_cycles,45066
-im2c,cell_area_um2,14890.7
+im2c,cell_area_um2,14435.6
 im2c,core_area_um2,33693
 im2c,die_area_um2,34496.2
 im2c,die_aspect_ratio,1.2634
 im2c,excepted_endpoints,256
 im2c,exceptions,26
-im2c,hold_slack_ns,0.01973
+im2c,hold_slack_ns,0.01585
 im2c,max_delays_ns,25.525
 im2c,period_ns,1.111
-im2c,power_mw,81.9224
-im2c,setup_slack_ns,0.046187
-im2c,synth_cells,84960
-im2c,timed_endpoints,68488
-im2c,wire_length_um,655207
+im2c,power_mw,81.6181
+im2c,setup_slack_ns,0.047995
+im2c,synth_cells,81088
+im2c,timed_endpoints,66926
+im2c,wire_length_um,602248
