@@ -43,8 +43,17 @@ the distances change:
 - The trunk, the taps and the five regional gates are placed by the clock
   scripts from the new core, as in 1.0.
 
+Run r15 built the RTL of the fourth area attempt (commit 05a40b1, 81,098
+synthesized cells) on the same outline with the same scripts, so macros,
+trunk and gates stand as in r13. The floorplan check reads 54.4% placed
+utilization. The pin placer moved some pins within their stretches: west
+87.372 to 93.708 um (``clk_tx`` 93.708), east 98.508 to 104.940 um
+(``clk_rx`` 104.076), north 104.364 (``clk_core``) to 136.524 um, south
+120.300 to 127.212 um with ``scan_in[6]`` and ``scan_in[7]`` again at
+206.604 and 206.700 um.
+
 The other figures of this note (pins, taps, grid, clock trunk) describe the
-layout of release 1.0 (run r11) unless they name run r13.
+layout of release 1.0 (run r11) unless they name run r13 or r15.
 
 Outline
 -------
