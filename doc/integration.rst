@@ -11,54 +11,100 @@ port on ``clk_core``. What is seen at the ports and registers is specified in
 the Deggendorf-IM2C interface note. ``ID`` reads 0x494D3243 in all four
 instances, so the chip tells them apart by the message port that it drives.
 
-The figures below are of run r12, the release run of release 1.0 (commit
-e4291fa), a whole sign-off at the release bars in both modes at SS, TT and FF
-on a layout rebuilt from a clean checkout, which ended in SIGNOFF PASS. Its
-layout equals that of run r11 (commit 17eb9aa) byte for byte in the final
-DEF, and r11 gave the same figures. Against run r10 (layout of commit
-8c71279), the clock tree of r11 hangs the macro clock pins first and
-balances each branch by its latest sink, and the ECO on the routed layout
-mends hold to 20 ps. The outline, the pins and the supply straps did not
-change. Every figure names the run that it comes from.
+This note describes release 1.1, the area recovery of the adaptation engine
+on a smaller outline. Its figures are of run r15 (commit fd9c097, ``make
+signoff --record``), a whole sign-off in both modes at SS, TT and FF, which
+ended in SIGNOFF PASS with nothing pending. The release run of 1.1 is r16,
+built from a clean checkout of commit 17148f4, and its final layout is
+expected to equal that of r15. The README and the run records state its
+result. Figures of release 1.0 (run r12, commit e4291fa) are given only for
+comparison, and every figure names the run that it comes from.
 
-Release 1.1, in progress
+Changes from release 1.0
 ------------------------
 
-Release 1.1 is not signed off: its release run r14 (commit 00c24d8) failed
-at the release bars on the open cell goal alone, and its views have not been
-handed off. Its record run r13 (commit 0052551, the same layout byte for
-byte) gives what will change for the chip team, against release 1.0 (run
-r12):
+Function, ports, clocks, resets and port budgets are the same as in 1.0.
+The adaptation engine was made smaller, so an update takes 22,533 core
+cycles instead of 16,760, and ``UPDATE_CYCLES`` reads about 22,533. A host
+that polls for the end of an update waits longer. The outline shrank, and
+the pins kept their sides, layers and shapes while their positions moved
+with the edges (floorplan note, section Release 1.1 layout). Positions are
+the lower left corners of the pin shapes along their edge.
 
-- Outline: 208.764 x 165.240 um (34,496.2 um2) instead of 218.268 x
-  172.530 um, aspect 1.263, core margin 1.08 um as before.
-- Pins: the same sides, layers and shapes. Their positions move with the
-  edges: ``clk_core`` at 104.364 um on the north edge (109.116 in 1.0), TX
-  pins on the west edge at 87.372 to 93.708 um, RX pins on the east edge at
-  98.508 to 104.940 um, and ``scan_in[6]`` and ``scan_in[7]`` at the east end
-  of the south edge (floorplan note, section Release 1.1 layout).
-- Power: 81.9 mW at SS on the workload (80.0 mW), because an update takes
-  22,533 core cycles instead of 16,760 and keeps the adaptation gate open
-  longer. The block's own drop is 11.3 mV on VSS (11.5 mV) and 8.25 mV on
-  VDD (7.4 mV), which leaves the chip's grid 1.3 mV on VSS and 4.35 mV on VDD
-  at each instance of the 12.6 mV a rail.
-- Clocks: ``clk_core`` insertion 311.6 ps at SS and 197.8 ps at FF (319.9
-  and 203.0), skew 69.1 ps at SS (42.6), gate arrivals 97.4 to 105.5 ps at
-  SS, spread 8.1 ps; ``clk_tx`` and ``clk_rx`` insertion 101.8 and 100.2 ps
-  at SS.
-- Function and ports: unchanged. ``UPDATE_CYCLES`` reads about 22,533 for an
-  update instead of 16,760, so a host that polls for the end of an update
-  waits longer.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
-Until 1.1 is released, the rest of this note describes release 1.0.
+   * - item
+     - 1.0 (r12)
+     - 1.1 (r15)
+   * - die, width x height
+     - 218.268 x 172.530 um (37,657.8 um2)
+     - 208.764 x 165.240 um (34,496.2 um2)
+   * - ``clk_core`` pin, north edge
+     - x 109.104 um
+     - x 104.352 um
+   * - message port and ``rst_core_n``, north edge
+     - x 147.072 to 160.992 um
+     - x 112.032 to 136.512 um
+   * - TX pins, west edge
+     - y 94.656 to 100.992 um
+     - y 87.360 to 93.696 um
+   * - RX pins, east edge
+     - y 105.792 to 112.224 um
+     - y 98.496 to 104.928 um
+   * - scan pins, south edge
+     - x 120.288 to 130.272 um
+     - x 120.288 to 127.200 um, with ``scan_in[6]`` and ``scan_in[7]`` at
+       206.592 and 206.688 um, the east end
+   * - M9 and M8 supply straps
+     - 20 and 16 a net
+     - 19 and 15 a net
+   * - workload power at SS
+     - 80.0 mW
+     - 81.6 mW
+   * - block's own drop, VDD
+     - 7.42 mV, at the RX egress FIFO
+     - 8.24 mV, at the RX ingress FIFO
+   * - block's own drop, VSS
+     - 11.5 mV, at the RX ingress FIFO
+     - 11.3 mV, at the RX ingress FIFO
+   * - chip's share of 12.6 mV, VDD and VSS
+     - 5.2 mV and 1.1 mV
+     - 4.36 mV and 1.3 mV
+   * - ``clk_core`` insertion, SS and FF
+     - 319.9 ps and 203.0 ps
+     - 303.3 ps and 192.4 ps
+   * - ``clk_core`` skew at SS
+     - 42.6 ps
+     - 42.2 ps
+   * - ``clk_tx`` and ``clk_rx`` insertion at SS
+     - 95.8 ps and 101.7 ps
+     - 95.4 ps and 114.2 ps
+   * - regional gate arrivals at SS
+     - 98.9 to 108.5 ps
+     - 97.6 to 103.3 ps
+   * - scan chains 0 to 4
+     - 2,890 flops each, returned as shifted in
+     - 2,669 flops each, returned inverted
+   * - hold at FF, worst path
+     - +19.0 ps, internal
+     - +15.9 ps, from ``tx_tdata[20]``
+   * - update of both loops
+     - 16,760 core cycles
+     - 22,533 core cycles
+
+Note that chains 0 to 4 now have an odd length, so a tester pattern written
+for 1.0 must expect their bits inverted at ``scan_out``. The worst hold path
+of the block now starts at a port (see Port timing).
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/flow/views/``, and ``make signoff`` writes them before it runs the
-sign-off. The views of release 1.0 were written in run r12 from the layout
-of commit e4291fa.
+sign-off. The views of release 1.1 below were written in run r15 from the
+layout of commit fd9c097.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +136,8 @@ of commit e4291fa.
 The gate report gives the insertion delay and skew of each domain, the
 arrival, enable setup slack and enable hold slack of every regional gate, the
 spread of the gate arrivals and the gated share, all quoted under Clocks
-below. ``make views-check`` read every view of r12 back and passed (note View
-read-back).
+below. ``make views-check`` read every view of r15 back and passed (view
+read-back note).
 
 The kit's SRAMs exist only as abstracts with typical timing and power views.
 Their cells are empty in ``im2c.gds``, and every figure that rests on their
@@ -101,19 +147,21 @@ arcs and their share of the power and the IR drop.
 Outline, pins and layers
 ------------------------
 
-The outline has been fixed since RTL freeze (specification, section RTL freeze).
+The outline of 1.1 was derived again from its synthesis at 56% utilization
+and frozen before the layout of 1.1 (floorplan note, section Release 1.1
+layout).
 
 ======================== =======================================
-Item (r12)               Value
+Item (r15)               Value
 ======================== =======================================
-Die, width x height      218.268 x 172.530 um (37,657.8 um2)
-Core                     216.108 x 170.370 um, 1.08 um margin
-Aspect ratio             1.27
-Utilization after route  59.7%
+Die, width x height      208.764 x 165.240 um (34,496.2 um2)
+Core                     206.604 x 163.080 um, 1.08 um margin
+Aspect ratio             1.263
+Utilization after route  58.8%
 ======================== =======================================
 
 Pins follow the data flow. All signal pins are 0.024 x 0.084 um shapes on the
-outline, placed as below in the abstract of r12 (positions are the lower
+outline, placed as below in the abstract of r15 (positions are the lower
 left corners of the pin shapes along their edge).
 
 .. list-table::
@@ -124,35 +172,40 @@ left corners of the pin shapes along their edge).
      - ports
      - pins
      - layer
-     - position (um, r12)
+     - position (um, r15)
    * - west
      - ``tx_tvalid``, ``tx_tdata[63:0]``, ``clk_tx``, ``rst_tx_n``
      - 67
      - M4
-     - y 94.656 to 100.992
+     - y 87.360 to 93.696
    * - east
      - ``rx_in_*``, ``rx_out_*``, ``clk_rx``, ``rst_rx_n``
      - 68
      - M4
-     - y 105.792 to 112.224
+     - y 98.496 to 104.928
    * - north
      - ``clk_core``
      - 1
      - M5
-     - x 109.104, the middle
+     - x 104.352, the middle
    * - north
      - ``msg_in_*``, ``msg_out_*``, ``rst_core_n``
      - 71
      - M5
-     - x 147.072 to 160.992
+     - x 112.032 to 136.512
    * - south
-     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 17
+     - ``scan_en``, ``scan_in[5:0]``, ``scan_out[7:0]``
+     - 15
      - M5
-     - x 120.288 to 130.272
+     - x 120.288 to 127.200
+   * - south
+     - ``scan_in[6]``, ``scan_in[7]``
+     - 2
+     - M5
+     - x 206.592 and 206.688, the east end
 
 The block owns every layer over its outline. Signals route on M1 to M7 (the
-router used M2 to M7 in r12), and the top supply straps on M8 and M9 are also
+router used M2 to M7 in r15), and the top supply straps on M8 and M9 are also
 the VDD and VSS pins. The abstract obstructs M1 to M9 and the threshold implant
 layers over the whole outline, so no wire of the chip may cross the block
 except to reach the supply pins. It states no halo beyond the outline.
@@ -162,25 +215,26 @@ Supplies
 
 The block has one supply pair, VDD and VSS, and its pins are the top straps
 of its grid (floorplan note, section Power grid). VDD and VSS alternate
-within each pitch.
+within each pitch. The grid script is the same as in 1.0, so only the strap
+counts follow the smaller outline.
 
 ======== ========== ===== ======= ===== =========================
-Layer    Direction  Width Spacing Pitch Use (straps of r12)
+Layer    Direction  Width Spacing Pitch Use (straps of r15)
 ======== ========== ===== ======= ===== =========================
 M1, M2   rows       0.018         row   rails on every row
 M5       vertical   0.120 0.072   1.8   mesh, 2.16 over macros
 M6       horizontal 0.288 0.096   5.4   mesh
 M7       vertical   0.288 0.224   5.4   feeds M6 from M8
-M8       horizontal 1.6   1.6     10.8  pins, 16 straps a net
-M9       vertical   1.6   1.6     10.8  pins, 20 straps a net
+M8       horizontal 1.6   1.6     10.8  pins, 15 straps a net
+M9       vertical   1.6   1.6     10.8  pins, 19 straps a net
 ======== ========== ===== ======= ===== =========================
 
-Sizes are in um. In the abstract of r12 the first VSS strap lies at 2.28 um
+Sizes are in um. In the abstract of r15 the first VSS strap lies at 2.28 um
 and the first VDD strap at 5.48 um, on M9 from the west edge and on M8 from
-the south edge. The M9 straps run from y 1.071 to 171.459 um and the M8
-straps from x 1.08 to 217.188 um (r12). The chip's grid should join the block
+the south edge. The M9 straps run from y 1.071 to 164.169 um and the M8
+straps from x 1.08 to 207.684 um (r15). The chip's grid should join the block
 on the M9 straps, because sign-off feeds each net over every M9 strap along
-its whole length. The drop below therefore assumes that the chip keeps all 20
+its whole length. The drop below therefore assumes that the chip keeps all 19
 straps of each net at the supply voltage.
 
 Sign-off analyses the static drop at SS at the power of the workload run, with
@@ -189,26 +243,27 @@ mW per 256x32, 2 mW per two-clock macro, 28 mW in all). The limit is 2% of
 0.63 V, 12.6 mV a rail.
 
 ========================== =============================================
-Figure (r12, SS, workload) Value
+Figure (r15, SS, workload) Value
 ========================== =============================================
-Total power                80.0 mW, about 127 mA a rail at 0.63 V
+Total power                81.6 mW, about 130 mA a rail at 0.63 V
 Macros                     56.6 mW (the stated 28.0 mW on top of 28.6 mW
                            from their typical views), an estimate
-Sequential, combinational  12.1 mW, 6.4 mW
-Clock tree                 5.0 mW
-Leakage, included above    2.0 mW
-VDD drop                   7.42 mV (1.18%), at the RX egress FIFO
-VSS drop                   11.5 mV (1.83%), at the RX ingress FIFO
+Sequential, combinational  12.9 mW, 6.6 mW
+Clock tree                 5.5 mW
+Leakage, included above    1.8 mW
+VDD drop                   8.24 mV (1.31%), at the RX ingress FIFO
+VSS drop                   11.3 mV (1.79%), at the RX ingress FIFO
 ========================== =============================================
 
-Both worst points lie at the RX FIFOs on the east edge (r12), where they
-also lay in r10. The block is flat, so its own grid was given the whole 2%
-(specification, section IR drop). The drop of the chip's grid up to the M9
-straps adds to the block's own, so the chip's share must leave the block's in
-hand. If the chip holds the 2% from its supply to the cells, only 1.1 mV on
-VSS and 5.2 mV on VDD are left for the chip's grid at each instance (r12).
-Four instances take about 320 mW at SS on this workload (four times the r12
-figure).
+Both worst points lie at the RX ingress FIFO macro on the east edge, at
+(203.404, 150) um (r15). In r12 the VDD point lay at the RX egress FIFO. The
+block is flat, so its own grid was given the whole 2% (specification,
+section IR drop). The drop of the chip's grid up to the M9 straps adds to
+the block's own, so the chip's share must leave the block's in hand. If the
+chip holds the 2% from its supply to the cells, 12.6 mV less the block's own
+drop is left for the chip's grid at each instance: 4.36 mV on VDD and 1.3 mV
+on VSS (r15). Four instances take about 330 mW at SS on this workload (four
+times the r15 figure).
 
 Clocks
 ------
@@ -226,22 +281,22 @@ layout.
      - source
      - func period
      - shift
-     - pin load (r12)
+     - pin load (r15)
    * - ``clk_core``
      - the transceiver's digital PLL
      - 1111 ps (900 MHz)
      - 10 ns
-     - 2.79 fF slow view, 3.25 fF fast view
+     - 2.75 fF slow view, 3.21 fF fast view
    * - ``clk_tx``
      - the TX DFE, with its stream
      - 8138 ps (122.88 MHz)
      - 10 ns
-     - 7.39 fF slow, 7.85 fF fast
+     - 8.28 fF slow, 8.74 fF fast
    * - ``clk_rx``
      - the RX DFE
      - 16276 ps (61.44 MHz)
      - 10 ns
-     - 7.27 fF slow, 7.73 fF fast
+     - 6.91 fF slow, 7.37 fF fast
 
 Setup uncertainty is 3% of each period in function and 300 ps in shift, hold
 uncertainty 10 ps, with 5% OCV on cells and wires. ``clk_core`` drives a root
@@ -259,7 +314,7 @@ Arrivals are measured from the block's clock pin.
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
-   * - domain (r12)
+   * - domain (r15)
      - insertion SS
      - insertion FF
      - skew SS
@@ -267,37 +322,39 @@ Arrivals are measured from the block's clock pin.
      - port registers SS
      - port registers FF
    * - ``clk_core``
-     - 319.9 ps
-     - 203.0 ps
-     - 42.6 ps
-     - 28.1 ps
-     - 283.0 ps
-     - 180.5 ps
+     - 303.3 ps
+     - 192.4 ps
+     - 42.2 ps
+     - 34.6 ps
+     - 269.3 ps
+     - 167.8 ps
    * - ``clk_tx``
-     - 95.8 ps
-     - 56.2 ps
-     - 8.0 ps
-     - 5.9 ps
-     - 81.3 ps
-     - 47.8 ps
+     - 95.4 ps
+     - 54.5 ps
+     - 9.2 ps
+     - 6.0 ps
+     - 79.3 ps
+     - 45.6 ps
    * - ``clk_rx``
-     - 101.7 ps
-     - 58.9 ps
-     - 8.4 ps
-     - 5.2 ps
-     - 88.0 ps
-     - 51.0 ps
+     - 114.2 ps
+     - 66.3 ps
+     - 11.9 ps
+     - 6.4 ps
+     - 97.5 ps
+     - 57.4 ps
 
 Insertion and skew come from the gate report, the port register arrivals
 from sign-off's clocks check, which also found every port register of
-``clk_core`` within 15.7 ps of the mean at SS (r12). In r10 the ``clk_core``
-insertion at SS was 334.2 ps and its skew 33.2 ps, so a chip that was
-balanced to r10 should be balanced again to the figures above. The latest
-``clk_core`` sink at both corners is the clock pin of a register of the RLS
-engine in the adaptation unit (``u_adapt.u_rls.p[17][9]``, r12). The
-register clock pins had at most 35.6 ps of slew at TT (r12, limit 60 ps).
-The SDC sets no clock-path transition limit, so the slew at the other pins
-of the trees is not reported.
+``clk_core`` within 12.9 ps of the mean at SS (r15). A chip that was balanced
+to release 1.0 (``clk_core`` insertion 319.9 ps at SS, ``clk_rx`` 101.7 ps,
+r12) should be balanced again to the figures above. The latest ``clk_core``
+sink is the clock pin of a capture buffer macro (``u_capture.u_reg_buf_0``)
+at SS and a register of filter half 0 (``u_filter0.shadow[10][1]``) at FF.
+The latest ``clk_tx`` and ``clk_rx`` sinks are the write clock pins of the TX
+and RX ingress FIFO macros, so their insertion delays rest on the SRAM views
+and are estimates. The register clock pins had at most 34.3 ps of slew at TT
+(r15, limit 60 ps). The SDC sets no clock-path transition limit, so the slew
+at the other pins of the trees is not reported.
 
 The five regional gates sit inside the block and need nothing of the chip
 beyond ``scan_en`` held low in function. Their figures are part of the
@@ -308,7 +365,7 @@ slacks are the setup and hold slacks at each gate's enable pin.
    :header-rows: 1
    :widths: 16 24 10 10 10 10 10 10
 
-   * - gate (r12)
+   * - gate (r15)
      - clock and loads
      - arrival SS
      - arrival FF
@@ -318,61 +375,60 @@ slacks are the setup and hold slacks at each gate's enable pin.
      - enable hold FF
    * - ``u_cg_filter0``
      - ``gclk_filter0``, filter half 0
-     - 108.5 ps
-     - 75.7 ps
-     - 730.0 ps
-     - 890.6 ps
-     - 271.0 ps
-     - 141.0 ps
+     - 97.6 ps
+     - 66.2 ps
+     - 714.0 ps
+     - 884.9 ps
+     - 280.0 ps
+     - 146.2 ps
    * - ``u_cg_filter1``
      - ``gclk_filter1``, filter half 1
-     - 107.9 ps
-     - 74.1 ps
-     - 610.7 ps
-     - 835.8 ps
-     - 372.2 ps
-     - 188.8 ps
+     - 101.5 ps
+     - 66.1 ps
+     - 561.0 ps
+     - 819.2 ps
+     - 408.9 ps
+     - 203.2 ps
    * - ``u_cg_kernel``
      - ``gclk_kernel``, regressor and kernel
-     - 98.9 ps
-     - 68.1 ps
-     - 644.4 ps
-     - 855.5 ps
-     - 337.5 ps
-     - 172.3 ps
+     - 102.2 ps
+     - 66.8 ps
+     - 666.5 ps
+     - 862.7 ps
+     - 316.4 ps
+     - 158.7 ps
    * - ``u_cg_capture``
      - ``gclk_capture``, capture write side
-     - 106.0 ps
-     - 72.4 ps
-     - 712.7 ps
-     - 879.3 ps
-     - 277.6 ps
-     - 149.1 ps
+     - 101.8 ps
+     - 66.4 ps
+     - 629.5 ps
+     - 848.4 ps
+     - 342.0 ps
+     - 175.3 ps
    * - ``u_cg_adapt``
      - ``gclk_adapt``, adaptation engine
-     - 105.9 ps
-     - 72.3 ps
-     - 519.2 ps
-     - 800.6 ps
-     - 450.3 ps
-     - 218.8 ps
+     - 103.3 ps
+     - 67.8 ps
+     - 511.5 ps
+     - 799.2 ps
+     - 457.5 ps
+     - 220.4 ps
 
-The five gates lie within 9.6 ps of each other at SS and 7.7 ps at FF, and
-88.9% of the ``clk_core`` flops (15,464 of 17,400) sit behind a gate (r12,
-limits 180 ps, 40 ps and 70%). The smallest enable hold slack is 141.0 ps,
-at ``u_cg_filter0`` at FF (r12, limit above 0).
+The five gates lie within 5.7 ps of each other at SS and 1.7 ps at FF, and
+88.0% of the ``clk_core`` flops (14,137 of 16,073) sit behind a gate (r15,
+limits 180 ps, 40 ps and 70%). The smallest enable hold slack is 146.2 ps,
+at ``u_cg_filter0`` at FF (r15, limit above 0).
 
 The SDC drives every input, the three clock ports included, from the output
 of a ``BUFx4_ASAP7_75t_R`` with no wire, and loads every output with 5 fF.
-Sign-off's port entry for all ports assumes the same driver and load. Timed
-with that driver, the views of r12 see an edge of 20.8 ps at ``clk_core``,
-36.4 ps at ``clk_tx`` and 36.0 ps at ``clk_rx`` at SS (10.4 ps, 17.1 ps and
-17.0 ps at FF). A slower edge at the pin lengthens the insertion delay. In
-the slow view of r12 the rising clock-tree path of ``clk_core`` is 299.1 ps
-at a 20 ps edge and 319.3 ps at 160 ps, while the gate report of r12 leaves
-30.1 ps to the 350 ps limit. The chip should still deliver ``clk_core`` with
-an edge close to that of a ``BUFx4`` at the pin, because the insertion delay
-above and the port budgets were measured with it.
+Sign-off's port entry for all ports assumes the same driver and load. A
+slower edge at a clock pin lengthens the insertion delay. We did not time
+the views of r15 for the edge at the clock pins or for the insertion delay at
+a slower edge. On the views of r12 the rising clock-tree path of
+``clk_core`` grew by 20.2 ps from a 20 ps to a 160 ps edge, and r15 leaves
+46.7 ps to the 350 ps limit at SS. The chip should still deliver
+``clk_core`` with an edge close to that of a ``BUFx4`` at the pin, because
+the insertion delay above and the port budgets were measured with it.
 
 Resets
 ------
@@ -474,118 +530,16 @@ budgets in shift mode.
      - as above
      - as above
 
-The Liberty views give the block's own side. We read the figures below from
-the views of r12 by timing each one with a ``BUFx4_ASAP7_75t_R`` on every
-input, 5 fF on every output and propagated clocks, with no OCV derate. Times
-count from the edge at the block's clock pin, and each row gives the worst
-bit. The early and late clock-to-output values come from the two arcs that
-each view holds per output. The view read-back times the same views with 5%
-OCV and counts from the clock port of its top, before the input buffer, so
-it reads a wider range on ``msg_out_tvalid`` (440 to 658 ps slow, 249 to 371
-ps fast, r12) than the table below, which keeps the method stated here.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - output (r12)
-     - clock-to-output, slow view
-     - clock-to-output, fast view
-   * - ``msg_in_tready``
-     - 445 to 601 ps
-     - 253 to 343 ps
-   * - ``msg_out_tvalid``
-     - 459 to 621 ps
-     - 259 to 351 ps
-   * - ``msg_out_tdata``
-     - 414 to 495 ps
-     - 238 to 270 ps
-   * - ``msg_out_tlast``
-     - 453 to 492 ps
-     - 256 to 268 ps
-   * - ``rx_out_tvalid``
-     - 230 to 273 ps
-     - 117 to 137 ps
-   * - ``rx_out_tdata``
-     - 208 to 254 ps
-     - 109 to 127 ps
-   * - ``scan_out[5:0]``
-     - 451 to 573 ps
-     - 258 to 312 ps
-   * - ``scan_out[6]``
-     - 480 to 507 ps
-     - 238 to 248 ps
-   * - ``scan_out[7]``
-     - 248 to 266 ps
-     - 137 to 144 ps
-
-A negative setup time below means the data may arrive after the clock edge
-at the pin, and a negative hold time that it may change before it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - input (r12)
-     - setup, slow
-     - setup, fast
-     - hold, slow
-     - hold, fast
-   * - ``msg_in_tvalid``
-     - 114 ps
-     - 34 ps
-     - 190 ps
-     - 130 ps
-   * - ``msg_in_tdata``
-     - 5 ps
-     - -37 ps
-     - 171 ps
-     - 127 ps
-   * - ``msg_in_tlast``
-     - 8 ps
-     - -30 ps
-     - 148 ps
-     - 117 ps
-   * - ``msg_out_tready``
-     - 131 ps
-     - 44 ps
-     - 154 ps
-     - 115 ps
-   * - ``tx_tvalid``
-     - 1036 ps
-     - 493 ps
-     - -19 ps
-     - 1 ps
-   * - ``tx_tdata``
-     - 151 ps
-     - 57 ps
-     - -1 ps
-     - 11 ps
-   * - ``rx_in_tvalid``
-     - 781 ps
-     - 365 ps
-     - -40 ps
-     - -9 ps
-   * - ``rx_in_tdata``
-     - 115 ps
-     - 43 ps
-     - 4 ps
-     - 12 ps
-   * - ``scan_in[5:0]``
-     - -9 ps
-     - -51 ps
-     - 150 ps
-     - 122 ps
-   * - ``scan_in[6]``
-     - 116 ps
-     - 56 ps
-     - -40 ps
-     - -18 ps
-   * - ``scan_in[7]``
-     - 85 ps
-     - 35 ps
-     - -14 ps
-     - 0 ps
+The Liberty views give the block's own side. For release 1.0 we timed the
+views of r12 with a ``BUFx4_ASAP7_75t_R`` on every input, 5 fF on every
+output and propagated clocks, and listed the clock-to-output of every output
+and the setup and hold of every input. That timing was not repeated on the
+views of r15, so those tables are not given here. The view read-back of r15
+times the message port on both views with 5% OCV, counted from the clock
+port of its top before the input buffer (view read-back note, section
+Results). It reads a clock-to-output of 413.2 to 594.1 ps on
+``msg_out_tvalid`` in the slow view and 230.0 to 333.6 ps in the fast view
+(r15, 439.9 to 657.6 ps and 248.7 to 371.2 ps in r12).
 
 Sign-off timed the ports against the budgets on the extracted layout. Its
 worst port slacks in function were these:
@@ -594,49 +548,59 @@ worst port slacks in function were these:
    :header-rows: 1
    :widths: 18 13 13 13 43
 
-   * - check (r12)
+   * - check (r15)
      - SS
      - TT
      - FF
      - worst path
    * - output setup
-     - +228.3 ps
-     - +338.1 ps
-     - +400.6 ps
+     - +284.1 ps
+     - +375.5 ps
+     - +428.8 ps
      - ``msg_out_tvalid``, from the core reset synchronizer
    * - output hold
-     - +119.7 ps
-     - +76.7 ps
-     - +51.1 ps
-     - ``rx_out_tdata[15]`` at SS and TT, ``msg_out_tdata[23]`` at FF
+     - +115.7 ps
+     - +70.6 ps
+     - +46.7 ps
+     - ``msg_out_tdata[21]``
+   * - input setup
+     - not reported apart
+     - +211.1 ps
+     - +277.8 ps
+     - ``msg_out_tready``, into the message output register. At SS an
+       internal path is worse
    * - input hold
      - not reported apart
-     - not reported apart
-     - not reported apart
-     - an internal path is worse at every corner
+     - +25.8 ps
+     - +15.9 ps
+     - ``tx_tdata[20]``, into the TX FIFO's write data register. At SS an
+       internal path is worse
 
-The worst hold path of the block is internal at every corner in r12 (+45.2
-ps at SS, +30.7 ps at TT and +19.0 ps at FF, each into the scan input of a
-register), so the input paths were not reported apart, and each of them has
-at least that slack. The hold margins rest on the minimum delays of 0, so the
-chip must not change an input before the block's port registers of that
-clock are clocked. For ``rx_in`` that is 51.0 ps after the ``clk_rx`` pin at
-FF, and the block keeps at least 19.0 ps beyond it (r12).
+At SS the worst setup path (+48.0 ps, inside filter half 1) and the worst
+hold path (+45.0 ps, into the scan input of an RLS register) are internal
+(r15), so the input paths were not reported apart there, and each of them
+has at least that slack. At TT and FF the worst hold path of the whole block
+is an input, and the same path is the worst in shift mode. The hold margins
+rest on the minimum delays of 0, so the chip must not change an input before
+the block's port registers of that clock are clocked. For ``tx_tdata`` that
+is 45.6 ps after the ``clk_tx`` pin at FF, and the block keeps 15.9 ps beyond
+it. For ``rx_in`` it is 57.4 ps after the ``clk_rx`` pin at FF, and the block
+keeps at least 15.9 ps beyond it (r15).
 
 Scan
 ----
 
-Every flop except the 122 synchronizer flops is an SDFH scan flop (17,631 in
-r12, mostly ``SDFHx1``) on one of eight chains, from ``scan_in[i]`` to
-``scan_out[i]``, and each chain stays on one clock (floorplan note, section
-Scan). SDFH has only a QN output, so every stage inverts, and a chain of odd
-length returns its bits inverted.
+Every flop except the 122 synchronizer flops is an SDFH scan flop (16,304 in
+r15, 15,625 of them ``SDFHx1``) on one of eight chains, from ``scan_in[i]``
+to ``scan_out[i]``, and each chain stays on one clock (floorplan note,
+section Scan). SDFH has only a QN output, so every stage inverts, and a chain
+of odd length returns its bits inverted.
 
 ======= ========== ================ ==================
-Chain   Clock      Flops (r12)      At ``scan_out``
+Chain   Clock      Flops (r15)      At ``scan_out``
 ======= ========== ================ ==================
-0 to 4  clk_core   2,890 each       as shifted in
-5       clk_core   2,888            as shifted in
+0 to 4  clk_core   2,669 each       inverted
+5       clk_core   2,666            as shifted in
 6       clk_tx     100              as shifted in
 7       clk_rx     193              inverted
 ======= ========== ================ ==================
@@ -646,8 +610,8 @@ the lengths and parities in ``scan_chains.txt`` in its reports. In shift mode
 ``scan_en`` is high, which holds the five regional gates open through their
 test enables and selects the scan input of every chain flop. All three clocks
 run at 10 ns (100 MHz), and the tester drives ``scan_in`` and strobes
-``scan_out`` within 3 ns of each cycle. In r12 shift mode closed with +748.9
-ps of setup slack at SS and +19.0 ps of hold at FF, and the shift simulation
+``scan_out`` within 3 ns of each cycle. In r15 shift mode closed with +760.8
+ps of setup slack at SS and +15.9 ps of hold at FF, and the shift simulation
 passed 256 bits through each of the eight chains of the routed netlist. In
 function ``scan_en`` must be held low. It is constant in both modes, so
 neither its own switching nor a capture cycle between shifts was timed.
@@ -655,8 +619,8 @@ neither its own switching nor a capture cycle between shifts was timed.
 Margins and open items
 ----------------------
 
-Sign-off of r12 passed every check. The items below have little margin or
-were not checked in full, as of r12.
+Sign-off of r15 passed every check, and nothing is pending. The items below
+have little margin or were not checked in full, as of r15.
 
 .. list-table::
    :header-rows: 1
@@ -666,22 +630,27 @@ were not checked in full, as of r12.
      - figure
      - limit or source
    * - VSS static drop at SS
-     - 11.5 mV (r12)
+     - 11.3 mV (r15), which leaves the chip 1.3 mV
      - 12.6 mV
-   * - hold at FF, scan input of ``u_ingress.u_delay.ram_wdata_q[24]``
-     - +19.0 ps (r12)
+   * - hold at FF, ``tx_tdata[20]`` into the TX FIFO's write data register
+     - +15.9 ps (r15)
      - above 0, with 10 ps uncertainty
-   * - ``clk_core`` insertion delay at SS
-     - 319.9 ps (r12)
-     - 350 ps
-   * - mutant survivors 0, 22 and 97
-     - judged equivalent by reasoning and by the port traces of every bench
-       run on a mutated copy, not proved (r12)
+   * - setup at SS, inside filter half 1
+     - +48.0 ps (r15)
+     - above 0
+   * - mutant survivors 0 and 97
+     - the same survivors as in 1.0, judged equivalent on the 1.0 RTL by
+       reasoning and by port traces, not proved, and not judged again on
+       1.1 (r15). Mutant 22 was set aside by sign-off's rule in r15.
      - run record of r11, section Mutants
    * - netlist against RTL
-     - 16,535 of 17,753 register next states proved, the other 1,218 rest
-       on 64 random runs (r12)
-     - sign-off of r12
+     - 15,162 of 16,426 register next states proved, the other 1,264 compare
+       points rest on 64 random runs of 20,000 cycles (r15)
+     - sign-off of r15
+   * - Liberty views
+     - the clock-to-output, setup and hold of the ports were timed on the
+       views of r12, not on those of r15
+     - this note, section Port timing
    * - capture stopped by the kernel
      - if the kernel stops streaming during a capture, the capture stalls
        and the capture clock gate stays open until the next start event
@@ -692,5 +661,8 @@ were not checked in full, as of r12.
      - set by the host, reset value unchanged
    * - SRAM views
      - typical only and empty in the GDS, so the macro power and the macro
-       clock arrivals are estimates (r12)
+       clock arrivals are estimates (r15)
      - the kit's abstracts
+   * - four instances
+     - no flat timing of four instances at the top was run (r15)
+     - run record of r15

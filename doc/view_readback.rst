@@ -5,9 +5,11 @@ The block goes to chip integration as a set of views in ``build/flow/views/``,
 and the transceiver places four instances of it. ``make views`` writes them,
 and ``make views-check`` reads every one of them back once, the way a new
 user would, with tools that did not write them. The figures below were read
-from the views of run r12, the release run of commit e4291fa. Run r11
-(commit 17eb9aa) has the same final DEF, and its read-back gave the same
-figures.
+from the views of run r15 (commit fd9c097), the layout of release 1.1. The
+release run of 1.1 is r16, built from a clean checkout of commit 17148f4,
+and its final layout is expected to equal that of r15. The README and the
+run records state its result. Figures of release 1.0 (run r12) are named as
+such.
 
 Views
 -----
@@ -80,88 +82,86 @@ also stay outside that tolerance of the slow model's clock-to-output on
 Results
 -------
 
-In r12 the read-back ran among the own checks of ``make signoff``, after the
-whole sign-off at the release bars had passed. A first attempt of the release
-run at commit d5cfae7 stopped at the sign-off command, which does not take
-``--release`` together with ``--record``, so its own checks did not run. The
-read-back of those views, run by hand from the same commit, gave the same
-figures as below.
-
-The read-back of the r12 views passes ("VIEWS CHECK PASS: every view read
+In r15 the read-back ran among the own checks of ``make signoff``, after the
+whole sign-off had passed. It passes ("VIEWS CHECK PASS: every view read
 back"). We saw these matches:
 
 - All 224 port bits of the RTL top are LEF pins and pins of both models with
   the same direction, and there is no other signal pin. ``VDD`` and ``VSS``
   are on M8 and M9.
-- The LEF macro is of class BLOCK at 218.268 x 172.530 um, which is the die of
-  the final DEF, and so is the GDS top cell box at the origin.
+- The LEF macro is of class BLOCK at 208.764 x 165.240 um, which is the die of
+  the final DEF, and so is the GDS top cell box at the origin (218.268 x
+  172.530 um in r12).
 - 72 pins are on M5 at the north edge, 17 on M5 at the south edge, 67 on M4
   at the west edge and 68 on M4 at the east edge, as the pin script places
-  them. ``clk_core`` is at x = 109.116 um, the middle of the north edge.
-  Every LEF pin has the same shape and place as its pin in the final DEF.
+  them. ``clk_core`` is at x = 104.364 um, the middle of the north edge
+  (109.116 um in r12). Every LEF pin has the same shape and place as its pin
+  in the final DEF.
 - Each of the 224 signal pins has its pin shape and its text label in the GDS
-  (135 on M4 at 40/251 and 40/2, 89 on M5 at 50/251 and 50/2). All 36 LEF
-  rectangles of ``VDD`` and all 36 of ``VSS`` are drawn metal.
+  (135 on M4 at 40/251 and 40/2, 89 on M5 at 50/251 and 50/2). All 34 LEF
+  rectangles of ``VDD`` and all 34 of ``VSS`` (19 straps on M9 and 15 on M8
+  for each net) are drawn metal. In r12 there were 36 of each.
 - Both SDC views have 963 lines and read no other file. The func view sets
   1111, 8138 and 16276 ps on ``clk_core``, ``clk_tx`` and ``clk_rx``, and the
   shift view 10000 ps on all three.
 - The netlist, SPEF and both SDC views read together without a warning at
-  both corners (111,639 instances). The 952 drivers that the SPEF leaves
-  without parasitics drive nothing (unused adder carries and SRAM read bits).
+  both corners (97,512 instances). The 671 drivers that the SPEF leaves
+  without parasitics are unused outputs, which drive nothing.
 - The gate report has all 23 rows at SS and at FF, and none is missed.
 - Each model has 105 arcs on the message port: clock-to-output on each of
   the 35 outputs and setup and hold on each of the 35 inputs.
 
 ======================================== ================ ================
-Message port, model against block (r12)  slow view        fast view
+Message port, model against block (r15)  slow view        fast view
 ======================================== ================ ================
-``msg_out_tvalid`` clock-to-output min   439.9 / 439.7 ps 248.7 / 248.6 ps
-``msg_out_tvalid`` clock-to-output max   657.6 / 656.9 ps 371.2 / 370.7 ps
-``msg_in_tvalid`` setup slack at 0 ps    956.9 / 957.8 ps 1041.3 / 1042.0 ps
-``msg_in_tvalid`` hold slack at 0 ps     -196.8 / -195.7  -138.1 / -138.3
-worst output difference, 35 outputs      0.7 ps           0.5 ps
-worst input difference, 35 inputs        8.9 ps           6.6 ps
+``msg_out_tvalid`` clock-to-output min   413.2 / 413.3 ps 230.0 / 230.0 ps
+``msg_out_tvalid`` clock-to-output max   594.1 / 593.5 ps 333.6 / 333.4 ps
+``msg_in_tvalid`` setup slack at 0 ps    947.7 / 947.7 ps 1032.8 / 1039.6 ps
+``msg_in_tvalid`` hold slack at 0 ps     -168.2 / -168.2  -122.9 / -122.8
+worst output difference, 35 outputs      0.6 ps           0.3 ps
+worst input difference, 35 inputs        6.4 ps           6.8 ps
 ======================================== ================ ================
 
-The slow model has two values on the safe side beyond the tolerance, and
-the fast model has none::
+The slow model has one value on the safe side beyond the tolerance, and the
+fast model has none::
 
-   NOTE msg_out_tready hold slack: model -161.1 ps, block -155.7 ps, pessimistic by 5.4 ps
-   NOTE msg_in_tdata[24] hold slack: model -158.1 ps, block -149.2 ps, pessimistic by 8.9 ps
+   NOTE msg_out_tready hold slack: model -165.4 ps, block -159.0 ps, pessimistic by 6.4 ps
 
-The worst input difference of the fast model is the setup slack of
-``msg_out_tready`` (1031.2 against 1037.9 ps), which is within 3%.
+The worst input difference of the fast model, 6.8 ps, is that of the setup
+slack of ``msg_in_tvalid`` (1032.8 against 1039.6 ps), which is within 3%.
 
-The fast model's 371.2 ps on ``msg_out_tvalid`` is well apart from the slow
-model's 657.6 ps, so the fast view does not carry the slow values. These
+The fast model's 333.6 ps on ``msg_out_tvalid`` is well apart from the slow
+model's 594.1 ps, so the fast view does not carry the slow values. These
 figures carry the 5% OCV derate and the input driver. The model's arcs hold
-underated delays, and without the derate the same top reads 463.0 to
-626.3 ps on the slow view and 261.8 to 353.5 ps on the fast view.
+underated delays. The same top without the derate was read only on the views
+of r12 (463.0 to 626.3 ps slow, 261.8 to 353.5 ps fast on
+``msg_out_tvalid``) and not on those of r15.
 
 ======================= ========== ========== ========== ========== ========== ==========
-Regional gate (r12)     arrival SS setup SS   hold SS    arrival FF setup FF   hold FF
+Regional gate (r15)     arrival SS setup SS   hold SS    arrival FF setup FF   hold FF
 ======================= ========== ========== ========== ========== ========== ==========
-``u_cg_filter0``        108.5      730.0      271.0      75.7       890.6      141.0
-``u_cg_filter1``        107.9      610.7      372.2      74.1       835.8      188.8
-``u_cg_kernel``         98.9       644.4      337.5      68.1       855.5      172.3
-``u_cg_capture``        106.0      712.7      277.6      72.4       879.3      149.1
-``u_cg_adapt``          105.9      519.2      450.3      72.3       800.6      218.8
+``u_cg_filter0``        97.6       714.0      280.0      66.2       884.9      146.2
+``u_cg_filter1``        101.5      561.0      408.9      66.1       819.2      203.2
+``u_cg_kernel``         102.2      666.5      316.4      66.8       862.7      158.7
+``u_cg_capture``        101.8      629.5      342.0      66.4       848.4      175.3
+``u_cg_adapt``          103.3      511.5      457.5      67.8       799.2      220.4
 ======================= ========== ========== ========== ========== ========== ==========
 
 All values are in ps, with the enable setup and hold slack at each gate.
-The spread of the arrivals is 9.6 ps at SS and 7.7 ps at FF, and 88.9% of the
-``clk_core`` flops sit behind a gate. Insertion and skew are 319.9 and 42.6 ps
-for ``clk_core``, 95.8 and 8.0 ps for ``clk_tx`` and 101.7 and 8.4 ps for
-``clk_rx`` at SS. At FF they are 203.0 and 28.1 ps, 56.2 and 5.9 ps, and 58.9
-and 5.2 ps. Every row of the report is met at both corners.
+The spread of the arrivals is 5.7 ps at SS and 1.7 ps at FF, and 88.0% of the
+``clk_core`` flops sit behind a gate. Insertion and skew are 303.3 and 42.2 ps
+for ``clk_core``, 95.4 and 9.2 ps for ``clk_tx`` and 114.2 and 11.9 ps for
+``clk_rx`` at SS. At FF they are 192.4 and 34.6 ps, 54.5 and 6.0 ps, and 66.3
+and 6.4 ps. Every row of the report is met at both corners.
 
 Integration hazards
 -------------------
 
 - The clock at the top must be propagated. With an ideal clock the timer
-  takes the model's clock tree path (293.2 ps at SS) as part of the ideal
-  network and drops it from every arc. Without driver and derate,
-  ``msg_out_tvalid`` then reads 322 ps instead of 615 ps on the slow view.
+  takes the model's clock tree path as part of the ideal network and drops
+  it from every arc. On the slow view of r12 that path was 293.2 ps, and
+  ``msg_out_tvalid`` read 322 ps instead of 615 ps without driver and derate.
+  We did not repeat this on the views of r15.
 - The models hold no OCV derate, so the top applies its own.
 - The SDC views refer their port budgets to inner register clock pins. They
   serve timing on the netlist and SPEF, not on the abstract.
@@ -171,8 +171,9 @@ Bad views
 
 ``make views-check-selftest`` writes a copy of the view folder with planted
 faults (``scripts/views_check_bad.py``) and requires each part of the
-read-back to fail with the fault named. On the r12 views every bad case
-failed. The faults and the lines that we saw:
+read-back to fail with the fault named. It was last run on the views of r12,
+where every bad case failed, and was not run on the views of r15. The faults
+and the lines that we saw on r12:
 
 - ``msg_out_tvalid`` moved to the south edge and ``scan_en`` removed in the
   LEF: "RTL port scan_en is no pin of the LEF macro", "LEF pin
@@ -191,7 +192,7 @@ failed. The faults and the lines that we saw:
   its hold rows: each fails the file check by name. An absent folder fails
   with all nine views missing.
 
-The own-check self-test also has a hold case now. The capture gate's enable
+The own-check self-test also has a hold case. The capture gate's enable
 gets a 0 ps minimum input delay on the small bad layout, and the clock report
 must give "MISS SS enable hold slack (ps) u_cg_capture" (-450.0 ps) while the
 filter0 gate's hold is met.
@@ -201,9 +202,9 @@ Not checked
 
 - Values of the model arcs other than the message port's. TX, RX, scan and
   reset pins are checked for presence and direction only.
-- The hold arc of ``msg_in_tdata[24]`` is 8.9 ps (SS) and 5.0 ps (FF) more
-  pessimistic than the block, and that of ``msg_out_tready`` 5.4 ps (SS).
-  Both are listed as notes at SS, and we have not found their cause.
+- The hold arc of ``msg_out_tready`` is 6.4 ps more pessimistic than the
+  block at SS (r15). It is listed as a note, and we have not found its
+  cause. In r12 the same arc and that of ``msg_in_tdata[24]`` were noted.
 - Shift mode timing. The shift SDC view is read on the netlist, but no figure
   of it is compared.
 - The SDC views are not compared line by line with ``constraints/``. The
