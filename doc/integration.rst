@@ -15,9 +15,9 @@ This note describes release 1.1, the area recovery of the adaptation engine
 on a smaller outline. Its figures are of run r15 (commit fd9c097, ``make
 signoff --record``), a whole sign-off in both modes at SS, TT and FF, which
 ended in SIGNOFF PASS with nothing pending. The release run of 1.1 is r16,
-built from a clean checkout of commit 17148f4, and its final layout is
-expected to equal that of r15. The README and the run records state its
-result. Figures of release 1.0 (run r12, commit e4291fa) are given only for
+built from a clean checkout of commit 17148f4: its netlist and final layout
+equal those of r15 byte for byte, and it ended in SIGNOFF PASS at the
+release bars, with every view read back. Figures of release 1.0 (run r12, commit e4291fa) are given only for
 comparison, and every figure names the run that it comes from.
 
 Changes from release 1.0

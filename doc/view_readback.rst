@@ -6,9 +6,9 @@ and the transceiver places four instances of it. ``make views`` writes them,
 and ``make views-check`` reads every one of them back once, the way a new
 user would, with tools that did not write them. The figures below were read
 from the views of run r15 (commit fd9c097), the layout of release 1.1. The
-release run of 1.1 is r16, built from a clean checkout of commit 17148f4,
-and its final layout is expected to equal that of r15. The README and the
-run records state its result. Figures of release 1.0 (run r12) are named as
+release run of 1.1 is r16, built from a clean checkout of commit 17148f4.
+Its final layout equals that of r15 byte for byte, and ``make views-check``
+read its views back and passed as well. Figures of release 1.0 (run r12) are named as
 such.
 
 Views

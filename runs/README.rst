@@ -161,6 +161,16 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 14,436
+   * - `r16 <r16_release_1_1.rst>`_
+     - 17148f4
+     - 2
+     - release 1.1: clean checkout to GDS, whole sign-off at the release bars, SIGNOFF PASS
+     - +48.0 (sign-off)
+     - 0
+     - +15.9
+     - converged
+     - 0 router, 0 KLayout
+     - 14,436
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and
