@@ -90,7 +90,8 @@ Open:
   kept after the fourth: the floorplan check reads 54.4% placed utilization against the
   requirements' 56% (it holds 56 +- 2). An outline derived again would be about 3% smaller.
 - The two mutant survivors 0 (`capture_allowed`) and 97 (`store_valid` for `back_new`) are
-  judged equivalent by reasoning and port traces, not by proof (run record of r11).
+  judged equivalent by reasoning and port traces on the RTL of 1.0, not by proof (run record
+  of r11); the engine around `store_valid` changed in 1.1 and the judgement was not repeated.
 - 1,264 of the `rtl` check's 50,376 compare points rest on random runs rather than proof.
 - The VSS drop (11.3 of 12.6 mV) still leaves the chip 1.3 mV; hold (+15.9 ps) was not timed
   with four instances flat.
