@@ -554,7 +554,11 @@ Writing ``CONTROL``:
 * ``cancel`` from 0 to 1 is a start event. From 1 to 0 the RX output returns
   to bypass from the next RX sample on.
 * ``adapt`` = 1 lets captures start on the pair grid. Clearing it stops new
-  captures. A capture, update or commit already under way completes.
+  captures. An update or commit already under way completes. A capture
+  under way completes if the kernel keeps streaming (``cancel`` = 1 and a
+  transmitter on). If clearing ``adapt`` stops the kernel (``cancel`` = 0,
+  for example 0x9 and then 0x1), the capture is aborted, see Capture abort
+  when the kernel stops.
 
 Writing ``DELAY`` takes effect at the next start event (use
 ``COMMAND.restart``). ``CAPTURE_PERIOD`` is taken at each grid point for the
@@ -613,12 +617,70 @@ A start event aborts a capture in progress and starts the grid again at
 j = 0. An update in progress is not stopped by a start event; it completes,
 and its commit takes place at the first grid point of the new grid.
 
-If the kernel stops streaming during a capture (a ``CONTROL`` write that
-clears both transmitters, or both ``cancel`` and ``adapt``), the capture
-stalls. ``STATUS.capture busy`` stays 1 and the capture clock gate stays
-open until the kernel streams again, which is a start event and aborts the
-capture. A host that stops streaming for long should expect the capture
-gate to stay open meanwhile.
+Capture abort when the kernel stops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kernel stops streaming when a ``CONTROL`` write clears both
+transmitters, or clears both ``cancel`` and ``adapt``. A capture in progress
+at that time is aborted as soon as the values that the kernel had already
+taken have been written. Edge 0 is the ``clk_core`` edge at which ``CONTROL``
+takes the written value:
+
+* The RX samples and regressor values in flight are still written, at most
+  until edge 17. If they complete the capture, it completes normally, counts
+  in ``CAPTURE_COUNT`` and its update starts, as for any complete capture.
+* Otherwise the capture is aborted at an edge A between edge 2 and edge 18.
+  ``STATUS.capture busy`` reads 0 from edge A on, the aborted capture does
+  not count in ``CAPTURE_COUNT``, and no update starts from its partial half.
+* The enable of the capture clock gate is low from edge A + 1 on, so at the
+  latest from edge 19. The last edge that the gate passes is edge A + 1, and
+  the capture logic has seen the abort at edge A.
+* The gate stays closed, and no capture starts, until the next start event.
+  That start event (usually the ``CONTROL`` write that makes the kernel
+  stream again) starts the grid again at j = 0, in the same cycle as release
+  1.1 does after a stalled capture. ``START_PAIR``, ``COMMIT_INDEX``, the
+  grid and the RX output are therefore those of release 1.1.
+
+A stop while no capture is in progress changes nothing: the gate is already
+closed between captures.
+
+Release 1.1 differs in this case only. There the capture stalls, so
+``STATUS.capture busy`` stays 1 and the capture clock gate stays open until
+the next start event, which aborts the capture. Everything else that is seen
+at the ports and registers is the same in both releases, for every stop and
+resume time.
+
+Outcomes where the stop meets other events:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event at the stop
+     - outcome
+   * - the capture's last write
+     - a write in flight at the stop is never dropped. If it is the last one
+       the capture needs, the capture completes and counts
+   * - completion of a capture
+     - a capture that has completed (``STATUS.capture busy`` has fallen and
+       ``CAPTURE_COUNT`` has counted) is not affected
+   * - start of an update
+     - an update starts only from a complete capture, as before. An update
+       that has started runs to its end, whether or not the kernel streams
+   * - a commit that is due
+     - no adaptation commit can be pending during a capture. A host commit
+       (possible with ``adapt`` = 0) takes place as without the stop
+   * - a snapshot in progress
+     - not affected, a snapshot reads the live sets
+   * - a restart request or another start event
+     - before edge A it aborts the capture as in release 1.1. From edge A on
+       the capture is idle, and the restart is issued without waiting for
+       the capture gate, in the same cycle as in release 1.1
+   * - a core reset
+     - resets the capture and the abort with everything else, as in release
+       1.1; every gate opens for the reset
+   * - a TX or RX reset
+     - its FIFO flush is a start event, see the row above
 
 Where requests meet
 -------------------
@@ -668,6 +730,9 @@ Where requests meet
        first pair after the restart, or at once when no pair is in flight
    * - start event against a capture
      - the capture is aborted and does not count in ``CAPTURE_COUNT``
+   * - kernel stop against a capture
+     - the capture is aborted once the values in flight are written, see
+       Capture abort when the kernel stops
    * - start event against an update
      - the update completes, see Capture and update schedule
    * - start event against a snapshot

@@ -1039,3 +1039,167 @@ Changes after freeze
        results bit for bit as before (adaptation unit bench at ``COLUMNS`` =
        2 to 6, the locked testbench 12 of 12, ``UPDATE_COUNT`` 4 at the end
        of the workload); the outline is kept
+
+Functional ECO for release 1.2
+-------------------------------
+
+Release 1.2 changes one behaviour of release 1.1 as a functional ECO on its
+routed database. When the kernel stops streaming while a capture is in
+progress, the capture is aborted once the values in flight have been
+written, and the capture clock gate closes. In release 1.1 the capture
+stalled with its gate open until the next start event. The behaviour at the
+ports and registers is given in the interface note, section Capture abort
+when the kernel stops. The RTL of release 1.1 stays in ``rtl/``, and the
+change is the patch ``eco/capture_abort.patch``.
+
+Logic
+~~~~~
+
+The patch adds no register and removes none. Control forms two signals from
+registers that exist already:
+
+* ``capture_stop`` is high while the kernel is stopped and drained: the
+  kernel condition of ``CONTROL`` is false, ``stream_q`` is low, and neither
+  the regressor nor the kernel holds a value in its pipeline.
+* ``capture_aborted`` is ``capture_active`` and not ``capture_busy``. It
+  is high from the abort to the next restart.
+
+``capture_active`` keeps its release 1.1 function and stays set until the
+next restart, as for a stalled capture. Because of this, no capture can
+start between the stop and the restart, and the grid point that follows the
+restart finds the same state in both releases. The regressor's line of 11
+stages and its five stages after it are the longest pipeline, so
+``capture_stop`` is high by the edge after edge 16 at the latest (edge 0 as
+in the interface note). A capture that the values in flight complete raises
+``done`` before that, and is not aborted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - register
+     - change of its next state
+   * - ``u_capture.active``
+     - also clears when ``capture_stop`` is high and not all three blocks
+       are complete
+   * - ``u_control.enable_q[3]`` (capture gate enable)
+     - the need term no longer reads ``capture_active``, only
+       ``capture_busy`` and the grid term. While no capture is aborted the
+       two are equal, since both are set at the same edge by the start and
+       cleared at the same edge by ``done`` or the restart
+   * - ``u_control.restart_pending``, ``u_control.restart_q``
+     - the restart is issued with the capture gate closed when
+       ``capture_aborted`` is high
+   * - ``u_control.out_data[0..3][1]``
+     - ``STATUS[1]`` reads ``capture_busy`` in place of ``capture_active``
+
+Restart timing
+~~~~~~~~~~~~~~
+
+After an abort the capture unit already holds the state that a restart
+gives it, so the restart need not wait for its gate. It is then issued in
+the cycle in which release 1.1 issues it, because release 1.1 found the
+capture gate ready throughout the stall. The first grid point still finds
+the gate open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - restart
+     - capture gate
+   * - c
+     - ``restart_pending`` set, restart issued at the earliest
+     - hold term raises the enable's next state
+   * - c + 1
+     - ``restart_q`` high, no strobe
+     - enable high, the gate passes the edge that ends this cycle, at which
+       the capture unit also sees ``restart_q``
+   * - c + 2
+     - first possible strobe, grid point j = 0
+     - enable and its delayed copy high, so ``ready`` is high and the
+       capture can start
+
+Cells
+~~~~~
+
+Synthesis of the patched RTL gives 81,302 cells against 81,098 for release
+1.1. The difference is spread over units that the patch does not touch (the
+adaptation engine alone has 274 more), because synthesis maps the whole
+block again. The ECO therefore carries only the cones of the changed
+registers into the database.
+
+The script ``flow/eco_cones.py`` finds them. It gives every net of both
+netlists a structural key (the cell's function, its output pin and the keys
+of its inputs, back to register outputs, ports and macro pins), in which
+buffers and inverter pairs are transparent and inputs that a cell treats
+alike are sorted. For each changed register it walks the cone of the new
+netlist from the D pin and stops at every net whose key the database has
+already; only the cells above such nets are new. The old cone's cells that
+then drive nothing are removed. Against the netlist of the routed database
+of release 1.1 it adds 155 cells and removes 43; the synthesized netlist of
+1.1 gives 154 and 43. The repair of the new nets adds buffers where their
+slew needs it (23 in the trial run). The ECO goals are therefore at most 185
+cells added, at most 43 removed and no start cell moved.
+
+The cones are checked in three ways. The register list of the patch,
+``flow/eco_registers.txt``, follows from the assignments that the patch
+changes and the registers whose next state reads them. Sign-off's ``equiv``
+check compares every register of the final netlist with the synthesis of
+the patched RTL, so a changed register missing from the list fails it, and
+``rtl`` compares the final netlist with the patched RTL. The ``[frozen]``
+table of the ECO's sign-off configuration allows exactly the removed cells
+to differ from the database of release 1.1.
+
+Timing
+~~~~~~
+
+Worst slack at 1111 ps into the changed registers and into the enable pin
+of the capture gate, on the release 1.1 layout of run r15 (before) and on
+the trial ECO layout built from it (after), with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup SS before
+     - setup SS after
+     - hold FF before
+     - hold FF after
+   * - ``u_capture.active``
+     - +399.0 ps
+     - +389.6 ps
+     - +50.4 ps
+     - (ECO run)
+   * - ``u_control.restart_pending``
+     - +398.3 ps
+     - +125.6 ps
+     - +75.3 ps
+     - (ECO run)
+   * - ``u_control.restart_q``
+     - +582.2 ps
+     - +601.9 ps
+     - +59.7 ps
+     - (ECO run)
+   * - ``u_control.enable_q[3]``
+     - +597.6 ps
+     - +563.6 ps
+     - +95.6 ps
+     - (ECO run)
+   * - ``u_control.out_data[*][1]``, worst
+     - +81.7 ps
+     - +121.6 ps
+     - +33.4 ps
+     - (ECO run)
+   * - capture gate enable (``u_cg_capture``)
+     - +629.5 ps
+     - +585.8 ps
+     - +175.3 ps
+     - (ECO run)
+
+The new path into the capture logic runs from the regressor's and the
+kernel's pipeline flags through ``capture_stop`` to ``u_capture.active``,
+and from there to the gate enable one cycle later. The enable register and
+its wire to the gate are those of release 1.1; its arrival at the gate
+leaves 585.8 ps of setup slack at SS, against the 511.5 ps that the gate
+report of r15 gives as the least over the five gates.
