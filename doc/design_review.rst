@@ -413,3 +413,108 @@ findings, with the answer:
        an access, as the kit's model does; their pins are unchanged.
      - top-level testbench and sign-off's ``bench`` and ``gatesim`` with the
        corrected models
+
+Review of the release 1.2 ECO
+-----------------------------
+
+The plan of the functional ECO (interface note, section Capture abort when
+the kernel stops; specification, section Functional ECO for release 1.2) was
+reviewed by a reviewer who had no part in it and worked from the
+requirements and the plan alone. The reviewer worked stops in each phase of
+a capture, stops and restarts one cycle apart, stops against updates,
+commits, snapshots, start events and a core reset, the gate's latch, the
+restart table, the edge bounds and the cone count through the plan. The
+findings, with the answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A stop after the last pair of a capture but before its last RX
+       sample: if release 1.1 went on pairing RX samples after the stop, RX
+       sample m = kP/2 + 255 would complete the capture there, while the
+       patch aborts it once the regressor is empty.
+     - high
+     - None needed in the RTL: in both releases the kernel pairs RX samples
+       and takes pairs only while ``stream_q`` is high, and ``stream_q``
+       falls at edge 1, so release 1.1 cannot complete such a capture
+       either. The plan did not define ``stream_q``; the interface note and
+       the specification now do.
+     - comparison run of the patched RTL against the 1.1 RTL, stop times
+       swept across the end of a capture
+   * - C2
+     - The last write races the abort: if the block counts rose only when a
+       write reached the macro, a capture completed by the write in flight
+       in the cycle of ``capture_stop`` would be aborted with a count of
+       255.
+     - medium
+     - None needed in the RTL: a count rises at the edge that ends the
+       write's own cycle, and a cycle with a regressor value or a paired RX
+       sample holds ``capture_stop`` low, so the counts are final when it
+       rises. The specification now says so.
+     - comparison run, stop sweep across the end of a capture; capture-gate
+       probe
+   * - C3
+     - The edge bounds were not derived: with ``stream_q`` undefined and the
+       kernel term counted, A could reach edge 26 and the enable edge 28.
+     - medium
+     - The specification now derives them: the last pair is taken in cycle
+       0, ``r_valid`` is in cycle 16, the kernel takes no regressor value
+       after cycle 0 and is empty by cycle 10, so A is at most 18 and the
+       enable is low from edge 19 at the latest.
+     - capture-gate probe: cycles from edge 0 to the abort and to the
+       enable's fall, over a sweep of stop times across a pair
+   * - C4
+     - Nothing shown held the capture enable high in cycle c + 1 after a
+       restart issued in its first cycle; had it fallen, capture 0 of the
+       new grid would start later than in release 1.1.
+     - medium
+     - None needed in the RTL: the hold term is ``restart_pending`` or
+       ``restart_q``, and the grid term (``adapt``, ``stream_q``, grid at
+       its point) holds from c + 2. The restart table now names both.
+     - comparison run, resume times swept across a pair after an abort
+   * - C5
+     - The note said no adaptation commit can be pending during a capture,
+       but the kernel switches about 25 cycles after the capture's first
+       pair, so ``STATUS.commit pending`` is 1 at the start of every
+       capture.
+     - low
+     - The row now gives the outcome: the kernel's idle swap completes the
+       commit once its pipeline is empty, in both releases.
+     - comparison run, a stop just after a capture's start
+   * - C6
+     - The plan gave no hold figures after the ECO, and the enable's setup
+       slack moved by 43.7 ps although its register and wire were said to be
+       unchanged.
+     - low
+     - The hold figures at FF and the setup figures at SS of the final ECO
+       layout are measured on every changed endpoint and on the gate enable
+       (run record of the ECO). The enable register now also feeds cells of
+       the new restart cone, whose load moves its arrival.
+     - sign-off ``slack`` and ``clocks`` on the ECO layout; ``make
+       eco-paths``; the clock report at SS and FF
+   * - C7
+     - The read register of ``STATUS[1]`` was not shown to be
+       ``out_data[*][1]``; the frozen table's "only the removed cells
+       differ" cannot hold with reconnected pins; the source of ``done``
+       was not stated.
+     - low
+     - The specification now names the output queue's bit 1 registers,
+       says that the frozen table keeps placement, pins, ports, outline and
+       clock tree but not the netlist, and that ``done`` comes from the
+       counts.
+     - sign-off ``equiv`` (a missing register fails it) and ``frozen`` on
+       the ECO layout
+   * - C8
+     - The note did not say what the gate does after a start event that
+       leaves the kernel stopped.
+     - low
+     - The note now says that the gate opens for the restart pulse only,
+       in both releases.
+     - comparison run, ``COMMAND.restart`` while stopped

@@ -621,15 +621,21 @@ Capture abort when the kernel stops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The kernel stops streaming when a ``CONTROL`` write clears both
-transmitters, or clears both ``cancel`` and ``adapt``. A capture in progress
-at that time is aborted as soon as the values that the kernel had already
-taken have been written. Edge 0 is the ``clk_core`` edge at which ``CONTROL``
-takes the written value:
+transmitters, or clears both ``cancel`` and ``adapt``. Edge 0 is the
+``clk_core`` edge at which ``CONTROL`` takes the written value. From edge 1
+on the kernel takes no pair and pairs no RX sample, in both releases, so RX
+samples that arrive later pass uncancelled and are not captured. A capture in
+progress is aborted as soon as the values that the kernel had already taken
+have been written:
 
-* The RX samples and regressor values in flight are still written, at most
-  until edge 17. If they complete the capture, it completes normally, counts
-  in ``CAPTURE_COUNT`` and its update starts, as for any complete capture.
+* The regressor values and RX samples in flight are still written, the last
+  of them (a regressor value of the pair taken in the cycle after edge 0)
+  with the edge 17. If they complete the capture, it completes normally,
+  counts in ``CAPTURE_COUNT`` and its update starts, as for any complete
+  capture.
 * Otherwise the capture is aborted at an edge A between edge 2 and edge 18.
+  A comes at most 18 edges after the last pair that the kernel took before
+  the stop, once the regressor and the kernel are empty.
   ``STATUS.capture busy`` reads 0 from edge A on, the aborted capture does
   not count in ``CAPTURE_COUNT``, and no update starts from its partial half.
 * The enable of the capture clock gate is low from edge A + 1 on, so at the
@@ -642,7 +648,9 @@ takes the written value:
   grid and the RX output are therefore those of release 1.1.
 
 A stop while no capture is in progress changes nothing: the gate is already
-closed between captures.
+closed between captures. A start event while the kernel stays stopped (for
+example ``COMMAND.restart``) opens the gate for the restart pulse only, in
+both releases.
 
 Release 1.1 differs in this case only. There the capture stalls, so
 ``STATUS.capture busy`` stays 1 and the capture clock gate stays open until
@@ -668,8 +676,12 @@ Outcomes where the stop meets other events:
      - an update starts only from a complete capture, as before. An update
        that has started runs to its end, whether or not the kernel streams
    * - a commit that is due
-     - no adaptation commit can be pending during a capture. A host commit
-       (possible with ``adapt`` = 0) takes place as without the stop
+     - an adaptation commit is applied to the filters at the pair where a
+       capture starts, and ``STATUS.commit pending`` stays 1 until the kernel
+       switches, about 25 cycles later. A stop in between leaves the switch
+       to the kernel's idle swap, which follows once its pipeline is empty,
+       as in release 1.1. A host commit (possible with ``adapt`` = 0) takes
+       place as without the stop
    * - a snapshot in progress
      - not affected, a snapshot reads the live sets
    * - a restart request or another start event

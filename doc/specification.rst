@@ -1060,7 +1060,11 @@ registers that exist already:
 
 * ``capture_stop`` is high while the kernel is stopped and drained: the
   kernel condition of ``CONTROL`` is false, ``stream_q`` is low, and neither
-  the regressor nor the kernel holds a value in its pipeline.
+  the regressor nor the kernel holds a value in its pipeline. ``stream_q``
+  follows the kernel condition one edge later (it rises only once the
+  kernel gate is ready), and the regressor takes a pair and the kernel pairs
+  an RX sample only while it is high, so after the stop nothing enters
+  either pipeline.
 * ``capture_aborted`` is ``capture_active`` and not ``capture_busy``. It
   is high from the abort to the next restart.
 
@@ -1068,10 +1072,18 @@ registers that exist already:
 next restart, as for a stalled capture. Because of this, no capture can
 start between the stop and the restart, and the grid point that follows the
 restart finds the same state in both releases. The regressor's line of 11
-stages and its five stages after it are the longest pipeline, so
-``capture_stop`` is high by the edge after edge 16 at the latest (edge 0 as
-in the interface note). A capture that the values in flight complete raises
-``done`` before that, and is not aborted.
+stages and its five stages after it are the longest pipeline. A pair taken
+in cycle 0 (the cycle after edge 0, the last in which ``stream_q`` is high)
+gives ``r_valid`` in cycle 16, so ``capture_stop`` is high in cycle 17 at the
+latest and the abort edge A is at most 18. The kernel drains earlier: it
+takes no regressor value after cycle 0 and its estimate and cancel stages
+are empty by cycle 10. The capture counts a write at the edge that ends the
+write's own cycle, the same edge that loads the macro's enable and data
+registers, and a cycle with a regressor value or a paired RX sample holds
+``capture_stop`` low. When ``capture_stop`` first rises, the block counts are
+therefore final, and a capture whose counts are all complete raises
+``done`` at the next edge from the counts, not from ``active``. Such a
+capture is not aborted.
 
 .. list-table::
    :header-rows: 1
@@ -1091,7 +1103,10 @@ in the interface note). A capture that the values in flight complete raises
      - the restart is issued with the capture gate closed when
        ``capture_aborted`` is high
    * - ``u_control.out_data[0..3][1]``
-     - ``STATUS[1]`` reads ``capture_busy`` in place of ``capture_active``
+     - ``STATUS[1]`` reads ``capture_busy`` in place of ``capture_active``.
+       The response stage holds the read address, and the data is selected
+       on the way into the four-word output queue, whose bit 1 registers
+       are these
 
 Restart timing
 ~~~~~~~~~~~~~~
@@ -1113,12 +1128,14 @@ the gate open:
      - hold term raises the enable's next state
    * - c + 1
      - ``restart_q`` high, no strobe
-     - enable high, the gate passes the edge that ends this cycle, at which
-       the capture unit also sees ``restart_q``
+     - enable high; the hold term (``restart_pending`` or ``restart_q``)
+       keeps its next state high. The gate passes the edge that ends this
+       cycle, at which the capture unit also sees ``restart_q``
    * - c + 2
      - first possible strobe, grid point j = 0
      - enable and its delayed copy high, so ``ready`` is high and the
-       capture can start
+       capture can start. The grid term (``adapt``, ``stream_q`` and the
+       grid at its point, which the restart has reset) keeps the enable up
 
 Cells
 ~~~~~
@@ -1138,9 +1155,14 @@ netlist from the D pin and stops at every net whose key the database has
 already; only the cells above such nets are new. The old cone's cells that
 then drive nothing are removed. Against the netlist of the routed database
 of release 1.1 it adds 155 cells and removes 43; the synthesized netlist of
-1.1 gives 154 and 43. The repair of the new nets adds buffers where their
-slew needs it (23 in the trial run). The ECO goals are therefore at most 185
-cells added, at most 43 removed and no start cell moved.
+1.1 gives 154 and 43. The repair after placement may buffer only the nets
+that new cells drive, and found nothing to mend. A first trial let it buffer
+start nets too: it put 23 buffers on nets of release 1.1 whose slew it
+estimated near the limit, and one of them took the fast-corner hold of an
+unchanged path (``u_ingress.u_delay.out_data[4]`` to
+``u_filter0.history[0][4]``) from +34.9 to +4.5 ps. The ECO goals are
+therefore at most 155 cells added, at most 43 removed and no start cell
+moved.
 
 The cones are checked in three ways. The register list of the patch,
 ``flow/eco_registers.txt``, follows from the assignments that the patch
@@ -1148,8 +1170,10 @@ changes and the registers whose next state reads them. Sign-off's ``equiv``
 check compares every register of the final netlist with the synthesis of
 the patched RTL, so a changed register missing from the list fails it, and
 ``rtl`` compares the final netlist with the patched RTL. The ``[frozen]``
-table of the ECO's sign-off configuration allows exactly the removed cells
-to differ from the database of release 1.1.
+table of the ECO's sign-off configuration keeps the ports, pins, pin order,
+outline, clock tree and placement of release 1.1 and lists exactly the
+removed cells as exceptions. The netlist is not kept, since the new cones
+and buffers reconnect existing nets.
 
 Timing
 ~~~~~~
