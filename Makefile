@@ -125,6 +125,8 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/finish.sha
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
 
+include mk/eco.mk
+
 # HAND-OFF VIEWS
 # GDS, abstract, netlist and parasitics of the final layout; a timing model for each corner, the
 # constraints of each mode and the regional gate report, each written in a session of its own.
@@ -132,36 +134,40 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/finish.sha
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 FINAL_ODB := $(RESULTS)/6_final.odb
+# Release 1.2 hands off the database of the functional ECO; VIEW_RESULTS=$(RESULTS) and
+# VIEW_GDS=$(FINAL_GDS) write those of release 1.1.
+VIEW_RESULTS ?= $(ECO_RESULTS)
+VIEW_GDS ?= $(ECO_FINAL_GDS)
 view_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(ADDITIONAL_LIBS)
 VIEW_FILES := $(addprefix $(VIEWS)/im2c,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc _clock_gates.csv)
-VIEW_RUN = env PLATFORM_DIR=$(KIT) VIEW_ODB=$(FINAL_ODB) VIEW_SPEF=$(RESULTS)/6_final.spef $(PNR_RUN) flow/views.tcl
+VIEW_RUN = env PLATFORM_DIR=$(KIT) VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef $(PNR_RUN) flow/views.tcl
 
 views: $(VIEW_FILES)
 	@for file in $(VIEWS)/*; do case " $(VIEW_FILES) " in *" $$file "*) ;; *) echo "removed $$file"; rm -rf $$file;; esac; done
 	@ls -l $(VIEW_FILES)
-$(VIEWS)/im2c.gds: $(FINAL_GDS)
+$(VIEWS)/im2c.gds: $(VIEW_GDS)
 	@mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/im2c.v: $(FINAL_GDS)
+$(VIEWS)/im2c.v: $(VIEW_GDS)
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.v $@
-$(VIEWS)/im2c.spef: $(FINAL_GDS)
+	cp $(VIEW_RESULTS)/6_final.v $@
+$(VIEWS)/im2c.spef: $(VIEW_GDS)
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.spef $@
-$(VIEWS)/im2c.lef: $(FINAL_GDS) flow/views.tcl
+	cp $(VIEW_RESULTS)/6_final.spef $@
+$(VIEWS)/im2c.lef: $(VIEW_GDS) flow/views.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
 	$(VIEW_RUN:env=env VIEW_KIND=lef VIEW_LIBS="$(call view_libs,SS)" VIEW_OUT=$@) > $(VIEWS_WORK)/$(@F).log
 $(VIEWS_WORK)/no_driving_cell.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS_WORK)
 	grep -v set_driving_cell $< > $@
-$(VIEWS)/im2c_slow.lib $(VIEWS)/im2c_fast.lib: $(VIEWS)/im2c_%.lib: $(FINAL_GDS) $(VIEWS_WORK)/no_driving_cell.sdc flow/views.tcl
+$(VIEWS)/im2c_slow.lib $(VIEWS)/im2c_fast.lib: $(VIEWS)/im2c_%.lib: $(VIEW_GDS) $(VIEWS_WORK)/no_driving_cell.sdc flow/views.tcl
 	@mkdir -p $(VIEWS)
 	$(VIEW_RUN:env=env VIEW_KIND=liberty VIEW_NAME=im2c_$* VIEW_SDC=$(VIEWS_WORK)/no_driving_cell.sdc \
 	  VIEW_LIBS="$(call view_libs,$(if $(filter slow,$*),SS,FF))" VIEW_OUT=$@) > $(VIEWS_WORK)/$(@F).log
 
 # The mode constraints must stand alone, so a view that still sources a file is removed.
-$(VIEWS)/im2c_func.sdc $(VIEWS)/im2c_shift.sdc: $(VIEWS)/im2c_%.sdc: $(FINAL_GDS) constraints/im2c_%.sdc flow/views.tcl
+$(VIEWS)/im2c_func.sdc $(VIEWS)/im2c_shift.sdc: $(VIEWS)/im2c_%.sdc: $(VIEW_GDS) constraints/im2c_%.sdc flow/views.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
 	$(VIEW_RUN:env=env VIEW_KIND=sdc VIEW_SDC=$(DESIGN_ROOT)/constraints/im2c_$*.sdc \
 	  VIEW_LIBS="$(call view_libs,SS)" VIEW_OUT=$@) > $(VIEWS_WORK)/$(@F).log
@@ -169,29 +175,38 @@ $(VIEWS)/im2c_func.sdc $(VIEWS)/im2c_shift.sdc: $(VIEWS)/im2c_%.sdc: $(FINAL_GDS
 
 # The clock report of the final layout at SS and FF. A missed target is written into the view as
 # MISS and fails make clock-report, not the views; a corner that cannot run fails here.
-$(VIEWS)/im2c_clock_gates.csv: $(FINAL_GDS) $(FUNC_SDC) scripts/clock_report.tcl
+$(VIEWS)/im2c_clock_gates.csv: $(VIEW_GDS) $(FUNC_SDC) scripts/clock_report.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)/clock_gates
-	-@$(MAKE) --no-print-directory clock-report OWN_STAGE=final CLOCK_DIR=$(VIEWS_WORK)/clock_gates
+	-@$(MAKE) --no-print-directory clock-report OWN_STAGE=$(if $(filter $(ECO_RESULTS),$(VIEW_RESULTS)),eco,final) CLOCK_DIR=$(VIEWS_WORK)/clock_gates
 	@for corner in SS FF; do test -s $(VIEWS_WORK)/clock_gates/report_$$corner.csv \
 	  || { echo "no clock report at $$corner"; exit 1; }; done
 	cp $(VIEWS_WORK)/clock_gates/clock_report.csv $@
 	@awk -F, '$$6 == "MISS"' $@ | wc -l | sed 's/^/rows missed in the gate report: /'
 
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks of it. Each own check
-# is a make target; SIGNOFF_CHECKS lists them. SIGNOFF_OPTIONS passes options to sign-off:
+# The whole sign-off of release 1.2 on the ECO layout, then the project's own checks of it. Each
+# own check is a make target; SIGNOFF_CHECKS lists them. SIGNOFF_OPTIONS passes options to sign-off:
 # --record writes the run's figures to runs/signoff.csv, and --release applies the release bars
-# and compares the figures with that record, so the two go in separate runs.
+# and compares the figures with that record, so the two go in separate runs. signoff-1.1 signs
+# off the database of release 1.1 with its own configuration and checks.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CHECKS ?= final-utilization final-vt-share own-checks views-check
+SIGNOFF_CHECKS ?= eco-own-checks views-check
+SIGNOFF_CHECKS_1_1 ?= final-utilization final-vt-share own-checks
 FINAL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
 FINAL_READ = env FINAL_LEFS="$(FINAL_LEFS)" FINAL_DEF=$(FINAL_DEF) openroad -no_init -threads $(THREADS) -exit
 
-signoff: gds views
-	signoff run signoff/im2c.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
+signoff: gds eco views
+	signoff run signoff/im2c_eco.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+.PHONY: signoff-1.1
+signoff-1.1: gds
+	signoff run signoff/im2c.toml --out build/signoff/release_1_1 -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
+	@failed=""; for check in $(SIGNOFF_CHECKS_1_1); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 

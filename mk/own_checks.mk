@@ -7,7 +7,7 @@ OWN_THREADS ?= 4
 SIM_THREADS := $(OWN_THREADS)
 include $(OWN_ROOT)/tools/sim.mk
 
-# Layout stage that the scan shift and the clock report read: placed, cts or final.
+# Layout stage that the scan shift and the clock report read: placed, cts, final or eco.
 OWN_STAGE ?= final
 
 .PHONY: own-checks scan-shift reset-sim clock-report own-checks-selftest
@@ -41,14 +41,16 @@ $(OWN_CELLS): $(OWN_ROOT)/scripts/scan_shift_cells.tcl
 # NETLIST OF A STAGE
 # Placed and clock tree databases are written out by the layout tool; the final netlist is the flow's own.
 own_odb_placed := $(OWN_RESULTS)/3_place.odb
+own_final_final := $(OWN_RESULTS)
+own_final_eco := $(OWN_ROOT)/build/flow/orfs/results/asap7/im2c/eco
 own_odb_cts := $(OWN_RESULTS)/4_cts.odb
 define own_netlist
 @mkdir -p $(dir $(2))
-@if [ "$(1)" = final ]; then \
-  test -f $(OWN_RESULTS)/6_final.v || { echo "no final netlist $(OWN_RESULTS)/6_final.v"; exit 1; }; \
-  cp $(OWN_RESULTS)/6_final.v $(2); \
+@if [ "$(1)" = final ] || [ "$(1)" = eco ]; then \
+  test -f $(own_final_$(1))/6_final.v || { echo "no final netlist $(own_final_$(1))/6_final.v"; exit 1; }; \
+  cp $(own_final_$(1))/6_final.v $(2); \
 else \
-  test -f "$(own_odb_$(1))" || { echo "no database for stage '$(1)' (placed, cts or final)"; exit 1; }; \
+  test -f "$(own_odb_$(1))" || { echo "no database for stage '$(1)' (placed, cts, final or eco)"; exit 1; }; \
   env NETLIST_ODB=$(own_odb_$(1)) NETLIST_OUT=$(2) $(PNR_EXE) -no_init -threads $(OWN_THREADS) -exit \
     $(OWN_ROOT)/flow/write_netlist.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }; \
 fi
@@ -98,6 +100,8 @@ clock_def_placed := $(OWN_ROOT)/build/flow/placed.def
 clock_def_cts := $(OWN_RESULTS)/4_cts.def
 clock_def_final := $(OWN_ROOT)/build/flow/final.def
 clock_spef_final := $(OWN_RESULTS)/6_final.spef
+clock_def_eco := $(OWN_ROOT)/build/eco/final.def
+clock_spef_eco := $(own_final_eco)/6_final.spef
 CLOCK_DIR := $(OWN_BUILD)/clock_report/$(OWN_STAGE)
 
 # $(1) DEF, $(2) SDC, $(3) SPEF or empty, $(4) corner, $(5) libraries, $(6) folder
@@ -112,7 +116,7 @@ endef
 clock-report:
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(CLOCK_DIR)/report_*.csv $(CLOCK_DIR)/clock_report.csv
-	@test -n "$(clock_def_$(OWN_STAGE))" || { echo "no layout stage '$(OWN_STAGE)' (placed, cts or final)"; exit 1; }
+	@test -n "$(clock_def_$(OWN_STAGE))" || { echo "no layout stage '$(OWN_STAGE)' (placed, cts, final or eco)"; exit 1; }
 	@status=0; \
 	( $(call clock_report_run,$(clock_def_$(OWN_STAGE)),$(OWN_ROOT)/constraints/im2c_func.sdc,$(clock_spef_$(OWN_STAGE)),SS,$(call own_cell_libs,SS),$(CLOCK_DIR)) ) || status=1; \
 	( $(call clock_report_run,$(clock_def_$(OWN_STAGE)),$(OWN_ROOT)/constraints/im2c_func.sdc,$(clock_spef_$(OWN_STAGE)),FF,$(call own_cell_libs,FF),$(CLOCK_DIR)) ) || status=1; \
