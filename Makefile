@@ -126,6 +126,7 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/finish.sha
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
 
 include mk/eco.mk
+include tb/eco_bench.mk
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist and parasitics of the final layout; a timing model for each corner, the

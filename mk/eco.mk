@@ -99,7 +99,7 @@ eco-paths: $(ECO_FINAL_DEF)
 # layout, the paths of the changed registers, the except list against the removed cells, and the
 # capture-gate probe on the patched RTL and the ECO netlist.
 ECO_OWN_CHECKS ?= eco-layout-checks eco-utilization eco-vt-share eco-except-check eco-paths eco-probe
-.PHONY: eco-own-checks eco-layout-checks eco-utilization eco-vt-share eco-except-check eco-except-selftest
+.PHONY: eco-probe eco-own-checks eco-layout-checks eco-utilization eco-vt-share eco-except-check eco-except-selftest
 eco-own-checks:
 	@failed=""; for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -110,6 +110,10 @@ eco-utilization: $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory final-utilization FINAL_DEF=$(ECO_FINAL_DEF)
 eco-vt-share: $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory final-vt-share FINAL_DEF=$(ECO_FINAL_DEF)
+eco-probe: $(ECO_FINAL_DEF) $(OWN_CELLS)
+	$(MAKE) --no-print-directory bench-capture-gate
+	$(MAKE) --no-print-directory bench-capture-gate-release
+	$(MAKE) --no-print-directory bench-capture-gate-netlist ECO_BENCH_NETLIST=$(ECO_RESULTS)/6_final.v
 eco-except-check: $(ECO_CONES)/cones.tcl
 	python3 scripts/eco_except_check.py signoff/im2c_eco.toml $(ECO_CONES)/removed.txt
 eco-except-selftest:
