@@ -622,7 +622,10 @@ Capture abort when the kernel stops
 
 The kernel stops streaming when a ``CONTROL`` write clears both
 transmitters, or clears both ``cancel`` and ``adapt``. Edge 0 is the
-``clk_core`` edge at which ``CONTROL`` takes the written value. From edge 1
+``clk_core`` edge at which ``CONTROL`` takes the written value. That is
+normally the edge after the one at which ``msg_in`` takes the data word. A
+word taken while a commit's kernel swap or a restart is pending is written
+once it has finished, so edge 0 can then come up to about 15 edges later. From edge 1
 on the kernel takes no pair and pairs no RX sample, in both releases, so RX
 samples that arrive later pass uncancelled and are not captured. A capture in
 progress is aborted as soon as the values that the kernel had already taken
