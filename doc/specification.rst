@@ -1179,8 +1179,9 @@ Timing
 ~~~~~~
 
 Worst slack at 1111 ps into the changed registers and into the enable pin
-of the capture gate, on the release 1.1 layout of run r15 (before) and on
-the trial ECO layout built from it (after), with extracted parasitics:
+of the capture gate, on the release 1.1 layout of run r15 (before) and on the
+ECO layout built from it (after), with extracted parasitics (``make
+eco-paths``):
 
 .. list-table::
    :header-rows: 1
@@ -1192,38 +1193,41 @@ the trial ECO layout built from it (after), with extracted parasitics:
      - hold FF after
    * - ``u_capture.active``
      - +399.0 ps
-     - +389.6 ps
+     - +395.6 ps
      - +50.4 ps
-     - (ECO run)
+     - +68.2 ps
    * - ``u_control.restart_pending``
      - +398.3 ps
-     - +125.6 ps
+     - +154.0 ps
      - +75.3 ps
-     - (ECO run)
+     - +38.8 ps
    * - ``u_control.restart_q``
      - +582.2 ps
-     - +601.9 ps
+     - +608.7 ps
      - +59.7 ps
-     - (ECO run)
+     - +52.8 ps
    * - ``u_control.enable_q[3]``
      - +597.6 ps
-     - +563.6 ps
+     - +552.4 ps
      - +95.6 ps
-     - (ECO run)
+     - +107.6 ps
    * - ``u_control.out_data[*][1]``, worst
      - +81.7 ps
-     - +121.6 ps
+     - +86.3 ps
      - +33.4 ps
-     - (ECO run)
+     - +39.0 ps
    * - capture gate enable (``u_cg_capture``)
      - +629.5 ps
-     - +585.8 ps
+     - +567.2 ps
      - +175.3 ps
-     - (ECO run)
+     - +201.3 ps
 
 The new path into the capture logic runs from the regressor's and the
 kernel's pipeline flags through ``capture_stop`` to ``u_capture.active``,
 and from there to the gate enable one cycle later. The enable register and
-its wire to the gate are those of release 1.1; its arrival at the gate
-leaves 585.8 ps of setup slack at SS, against the 511.5 ps that the gate
-report of r15 gives as the least over the five gates.
+its wire to the gate are those of release 1.1, but the new restart cone reads
+the register too (one more load on its output net), which takes 62.3 ps from
+its setup slack at the gate. The 567.2 ps left at SS stay above the 511.5 ps
+that the gate report of r15 gives as the least over the five gates. The
+worst new path, into ``restart_pending`` from the decoder's address register,
+keeps 154.0 ps.
