@@ -16,11 +16,11 @@ CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
 CHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(ADDITIONAL_LIBS)
 
-.PHONY: ci ci-bench ci-eco-bench ci-flow check-place check-floorplan check-early check-bad-cases
+.PHONY: ci ci-bench ci-eco-bench ci-eco-probe ci-flow check-place check-floorplan check-early check-bad-cases
 
 # CI
 # Every step runs, and the last line counts them, so one failure does not hide the others.
-CI_STEPS ?= ci-bench ci-eco-bench ci-flow check-place check-floorplan check-early equiv check-bad-cases eco-except-selftest
+CI_STEPS ?= ci-bench ci-eco-bench ci-eco-probe ci-flow check-place check-floorplan check-early equiv check-bad-cases eco-except-selftest
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -42,6 +42,12 @@ CI_ECO_GROUPS ?= lock,design,bench,coverage
 ci-eco-bench:
 	$(MAKE) --no-print-directory eco-rtl
 	signoff run signoff/im2c_eco.toml --only $(CI_ECO_GROUPS) --out $(CHECK_SIGNOFF_OUT)/ci_eco_bench -j $(CHECK_THREADS)
+
+# The capture-gate probe on the patched RTL and on 1.1, where it must fail, and the comparison of
+# the two RTLs over the locked runs and the resume times.
+ci-eco-probe:
+	$(MAKE) --no-print-directory eco-rtl
+	$(MAKE) --no-print-directory bench-capture-gate bench-capture-gate-release compare-locked compare-resume
 
 # FLOW THROUGH PLACEMENT
 ci-flow:

@@ -98,8 +98,8 @@ eco-paths: $(ECO_FINAL_DEF)
 # on the patched RTL and the ECO's final netlist, utilization and threshold shares of the ECO
 # layout, the paths of the changed registers, the except list against the removed cells, and the
 # capture-gate probe on the patched RTL and the ECO netlist.
-ECO_OWN_CHECKS ?= eco-layout-checks eco-utilization eco-vt-share eco-except-check eco-paths eco-probe
-.PHONY: eco-probe eco-own-checks eco-layout-checks eco-utilization eco-vt-share eco-except-check eco-except-selftest
+ECO_OWN_CHECKS ?= eco-layout-checks eco-utilization eco-vt-share eco-except-check eco-paths eco-probe eco-formal
+.PHONY: eco-formal eco-probe eco-own-checks eco-layout-checks eco-utilization eco-vt-share eco-except-check eco-except-selftest
 eco-own-checks:
 	@failed=""; for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -114,6 +114,13 @@ eco-probe: $(ECO_FINAL_DEF) $(OWN_CELLS)
 	$(MAKE) --no-print-directory bench-capture-gate
 	$(MAKE) --no-print-directory bench-capture-gate-release
 	$(MAKE) --no-print-directory bench-capture-gate-netlist ECO_BENCH_NETLIST=$(ECO_RESULTS)/6_final.v
+# The unit proofs of the two mutant survivors on the patched RTL, and their wrong properties,
+# which must fail.
+eco-formal: $(ECO_RTL)
+	$(MAKE) --no-print-directory formal FORMAL_RTL=$(ECO_RTL_DIR) FORMAL_BUILD=$(ECO_BUILD)/formal
+	@if $(MAKE) --no-print-directory formal FORMAL_RTL=$(ECO_RTL_DIR) FORMAL_BUILD=$(ECO_BUILD)/formal_wrong \
+	  FORMAL_TASKS=wrong; then echo "a wrong property was proved"; exit 1; fi
+	@echo "both wrong properties fail, as they must"
 eco-except-check: $(ECO_CONES)/cones.tcl
 	python3 scripts/eco_except_check.py signoff/im2c_eco.toml $(ECO_CONES)/removed.txt
 eco-except-selftest:
