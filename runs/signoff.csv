@@ -16,3 +16,20 @@ im2c,setup_slack_ns,0.047995
 im2c,synth_cells,81088
 im2c,timed_endpoints,66926
 im2c,wire_length_um,602248
+im2c-eco,bench_rx_latency_cycles,7
+im2c-eco,bench_stream_cycles_per_pair,6.01
+im2c-eco,bench_update_column_cycles,45066
+im2c-eco,cell_area_um2,14445.1
+im2c-eco,core_area_um2,33693
+im2c-eco,die_area_um2,34496.2
+im2c-eco,die_aspect_ratio,1.2634
+im2c-eco,excepted_endpoints,256
+im2c-eco,exceptions,26
+im2c-eco,hold_slack_ns,0.01585
+im2c-eco,max_delays_ns,25.525
+im2c-eco,period_ns,1.111
+im2c-eco,power_mw,81.6238
+im2c-eco,setup_slack_ns,0.047994
+im2c-eco,synth_cells,81292
+im2c-eco,timed_endpoints,66926
+im2c-eco,wire_length_um,605498
