@@ -6,7 +6,7 @@
 
 # The flow sources this file inside a procedure, so names that the procedures below share are
 # global.
-global block start_cells start_nets touched eco_block eco_db
+global block start_cells start_nets touched locked eco_block eco_db
 set block [ord::get_db_block]
 set cones $::env(ECO_CONES)
 set report [open $::env(REPORTS_DIR)/eco_functional.txt w]
@@ -85,16 +85,22 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   }
 }
 
-proc lock_start_cells { status } {
+# Only the start cells that were PLACED are locked, and exactly those are set back.
+proc lock_start_cells {} {
+  set ::locked {}
   foreach inst [$::block getInsts] {
-    if { [dict exists $::start_cells [$inst getName]] && [$inst isPlaced] && ![$inst isFixed] } {
-      $inst setPlacementStatus $status
+    if { [dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend ::locked $inst
     }
   }
 }
-lock_start_cells LOCKED
+proc unlock_start_cells {} {
+  foreach inst $::locked { $inst setPlacementStatus PLACED }
+}
+lock_start_cells
 detailed_placement
-lock_start_cells PLACED
+unlock_start_cells
 global_connect
 
 # REPAIR OF THE NEW NETS
@@ -111,9 +117,9 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30
-lock_start_cells LOCKED
+lock_start_cells
 detailed_placement
-lock_start_cells PLACED
+unlock_start_cells
 foreach inst [$block getInsts] {
   if { [dict exists $start_cells [$inst getName]] } { unset_dont_touch $inst }
 }
