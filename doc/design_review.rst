@@ -446,8 +446,9 @@ findings, with the answer:
        falls at edge 1, so release 1.1 cannot complete such a capture
        either. The plan did not define ``stream_q``; the interface note and
        the specification now do.
-     - comparison run of the patched RTL against the 1.1 RTL, stop times
-       swept across the end of a capture
+     - ``make compare-stop``: 304 stops at every edge from 12 before to 132
+       after a capture's last pair, both stop kinds; 196 completed and 108
+       aborted alike in both RTLs (1.1 stalled where 1.2 aborted)
    * - C2
      - The last write races the abort: if the block counts rose only when a
        write reached the macro, a capture completed by the write in flight
@@ -458,8 +459,9 @@ findings, with the answer:
        write's own cycle, and a cycle with a regressor value or a paired RX
        sample holds ``capture_stop`` low, so the counts are final when it
        rises. The specification now says so.
-     - comparison run, stop sweep across the end of a capture; capture-gate
-       probe
+     - ``make compare-stop`` (the same sweep: stops in the cycle of
+       ``done`` and one edge either side all complete in both RTLs);
+       ``make bench-capture-gate``
    * - C3
      - The edge bounds were not derived: with ``stream_q`` undefined and the
        kernel term counted, A could reach edge 26 and the enable edge 28.
@@ -468,8 +470,8 @@ findings, with the answer:
        0, ``r_valid`` is in cycle 16, the kernel takes no regressor value
        after cycle 0 and is empty by cycle 10, so A is at most 18 and the
        enable is low from edge 19 at the latest.
-     - capture-gate probe: cycles from edge 0 to the abort and to the
-       enable's fall, over a sweep of stop times across a pair
+     - ``make bench-capture-gate`` and ``compare-stop``: A between 9 and 18
+       edges after edge 0 over every stop, the enable low from A + 1
    * - C4
      - Nothing shown held the capture enable high in cycle c + 1 after a
        restart issued in its first cycle; had it fallen, capture 0 of the
@@ -478,16 +480,19 @@ findings, with the answer:
      - None needed in the RTL: the hold term is ``restart_pending`` or
        ``restart_q``, and the grid term (``adapt``, ``stream_q``, grid at
        its point) holds from c + 2. The restart table now names both.
-     - comparison run, resume times swept across a pair after an abort
+     - ``make compare-resume`` (112 resume times after an abort, the same
+       restart edge in both RTLs) and ``compare-stop`` (commit case)
    * - C5
      - The note said no adaptation commit can be pending during a capture,
        but the kernel switches about 25 cycles after the capture's first
        pair, so ``STATUS.commit pending`` is 1 at the start of every
        capture.
      - low
-     - The row now gives the outcome: the kernel's idle swap completes the
-       commit once its pipeline is empty, in both releases.
-     - comparison run, a stop just after a capture's start
+     - The row now gives the outcome: a ``CONTROL`` word taken while the
+       kernel's switch is pending is written after it, so a stop never
+       meets a pending commit, in both releases.
+     - comparison run ``compare-stop``, stops aimed 1 to 30 edges after a
+       capture's start with a commit pending (each landed after the switch)
    * - C6
      - The plan gave no hold figures after the ECO, and the enable's setup
        slack moved by 43.7 ps although its register and wire were said to be
@@ -517,4 +522,7 @@ findings, with the answer:
      - low
      - The note now says that the gate opens for the restart pulse only,
        in both releases.
-     - comparison run, ``COMMAND.restart`` while stopped
+     - ``make compare-stop``, restart cases: the gate opens 2 edges before
+       the restart and closes 2 edges after it. This run cannot tell a
+       restart that waits for the capture gate, since the filter gates are
+       closed too; ``compare-resume`` does

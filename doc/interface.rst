@@ -625,7 +625,7 @@ transmitters, or clears both ``cancel`` and ``adapt``. Edge 0 is the
 ``clk_core`` edge at which ``CONTROL`` takes the written value. That is
 normally the edge after the one at which ``msg_in`` takes the data word. A
 word taken while a commit's kernel swap or a restart is pending is written
-once it has finished, so edge 0 can then come up to about 15 edges later. From edge 1
+once it has finished, so edge 0 can then come up to about 25 edges later. From edge 1
 on the kernel takes no pair and pairs no RX sample, in both releases, so RX
 samples that arrive later pass uncancelled and are not captured. A capture in
 progress is aborted as soon as the values that the kernel had already taken
@@ -681,10 +681,10 @@ Outcomes where the stop meets other events:
    * - a commit that is due
      - an adaptation commit is applied to the filters at the pair where a
        capture starts, and ``STATUS.commit pending`` stays 1 until the kernel
-       switches, about 25 cycles later. A stop in between leaves the switch
-       to the kernel's idle swap, which follows once its pipeline is empty,
-       as in release 1.1. A host commit (possible with ``adapt`` = 0) takes
-       place as without the stop
+       switches, about 25 cycles later. A ``CONTROL`` word taken in between
+       is written only after the switch, so the stop never meets a pending
+       commit. A host commit (possible with ``adapt`` = 0) takes place as
+       without the stop
    * - a snapshot in progress
      - not affected, a snapshot reads the live sets
    * - a restart request or another start event

@@ -47,7 +47,7 @@ ci-eco-bench:
 # the two RTLs over the locked runs and the resume times.
 ci-eco-probe:
 	$(MAKE) --no-print-directory eco-rtl
-	$(MAKE) --no-print-directory bench-capture-gate bench-capture-gate-release compare-locked compare-resume
+	$(MAKE) --no-print-directory bench-capture-gate bench-capture-gate-release compare-locked compare-resume compare-stop
 
 # FLOW THROUGH PLACEMENT
 ci-flow:

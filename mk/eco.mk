@@ -114,6 +114,8 @@ eco-probe: $(ECO_FINAL_DEF) $(OWN_CELLS)
 	$(MAKE) --no-print-directory bench-capture-gate
 	$(MAKE) --no-print-directory bench-capture-gate-release
 	$(MAKE) --no-print-directory bench-capture-gate-netlist ECO_BENCH_NETLIST=$(ECO_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory bench-capture-reset compare-locked compare-resume compare-stop
+	$(MAKE) --no-print-directory compare-selftest compare-stop-selftest
 # The unit proofs of the two mutant survivors on the patched RTL, and their wrong properties,
 # which must fail.
 eco-formal: $(ECO_RTL)

@@ -19,6 +19,7 @@ proc read_trace {path} {
   set addresses {}
   set aborts {}
   set restarts {}
+  set resets {}
   set enables {}
   set header 1
   set next_address -1
@@ -27,6 +28,7 @@ proc read_trace {path} {
     incr number
     if {[regexp {^# abort (\d+)$} $line -> edge]} { lappend aborts $edge; continue }
     if {[regexp {^# restart (\d+)$} $line -> edge]} { lappend restarts $edge; continue }
+    if {[regexp {^# reset (\d+)$} $line -> edge]} { lappend resets $edge; continue }
     if {[regexp {^# enable (\d+) ([01x])$} $line -> edge value]} { lappend enables $edge $value; continue }
     set address -1
     if {[regexp {^out (\d+) ([0-9a-f]{8}) ([01])$} $line -> edge data last]} {
@@ -52,18 +54,27 @@ proc read_trace {path} {
   }
   close $in
   if {[llength $lines] == 0} { fail "cannot run: trace $path is empty" }
-  return [list $lines $addresses $aborts $restarts $enables]
+  # A core reset ends an abort as a restart does, and the capture that it clears is no abort.
+  set kept {}
+  foreach abort $aborts {
+    set by_reset 0
+    foreach reset $resets { if {$abort >= $reset && $abort <= $reset + 3} { set by_reset 1 } }
+    if {!$by_reset} { lappend kept $abort }
+  }
+  return [list $lines $addresses $kept $restarts $resets $enables]
 }
 
-lassign [read_trace $patched_path] patched patched_address aborts restarts patched_enables
-lassign [read_trace $reference_path] reference reference_address - - reference_enables
+lassign [read_trace $patched_path] patched patched_address aborts restarts resets patched_enables
+lassign [read_trace $reference_path] reference reference_address - - - reference_enables
 
-# An abort stands from its edge until the next restart.
+# An abort stands from its edge until the next restart, or until the edge after the assertion
+# edge of a core reset, from which the reset holds every gate open.
 proc abort_standing {edge aborts restarts} {
   set last_abort -1
   foreach abort $aborts { if {$abort < $edge && $abort > $last_abort} { set last_abort $abort } }
   if {$last_abort < 0} { return 0 }
   foreach restart $restarts { if {$restart > $last_abort && $restart <= $edge} { return 0 } }
+  foreach reset $::resets { if {$reset > $last_abort && $reset < $edge} { return 0 } }
   return 1
 }
 

@@ -96,6 +96,12 @@ module trace_ports (
       $fdisplay(file, "rx_out %0d %08h %b", edge_count, rx_out_tdata, rx_out_tvalid);
   end
 
+  // A core reset ends an abort, as a restart does.
+  function automatic void note_reset();
+    if (file != 0)
+      $fdisplay(file, "# reset %0d", edge_count);
+  endfunction
+
   // Case results written by a testbench that drives the block itself.
   function automatic void note_case(string text);
     if (file != 0)
