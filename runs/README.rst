@@ -171,7 +171,18 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 14,436
+   * - `r17 <r17_release_1_2_eco.rst>`_
+     - 7bcb25e
+     - 2
+     - release 1.2: functional ECO on the routed 1.1 database (155 cells added, 43 removed, 0 moved), whole sign-off of im2c-eco, recorded, SIGNOFF PASS
+     - +48.0 (sign-off)
+     - 0
+     - +15.9
+     - converged
+     - 0 router, 0 KLayout
+     - 14,445
 
 The layout databases of the latest run are listed in the floorplan note
-(section Databases): the final DEF and GDS are ``build/flow/final.def`` and
-``build/flow/final.gds``.
+(section Databases): the final DEF and GDS of release 1.1 are
+``build/flow/final.def`` and ``build/flow/final.gds``, and those of the ECO of
+release 1.2 ``build/eco/final.def`` and ``build/eco/final.gds``.
