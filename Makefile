@@ -128,6 +128,7 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/finish.sha
 include mk/eco.mk
 include tb/eco_bench.mk
 include tests/formal/formal.mk
+include mk/eco_power.mk
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist and parasitics of the final layout; a timing model for each corner, the

@@ -1231,3 +1231,21 @@ its setup slack at the gate. The 567.2 ps left at SS stay above the 511.5 ps
 that the gate report of r15 gives as the least over the five gates. The
 worst new path, into ``restart_pending`` from the decoder's address register,
 keeps 154.0 ps.
+
+Power
+~~~~~
+
+The workload streams throughout, so its power is that of release 1.1
+(81.6 mW at SS, runs r17 and r18). The closed gate saves clock power only
+while the kernel stays stopped. ``make eco-power`` measures it: the
+capture-gate probe stops both transmitters in a capture on the final netlist
+of each release, the block's activity is dumped over the 1,000 ``clk_core``
+edges from edge 100 to edge 1,100 after the stop, and each layout is read at
+SS with its extracted parasitics and that activity. On the layouts of the
+release run r18, the capture gate's tree (the gate and 28 buffers) and its
+319 flops draw 0.467 mW in 1.1, whose gate stays open, and 0.005 mW after the
+ECO: about 0.46 mW saved, and 0.51 mW for the whole block (32.68 against
+32.17 mW, an estimate, since 28.6 mW of it are the macros' and their models
+are typical only). The run fails unless every pin takes its activity from
+the dump and every driver with a load has parasitics; read under a scope that
+the dump does not have, it fails (``make eco-power-selftest``).
