@@ -11,14 +11,83 @@ port on ``clk_core``. What is seen at the ports and registers is specified in
 the Deggendorf-IM2C interface note. ``ID`` reads 0x494D3243 in all four
 instances, so the chip tells them apart by the message port that it drives.
 
-This note describes release 1.1, the area recovery of the adaptation engine
-on a smaller outline. Its figures are of run r15 (commit fd9c097, ``make
-signoff --record``), a whole sign-off in both modes at SS, TT and FF, which
-ended in SIGNOFF PASS with nothing pending. The release run of 1.1 is r16,
-built from a clean checkout of commit 17148f4: its netlist and final layout
-equal those of r15 byte for byte, and it ended in SIGNOFF PASS at the
-release bars, with every view read back. Figures of release 1.0 (run r12, commit e4291fa) are given only for
-comparison, and every figure names the run that it comes from.
+This note describes release 1.2: the layout of release 1.1 with one
+functional ECO, which aborts a capture that the stopped kernel can no longer
+complete and closes the capture clock gate (section Changes from release 1.1
+below). Its figures are of run r15 (commit fd9c097, ``make signoff
+--record``), the whole sign-off of release 1.1, wherever the ECO left them
+alone, and of run r17 (commit 7bcb25e, the ECO's whole sign-off with
+``--record``) where it moved them; each figure names its run. The release
+run of 1.2 is r18, built from a clean checkout of commit f2a93ee; it ended
+in SIGNOFF PASS at the release bars with nothing pending, every figure equal
+to r17's, and its views were read back. Release 1.1 stays commit 17148f4 (release run r16), and release 1.0 commit e4291fa
+(run r12); their figures are given only for comparison.
+
+Changes from release 1.1
+------------------------
+
+Ports, pins, pin order, outline, layers, clocks, resets, port budgets and
+the clock tree are those of release 1.1; sign-off's ``frozen`` check held
+them, with the placement of every cell of 1.1, against the routed database
+of 1.1 in r17. The function differs in one case only (interface note,
+section Capture abort when the kernel stops):
+
+* When a ``CONTROL`` write stops the kernel during a capture, the capture is
+  aborted once the values in flight are written. ``STATUS.capture busy``
+  then reads 0 (1.1: 1 until the next start event), and the capture clock
+  gate's enable is low from at most 19 ``clk_core`` edges after the edge at
+  which ``CONTROL`` takes the value (1.1: open until the next start event).
+  Everything else at the ports and registers, the restart after the stop
+  included, is as in 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 1.1 (r15)
+     - 1.2 (r17)
+   * - cells of the layout
+     - start of the ECO
+     - 155 added, 43 removed, 0 moved
+   * - capture gate enable slack, setup SS / hold FF
+     - +629.5 / +175.3 ps
+     - +567.2 / +201.3 ps
+   * - ``clk_core`` insertion at SS / FF
+     - 303.3 / 192.4 ps
+     - 304.4 / 193.5 ps
+   * - ``clk_core`` skew at SS / FF
+     - 42.2 / 34.6 ps
+     - 42.8 / 35.3 ps
+   * - gate arrival at SS
+     - 97.6 to 103.3 ps
+     - 98.1 to 103.9 ps
+   * - least enable setup slack of the five gates at SS
+     - +511.5 ps
+     - +510.3 ps
+   * - setup WNS SS, hold WNS FF
+     - +48.0, +15.9 ps
+     - +48.0, +15.9 ps
+   * - workload power at SS, VSS and VDD drop
+     - 81.6 mW, 11.3 mV, 8.24 mV
+     - 81.6 mW, 11.3 mV, 8.24 mV
+
+The router moved some clock wires around the nets that the ECO rerouted,
+which accounts for the small changes of insertion and skew; the tree's
+cells and sinks are unchanged. In the views, ``im2c.v`` and ``im2c.spef``
+carry the new cells and nets, and the timing models and the GDS follow them.
+``im2c.lef`` is unchanged. The mode constraints refer the ``clk_core`` ports'
+budgets to another register's clock pin (``u_adapt.u_i[1][65]`` in place of
+a multiplier register of column 1), because the register whose clock
+arrival lies nearest the mean moved with the clock wires; the budgets
+themselves are unchanged.
+
+While both transmitters are off after such a stop, the capture region's
+clock no longer toggles. At SS the gate's tree and its 319 flops then draw
+about 0.46 mW less than in 1.1, and the block 0.51 mW less (32.17 against
+32.68 mW while stopped, an estimate, since the macros' share rests on their
+typical models; ``make eco-power`` on the layouts of r18, specification,
+section Functional ECO for release 1.2). The workload's power is unchanged.
 
 Changes from release 1.0
 ------------------------
@@ -103,8 +172,10 @@ Views
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/flow/views/``, and ``make signoff`` writes them before it runs the
-sign-off. The views of release 1.1 below were written in run r15 from the
-layout of commit fd9c097.
+sign-off. Since release 1.2 the final layout is that of the ECO
+(``build/eco/final.def``); ``make views VIEW_RESULTS=... VIEW_GDS=...``
+writes those of 1.1. The list below is that of r15, and r17 wrote the same
+files from the ECO layout.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +207,8 @@ layout of commit fd9c097.
 The gate report gives the insertion delay and skew of each domain, the
 arrival, enable setup slack and enable hold slack of every regional gate, the
 spread of the gate arrivals and the gated share, all quoted under Clocks
-below. ``make views-check`` read every view of r15 back and passed (view
-read-back note).
+below. ``make views-check`` read every view of r15, and of r17, back and
+passed (view read-back note).
 
 The kit's SRAMs exist only as abstracts with typical timing and power views.
 Their cells are empty in ``im2c.gds``, and every figure that rests on their

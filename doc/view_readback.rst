@@ -4,8 +4,15 @@ View read-back
 The block goes to chip integration as a set of views in ``build/flow/views/``,
 and the transceiver places four instances of it. ``make views`` writes them,
 and ``make views-check`` reads every one of them back once, the way a new
-user would, with tools that did not write them. The figures below were read
-from the views of run r15 (commit fd9c097), the layout of release 1.1. The
+user would, with tools that did not write them. Since release 1.2 the views are
+written from the layout of the functional ECO (``build/eco/final.def``).
+``make views-check`` read back the views of run r17 (commit 7bcb25e, the ECO
+layout) and of the release run r18 (commit f2a93ee), and both passed. Against release 1.1 the
+netlist, parasitics, timing models and GDS carry the ECO's 155 new cells, the
+abstract is unchanged, and the mode constraints refer the ``clk_core`` port
+budgets to another register's clock pin, with the same budgets (integration
+note, section Changes from release 1.1). The figures below were read from
+the views of run r15 (commit fd9c097), the layout of release 1.1. The
 release run of 1.1 is r16, built from a clean checkout of commit 17148f4.
 Its final layout equals that of r15 byte for byte, and ``make views-check``
 read its views back and passed as well. Figures of release 1.0 (run r12) are named as

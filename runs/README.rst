@@ -181,6 +181,16 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 14,445
+   * - `r18 <r18_release_1_2.rst>`_
+     - f2a93ee
+     - 2
+     - release 1.2: clean checkout, 1.1 layout and the ECO on it, whole sign-off of im2c-eco at the release bars, SIGNOFF PASS
+     - +48.0 (sign-off)
+     - 0
+     - +15.9
+     - converged
+     - 0 router, 0 KLayout
+     - 14,445
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS of release 1.1 are
