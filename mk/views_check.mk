@@ -6,7 +6,7 @@ VIEWS_CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 VIEWS_CHECK_DIR := $(VIEWS_CHECK_ROOT)/build/views_work/check
 VIEWS_SELFTEST_DIR := $(VIEWS_CHECK_ROOT)/build/views_work/selftest
 VIEWS_CHECK_VIEWS := $(VIEWS_CHECK_ROOT)/build/flow/views
-VIEWS_CHECK_DEF ?= $(VIEWS_CHECK_ROOT)/build/eco/final.def
+VIEWS_CHECK_DEF ?= $(VIEWS_CHECK_ROOT)/build/flow/final.def
 VIEWS_CHECK_LAYERS := $(OWN_KIT)/KLayout/asap7.lyt
 VIEWS_CHECK_THREADS ?= 4
 
@@ -27,10 +27,10 @@ endef
 # $(1) view folder, $(2) slow or fast, $(3) block figures, $(4) the other model's figures or empty, $(5) folder
 define views_model_run
 env VIEWS_DIR=$(1) CHECK_CORNER=$(2) CHECK_LEFS="$(OWN_LEFS)" CHECK_CELL_LIBS="$(call own_cell_libs,$(if $(filter slow,$(2)),SS,FF))" \
-  CHECK_RTL=$(VIEWS_CHECK_ROOT)/rtl/im2c.sv CHECK_PINS=$(VIEWS_CHECK_ROOT)/flow/pins.tcl CHECK_DEF=$(VIEWS_CHECK_DEF) \
+  CHECK_RTL=$(VIEWS_CHECK_ROOT)/rtl/im2c.sv CHECK_PINS=$(VIEWS_CHECK_ROOT)/flow/floorplan_1_2.txt CHECK_DEF=$(VIEWS_CHECK_DEF) \
   CHECK_BLOCK=$(3) CHECK_OTHER=$(4) CHECK_WORK=$(5) \
   openroad -no_init -threads $(VIEWS_CHECK_THREADS) -exit $(VIEWS_CHECK_ROOT)/scripts/views_check.tcl > $(5)/$(2).log 2>&1; \
-  status=$$?; grep -E "^(MATCH|FAIL|NOTE|VIEWS CHECK)|^(slow|fast) |^(RTL|pin script|top)" $(5)/$(2).log || tail -20 $(5)/$(2).log; \
+  status=$$?; grep -E "^(MATCH|FAIL|NOTE|VIEWS CHECK)|^(slow|fast) |^(RTL|pin table|top)" $(5)/$(2).log || tail -20 $(5)/$(2).log; \
   [ $$status -eq 0 ] && grep -q "^VIEWS CHECK PASS" $(5)/$(2).log
 endef
 

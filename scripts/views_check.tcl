@@ -113,48 +113,31 @@ lassign $die die_x0 die_y0 die_x1 die_y1
 set die_width [expr { double($die_x1 - $die_x0) / $def_units }]
 set die_height [expr { double($die_y1 - $die_y0) / $def_units }]
 
-# PIN PLACEMENT SCRIPT
-# Sides and layers come from the pin script's own commands, so that a change there is followed here.
-set script [open $::env(CHECK_PINS)]
-set text [read $script]
-close $script
-set side_patterns {}
-foreach { all patterns side } [regexp -all -inline {ports_matching \{([^\}]*)\}\] -region \[free_stretch (\w+)\]} $text] {
-  lappend side_patterns $patterns $side
-}
-if { ![regexp {place_pins -hor_layers (\S+) -ver_layers (\S+)} $text -> layer_left_right layer_top_bottom] } {
-  views_check::cannot_run "no place_pins layers in $::env(CHECK_PINS)"
-}
-set fixed_pins [dict create]
-foreach line [split $text \n] {
-  if { ![regexp {^\s*place_pin -pin_name (\S+) -layer (\S+) -location (.*)$} $line -> name layer location] } { continue }
-  if { [regexp {\$die_height\]} $location] } {
-    set side top
-  } elseif { [regexp {^\[list \$die_width } $location] } {
-    set side right
-  } elseif { [regexp {^\[list 0 } $location] } {
-    set side left
-  } elseif { [regexp { 0\]} $location] } {
-    set side bottom
-  } else {
-    views_check::cannot_run "unparsed pin location: $line"
+# PIN TABLE
+# Every signal pin has the layer, size and place of release 1.2, as the pin table records them.
+set table [open $::env(CHECK_PINS)]
+set reference_pins [dict create]
+while { [gets $table line] >= 0 } {
+  if { ![string match "pin *" $line] } { continue }
+  if { ![regexp {^pin (\S+) (M\d) (-?\d+) (-?\d+) (-?\d+) (-?\d+) at (-?\d+) (-?\d+) N$} $line -> name layer x0 y0 x1 y1 x y] } {
+    views_check::cannot_run "unparsed pin line in $::env(CHECK_PINS): $line"
   }
-  dict set fixed_pins $name [list $layer $side]
+  dict set reference_pins $name [list $layer [expr { $x + $x0 }] [expr { $y + $y0 }] [expr { $x + $x1 }] [expr { $y + $y1 }]]
 }
-if { [llength $side_patterns] < 8 } { views_check::cannot_run "fewer than four pin sides in $::env(CHECK_PINS)" }
-puts "pin script: [expr { [llength $side_patterns] / 2 }] side groups, [dict size $fixed_pins] fixed pins, M layers $layer_left_right and $layer_top_bottom"
+close $table
+if { [dict size $reference_pins] < 200 } { views_check::cannot_run "only [dict size $reference_pins] pins in $::env(CHECK_PINS)" }
+puts "pin table: [dict size $reference_pins] signal pins of release 1.2"
 
 proc expected_side { name } {
-  upvar side_patterns side_patterns fixed_pins fixed_pins layer_left_right layer_left_right layer_top_bottom layer_top_bottom
-  if { [dict exists $fixed_pins $name] } { return [dict get $fixed_pins $name] }
-  foreach { patterns side } $side_patterns {
-    foreach pattern $patterns {
-      if { [string match $pattern $name] } {
-        return [list [expr { $side in { left right } ? $layer_left_right : $layer_top_bottom }] $side]
-      }
-    }
-  }
-  return ""
+  upvar reference_pins reference_pins def_units def_units die_width die_width die_height die_height
+  if { ![dict exists $reference_pins $name] } { return "" }
+  lassign [dict get $reference_pins $name] layer x0 y0 x1 y1
+  set side {}
+  if { $x0 <= 0 } { lappend side left }
+  if { $x1 >= round($die_width * $def_units) } { lappend side right }
+  if { $y0 <= 0 } { lappend side bottom }
+  if { $y1 >= round($die_height * $def_units) } { lappend side top }
+  return [list $layer $side]
 }
 
 # ABSTRACT
@@ -249,20 +232,20 @@ if { $corner eq "slow" } {
     if { $y1 >= $height - 0.0005 } { lappend side top }
     set expected [expected_side $name]
     if { $expected eq "" } {
-      views_check::fail "LEF pin $name matches no group of the pin script"
+      views_check::fail "LEF pin $name is no pin of the pin table"
       incr place_misses
     } elseif { [list $layer $side] ne $expected } {
-      views_check::fail "LEF pin $name is on $layer at the [join $side { and }] edge, the pin script puts it on [lindex $expected 0] at the [lindex $expected 1] edge"
+      views_check::fail "LEF pin $name is on $layer at the [join $side { and }] edge, the pin table puts it on [lindex $expected 0] at the [lindex $expected 1] edge"
       incr place_misses
     } else {
       dict incr sides "$side $layer"
     }
-    if { [dict exists $fixed_pins $name] && abs(($x0 + $x1) / 2 - $width / 2) > 0.1 } {
-      views_check::fail "LEF pin $name is at x [views_check::um [expr { ($x0 + $x1) / 2 }]] um, not the middle of the edge"
-      incr place_misses
-    }
     set def_rect [list $layer [expr { round($x0 * $def_units) }] [expr { round($y0 * $def_units) }] \
       [expr { round($x1 * $def_units) }] [expr { round($y1 * $def_units) }]]
+    if { $expected ne "" && $def_rect ne [dict get $reference_pins $name] } {
+      views_check::fail "LEF pin $name at $def_rect (DEF units), release 1.2 has [dict get $reference_pins $name]"
+      incr place_misses
+    }
     if { ![dict exists $def_pins $name] || [dict get $def_pins $name] ne [list $def_rect] } {
       set seen [expr { [dict exists $def_pins $name] ? [dict get $def_pins $name] : "no pin" }]
       views_check::fail "LEF pin $name at $def_rect (DEF units), the final DEF has $seen"
@@ -270,7 +253,7 @@ if { $corner eq "slow" } {
     }
   }
   if { !$place_misses } {
-    dict for { where count } $sides { views_check::match "$count pins on [lindex $where 1] at the [lindex $where 0] edge, as the pin script places them" }
+    dict for { where count } $sides { views_check::match "$count pins on [lindex $where 1] at the [lindex $where 0] edge, as the pin table places them" }
     views_check::match "every LEF signal pin has the shape and place of its pin in the final DEF"
     set clock [dict get $lef_pins clk_core]
     set box [lindex [[lindex [$clock getMPins] 0] getGeometry] 0]
