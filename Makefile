@@ -50,7 +50,7 @@ endef
 
 SYNTH_INPUTS := $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT_FILE) flow/config.mk tools/flow.mk
 FLOORPLAN_INPUTS := $(NETLIST) $(SYNTH_DIR)/synchronizers.txt $(FUNC_SDC) flow/config.mk flow/floorplan.tcl \
-  flow/scan_common.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/setrc.tcl
+  flow/scan_common.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/floorplan_1_2.txt flow/tapcell.tcl flow/pdn.tcl flow/setrc.tcl
 GLOBAL_PLACE_INPUTS := $(FLOORPLAN_ODB) flow/scan_stitch.tcl flow/config.mk
 PLACE_INPUTS := $(GLOBAL_PLACE_ODB) flow/place_repair.tcl flow/place_report.tcl flow/config.mk
 CTS_INPUTS := $(PLACE_ODB) $(FUNC_SDC) flow/config.mk tools/flow.mk flow/clock_common.tcl flow/clock_trunk.tcl \
@@ -125,10 +125,10 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/finish.sha
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
 
-include mk/eco.mk
-include tb/eco_bench.mk
+include tb/probe.mk
 include tests/formal/formal.mk
-include mk/eco_power.mk
+include mk/releases.mk
+include mk/frozen.mk
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist and parasitics of the final layout; a timing model for each corner, the
@@ -137,13 +137,12 @@ include mk/eco_power.mk
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 FINAL_ODB := $(RESULTS)/6_final.odb
-# Release 1.2 hands off the database of the functional ECO; VIEW_RESULTS=$(RESULTS) and
-# VIEW_GDS=$(FINAL_GDS) write those of release 1.1.
-VIEW_RESULTS ?= $(ECO_RESULTS)
-VIEW_GDS ?= $(ECO_FINAL_GDS)
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_GDS ?= $(FINAL_GDS)
 view_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(ADDITIONAL_LIBS)
-VIEW_FILES := $(addprefix $(VIEWS)/im2c,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc _clock_gates.csv)
+VIEW_FILES := $(addprefix $(VIEWS)/im2c,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc _clock_gates.csv \
+  _func_900.sdc _shift_900.sdc _clock_gates_900.csv)
 VIEW_RUN = env PLATFORM_DIR=$(KIT) VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef $(PNR_RUN) flow/views.tcl
 
 views: $(VIEW_FILES)
@@ -176,42 +175,79 @@ $(VIEWS)/im2c_func.sdc $(VIEWS)/im2c_shift.sdc: $(VIEWS)/im2c_%.sdc: $(VIEW_GDS)
 	  VIEW_LIBS="$(call view_libs,SS)" VIEW_OUT=$@) > $(VIEWS_WORK)/$(@F).log
 	@if grep -nE '^[[:space:]]*source[[:space:]]' $@; then echo "$@ sources another file"; rm -f $@; exit 1; fi
 
+# The 900 MHz grade's constraints: the grade file, then the mode's constraints.
+$(VIEWS)/im2c_func_900.sdc $(VIEWS)/im2c_shift_900.sdc: $(VIEWS)/im2c_%_900.sdc: $(VIEW_GDS) constraints/im2c_%.sdc \
+  constraints/grade_900mhz.sdc flow/views.tcl
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)
+	$(VIEW_RUN:env=env VIEW_KIND=sdc VIEW_SDC="$(DESIGN_ROOT)/constraints/grade_900mhz.sdc $(DESIGN_ROOT)/constraints/im2c_$*.sdc" \
+	  VIEW_LIBS="$(call view_libs,SS)" VIEW_OUT=$@) > $(VIEWS_WORK)/$(@F).log
+	@if grep -nE '^[[:space:]]*source[[:space:]]' $@; then echo "$@ sources another file"; rm -f $@; exit 1; fi
+
 # The clock report of the final layout at SS and FF. A missed target is written into the view as
 # MISS and fails make clock-report, not the views; a corner that cannot run fails here.
 $(VIEWS)/im2c_clock_gates.csv: $(VIEW_GDS) $(FUNC_SDC) scripts/clock_report.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)/clock_gates
-	-@$(MAKE) --no-print-directory clock-report OWN_STAGE=$(if $(filter $(ECO_RESULTS),$(VIEW_RESULTS)),eco,final) CLOCK_DIR=$(VIEWS_WORK)/clock_gates
+	-@$(MAKE) --no-print-directory clock-report OWN_STAGE=final CLOCK_DIR=$(VIEWS_WORK)/clock_gates
 	@for corner in SS FF; do test -s $(VIEWS_WORK)/clock_gates/report_$$corner.csv \
 	  || { echo "no clock report at $$corner"; exit 1; }; done
 	cp $(VIEWS_WORK)/clock_gates/clock_report.csv $@
 	@awk -F, '$$6 == "MISS"' $@ | wc -l | sed 's/^/rows missed in the gate report: /'
+$(VIEWS)/im2c_clock_gates_900.csv: $(VIEW_GDS) $(FUNC_SDC) constraints/grade_900mhz.sdc scripts/clock_report.tcl
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)/clock_gates_900
+	-@$(MAKE) --no-print-directory clock-report OWN_STAGE=final CLOCK_DIR=$(VIEWS_WORK)/clock_gates_900 \
+	  CLOCK_GRADE_SDC=$(DESIGN_ROOT)/constraints/grade_900mhz.sdc
+	@for corner in SS FF; do test -s $(VIEWS_WORK)/clock_gates_900/report_$$corner.csv \
+	  || { echo "no clock report at $$corner"; exit 1; }; done
+	cp $(VIEWS_WORK)/clock_gates_900/clock_report.csv $@
+	@awk -F, '$$6 == "MISS"' $@ | wc -l | sed 's/^/rows missed in the gate report: /'
 
 # SIGN-OFF
-# The whole sign-off of release 1.2 on the ECO layout, then the project's own checks of it. Each
-# own check is a make target; SIGNOFF_CHECKS lists them. SIGNOFF_OPTIONS passes options to sign-off:
-# --record writes the run's figures to runs/signoff.csv, and --release applies the release bars
-# and compares the figures with that record, so the two go in separate runs. signoff-1.1 signs
-# off the database of release 1.1 with its own configuration and checks.
+# The one layout of release 1.3 is signed off at both speed grades, 1 GHz (signoff/im2c_1g.toml)
+# and 900 MHz (signoff/im2c.toml), each run in a folder of its own, and then the project's own
+# checks run at both grades. Each own check is a make target; SIGNOFF_CHECKS lists them.
+# SIGNOFF_OPTIONS passes options to sign-off: --record writes the run's figures to
+# runs/signoff.csv, and --release applies the release bars and compares the figures with that
+# record, so the two go in separate runs. Releases 1.0 to 1.2 are rebuilt from their own commits
+# (mk/releases.mk), and their release runs stay their sign-off.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CHECKS ?= eco-own-checks views-check
-SIGNOFF_CHECKS_1_1 ?= final-utilization final-vt-share own-checks
+SIGNOFF_GRADES ?= im2c_1g im2c
+SIGNOFF_CHECKS ?= final-utilization final-vt-share own-checks clock-report-900 ir-rails check-frozen bench-grades \
+  bench-capture-gate bench-capture-gate-netlist bench-capture-reset formal formal-wrong views-check
 FINAL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
 FINAL_READ = env FINAL_LEFS="$(FINAL_LEFS)" FINAL_DEF=$(FINAL_DEF) openroad -no_init -threads $(THREADS) -exit
 
-signoff: gds eco views
-	signoff run signoff/im2c_eco.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
-	@failed=""; for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+signoff: gds views
+	@failed=""; for grade in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$grade.toml --out $(SIGNOFF_OUT)_$$grade -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) \
+	    || failed="$$failed $$grade"; done; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check PROBE_NETLIST=$(RESULTS)/6_final.v RESET_NETLIST=$(RESULTS)/6_final.v || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: signoff-1.1
-signoff-1.1: gds
-	signoff run signoff/im2c.toml --out build/signoff/release_1_1 -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
-	@failed=""; for check in $(SIGNOFF_CHECKS_1_1); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+# The locked testbench at both grades' clk_core periods, with its figures
+.PHONY: bench-grades
+bench-grades:
+	@status=0; for period in 1.000 1.111; do \
+	  echo "=== clk_core at $$period ns"; \
+	  $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_PERIOD_NS=$$period BENCH_OUT=$(DESIGN_ROOT)/build/bench_$$period \
+	    || status=1; \
+	  grep -h '^FIGURE' $(DESIGN_ROOT)/build/bench_$$period/*.log | sort | uniq -c; done; exit $$status
+
+# Each rail's static drop at 900 MHz against that of release 1.2 (run r18), from the report of the
+# 900 MHz sign-off run.
+IR_RAILS_REPORT ?= $(SIGNOFF_OUT)_im2c/report.json
+IR_RAILS_LIMITS := VDD=8.24 VSS=11.3
+.PHONY: ir-rails ir-rails-selftest
+ir-rails:
+	python3 scripts/ir_rails.py $(IR_RAILS_REPORT) $(IR_RAILS_LIMITS)
+ir-rails-selftest:
+	@if python3 scripts/ir_rails.py tests/cases/bad_ir/report.json $(IR_RAILS_LIMITS); then \
+	  echo "the rail check passed its bad case"; exit 1; fi
+	@if python3 scripts/ir_rails.py tests/cases/bad_ir/absent.json $(IR_RAILS_LIMITS); then \
+	  echo "the rail check passed without a report"; exit 1; fi
+	@echo "the rail check fails on its bad cases, as it must"
 
 final-utilization: $(FINAL_DEF)
 	FINAL_SCRIPT=scripts/utilization.tcl $(FINAL_READ) flow/read_final.tcl

@@ -1,9 +1,13 @@
 # CLOCKS
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+# The speed grade is one variable, the clk_core period in ps: 1000 (1 GHz, the grade that the
+# layout closes at) unless a grade file read ahead of this one sets it (grade_900mhz.sdc: 1111).
+# Its setup uncertainty is 3% of the period.
+if {![info exists ::core_period_ps]} { set ::core_period_ps 1000 }
+create_clock -name clk_core -period $::core_period_ps [get_ports clk_core]
 create_clock -name clk_tx -period 8138 [get_ports clk_tx]
 create_clock -name clk_rx -period 16276 [get_ports clk_rx]
 
-set_clock_uncertainty -setup 33.3 [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $::core_period_ps}] [get_clocks clk_core]
 set_clock_uncertainty -setup 244.1 [get_clocks clk_tx]
 set_clock_uncertainty -setup 488.3 [get_clocks clk_rx]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_tx clk_rx}]
@@ -81,7 +85,7 @@ set_input_delay {*}$rx_clock 0 [get_ports rst_rx_n]
 
 # A raw reset may change at any time, so its hold check means nothing. The setup side is bounded
 # to one period of the synchronizer's clock, which keeps the two-edge reset latency within one cycle.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 8138 -ignore_clock_latency -from [get_ports rst_tx_n]
 set_false_path -hold -from [get_ports rst_tx_n]
@@ -98,16 +102,16 @@ set first_stages [get_cells -hierarchical *meta_q*]
 # TX FIFO write pointer and TX flush flag and acknowledgment into clk_core. The bound of one
 # clk_core period keeps the skew between Gray bits under one period of either clock, so the
 # core never sees two pointer steps in flight. Hold between unrelated clocks means nothing.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_tx] -to $first_stages
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks clk_tx] -to $first_stages
 set_false_path -hold -from [get_clocks clk_tx] -to $first_stages
 
 # RX ingress FIFO write pointer and RX flush flag and acknowledgment into clk_core, and the RX
 # egress FIFO read pointer and its flush flags, bounded for the same reason.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_rx] -to $first_stages
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks clk_rx] -to $first_stages
 set_false_path -hold -from [get_clocks clk_rx] -to $first_stages
 
 # Core read pointers of both ingress FIFOs, the core write pointer of the egress FIFO and the
 # core flush flags and acknowledgments into clk_tx and clk_rx. One clk_core period is the
 # source period here, so the Gray bits again arrive within one step of each other.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to $first_stages
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks clk_core] -to $first_stages
 set_false_path -hold -from [get_clocks clk_core] -to $first_stages

@@ -1,4 +1,7 @@
 # CLOCKS
+# The shift clocks are the same at both speed grades. The functional bounds below follow the grade's
+# clk_core period (constraints/im2c_func.sdc).
+if {![info exists ::core_period_ps]} { set ::core_period_ps 1000 }
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_tx -period 10000 [get_ports clk_tx]
 create_clock -name clk_rx -period 10000 [get_ports clk_rx]
@@ -82,7 +85,7 @@ set_input_delay {*}$rx_clock 0 [get_ports rst_rx_n]
 
 # A raw reset may change at any time, so its hold check means nothing. The setup side keeps the
 # functional bounds, since both modes are timed on one layout.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 8138 -ignore_clock_latency -from [get_ports rst_tx_n]
 set_false_path -hold -from [get_ports rst_tx_n]
@@ -97,17 +100,17 @@ set_false_path -hold -from [get_ports rst_rx_n]
 set first_stages [get_cells -hierarchical *meta_q*]
 
 # TX FIFO write pointer and TX flush flag and acknowledgment into clk_core. The functional
-# bound of 1111 ps stays, since both modes are timed on one layout. Hold between unrelated
+# bound of one clk_core period stays, since both modes are timed on one layout. Hold between unrelated
 # clocks means nothing.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_tx] -to $first_stages
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks clk_tx] -to $first_stages
 set_false_path -hold -from [get_clocks clk_tx] -to $first_stages
 
 # RX ingress FIFO write pointer and RX flush flag and acknowledgment into clk_core, and the RX
 # egress FIFO read pointer and its flush flags, bounded for the same reason.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_rx] -to $first_stages
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks clk_rx] -to $first_stages
 set_false_path -hold -from [get_clocks clk_rx] -to $first_stages
 
 # Core read pointers of both ingress FIFOs, the core write pointer of the egress FIFO and the
 # core flush flags and acknowledgments into clk_tx and clk_rx, bounded for the same reason.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to $first_stages
+set_max_delay $::core_period_ps -ignore_clock_latency -from [get_clocks clk_core] -to $first_stages
 set_false_path -hold -from [get_clocks clk_core] -to $first_stages

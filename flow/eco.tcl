@@ -33,7 +33,11 @@ global_route -start_incremental
 
 # Sign-off's own extraction put a few scan_en pins 5 ps over the 320 ps slew limit where this
 # extraction had them just under it, so the routed slews are always repaired to a 30% margin.
+# Both modes hold scan_en constant, and the timer gives a constant net no slew, so the scan
+# enable tree is repaired with scan_en free; at 1 GHz it had kept rebuffers over 300 ps.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 30
+set_case_analysis 0 [get_ports scan_en]
 
 # SCAN ENABLE DRIVERS
 # Repair left an INVx1 driving ten scan enable pins at 325 ps of slew in sign-off's extraction,

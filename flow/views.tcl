@@ -22,7 +22,7 @@ switch $::env(VIEW_KIND) {
   sdc {
     read_spef $::env(VIEW_SPEF)
     set ::clock_tree_built 1
-    read_sdc $::env(VIEW_SDC)
+    foreach sdc $::env(VIEW_SDC) { read_sdc $sdc }
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $::env(VIEW_OUT)
   }

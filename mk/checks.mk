@@ -4,7 +4,7 @@
 CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_BUILD := $(CHECK_ROOT)/build/checks
 CHECK_THREADS ?= 4
-SIGNOFF_CONFIG := signoff/im2c.toml
+SIGNOFF_CONFIG := signoff/im2c_1g.toml
 CHECK_SIGNOFF_OUT := build/signoff
 CHECK_PLACED_DEF := $(CHECK_ROOT)/build/flow/placed.def
 CHECK_NETLIST := $(CHECK_ROOT)/build/flow/synth/im2c.v
@@ -16,11 +16,12 @@ CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
 CHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(ADDITIONAL_LIBS)
 
-.PHONY: ci ci-bench ci-eco-bench ci-eco-probe ci-flow check-place check-floorplan check-early check-bad-cases
+.PHONY: ci ci-bench ci-probe ci-flow check-place check-floorplan check-early check-bad-cases
 
 # CI
 # Every step runs, and the last line counts them, so one failure does not hide the others.
-CI_STEPS ?= ci-bench ci-eco-bench ci-eco-probe ci-flow check-place check-floorplan check-early equiv check-bad-cases eco-except-selftest
+CI_STEPS ?= ci-bench ci-probe ci-flow check-place check-floorplan check-frozen-placed check-early equiv check-bad-cases \
+  check-frozen-selftest ir-rails-selftest
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -37,17 +38,9 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_SIGNOFF_OUT)/ci_bench -j $(CHECK_THREADS)
 
-# The patched RTL of the functional ECO, on the ECO's own configuration.
-CI_ECO_GROUPS ?= lock,design,bench,coverage
-ci-eco-bench:
-	$(MAKE) --no-print-directory eco-rtl
-	signoff run signoff/im2c_eco.toml --only $(CI_ECO_GROUPS) --out $(CHECK_SIGNOFF_OUT)/ci_eco_bench -j $(CHECK_THREADS)
-
-# The capture-gate probe on the patched RTL and on 1.1, where it must fail, and the comparison of
-# the two RTLs over the locked runs and the resume times.
-ci-eco-probe:
-	$(MAKE) --no-print-directory eco-rtl
-	$(MAKE) --no-print-directory bench-capture-gate bench-capture-gate-release compare-locked compare-resume compare-stop
+# The capture-gate probe on the RTL
+ci-probe:
+	$(MAKE) --no-print-directory bench-capture-gate
 
 # FLOW THROUGH PLACEMENT
 ci-flow:
@@ -66,8 +59,11 @@ check-floorplan:
 	python3 $(CHECK_ROOT)/scripts/check_floorplan.py --def $(CHECK_PLACED_DEF) --netlist $(CHECK_NETLIST) \
 	  --config $(CHECK_ROOT)/flow/config.mk
 
+# Both speed grades judge the one placed layout.
 check-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_PLACED_DEF) --out $(CHECK_SIGNOFF_OUT)/ci_early -j $(CHECK_THREADS)
+	@status=0; for config in signoff/im2c_1g.toml signoff/im2c.toml; do \
+	  signoff run $$config --early $(CHECK_PLACED_DEF) --out $(CHECK_SIGNOFF_OUT)/ci_early_$$(basename $$config .toml) \
+	    -j $(CHECK_THREADS) || status=1; done; exit $$status
 
 # BAD INPUTS
 # Each own check must fail on its bad case, with every planted fault named in its report.

@@ -7,10 +7,10 @@ OWN_THREADS ?= 4
 SIM_THREADS := $(OWN_THREADS)
 include $(OWN_ROOT)/tools/sim.mk
 
-# Layout stage that the scan shift and the clock report read: placed, cts, final or eco.
+# Layout stage that the scan shift and the clock report read: placed, cts or final.
 OWN_STAGE ?= final
 
-.PHONY: own-checks scan-shift reset-sim clock-report own-checks-selftest
+.PHONY: own-checks scan-shift reset-sim clock-report clock-report-900 own-checks-selftest
 
 own-checks:
 	$(MAKE) --no-print-directory -k scan-shift reset-sim clock-report
@@ -42,15 +42,14 @@ $(OWN_CELLS): $(OWN_ROOT)/scripts/scan_shift_cells.tcl
 # Placed and clock tree databases are written out by the layout tool; the final netlist is the flow's own.
 own_odb_placed := $(OWN_RESULTS)/3_place.odb
 own_final_final := $(OWN_RESULTS)
-own_final_eco := $(OWN_ROOT)/build/flow/orfs/results/asap7/im2c/eco
 own_odb_cts := $(OWN_RESULTS)/4_cts.odb
 define own_netlist
 @mkdir -p $(dir $(2))
-@if [ "$(1)" = final ] || [ "$(1)" = eco ]; then \
+@if [ "$(1)" = final ]; then \
   test -f $(own_final_$(1))/6_final.v || { echo "no final netlist $(own_final_$(1))/6_final.v"; exit 1; }; \
   cp $(own_final_$(1))/6_final.v $(2); \
 else \
-  test -f "$(own_odb_$(1))" || { echo "no database for stage '$(1)' (placed, cts, final or eco)"; exit 1; }; \
+  test -f "$(own_odb_$(1))" || { echo "no database for stage '$(1)' (placed, cts or final)"; exit 1; }; \
   env NETLIST_ODB=$(own_odb_$(1)) NETLIST_OUT=$(2) $(PNR_EXE) -no_init -threads $(OWN_THREADS) -exit \
     $(OWN_ROOT)/flow/write_netlist.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }; \
 fi
@@ -100,13 +99,13 @@ clock_def_placed := $(OWN_ROOT)/build/flow/placed.def
 clock_def_cts := $(OWN_RESULTS)/4_cts.def
 clock_def_final := $(OWN_ROOT)/build/flow/final.def
 clock_spef_final := $(OWN_RESULTS)/6_final.spef
-clock_def_eco := $(OWN_ROOT)/build/eco/final.def
-clock_spef_eco := $(own_final_eco)/6_final.spef
 CLOCK_DIR := $(OWN_BUILD)/clock_report/$(OWN_STAGE)
+# The constraints are those of the 1 GHz grade unless a grade file is read ahead of them.
+CLOCK_GRADE_SDC ?=
 
 # $(1) DEF, $(2) SDC, $(3) SPEF or empty, $(4) corner, $(5) libraries, $(6) folder
 define clock_report_run
-env CLOCK_DEF=$(1) CLOCK_SDC=$(2) CLOCK_SPEF=$(3) CLOCK_RC=$(if $(3),,$(OWN_ROOT)/flow/setrc.tcl) \
+env CLOCK_DEF=$(1) CLOCK_SDC=$(2) CLOCK_GRADE_SDC=$(CLOCK_GRADE_SDC) CLOCK_SPEF=$(3) CLOCK_RC=$(if $(3),,$(OWN_ROOT)/flow/setrc.tcl) \
   CLOCK_CORNER=$(4) CLOCK_LEFS="$(OWN_LEFS)" CLOCK_LIBS="$(5) $(OWN_MACRO_LIBS)" PLATFORM_DIR=$(OWN_KIT) \
   CLOCK_REPORT=$(6)/report_$(4).csv CLOCK_SINKS=$(6)/sinks_$(4).csv \
   openroad -no_init -threads $(OWN_THREADS) -exit $(OWN_ROOT)/scripts/clock_report.tcl > $(6)/report_$(4).log 2>&1; \
@@ -116,7 +115,7 @@ endef
 clock-report:
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(CLOCK_DIR)/report_*.csv $(CLOCK_DIR)/clock_report.csv
-	@test -n "$(clock_def_$(OWN_STAGE))" || { echo "no layout stage '$(OWN_STAGE)' (placed, cts, final or eco)"; exit 1; }
+	@test -n "$(clock_def_$(OWN_STAGE))" || { echo "no layout stage '$(OWN_STAGE)' (placed, cts or final)"; exit 1; }
 	@status=0; \
 	( $(call clock_report_run,$(clock_def_$(OWN_STAGE)),$(OWN_ROOT)/constraints/im2c_func.sdc,$(clock_spef_$(OWN_STAGE)),SS,$(call own_cell_libs,SS),$(CLOCK_DIR)) ) || status=1; \
 	( $(call clock_report_run,$(clock_def_$(OWN_STAGE)),$(OWN_ROOT)/constraints/im2c_func.sdc,$(clock_spef_$(OWN_STAGE)),FF,$(call own_cell_libs,FF),$(CLOCK_DIR)) ) || status=1; \
@@ -124,6 +123,11 @@ clock-report:
 	{ cat $(CLOCK_DIR)/report_SS.csv; tail -n +2 $(CLOCK_DIR)/report_FF.csv; } > $(CLOCK_DIR)/clock_report.csv 2>/dev/null; \
 	echo "report: $(CLOCK_DIR)/clock_report.csv"; \
 	exit $$status
+
+# The same report at the 900 MHz grade
+clock-report-900:
+	$(MAKE) --no-print-directory clock-report CLOCK_GRADE_SDC=$(OWN_ROOT)/constraints/grade_900mhz.sdc \
+	  CLOCK_DIR=$(OWN_BUILD)/clock_report/$(OWN_STAGE)_900
 
 # BAD INPUTS
 # Each check must fail on its bad case with the planted fault named, and fail when it cannot run.

@@ -295,6 +295,7 @@ module im2c #(parameter int COLUMNS = 2) (
   logic [31:0]  capture_index;
   logic         capture_busy;
   logic         capture_done;
+  logic         capture_stop;
   logic         update_half;
   logic         read_tx;
   logic         read_rx;
@@ -312,6 +313,7 @@ module im2c #(parameter int COLUMNS = 2) (
     .write_clk    (gclk_capture),
     .reset        (core_reset),
     .restart      (restart),
+    .stop         (capture_stop),
     .start        (capture_start),
     .start_half   (capture_half),
     .start_index  (capture_index),
@@ -436,6 +438,7 @@ module im2c #(parameter int COLUMNS = 2) (
     .update_half        (update_half),
     .capture_busy       (capture_busy),
     .capture_done       (capture_done),
+    .capture_stop       (capture_stop),
     .adapt_start        (adapt_start),
     .step_size          (step_size),
     .forget             (forget),

@@ -4,6 +4,7 @@ module im2c_capture (
   input  logic         write_clk,      // gated clock of the write side
   input  logic         reset,
   input  logic         restart,
+  input  logic         stop,           // kernel stopped, nothing left in flight
   input  logic         start,          // with the pair_valid of pair 0 of the block
   input  logic         start_half,
   input  logic [31:0]  start_index,    // RX index m of the first sample and regressor value
@@ -47,12 +48,14 @@ module im2c_capture (
   logic        tx_complete;
   logic        rx_complete;
   logic        reg_complete;
+  logic        abort;
 
   assign rx_offset = paired_index - base_index;
   assign reg_offset = r_index - base_index;
   assign tx_complete = tx_count[8];
   assign rx_complete = rx_count[8];
   assign reg_complete = reg_count[8];
+  assign abort = stop & ~(tx_complete & rx_complete & reg_complete);
 
   assign tx_write = active & ~restart & pair_valid & odd_pair & ~tx_complete;
   assign rx_write = active & ~restart & paired_valid & (rx_offset[31:8] == 24'd0);
@@ -75,7 +78,7 @@ module im2c_capture (
       reg_count <= 9'd0;
     end else begin
       done <= active & ~done & tx_complete & rx_complete & reg_complete;
-      if (done) begin
+      if (done | abort) begin
         active <= 1'b0;
       end
       if (active & pair_valid & ~tx_complete) begin

@@ -36,7 +36,7 @@ foreach name { CLOCK_DEF CLOCK_SDC CLOCK_LEFS CLOCK_LIBS CLOCK_CORNER CLOCK_REPO
   if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } { clock_report::cannot_run "$name is not set" }
 }
 set inputs [list $::env(CLOCK_DEF) $::env(CLOCK_SDC) {*}$::env(CLOCK_LEFS) {*}$::env(CLOCK_LIBS)]
-foreach name { CLOCK_SPEF CLOCK_RC } {
+foreach name { CLOCK_SPEF CLOCK_RC CLOCK_GRADE_SDC } {
   if { [info exists ::env($name)] && $::env($name) ne "" } { lappend inputs $::env($name) }
 }
 foreach path $inputs {
@@ -68,6 +68,9 @@ set block [ord::get_db_block]
 
 # The port budgets of the SDC count from the built tree once this is set.
 set ::clock_tree_built 1
+if { [info exists ::env(CLOCK_GRADE_SDC)] && $::env(CLOCK_GRADE_SDC) ne "" } {
+  if { [catch { read_sdc $::env(CLOCK_GRADE_SDC) } error] } { clock_report::cannot_run "the grade SDC stops: $error" }
+}
 if { [catch { read_sdc $::env(CLOCK_SDC) } error] } { clock_report::cannot_run "the SDC stops: $error" }
 set_propagated_clock [all_clocks]
 

@@ -13,7 +13,9 @@ if { $argc != 1 } {
 set views [lindex $argv 0]
 
 # VIEW FILES
-set names { im2c.gds im2c.lef im2c.v im2c.spef im2c_slow.lib im2c_fast.lib im2c_func.sdc im2c_shift.sdc im2c_clock_gates.csv }
+# The constraints and the gate report come once for each speed grade: 1 GHz, and 900 MHz (_900).
+set names { im2c.gds im2c.lef im2c.v im2c.spef im2c_slow.lib im2c_fast.lib im2c_func.sdc im2c_shift.sdc im2c_clock_gates.csv
+  im2c_func_900.sdc im2c_shift_900.sdc im2c_clock_gates_900.csv }
 foreach name $names {
   set path $views/$name
   if { ![file isfile $path] } {
@@ -29,8 +31,9 @@ foreach path [glob -nocomplain -directory $views *] {
 }
 
 # MODE CONSTRAINTS
-# A view stands alone only if it reads no other file.
-foreach mode { func shift } {
+# A view stands alone only if it reads no other file, and clk_core runs at its grade's period.
+set core_periods { func 1000 shift 10000 func_900 1111 shift_900 10000 }
+foreach mode { func shift func_900 shift_900 } {
   set path $views/im2c_$mode.sdc
   if { ![file isfile $path] } { continue }
   set file [open $path]
@@ -49,11 +52,17 @@ foreach mode { func shift } {
   close $file
   if { !$readers } { match "im2c_$mode.sdc reads no other file ($number lines, clocks [join $clocks {, }] ps)" }
   if { [llength $clocks] != 3 } { fail "im2c_$mode.sdc creates [llength $clocks] clocks, expected 3" }
+  set core [lsearch -inline $clocks "clk_core *"]
+  if { $core ne "clk_core [dict get $core_periods $mode]" } {
+    fail "im2c_$mode.sdc gives '$core', expected clk_core at [dict get $core_periods $mode] ps"
+  }
 }
 
-# REGIONAL GATE REPORT
-set path $views/im2c_clock_gates.csv
-if { [file isfile $path] } {
+# REGIONAL GATE REPORTS
+foreach report { im2c_clock_gates.csv im2c_clock_gates_900.csv } {
+  set path $views/$report
+  if { ![file isfile $path] } { continue }
+  puts "gate report $report"
   set file [open $path]
   set header [gets $file]
   set rows [dict create]

@@ -1,11 +1,6 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/im2c_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/im2c_shift.sdc"]
+# The part of the sign-off configuration that both speed grades share. Each grade's own file
+# (signoff/im2c.toml at 900 MHz, signoff/im2c_1g.toml at 1 GHz) includes its locked limits, this
+# file, the modes with the constraints of its grade, the layout's files and its own goals.
 
 # PORT BUDGETS BEYOND THE SPECIFICATION
 # In shift mode the functional ports keep their functional budgets.
@@ -97,16 +92,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the eight chains are stitched after global placement"
 
-# POWER
-[power]
-workload = "test=workload"
-
-# RELEASE 1.1 GOALS
-# The area recovery of release 1.1 aims at 82,000 synthesized cells at two columns, and the
-# outline frozen from its synthesis (208.764 x 165.240 um) stands beside the locked outline goals.
+# PROJECT GOALS
+# Synthesis at 1.000 ns gives 87,356 cells at two columns, against 81,292 at 1.111 ns and the
+# 82,000 of release 1.1's area recovery, so the goal is 88,000 (specification, section Speed
+# grade at 1 GHz for release 1.3). The outline of releases 1.1 and 1.2 (208.764 x 165.240 um)
+# stands beside the locked outline goals.
 [[goal]]
 figure = "synth_cells"
-max = 82000
+max = 88000
 
 [[goal]]
 figure = "die_area_um2"

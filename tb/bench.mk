@@ -5,6 +5,7 @@ BENCH_OUT ?= $(BENCH_ROOT)/build/bench
 BENCH_THREADS ?= 4
 BENCH_SEED ?= 1
 BENCH_PLUSARGS ?=                # for example +verilator+rand+reset+1, every variable from ones
+BENCH_PERIOD_NS ?= 1.111         # clk_core: 1.111 at 900 MHz, 1.000 at 1 GHz
 BENCH_RUNS := workload burst latency reset_core reset_tx reset_rx reset_all tx_switch gated_writes \
   snapshot_commit adapt_edges fifo_faults
 BENCH_MODELS := $(sort $(wildcard $(BENCH_ROOT)/models/*.v))
@@ -33,7 +34,7 @@ $(BENCH_EXE): $(BENCH_OUT)/files.f
 define bench_rule
 bench-$(1): $(BENCH_EXE)
 	@cd $(BENCH_ROOT) && start=$$$$(date +%s.%N) && \
-	  $(BENCH_EXE) +verilator+quiet +verilator+seed+$(BENCH_SEED) $(BENCH_PLUSARGS) +test=$(1) +period_ns=1.111 > $(BENCH_OUT)/$(1).log 2>&1; \
+	  $(BENCH_EXE) +verilator+quiet +verilator+seed+$(BENCH_SEED) $(BENCH_PLUSARGS) +test=$(1) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_OUT)/$(1).log 2>&1; \
 	  end=$$$$(date +%s.%N); \
 	  last=$$$$(grep -v '^- ' $(BENCH_OUT)/$(1).log | tail -1); \
 	  printf "%-16s %6.2f s  %s\n" $(1) $$$$(awk "BEGIN{print $$$$end - $$$$start}") "$$$$last"; \

@@ -1,8 +1,7 @@
 # FORMAL PROOFS
 # Each task passes only with the status PASS, so a failed, undecided or timed-out proof, an
 # unreached cover, or a task that does not run fails the target. FORMAL_TASKS=wrong runs the
-# wrong property of each proof, which must fail the target. FORMAL_RTL=build/eco/rtl runs the
-# proofs on the patched RTL of the ECO, after make eco-rtl.
+# wrong property of each proof, which must fail the target (formal-wrong).
 FORMAL_TESTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FORMAL_ROOT := $(abspath $(FORMAL_TESTS)/../..)
 FORMAL_BUILD ?= $(FORMAL_ROOT)/build/formal
@@ -10,7 +9,7 @@ FORMAL_RTL ?= $(FORMAL_ROOT)/rtl
 FORMAL_PROOFS ?= adapt_back_new control_capture_start
 FORMAL_TASKS ?= prove cover
 
-.PHONY: formal
+.PHONY: formal formal-wrong
 
 formal:
 	@mkdir -p $(FORMAL_BUILD); \
@@ -26,3 +25,8 @@ formal:
 	  done; \
 	done; \
 	[ $$failed -eq 0 ]
+
+formal-wrong:
+	@if $(MAKE) --no-print-directory formal FORMAL_BUILD=$(FORMAL_BUILD)_wrong FORMAL_TASKS=wrong; then \
+	  echo "a wrong property was proved"; exit 1; fi
+	@echo "both wrong properties fail, as they must"

@@ -1,0 +1,74 @@
+# EARLIER RELEASES
+# Included by the top-level Makefile after flow/config.mk.
+#
+# Each earlier release is rebuilt from its own commit in a folder of its own, by that commit's
+# make: 1.0 and 1.1 to their GDS, 1.2 to the GDS of its functional ECO. Their release runs (r12,
+# r16 and r18) stay their sign-off. The speed-grade plan (specification, section Speed grade at
+# 1 GHz) times the layout of 1.2 at the 1 GHz grade: its constraints with the clk_core period and
+# setup uncertainty of the grade, sign-off's own extraction, OCV and corners, and, for the IR
+# analysis, the grade's macro powers, with the workload's clk_core at the grade's period.
+
+RELEASE_COMMIT_1.0 := e4291fa
+RELEASE_COMMIT_1.1 := 17148f4
+RELEASE_COMMIT_1.2 := f2a93ee
+RELEASE_TARGET_1.0 := gds
+RELEASE_TARGET_1.1 := gds
+RELEASE_TARGET_1.2 := eco
+RELEASE_GDS_1.0 := build/flow/final.gds
+RELEASE_GDS_1.1 := build/flow/final.gds
+RELEASE_GDS_1.2 := build/eco/final.gds
+release_dir = $(DESIGN_ROOT)/build/release_$(subst .,_,$(1))
+
+.PHONY: release-1.0 release-1.1 release-1.2 plan-1g-timing
+
+$(foreach release,1.0 1.1 1.2,$(eval release-$(release): $(call release_dir,$(release))/$(RELEASE_GDS_$(release))))
+$(foreach release,1.0 1.1 1.2,$(eval $(call release_dir,$(release))/$(RELEASE_GDS_$(release)): ; \
+  rm -rf $(call release_dir,$(release)) && mkdir -p $(call release_dir,$(release)) && \
+  git -C $(DESIGN_ROOT) archive $(RELEASE_COMMIT_$(release)) | tar -x -C $(call release_dir,$(release)) && \
+  $(MAKE) -C $(call release_dir,$(release)) THREADS=$(THREADS) $(RELEASE_TARGET_$(release))))
+
+RELEASE_1_2 := $(call release_dir,1.2)
+RELEASE_1_2_DEF := $(RELEASE_1_2)/build/eco/final.def
+RELEASE_1_2_PLAN := $(RELEASE_1_2)/plan
+PLAN_1G_OUT ?= build/signoff/plan_1g
+
+# The configuration of the plan run: the 1 GHz limits, release 1.2's common part with the 1 GHz
+# functional constraints, and the files of the ECO layout. The constraints are release 1.2's with
+# two numbers changed; the run stops if either substitution did not take.
+plan-1g-timing: release-1.2 signoff/im2c_1g.limits.toml
+	rm -rf $(RELEASE_1_2_PLAN) && mkdir -p $(RELEASE_1_2_PLAN)
+	sed -e 's/^create_clock -name clk_core -period 1111 /create_clock -name clk_core -period 1000 /' \
+	  -e 's/^set_clock_uncertainty -setup 33.3 \[get_clocks clk_core\]/set_clock_uncertainty -setup 30 [get_clocks clk_core]/' \
+	  $(RELEASE_1_2)/constraints/im2c_func.sdc > $(RELEASE_1_2_PLAN)/im2c_func_1g.sdc
+	grep -q '^create_clock -name clk_core -period 1000 ' $(RELEASE_1_2_PLAN)/im2c_func_1g.sdc
+	grep -q '^set_clock_uncertainty -setup 30 \[get_clocks clk_core\]' $(RELEASE_1_2_PLAN)/im2c_func_1g.sdc
+	cp signoff/im2c_1g.limits.toml $(RELEASE_1_2_PLAN)/
+	sed -e 's#constraints/im2c_func.sdc#plan/im2c_func_1g.sdc#' \
+	  -e 's#^workload = "test=workload"$$#workload = "test=workload +period_ns=1.000"#' \
+	  $(RELEASE_1_2)/signoff/im2c.common.toml > $(RELEASE_1_2_PLAN)/common.toml
+	grep -q 'plan/im2c_func_1g.sdc' $(RELEASE_1_2_PLAN)/common.toml
+	grep -q '+period_ns=1.000' $(RELEASE_1_2_PLAN)/common.toml
+	printf '%s\n' 'include = ["plan/im2c_1g.limits.toml", "plan/common.toml"]' 'name = "im2c-1g-plan"' \
+	  'design = "build/eco/design.json"' '[files]' 'synth = "build/eco/synth/im2c.v"' \
+	  'def = "build/eco/final.def"' 'gds = "build/eco/final.gds"' > $(RELEASE_1_2_PLAN)/im2c_1g_plan.toml
+	cd $(RELEASE_1_2) && signoff run plan/im2c_1g_plan.toml --only slack,power,ir --out $(PLAN_1G_OUT) -j $(SIGNOFF_JOBS)
+
+# PATH CLASSES
+# The failing setup endpoints of release 1.2 at 1 GHz by unit and class, from the plan run's own
+# layout export and SS parasitics; and those of the current layout within 50 ps of missing, from
+# the 1 GHz sign-off run.
+PLAN_PATHS := $(DESIGN_ROOT)/build/plan
+define plan_paths_run
+@mkdir -p $(PLAN_PATHS)
+env PLAN_DEF=$(1)/layout/final.def PLAN_SPEF=$(1)/parasitics/SS.spef PLAN_SDC="$(2)" PLAN_LEFS="$(OWN_LEFS)" \
+  PLAN_LIBS="$(call own_cell_libs,SS) $(OWN_MACRO_LIBS)" PLAN_OUT=$(PLAN_PATHS)/$(3) PLAN_DELAY=max PLAN_SLACK_PS=$(4) \
+  openroad -no_init -threads $(THREADS) -exit scripts/plan_paths.tcl > $(PLAN_PATHS)/$(3).log 2>&1 \
+  || { tail -5 $(PLAN_PATHS)/$(3).log; exit 1; }
+python3 scripts/plan_paths.py $(PLAN_PATHS)/$(3) 1000 30
+endef
+
+.PHONY: plan-1g-paths layout-1g-paths
+plan-1g-paths:
+	$(call plan_paths_run,$(RELEASE_1_2)/$(PLAN_1G_OUT),$(RELEASE_1_2_PLAN)/im2c_func_1g.sdc,release_1_2_SS,0)
+layout-1g-paths:
+	$(call plan_paths_run,$(DESIGN_ROOT)/$(SIGNOFF_OUT)_im2c_1g,$(FUNC_SDC),layout_SS,50)
