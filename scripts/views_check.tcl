@@ -364,11 +364,18 @@ set instance [get_cells u_block]
 if { [get_property $instance ref_name] ne "im2c" } { views_check::cannot_run "u_block is no im2c" }
 puts "top: [llength [get_ports *]] ports around one im2c, linked to [get_name [get_property [get_lib_cells -of_objects $instance] library]]"
 
-# Constraints as the view's own: clock, uncertainty, OCV derates, drivers and loads. The clock
+# Constraints as the view's own (the functional view's clk_core period): clock, uncertainty, OCV derates, drivers and loads. The clock
 # must be propagated, or the model's clock tree path is taken as ideal and drops out of every arc.
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+set core_period ""
+set view_sdc [open $::env(VIEWS_DIR)/im2c_func.sdc]
+foreach line [split [read $view_sdc] \n] {
+  regexp {^create_clock -name clk_core -period (\S+) } $line -> core_period
+}
+close $view_sdc
+if { ![string is double -strict $core_period] } { views_check::cannot_run "no clk_core period in im2c_func.sdc" }
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_propagated_clock [get_clocks clk_core]
-set_clock_uncertainty -setup 33.3 [get_clocks clk_core]
+set_clock_uncertainty -setup [expr { 0.03 * $core_period }] [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
