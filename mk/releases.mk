@@ -55,9 +55,10 @@ plan-1g-timing: release-1.2 signoff/im2c_1g.limits.toml
 
 # PATH CLASSES
 # The failing setup endpoints of release 1.2 at 1 GHz by unit and class, from the plan run's own
-# layout export and SS parasitics; and those of the current layout within 50 ps of missing, from
+# layout export and SS parasitics; and those of the current layout within 100 ps of missing, from
 # the 1 GHz sign-off run.
 PLAN_PATHS := $(DESIGN_ROOT)/build/plan
+LAYOUT_PATHS_SLACK_PS ?= 100
 define plan_paths_run
 @mkdir -p $(PLAN_PATHS)
 env PLAN_DEF=$(1)/layout/final.def PLAN_SPEF=$(1)/parasitics/SS.spef PLAN_SDC="$(2)" PLAN_LEFS="$(OWN_LEFS)" \
@@ -71,4 +72,4 @@ endef
 plan-1g-paths:
 	$(call plan_paths_run,$(RELEASE_1_2)/$(PLAN_1G_OUT),$(RELEASE_1_2_PLAN)/im2c_func_1g.sdc,release_1_2_SS,0)
 layout-1g-paths:
-	$(call plan_paths_run,$(DESIGN_ROOT)/$(SIGNOFF_OUT)_im2c_1g,$(FUNC_SDC),layout_SS,50)
+	$(call plan_paths_run,$(DESIGN_ROOT)/$(SIGNOFF_OUT)_im2c_1g,$(FUNC_SDC),layout_SS,$(LAYOUT_PATHS_SLACK_PS))
