@@ -191,8 +191,18 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 14,445
+   * - `r19 <r19_speed_grade_1g.rst>`_
+     - b14546a
+     - 2
+     - release 1.3 at 1 GHz: four trials (pins of 1.2, scan enable slew), whole sign-off of im2c_1g and im2c, recorded, SIGNOFF PASS at both grades
+     - +45.5 at 1 GHz, +153.2 at 900 MHz (sign-off)
+     - 0
+     - +18.8
+     - converged
+     - 0 router, 0 KLayout
+     - 14,878
 
 The layout databases of the latest run are listed in the floorplan note
-(section Databases): the final DEF and GDS of release 1.1 are
-``build/flow/final.def`` and ``build/flow/final.gds``, and those of the ECO of
-release 1.2 ``build/eco/final.def`` and ``build/eco/final.gds``.
+(section Databases): the final DEF and GDS are ``build/flow/final.def`` and
+``build/flow/final.gds``; those of earlier releases are rebuilt from their
+commits by ``make release-1.0``, ``release-1.1`` and ``release-1.2``.
