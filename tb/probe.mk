@@ -122,3 +122,17 @@ bench-capture-reset:
 	  printf "reset %-6s %s\n" $$kind "$$last"; \
 	  test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
+
+# START EVENTS OF FIFO_FAULTS AT 1 GHZ
+# The locked testbench's fifo_faults run at clk_core 1.000 ns, with the DUT's start events printed
+# beside the testbench's pairing notes. The run fails (a listed miss); the lines show where the
+# testbench opened a pairing with the previous pairing's start registers.
+START_PROBE_OUT := $(PROBE_BENCH_OUT)/start_events
+.PHONY: bench-start-events
+bench-start-events:
+	@$(MAKE) --no-print-directory -f $(BENCH_ROOT)/tb/bench.mk bench-list BENCH_OUT=$(START_PROBE_OUT)
+	$(call probe_build,$$(cat $(START_PROBE_OUT)/files.f) $(BENCH_ROOT)/tb/probe_start_events.sv,$(START_PROBE_OUT)/build,im2c_tb,)
+	-@$(START_PROBE_OUT)/build/obj/sim +verilator+quiet +verilator+seed+$(BENCH_SEED) +test=fifo_faults +period_ns=1.000 \
+	  > $(START_PROBE_OUT)/fifo_faults.log 2>&1
+	@grep -v '^- ' $(START_PROBE_OUT)/fifo_faults.log | grep -E '^(PROBE|NOTE.*pairing|SUMMARY|BENCH)' | sed -n '/pairing 6:/,/pairing 10:/p'
+	@grep -v '^- ' $(START_PROBE_OUT)/fifo_faults.log | grep -E '^(SUMMARY|BENCH)'
