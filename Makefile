@@ -235,10 +235,10 @@ bench-grades:
 	    || status=1; \
 	  grep -h '^FIGURE' $(DESIGN_ROOT)/build/bench_$$period/*.log | sort | uniq -c; done; exit $$status
 
-# Each rail's static drop at 900 MHz against that of release 1.2 (run r18), from the report of the
-# 900 MHz sign-off run.
+# Each rail's static drop at 900 MHz against that of release 1.2 (run r18: 1.3081% and 1.7898% of
+# the 630 mV SS supply), from the report of the 900 MHz sign-off run.
 IR_RAILS_REPORT ?= $(SIGNOFF_OUT)_im2c/report.json
-IR_RAILS_LIMITS := VDD=8.24 VSS=11.3
+IR_RAILS_LIMITS := 630 VDD=8.241 VSS=11.276
 .PHONY: ir-rails ir-rails-selftest
 ir-rails:
 	python3 scripts/ir_rails.py $(IR_RAILS_REPORT) $(IR_RAILS_LIMITS)

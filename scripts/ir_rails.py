@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Each rail's static drop from a sign-off report, against a bound in mV per rail.
 
-Usage: ir_rails.py REPORT.json RAIL=MV [RAIL=MV ...]
+Usage: ir_rails.py REPORT.json SUPPLY_MV RAIL=MV [RAIL=MV ...]
+
+The report gives each drop in mV to three figures and as a share of the supply to four decimals,
+so the drop is taken as that share of SUPPLY_MV.
 """
 import json
 import re
@@ -9,11 +12,12 @@ import sys
 
 
 def main():
-    if len(sys.argv) < 3:
-        print("IR RAILS FAIL: usage: ir_rails.py REPORT.json RAIL=MV ...")
+    if len(sys.argv) < 4:
+        print("IR RAILS FAIL: usage: ir_rails.py REPORT.json SUPPLY_MV RAIL=MV ...")
         return 1
+    supply_mv = float(sys.argv[2])
     bounds = {}
-    for item in sys.argv[2:]:
+    for item in sys.argv[3:]:
         rail, _, value = item.partition("=")
         bounds[rail] = float(value)
     try:
@@ -29,22 +33,26 @@ def main():
         name = item.get("name", "")
         if not name.startswith("drop/"):
             continue
-        found = re.search(r"([0-9.]+) mV", item.get("text", ""))
+        found = re.match(r"([0-9.]+) % .*, ([0-9.]+) mV", item.get("text", ""))
         if not found:
             print(f"IR RAILS FAIL: cannot run: unparsed item {name}: {item.get('text')}")
             return 1
-        drops[name[len("drop/"):]] = float(found.group(1))
+        drop = float(found.group(1)) / 100 * supply_mv
+        if abs(drop - float(found.group(2))) > 0.051 * max(1.0, float(found.group(2))) / 10:
+            print(f"IR RAILS FAIL: cannot run: {name} gives {found.group(2)} mV, not {drop:.3f} mV of {supply_mv:g} mV")
+            return 1
+        drops[name[len("drop/"):]] = drop
 
     failed = 0
     for rail, bound in bounds.items():
         if rail not in drops:
             print(f"MISS {rail}: no drop in the report")
             failed += 1
-        elif drops[rail] > bound:
-            print(f"MISS {rail}: {drops[rail]:.2f} mV, above {bound:.2f} mV")
+        elif round(drops[rail], 3) > bound:
+            print(f"MISS {rail}: {drops[rail]:.3f} mV, above {bound:.3f} mV")
             failed += 1
         else:
-            print(f"met  {rail}: {drops[rail]:.2f} mV, at most {bound:.2f} mV")
+            print(f"met  {rail}: {drops[rail]:.3f} mV, at most {bound:.3f} mV")
     if failed:
         print(f"IR RAILS FAIL: {failed} of {len(bounds)} rails")
         return 1
