@@ -104,9 +104,13 @@ South    ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``  M5
 ======== ================================================= =====
 
 ``clk_core`` is fixed at the middle of the north edge, where the trunk will
-start. Each side's other pins are placed by the pin placer within the
-longest stretch of that edge that no flush macro covers, with 3 um of
-clearance to the macro. All pins are fixed before placement. On the final
+start. In releases 1.0 to 1.2 each side's other pins were placed by the pin
+placer within the longest stretch of that edge that no flush macro covers,
+with 3 um of clearance to the macro. From release 1.3 the flow places every
+signal pin at its release 1.2 position, layer and size from
+``flow/floorplan_1_2.txt``, because the placer moved 103 pins when the
+netlist changed, and ``make check-frozen`` holds the outline, the pins and
+the M8 and M9 grid to 1.2's. All pins are fixed before placement. On the final
 layout of run r11 the pins (0.024 x 0.084 um shapes) lie within these
 stretches, given as pin positions along the edge:
 
@@ -225,7 +229,7 @@ Power grid
 Layer    Direction  Width   Pitch   Use
 ======== ========== ======= ======= ===============================
 M1, M2   rows       0.018   row     rails on every row
-M5       vertical   0.120   1.8     mesh, and 2.16 over each macro
+M5       vertical   0.120   1.8     mesh, and 1.44 over each macro
 M6       horizontal 0.288   5.4     mesh
 M7       vertical   0.288   5.4     feeds M6 from M8
 M8       horizontal 1.600   10.8    block supply pins
@@ -235,9 +239,11 @@ M9       vertical   1.600   10.8    block supply pins
 Widths and pitches are in um. VDD and VSS alternate within each pitch.
 
 - Every macro has its VDD and VSS pins on M4, running across its full width.
-  A macro grid adds M5 straps at a pitch of 2.16 um over each macro, so that
-  even the 8.36 um wide macros are crossed by three straps of each net, and
-  joins them to M4 below and to the M6 mesh above.
+  A macro grid adds M5 straps at a pitch of 1.44 um over each macro (2.16 um
+  in releases 1.0 to 1.2), so that even the 8.36 um wide macros are crossed
+  by at least five straps of each net, and joins them to M4 below and to the M6 mesh
+  above. The closer pitch came with release 1.3, whose 900 MHz drop must not
+  exceed 1.2's (specification, section Speed grade at 1 GHz for release 1.3).
 - Vias between M6 and M7 use a cut pitch of 0.078 um, because the stock
   arrays leave 34 nm between cuts where the rules want 45. Vias between M8
   and M9 use a cut pitch of 0.114 um, because the stock arrays break the GDS

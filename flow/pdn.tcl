@@ -27,9 +27,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# Every macro has its supply pins on M4, across its width; M5 straps at a pitch of a quarter of
-# the narrowest macro cross them all and reach the core mesh on M6.
+# Every macro has its supply pins on M4, across its width; M5 straps cross them all and reach
+# the core mesh on M6. Both rails drop most at the RX ingress buffer on the east edge, where the
+# macro's own current comes up through these straps, so they stand at 1.44 um, closer than the
+# quarter of the narrowest macro (2.16 um) of releases 1.0 to 1.2.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.44 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
