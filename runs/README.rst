@@ -201,6 +201,16 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 14,878
+   * - `r20 <r20_speed_grade_1g_grid.rst>`_
+     - 738c596
+     - 2
+     - release 1.3 at 1 GHz with the macro grid at 1.44 um: whole sign-off of im2c_1g and im2c, recorded, SIGNOFF PASS at both grades
+     - +57.0 at 1 GHz, +164.7 at 900 MHz (sign-off)
+     - 0
+     - +17.4
+     - converged
+     - 0 router, 0 KLayout
+     - 14,858
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and

@@ -2,20 +2,20 @@ name,figure,value
 im2c,bench_rx_latency_cycles,7
 im2c,bench_stream_cycles_per_pair,6.01
 im2c,bench_update_column_cycles,45066
-im2c,cell_area_um2,14878.5
+im2c,cell_area_um2,14858.4
 im2c,core_area_um2,33693
 im2c,die_area_um2,34496.2
 im2c,die_aspect_ratio,1.2634
 im2c,excepted_endpoints,256
 im2c,exceptions,26
-im2c,hold_slack_ns,0.018811
+im2c,hold_slack_ns,0.017415
 im2c,max_delays_ns,25.525
 im2c,period_ns,1.111
-im2c,power_mw,82.2354
-im2c,setup_slack_ns,0.153163
+im2c,power_mw,81.9771
+im2c,setup_slack_ns,0.164669
 im2c,synth_cells,87346
 im2c,timed_endpoints,66926
-im2c,wire_length_um,616460
+im2c,wire_length_um,626017
 im2c-eco,bench_rx_latency_cycles,7
 im2c-eco,bench_stream_cycles_per_pair,6.01
 im2c-eco,bench_update_column_cycles,45066
@@ -36,17 +36,17 @@ im2c-eco,wire_length_um,605498
 im2c_1g,bench_rx_latency_cycles,7
 im2c_1g,bench_stream_cycles_per_pair,6.01
 im2c_1g,bench_update_column_cycles,45066
-im2c_1g,cell_area_um2,14878.5
+im2c_1g,cell_area_um2,14858.4
 im2c_1g,core_area_um2,33693
 im2c_1g,die_area_um2,34496.2
 im2c_1g,die_aspect_ratio,1.2634
 im2c_1g,excepted_endpoints,256
 im2c_1g,exceptions,26
-im2c_1g,hold_slack_ns,0.018811
+im2c_1g,hold_slack_ns,0.017415
 im2c_1g,max_delays_ns,25.414
 im2c_1g,period_ns,1
-im2c_1g,power_mw,89.4851
-im2c_1g,setup_slack_ns,0.045493
+im2c_1g,power_mw,89.2322
+im2c_1g,setup_slack_ns,0.056999
 im2c_1g,synth_cells,87346
 im2c_1g,timed_endpoints,66926
-im2c_1g,wire_length_um,616460
+im2c_1g,wire_length_um,626017
