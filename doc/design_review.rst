@@ -526,3 +526,205 @@ findings, with the answer:
        the restart and closes 2 edges after it. This run cannot tell a
        restart that waits for the capture gate, since the filter gates are
        closed too; ``compare-resume`` does
+
+Review of the 1 GHz speed grade plan
+------------------------------------
+
+The plan of release 1.3 (specification, section Speed grade at 1 GHz for
+release 1.3) was reviewed by a reviewer who had no part in it and worked from
+the requirements and the plan alone. The reviewer worked the worst path of
+each class at 1.000 ns, the message port in both directions, each regional
+gate's enable at SS and FF, hold at FF after the threshold and size swaps,
+the IR drop with the scaled macro powers and the swaps' leakage, the SLVT
+count, the cell goal, and the RX latency and streaming budgets, and
+recomputed every table. The 1.3 figures in the answers are sign-off's on the
+layout of run r20 (the final grid) unless a row names another source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan says the flow closes at 1 GHz but gives no slack of a 1.3
+       layout. On 1.2's layout the worst logic path carries 881 ps of logic
+       and wire against a budget of about 690 ps, so the repair would have
+       to find 120 to 160 ps a path.
+     - high
+     - The plan now gives the 1.3 figures. The 1 GHz mapping shortens the
+       paths themselves: the worst logic path of 1.3 has 13 cells and
+       770 ps of logic and wire, and setup is +57.0 ps at 1 GHz and
+       +164.7 ps at 900 MHz, with no endpoint failing.
+     - sign-off ``slack`` at both grades (r19, r20); ``make
+       layout-1g-paths``
+   * - D2
+     - The worst logic path's CRPR of 34.0 ps looks larger than 5% derate
+       on a 297.6 ps clock can give, and the port row's terms add to
+       -59.1 ps, not -59.4 ps.
+     - medium
+     - The terms are the timer's own. Sign-off's setup report of that path
+       lists "clock reconvergence pessimism 0.0340" and a slack of -0.0597
+       ns; the timer takes CRPR from the late and early arrivals at the last
+       common pin, slews included. The port row's terms are rounded from the
+       timer's path report, whose 0.3 ps rest is not broken out. The plan
+       says so.
+     - sign-off setup report of the plan run
+   * - D3
+     - The budget's LVT column assumes LVT flops, which the plan rejects;
+       the derate term takes 220 ps branches where the target allows
+       350 ps; the table's 106 ps of clock-to-Q is not the measured 83 ps.
+     - medium
+     - The table now has one column for the RVT flops that are placed, the
+       derate on 350 ps branches (35 ps), and 106 ps as the clock-to-Q at a
+       heavy load, with the measured figures beside it.
+     - specification, section Budget of a ``clk_core`` cycle at 1 GHz
+   * - D4
+     - The message input has not 420 ps but about 328 ps: the setup was
+       left out, and the ungated control registers are clocked 60 ps before
+       the mean arrival that the input delay counts from. ``msg_in_tvalid``
+       misses on 1.2 at 1 GHz with no fix given.
+     - high
+     - The plan now states 329 ps (437 ps at 900 MHz). The 1.3 layout meets
+       it: the worst message input path (``msg_in_tvalid`` to
+       ``u_control.in_data[1][18]``, 8 cells, 275 ps) keeps +66.6 ps at
+       1 GHz, and every message input keeps at least that. No register
+       slice and no smaller budget is needed.
+     - ``make layout-1g-paths`` (message port lines); sign-off ``slack``
+   * - D5
+     - The output budget of 470 ps has no stated reference, and no
+       register-to-port slack is given.
+     - medium
+     - Both message port delays count from the mean clock arrival
+       (``at_mean_arrival`` in the constraints), which the plan now says.
+       The worst message output keeps +181.4 ps at 1 GHz on the 1.3 layout.
+     - ``make layout-1g-paths``; sign-off ``slack`` and ``clocks``
+   * - D6
+     - Hold at FF is given only for 1.2. The swaps shorten short paths in
+       the same cones, hold and setup repair can undo each other, and the
+       chip's hold at the ports depends on the block's minimum arcs.
+     - high
+     - The flow repairs hold at FF after every setup repair and in the
+       timing ECO on the routed layout. Hold on 1.3 is +17.4 ps at FF in
+       both modes (period-independent, so the same at both grades), with
+       setup met. The fast timing view is written in a session of its own
+       and read back against the block. A port-by-port comparison of 1.3's
+       minimum arcs with 1.2's is not made; the integration note gives the
+       1.3 views.
+     - sign-off ``slack`` (hold) at both grades; ``make views-check``
+   * - D7
+     - At 1 GHz the VSS drop leaves 0.16 mV of the 2%, where 1.2 left the
+       chip 1.32 mV, and drops add at the chip.
+     - high
+     - The macro grid's M5 straps now stand at 1.44 um instead of 2.16 um
+       (made for D9). The 1 GHz VSS drop falls from 12.44 to 11.62 mV
+       (1.85%), which leaves the chip 0.98 mV of the 2%; the figure goes to
+       the chip team in the integration note.
+     - sign-off ``ir`` at both grades; integration note
+   * - D8
+     - The macro power in the table (56.6 and 62.7 mW) is about twice the
+       28 mW that the limits state, and 62.7 mW is not 56.6 x 1000/900.
+     - medium
+     - The figure is sign-off's own macro power, which holds the access
+       power that it computes for each macro on the workload as well as
+       their leakage (1.29 mW, which does not scale with the clock). We
+       compare like with like across releases and grades and do not change
+       sign-off's method.
+     - sign-off ``power`` (``macro_power_mw``)
+   * - D9
+     - At 900 MHz the VDD drop is 8.24 mV against 1.2's 8.24 mV, equal only
+       at the reported resolution.
+     - medium
+     - The check now reads each drop as its share of the 630 mV supply.
+       With 1.2's grid (r19) VDD was 8.243 mV against 1.2's 8.241 mV, a
+       miss of 0.002 mV that the rounded figure hid. The macro grid's M5
+       pitch went from 2.16 to 1.44 um at the floorplan, and the 900 MHz
+       drops are now VSS 10.530 mV and VDD 7.443 mV (r20).
+     - ``make ir-rails``; sign-off goal ``ir_drop_mv``
+   * - D10
+     - The 1 GHz synthesis adds 6,064 cells for 450 um2, mostly small
+       cells; the plan gives no count by unit or type, does not name the
+       netlist that the goal counts, and does not try a 1 GHz synthesis of
+       the failing groups alone or LVT launching flops.
+     - medium
+     - The plan now gives cells by unit and by type: buffers and inverters
+       +2,411, other gates +4,135, adders -492, LVT +5,600. The goal counts
+       sign-off's ``synth_cells``. A synthesis that relaxes some paths would
+       need exceptions that no target allows, so one clock serves every
+       path. LVT launching flops were not tried, since the layout closes
+       without them.
+     - specification, section Fixes and their cost; sign-off goal
+       ``synth_cells``
+   * - D11
+     - The classes are first fit with logic ahead of wire, so a 71 um path
+       counts as logic, and the classes that pass get no slack.
+     - medium
+     - 112 of 1.2's 372 failing logic paths also have their ends 60 um or
+       more apart (none has 25% of wire delay); the plan now says so. On
+       the 1.3 layout no path of any class comes within 57 ps of failing;
+       the 344 endpoints within 100 ps are 260 logic and 84 message input
+       paths, none in the other classes.
+     - ``make plan-1g-paths``, ``make layout-1g-paths``
+   * - D12
+     - No utilization, overflow or DRC figure of the 1.3 layout is given.
+     - medium
+     - Utilization after routing is 60.06% (58.84% in 1.2), the router and
+       the deck find no violation, and sign-off's ``routing`` and ``drc``
+       pass. The floorplan check in CI reads the placed layout.
+     - sign-off ``routing``, ``drc``; ``make final-utilization``; CI
+   * - D13
+     - ``u_kernel`` misses by 37.4 ps on 1.2 and may not be deepened, and
+       nothing shows that the repair closes it.
+     - medium
+     - Synthesis is flat, so the kernel is mapped at 1 GHz like every unit.
+       On the 1.3 layout the worst ``u_kernel`` endpoint keeps +65.2 ps
+       (25 endpoints within 100 ps), with no added stage.
+     - ``make layout-1g-paths``; ``bench_rx_latency_cycles``
+   * - D14
+     - 0.29 mW of added leakage leaves under 50 nW a SLVT cell, which is
+       low.
+     - low
+     - The plan's SLVT count (3,241) was the placement's. After the tree's
+       repair and the timing ECO the layout has 4,355 SLVT cells (4.20%).
+       Leakage by threshold from sign-off's instance power at 1 GHz: SLVT
+       0.300 mW (1.2: 0.209), LVT 0.179 mW (0.125), RVT 0.128 mW (0.134),
+       macros 1.289 mW; 0.14 mW more in all.
+     - ``make final-vt-share``; sign-off ``power`` (instances)
+   * - D15
+     - The crossing bounds tighten by 111 ps at 1 GHz, and neither they nor
+       the raw reset paths are reported.
+     - low
+     - They are in sign-off's setup check at both grades (path group of
+       the maximum delays), which passes; the worst of them keeps
+       +619.5 ps at 1 GHz.
+     - sign-off ``slack``, ``constrained``
+   * - D16
+     - Gate arrival, enable slack, insertion, skew and the gated share are
+       quoted only from 1.2.
+     - low
+     - The clock report runs on the 1.3 layout at SS and FF at both grades
+       and goes into the views as two gate reports.
+     - ``make clock-report``, ``make clock-report-900``; views
+   * - D17
+     - RX latency and streaming were measured only at the 900 MHz clock
+       ratios.
+     - low
+     - ``make bench-grades`` runs the locked testbench at both periods. At
+       1.000 ns the figures are unchanged (streaming 6.01, update 45,066,
+       RX latency 7), but the run ``fifo_faults`` fails with 18 misses at
+       every seed tried (1 to 3), and at 1.150 ns with seed 3 too. ``make
+       bench-start-events`` prints the RTL's start events beside the
+       testbench's notes: a restart at 22,869 ns and a pairing that begins
+       at RX 3960 at 22,945 ns, while the testbench opened its pairing 8 at
+       22,880 ns with pairing 7's ``START_PAIR`` 2325 and ``START_RX`` 3816.
+       Its poll reads ``STATUS`` (pairing still set) before ``RESTARTS`` in
+       one burst, so a restart between the two words reopens the regime with
+       stale start registers. The misses are RX 3956 to 3967, around RX
+       3960, where the real pairing begins, so the miss lies in the
+       testbench's record of the start event. The testbench is locked, so
+       the run stays a listed miss and ``make signoff`` fails on
+       ``bench-grades``.
+     - ``make bench-grades`` (fails); open

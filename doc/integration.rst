@@ -23,6 +23,31 @@ in SIGNOFF PASS at the release bars with nothing pending, every figure equal
 to r17's, and its views were read back. Release 1.1 stays commit 17148f4 (release run r16), and release 1.0 commit e4291fa
 (run r12); their figures are given only for comparison.
 
+Coming speed grade at 1 GHz
+---------------------------
+
+Release 1.3, not yet released, is release 1.2's function on a new layout
+that is signed off at ``clk_core`` 1 GHz and at 900 MHz (specification,
+section Speed grade at 1 GHz for release 1.3). It keeps 1.2's outline, every
+signal pin with its position, layer and order, and the supply pins and
+straps on M8 and M9, so the chip's floorplan takes it in the place of 1.2.
+Its figures so far (run r20, not a release):
+
+======================== ======================= ======================= ==================
+Item                     1.3 at 1 GHz            1.3 at 900 MHz          1.2 (r18)
+======================== ======================= ======================= ==================
+Setup, hold              +57.0 ps, +17.4 ps      +164.7 ps, +17.4 ps     +48.0, +15.9 ps
+Workload power at SS     89.2 mW                 82.0 mW                 81.6 mW
+Static drop VSS, VDD     11.62, 8.22 mV          10.53, 7.44 mV          11.28, 8.24 mV
+======================== ======================= ======================= ==================
+
+At 1 GHz the block's VSS drop is 1.85% of the SS supply, against the limit of
+2%, so it leaves the chip 0.98 mV of that share where 1.2 left 1.32 mV. A
+chip that runs the block at 1 GHz must plan its grid for that drop. At
+900 MHz the drop is below 1.2's on both rails. The macro grid below M8 is
+denser than in 1.2 (M5 straps at 1.44 um over each macro); M8, M9 and the
+supply pins are 1.2's.
+
 Changes from release 1.1
 ------------------------
 

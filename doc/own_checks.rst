@@ -254,6 +254,57 @@ read far above the extracted figures (483.3 ps insertion and 91.5 ps skew at
 SS on an earlier tree, with four gates above 180 ps). Only the final stage is
 judged for the hand-off.
 
+Checks of the speed grades
+--------------------------
+
+Release 1.3 is one layout judged at 1 GHz and at 900 MHz, and these checks
+cover what the two sign-off configurations do not:
+
+.. code-block:: sh
+
+   make clock-report-900       # the clock report with the 900 MHz grade file read first
+   make check-frozen           # outline, pins and upper grid against release 1.2
+   make check-frozen-selftest  # a pin moved by one pitch, no reference, no grid
+   make ir-rails               # each rail's drop at 900 MHz against release 1.2
+   make ir-rails-selftest      # a report with VDD over, and no report
+   make bench-grades           # the locked testbench at 1.000 and 1.111 ns
+   make layout-1g-paths        # endpoints within 100 ps of failing at 1 GHz, by class
+
+**Floorplan freeze.** The chip takes release 1.3 in the place of release
+1.2, so the new layout must keep 1.2's outline, signal pins and upper supply
+grid. ``scripts/floorplan_freeze.py check`` compares a DEF with
+``flow/floorplan_1_2.txt``, which ``scripts/floorplan_freeze.py extract``
+wrote from the routed DEF of release 1.2 (commit f2a93ee). It compares the
+die area, each of the 224 signal pins (layer, shape, location and
+orientation) and their order along each edge (72 on the north, 68 on the
+east, 17 on the south, 67 on the west), the 68 M8 and M9 shapes of the VDD
+and VSS pins, the 68 straps on M8 and M9, 1,725 strap vias and the two via
+definitions between M7, M8 and M9. Every difference is a MISS line. A missing
+file or section, a count that differs from the one declared, or a line that
+is not understood means the check cannot run, which fails too. It takes about
+2 s on a routed DEF of 2.5 million lines. CI runs it on the placed DEF,
+because the grid is built at the floorplan. In its bad case
+``msg_in_tvalid`` is moved by one pin pitch (96 units along the north edge)
+in a copy of the placed DEF, and the check must fail with a MISS line that
+names the pin. On 1.2's own DEF the check passes; on the first 1.3 layout,
+whose pins the placer had placed anew, it failed on 103 pins (run r19).
+
+**Drop per rail.** Sign-off gives the worse rail's drop as ``ir_drop_mv``, on
+which the 900 MHz configuration has its goal. ``scripts/ir_rails.py`` reads
+each rail's drop from the 900 MHz run's report, as its share of the 630 mV
+SS supply (the report rounds the mV figure to three digits), and holds VDD
+to 8.241 mV and VSS to 11.276 mV, the figures of release 1.2's run r18. Its
+bad cases are a report with VDD at 8.54 mV and a missing report. On the
+first 1.3 layout signed off at both grades (run r19, trial d) it failed on
+VDD, 8.243 mV.
+
+**Testbench at both periods.** Sign-off runs the locked testbench at the
+clock periods of the design description (``clk_core`` 1.111 ns).
+``make bench-grades`` runs its twelve runs at 1.000 ns as well and prints the
+goal figures of each. At 1.000 ns ``fifo_faults`` fails (design review, row
+D17), and ``make bench-start-events`` shows the start events of that run
+beside the testbench's notes.
+
 Not checked
 -----------
 

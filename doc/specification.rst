@@ -1049,8 +1049,10 @@ progress, the capture is aborted once the values in flight have been
 written, and the capture clock gate closes. In release 1.1 the capture
 stalled with its gate open until the next start event. The behaviour at the
 ports and registers is given in the interface note, section Capture abort
-when the kernel stops. The RTL of release 1.1 stays in ``rtl/``, and the
-change is the patch ``eco/capture_abort.patch``.
+when the kernel stops. In release 1.2 the RTL of release 1.1 stayed in
+``rtl/`` and the change was the patch ``eco/capture_abort.patch``; the make
+targets named below are those of commit f2a93ee. Release 1.3 folds the patch
+into ``rtl/`` (section Speed grade at 1 GHz for release 1.3).
 
 Logic
 ~~~~~
@@ -1249,3 +1251,385 @@ ECO: about 0.46 mW saved, and 0.51 mW for the whole block (32.68 against
 are typical only). The run fails unless every pin takes its activity from
 the dump and every driver with a load has parasitics; read under a scope that
 the dump does not have, it fails (``make eco-power-selftest``).
+
+Speed grade at 1 GHz for release 1.3
+------------------------------------
+
+Release 1.3 is release 1.2's function on one new layout that is signed off
+at two speed grades: ``clk_core`` at 1 GHz (1.000 ns, 30 ps setup and 10 ps
+hold uncertainty, macro powers scaled by 1000/900) and at 900 MHz as before.
+``clk_tx``, ``clk_rx``, shift mode, the port budgets in ns and the goals are
+the same at both grades. The flow closes at 1 GHz. The constraints hold the
+grade as one variable, the ``clk_core`` period (``::core_period_ps``, 1000
+by default), and the 900 MHz configuration reads
+``constraints/grade_900mhz.sdc`` ahead of them. The 1 GHz grade's setup
+uncertainty is 3% of the period, as at 900 MHz, and the bounds of the
+crossings and the raw resets follow the period.
+
+``rtl/`` holds release 1.2's function: the capture-abort patch is folded in,
+and the result equals the copy that the ECO stage of 1.2 patched, file for
+file. The ECO stage, its configuration and the checks that only served it
+leave the build, and release 1.2 is rebuilt from its commit (``make
+release-1.2``).
+
+Release 1.2 at 1 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+We timed the routed layout of release 1.2 (the r18 database) at 1.000 ns with
+sign-off's own extraction, OCV and corners (``make plan-1g-timing``, which
+runs sign-off's ``slack``, ``power`` and ``ir`` checks on it with the 1 GHz
+limits and release 1.2's constraints at the new period). Setup at SS misses
+by 59.7 ps at 481 of 33,387 endpoints, 8.33 ns in all. Hold at FF is
++15.9 ps, as at 900 MHz, since it does not depend on the period. Shift mode
+and the ``clk_tx`` and ``clk_rx`` paths keep their slack.
+
+``make plan-1g-paths`` takes the worst path of each failing ``clk_core``
+endpoint from the same layout and parasitics and sorts it into one class, the
+first that fits: port (starts or ends at a port), macro (starts, ends or
+passes at an SRAM), gate (ends at a regional gate's enable), logic (12 or
+more cells, or logic over 60% of the period), wire (wires carry 25% of the
+path, or its ends lie 60 um apart) and flop (the rest, where clock-to-Q,
+setup and skew take the cycle). It counts 485 endpoints, four more than
+sign-off within a fraction of a ps. The order puts logic ahead of wire: 112
+of the 372 logic paths also have their ends 60 um or more apart, while none
+has a quarter of its delay in wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - logic
+     - port
+     - worst
+   * - ``u_adapt``
+     - 152
+     - 0
+     - -39.9 ps
+   * - ``u_filter0``
+     - 88
+     - 0
+     - -49.8 ps
+   * - ``u_filter1``
+     - 73
+     - 0
+     - -59.7 ps
+   * - ``u_regressor``
+     - 24
+     - 0
+     - -45.9 ps
+   * - ``u_kernel``
+     - 19
+     - 0
+     - -37.4 ps
+   * - ``u_capture``
+     - 15
+     - 0
+     - -41.1 ps
+   * - ``u_control``
+     - 1
+     - 113
+     - -59.4 ps
+   * - block
+     - 372
+     - 113
+     - -59.7 ps
+
+No path misses in the flop, wire, macro or gate classes. The worst path of
+each failing class, in ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - path
+     - launch clock
+     - capture clock
+     - clock-to-Q or input
+     - logic and wire
+     - setup
+     - slack
+   * - logic
+     - ``u_filter1.b_part[1][216]`` to ``c_imag[33]``, 19 cells, 24 um
+     - 297.6
+     - 254.1 (CRPR 34.0)
+     - 118.3
+     - 881.1
+     - 20.8
+     - -59.7
+   * - logic (across the die)
+     - ``u_regressor.r_index[0]`` to ``u_capture.reg_count[2]``, 24 cells, 71 um
+     - 277.8
+     - 233.8 (CRPR 13.0)
+     - 98.9
+     - 843.3
+     - 37.9
+     - -41.1
+   * - port
+     - ``msg_out_tready`` to ``u_control.out_data[2][7]``, 8 cells
+     - 849.4 (550 after the mean arrival)
+     - 239.2
+     - input
+     - 387.6
+     - 31.3
+     - -59.4 (the rounded terms add to -59.1)
+
+The logic paths are the filter halves' partial products (``b_part``) and
+sums (``c_real``, ``c_imag``), the adaptation columns' multipliers and the
+RLS engine, about 20 cells each. On average they lose 43.7 ps to a capture
+clock earlier than the launch clock, and 83.0 ps to clock-to-Q. The port
+paths are the message output's ``tready`` into the enables of the response
+registers (``out_data``), through an AND gate with 46 loads and an inverter
+with 38. At 900 MHz they met because the period was 111 ps longer. The
+message input paths were never reported apart at 900 MHz: at 1 GHz only one
+of them (``msg_in_tvalid``) misses.
+
+Gate enables keep about 400 ps at 1 GHz: the 1.2 gate report gives at least
++510.3 ps at 900 MHz, and the period takes 111 ps of it and the smaller
+uncertainty gives 3.3 ps back. No enable misses.
+
+Budget of a ``clk_core`` cycle at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the form of section Stage timing, at SS with 5% OCV, for the RVT scan
+flops that the layout places. The clock derate is taken on branches of the
+350 ps insertion target, where section Stage timing took 220 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - term
+     - 1 GHz ps
+     - 900 MHz ps
+   * - period
+     - 1000
+     - 1111
+   * - setup uncertainty (3%)
+     - -30
+     - -33
+   * - clock skew
+     - -80
+     - -80
+   * - clock derate on the non-common branches (5% of 2 x 350 ps)
+     - -35
+     - -35
+   * - setup of SDFHx1
+     - -33
+     - -33
+   * - left for clock-to-Q and logic, divided by 1.05 for the data derate
+     - 783
+     - 886
+   * - clock-to-Q of SDFHx1 at a heavy load
+     - -106
+     - -106
+   * - logic
+     - 677
+     - 780
+
+The budget takes the targets. The 1.2 tree has 42.8 ps of skew at SS and
+304 ps of insertion, which leaves the logic about 45 ps more, and the failing
+paths of 1.2 show 83.0 ps of clock-to-Q on average (118.3 ps on the worst,
+whose flop drives 26 loads).
+
+The message port's delays count from the mean clock arrival of the
+registers (the SDC's ``at_mean_arrival``). The registers behind the port in
+``u_control`` are ungated and clocked about 60 ps before that mean at SS, so
+an input has 1000 - 550 - 30 - 60 - 31 (setup) = 329 ps from the port to its
+first register, against 437 ps at 900 MHz. An output has 1000 - 500 - 30 =
+470 ps from the mean arrival, of which the early launch gives back the same
+60 ps.
+
+Fixes and their cost
+~~~~~~~~~~~~~~~~~~~~
+
+The logic of the failing paths (846 ps on average) exceeds the budget as
+release 1.2 mapped it for 1111 ps, but not as a mapping for 1000 ps gives
+it. Synthesis at 1.000 ns restructures the adders and multipliers of the
+filter halves and the adaptation columns: its estimate of the worst logic
+path misses by 6.7 ps before placement, sizing and threshold swaps, against
+about 60 ps on the routed 1.2 layout. So every class is fixed without an RTL
+change:
+
+- Logic depth: synthesis at 1.000 ns, then the flow's setup repair by sizing
+  and threshold swaps in placement and after the clock tree. Flops stay RVT,
+  since LVT flops (28 ps less clock-to-Q) would raise the leakage of all
+  16,426 flops. Logic takes RVT and LVT from synthesis, and SLVT only by the
+  repair's swaps on the worst paths.
+- Port budget: the same repair buffers and sizes the ``msg_out_tready``
+  fan-out. No port budget changes.
+- Wire, macro and gate enable: nothing fails. The macros, the regional gates
+  and the trunk stay where they are. The grid changes below M8 for the drop
+  alone (section Power and IR drop).
+- Useful skew: not used. The tree keeps its 1.2 construction, and the
+  insertion and skew targets hold at both grades.
+- RTL retiming or an added stage: none, so the kernel path, the RX latency
+  and the streaming budget keep their 1.2 figures.
+
+Synthesis at 1.000 ns gives 87,346 cells by sign-off's count against 81,292
+at 1.111 ns, 6,054 more (7.4%), with 2.6% more area (17,556 against
+17,106 um2). By unit and by type, from the synthesis report (which counts ten
+cells more than sign-off in both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - 1.111 ns
+     - 1.000 ns
+     - change
+   * - ``u_adapt``
+     - 43,627
+     - 47,046
+     - +3,419
+   * - ``u_filter0`` and ``u_filter1``
+     - 19,339
+     - 20,905
+     - +1,566
+   * - ``u_control``
+     - 5,180
+     - 5,600
+     - +420
+   * - ``u_regressor``
+     - 2,735
+     - 3,123
+     - +388
+   * - other units and top
+     - 10,421
+     - 10,682
+     - +261
+   * - of all: buffers and inverters
+     - 16,588
+     - 18,999
+     - +2,411
+   * - of all: full and half adders
+     - 8,414
+     - 7,922
+     - -492
+   * - of all: other logic
+     - 39,864
+     - 43,999
+     - +4,135
+   * - of all: LVT
+     - 8,982
+     - 14,582
+     - +5,600
+
+The adders are split into faster gate trees and their wide nets buffered, so
+the growth is in small cells. The goal counts sign-off's ``synth_cells``, the
+synthesized netlist. The 82,000-cell goal of the common configuration cannot
+stay: it was set by the area recovery of 1.1 at 900 MHz, and the constraints
+that the flow closes at give one clock to every path. The new goal is 88,000
+cells, the 1 GHz synthesis with 0.7% in hand.
+
+The RTL stays as it is, so the capture-gate probe, the survivor proofs and the
+comparison runs of release 1.2 stand, and no stage is added to the kernel
+path.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 1.2's layout draws 88.9 mW at 1 GHz (81.6 mW at 900 MHz) on the
+workload at SS, with the scaled macro powers. Its static drop at 1 GHz is
+12.45 mV on VSS (1.98%, against 2%) and 9.10 mV on VDD. Both rails drop most
+at the RX ingress buffer macro at the east edge, whose own current comes up
+through the macro grid's M5 straps. The new layout adds the leakage of its
+threshold swaps and of the cells that the 1 GHz synthesis adds. Its figures
+come from sign-off's ``power`` and ``ir`` checks: first with 1.2's grid (run
+r19), then with the grid change below (run r20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS
+     - 1.2 at 900 MHz (r18)
+     - 1.2 at 1 GHz (plan run)
+     - 1.3, 1.2's grid, 900 MHz / 1 GHz (r19)
+     - 1.3, final grid, 900 MHz / 1 GHz (r20)
+   * - workload power
+     - 81.6 mW
+     - 88.9 mW
+     - 82.2 / 89.5 mW
+     - 82.0 / 89.2 mW
+   * - of it leakage
+     - 1.75 mW
+     - 1.76 mW
+     - 2.04 / 2.05 mW
+     - 1.90 mW
+   * - static drop, VSS
+     - 11.276 mV
+     - 12.448 mV
+     - 11.267 / 12.438 mV
+     - 10.530 / 11.624 mV
+   * - static drop, VDD
+     - 8.241 mV
+     - 9.098 mV
+     - 8.243 / 9.100 mV
+     - 7.443 / 8.217 mV
+
+With 1.2's grid the 900 MHz VDD drop came out 0.002 mV over 1.2's, so the
+grid needed more below M8. The macro grid's M5 straps now stand at 1.44 um
+instead of 2.16 um over every macro (floorplan note, section Power grid), a
+change made at the floorplan before placement. With it the 900 MHz drops
+fall well under 1.2's, and the 1 GHz VSS drop is 11.62 mV, 1.85% of the SS
+supply, which leaves the chip 0.98 mV of the block's 2%. The drops are
+sign-off's shares of the 630 mV supply, to the mV's third decimal.
+
+Sign-off's macro power is its own figure for the macros on the workload, with
+their leakage (1.29 mW, which does not scale with the clock), so it is larger
+than the 28 mW that the limits give for the IR analysis. We compare it like
+for like across releases and grades.
+
+The threshold swaps and the larger synthesis add 0.14 mW of leakage at SS on
+the final layout. By threshold, at 1 GHz: SLVT 0.300 mW (1.2: 0.209), LVT
+0.179 mW (0.125), RVT 0.128 mW (0.134), macros 1.289 mW. The layout holds
+4,355 SLVT cells after the repairs of the tree and the timing ECO (4.2% of
+103,625, against 3,590 in 1.2 and the limit of 32%). At 900 MHz the new
+layout draws 0.4 mW more than 1.2, which is the cost of the grade.
+
+Results on the 1.3 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layout at 1 GHz met setup but moved 103 signal pins and left scan
+enable nets over the slew limit; run r19 gives its four trials, the last of
+which passed sign-off at both grades with 1.2's grid. Run r20 is the layout
+with the final grid. At 1 GHz its worst path is a logic path of 13 cells in
+a filter half (+57.0 ps), the worst message input keeps +66.6 ps and the
+worst message output +181.4 ps (``make layout-1g-paths``), and the worst
+``u_kernel`` endpoint +65.2 ps.
+
+The locked testbench keeps its figures at both periods (streaming 6.01 core
+cycles a pair, update 45,066 column cycles, RX latency 7 ``clk_rx`` cycles),
+but its run ``fifo_faults`` fails at 1.000 ns on its own record of one start
+event (design review, row D17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - 1.3 at 1 GHz (r20)
+     - 1.3 at 900 MHz (r20)
+     - 1.2 at 900 MHz (r18)
+   * - setup WNS at SS, func
+     - +57.0 ps
+     - +164.7 ps
+     - +48.0 ps
+   * - hold WNS at FF
+     - +17.4 ps
+     - +17.4 ps
+     - +15.9 ps
+   * - SLVT share
+     - 4.20%
+     - 4.20%
+     - 3.68%
+   * - utilization after routing
+     - 60.06%
+     - 60.06%
+     - 58.84%
+
+The outline of 1.1 and 1.2 (208.764 x 165.240 um), every signal pin with its
+position, layer and order, and the supply pins and straps on M8 and M9 stay
+as in 1.2, so the chip's floorplan takes 1.3 in place of 1.2. The flow
+places each pin at its 1.2 position from ``flow/floorplan_1_2.txt``, which is
+extracted from 1.2's routed DEF, and ``make check-frozen`` compares the
+outline, pins, pin order, supply pins, straps and their vias on M8 and M9
+with it. The macros stay where they are.
