@@ -27,7 +27,7 @@ signed two's complement integers.
    * - ``clk_core``
      - in
      -
-     - core clock, 1111 ps
+     - core clock, 1111 ps (900 MHz grade) or 1000 ps (1 GHz grade, from release 1.3)
    * - ``rst_core_n``
      - in
      - async

@@ -124,7 +124,7 @@ probe on `rtl/`, the flow through placement at the 1 GHz constraints, the own ch
 placed layout (placement, floorplan and the freeze against 1.2), the early sign-off run of both
 grades on the placed DEF, the equivalence check of the netlist after global placement, and the
 own checks on their bad cases. It ends with one line that counts the steps that passed and
-failed. `.ci/run` on a clean clone of ded8cdd with an empty home folder passed its 11 steps in 14.4 minutes, with a sign-off run beside it. `make signoff` builds the layout to GDS and its views, runs the
+failed. `.ci/run` on a clean clone of 2817cb0 with an empty home folder passed its 11 steps in 14.7 minutes, with a sign-off run beside it. `make signoff` builds the layout to GDS and its views, runs the
 whole sign-off of both grades and our own checks at both (`SIGNOFF_OPTIONS=--release` for a
 release run, `--record` in a run of its own); `make views` writes the hand-off views of both
 grades and `make views-check` reads them back. `make plan-1g-timing` and `make plan-1g-paths`
