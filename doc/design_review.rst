@@ -611,10 +611,15 @@ layout of run r20 (the final grid) unless a row names another source.
        timing ECO on the routed layout. Hold on 1.3 is +17.4 ps at FF in
        both modes (period-independent, so the same at both grades), with
        setup met. The fast timing view is written in a session of its own
-       and read back against the block. A port-by-port comparison of 1.3's
-       minimum arcs with 1.2's is not made; the integration note gives the
-       1.3 views.
-     - sign-off ``slack`` (hold) at both grades; ``make views-check``
+       and read back against the block. ``make views-compare-1.2`` compares
+       the fast views port by port, taking each table's extreme: 128 arcs
+       take hold margin from the chip, the most 33.0 ps (``scan_out[7]``
+       minimum clock-to-output 158.3 to 125.3 ps, ``msg_out_tvalid`` 258.8
+       to 228.9 ps, ``tx_tdata[10]`` hold 6.0 to 28.7 ps). The chip must
+       time hold at the ports again with the 1.3 views; the integration
+       note says so.
+     - sign-off ``slack`` (hold) at both grades; ``make views-check``;
+       ``make views-compare-1.2``
    * - D7
      - At 1 GHz the VSS drop leaves 0.16 mV of the 2%, where 1.2 left the
        chip 1.32 mV, and drops add at the chip.

@@ -48,6 +48,14 @@ chip that runs the block at 1 GHz must plan its grid for that drop. At
 denser than in 1.2 (M5 straps at 1.44 um over each macro); M8, M9 and the
 supply pins are 1.2's.
 
+The ports keep their budgets, but their fast-corner arcs move. ``make
+views-compare-1.2`` compares the fast timing views of 1.3 and 1.2 port by
+port at each table's extreme: 128 arcs take hold margin from the chip, the
+most 33.0 ps (``scan_out[7]`` minimum clock-to-output 158.3 to 125.3 ps,
+``msg_out_tvalid`` 258.8 to 228.9 ps, ``tx_tdata[10]`` hold 6.0 to
+28.7 ps). The chip must time hold at the block's ports again with the 1.3
+views before it takes them in place of 1.2's.
+
 Changes from release 1.1
 ------------------------
 

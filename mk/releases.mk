@@ -73,3 +73,12 @@ plan-1g-paths:
 	$(call plan_paths_run,$(RELEASE_1_2)/$(PLAN_1G_OUT),$(RELEASE_1_2_PLAN)/im2c_func_1g.sdc,release_1_2_SS,0)
 layout-1g-paths:
 	$(call plan_paths_run,$(DESIGN_ROOT)/$(SIGNOFF_OUT)_im2c_1g,$(FUNC_SDC),layout_SS,$(LAYOUT_PATHS_SLACK_PS))
+
+# MINIMUM ARCS AGAINST RELEASE 1.2
+# The fast timing view of the current layout against release 1.2's, port by port: hold
+# requirements that grow and minimum clock-to-output delays that shrink take margin from the chip.
+.PHONY: views-compare-1.2
+$(RELEASE_1_2)/build/flow/views/im2c_fast.lib: $(RELEASE_1_2_DEF)
+	$(MAKE) -C $(RELEASE_1_2) THREADS=$(THREADS) views
+views-compare-1.2: $(RELEASE_1_2)/build/flow/views/im2c_fast.lib
+	python3 scripts/compare_min_arcs.py $(RELEASE_1_2)/build/flow/views/im2c_fast.lib $(BUILD)/views/im2c_fast.lib

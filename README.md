@@ -107,8 +107,9 @@ Open:
   restart; the rest of its equality is not proved, and no test at the ports can tell it.
 - 1,260 of the `rtl` check's 16,426 register next states rest on random runs rather than proof.
 - The outline of 1.1 is kept; the floorplan check holds placed utilization to 56 +- 2%.
-- Hold was not timed with four instances flat; the 1.3 fast view's minimum arcs were not
-  compared port by port with 1.2's.
+- Hold was not timed with four instances flat. The 1.3 fast view takes hold margin from the chip
+  at 128 port arcs, the most 33.0 ps (`make views-compare-1.2`), so the chip must time hold at the
+  ports again with the 1.3 views (integration note, section Coming speed grade at 1 GHz).
 - The reset value of `STEP_SIZE` (0x0100) converges slowly on the synthetic workload scene; the
   host sets it.
 
