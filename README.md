@@ -33,7 +33,9 @@ plan and its design review are in the specification (section Speed grade at 1 GH
 1.3) and the design review (section Review of the 1 GHz speed grade plan). Run r20 (layout of
 commit 738c596, the final grid) ended in SIGNOFF PASS at both grades with `--record`, after the
 trials of run r19. Release 1.3 is not released: the locked testbench fails one run at the 1 GHz
-clock period (see Open).
+clock period (see Open). `make signoff THREADS=6` in the working tree of commit 67e2df6, on the
+same layout, ended with SIGNOFF PASS for both configurations (29 checks each, the record check
+against r20 included) and every own check passing but `bench-grades`.
 
 ## Targets and measured results
 
