@@ -129,6 +129,7 @@ include tb/probe.mk
 include tests/formal/formal.mk
 include mk/releases.mk
 include mk/frozen.mk
+include mk/design_grade.mk
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist and parasitics of the final layout; a timing model for each corner, the

@@ -15,9 +15,10 @@ def = "$layout"
 gds = "build/flow/final.gds"
 
 # POWER
-# The workload runs clk_core at the 900 MHz period, as sign-off's power check asks.
+# Sign-off runs the workload, like every bench run, at the clk_core period of design.json
+# (1.111 ns).
 [power]
-workload = "test=workload +period_ns=1.111"
+workload = "test=workload"
 
 # MODES
 [[mode]]

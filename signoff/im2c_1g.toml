@@ -1,5 +1,5 @@
 include = ["signoff/im2c_1g.limits.toml", "signoff/im2c.common.toml"]
-design = "design.json"
+design = "design_1g.json"
 
 # THE 1 GHZ GRADE
 # The grade that the layout closes at: the constraints as they stand set the clk_core period to
@@ -15,9 +15,10 @@ def = "$layout"
 gds = "build/flow/final.gds"
 
 # POWER
-# The workload runs clk_core at the 1 GHz period, as sign-off's power check asks.
+# Sign-off runs the workload, like every bench run, at the clk_core period of design_1g.json
+# (1.000 ns), which is generated from design.json by scripts/design_grade.py.
 [power]
-workload = "test=workload +period_ns=1.000"
+workload = "test=workload"
 
 # MODES
 [[mode]]

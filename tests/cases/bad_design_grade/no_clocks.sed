@@ -1,0 +1,1 @@
+s/"clocks": \[/"clock_list": [/

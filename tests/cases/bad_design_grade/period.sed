@@ -1,0 +1,1 @@
+s/"period_ns": 1\.000,/"period_ns": 1.111,/

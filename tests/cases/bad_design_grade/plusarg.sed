@@ -1,0 +1,1 @@
+s/"+test=fifo_faults"/"+test=fifo_faults +seed=2"/
