@@ -16,12 +16,12 @@ CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
 CHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(ADDITIONAL_LIBS)
 
-.PHONY: ci ci-bench ci-probe ci-flow check-place check-floorplan check-early check-bad-cases
+.PHONY: ci ci-bench ci-bench-900 ci-probe ci-flow check-place check-floorplan check-early check-bad-cases
 
 # CI
 # Every step runs, and the last line counts them, so one failure does not hide the others.
-CI_STEPS ?= ci-bench ci-probe ci-flow check-place check-floorplan check-frozen-placed check-early equiv check-bad-cases \
-  check-frozen-selftest ir-rails-selftest
+CI_STEPS ?= ci-bench ci-bench-900 ci-probe ci-flow check-place check-floorplan check-frozen-placed check-early equiv \
+  check-bad-cases check-frozen-selftest ir-rails-selftest check-design-grade check-design-grade-selftest
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -35,8 +35,13 @@ ci:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF ON THE SOURCES
+# Each grade's bench runs at the clk_core period of its own design file. Coverage and mutants
+# judge rtl/, which both grades share, so they run once.
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_SIGNOFF_OUT)/ci_bench -j $(CHECK_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_SIGNOFF_OUT)/ci_bench_im2c_1g \
+	  -j $(CHECK_THREADS)
+ci-bench-900:
+	signoff run signoff/im2c.toml --only lock,design,bench --out $(CHECK_SIGNOFF_OUT)/ci_bench_im2c -j $(CHECK_THREADS)
 
 # The capture-gate probe on the RTL
 ci-probe:

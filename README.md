@@ -122,12 +122,20 @@ make ci
 ```
 
 `.ci/run` installs what the run uses and calls it. `make ci` runs the sign-off command on the
-sources with the 1 GHz configuration (`lock,design,bench,coverage,mutants`), the capture-gate
-probe on `rtl/`, the flow through placement at the 1 GHz constraints, the own checks on the
-placed layout (placement, floorplan and the freeze against 1.2), the early sign-off run of both
-grades on the placed DEF, the equivalence check of the netlist after global placement, and the
-own checks on their bad cases. It ends with one line that counts the steps that passed and
-failed. `.ci/run` on a clean clone of 2817cb0 with an empty home folder passed its 11 steps in 14.7 minutes, with a sign-off run beside it. `make signoff` builds the layout to GDS and its views, runs the
+sources with the 1 GHz configuration (`lock,design,bench,coverage,mutants`) and the 900 MHz
+configuration (`lock,design,bench`), the capture-gate probe on `rtl/`, the flow through
+placement at the 1 GHz constraints, the own checks on the placed layout (placement, floorplan
+and the freeze against 1.2), the early sign-off run of both grades on the placed DEF, the
+equivalence check of the netlist after global placement, the check of the 1 GHz design file,
+and the own checks on their bad cases. Sign-off runs each grade's testbench at the `clk_core`
+period of the design file that its configuration names: 1.111 ns in `design.json` and
+1.000 ns in `design_1g.json`, which `scripts/design_grade.py` generates from `design.json`
+(`make design_1g.json`, checked by `make check-design-grade`). `make ci` ends with one line
+that counts the steps that passed and failed. `.ci/run` on a clean clone of 2817cb0 with an empty
+home folder passed its 11 steps in 14.7 minutes, with a sign-off run beside it. The 900 MHz
+bench should add about two minutes, as long as the 1 GHz design and bench checks take (28 and
+85 s). A whole CI run with it has not been timed yet.
+`make signoff` builds the layout to GDS and its views, runs the
 whole sign-off of both grades and our own checks at both (`SIGNOFF_OPTIONS=--release` for a
 release run, `--record` in a run of its own); `make views` writes the hand-off views of both
 grades and `make views-check` reads them back. `make plan-1g-timing` and `make plan-1g-paths`
