@@ -227,14 +227,15 @@ signoff: gds views
 	  $(MAKE) --no-print-directory $$check PROBE_NETLIST=$(RESULTS)/6_final.v RESET_NETLIST=$(RESULTS)/6_final.v || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# The locked testbench at both grades' clk_core periods, with its figures
+# The testbench at both grades' clk_core periods and six seeds (sign-off runs seed 1), with its figures
+BENCH_GRADE_SEEDS ?= 1 2 3 4 5 6
 .PHONY: bench-grades
 bench-grades:
 	@status=0; for period in 1.000 1.111; do \
 	  echo "=== clk_core at $$period ns"; \
-	  $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_PERIOD_NS=$$period BENCH_OUT=$(DESIGN_ROOT)/build/bench_$$period \
-	    || status=1; \
-	  grep -h '^FIGURE' $(DESIGN_ROOT)/build/bench_$$period/*.log | sort | uniq -c; done; exit $$status
+	  $(MAKE) --no-print-directory -f tb/bench.mk bench-seeds BENCH_PERIOD_NS=$$period BENCH_SEEDS="$(BENCH_GRADE_SEEDS)" \
+	    BENCH_THREADS=$(THREADS) BENCH_OUT=$(DESIGN_ROOT)/build/bench_$$period || status=1; \
+	  grep -h '^FIGURE' $(DESIGN_ROOT)/build/bench_$$period/seed_*/*.log | sort | uniq -c; done; exit $$status
 
 # Each rail's static drop at 900 MHz against that of release 1.2 (run r18: 1.3081% and 1.7898% of
 # the 630 mV SS supply), from the report of the 900 MHz sign-off run.

@@ -46,6 +46,23 @@ bench: $(BENCH_EXE)
 	@failed=0; for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run || failed=$$((failed + 1)); done; \
 	  echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
+# SEEDS
+# Every run at every seed of BENCH_SEEDS from one build, BENCH_THREADS runs at a time, each in
+# $(BENCH_OUT)/seed_N/RUN.log. A run passes only on its own last line.
+BENCH_SEEDS ?= $(BENCH_SEED)
+.PHONY: bench-seeds
+bench-seeds: $(BENCH_EXE)
+	@for seed in $(BENCH_SEEDS); do mkdir -p $(BENCH_OUT)/seed_$$seed; for run in $(BENCH_RUNS); do echo $$seed $$run; done; done | \
+	  xargs -P $(BENCH_THREADS) -n 2 sh -c 'cd $(BENCH_ROOT) && $(BENCH_EXE) +verilator+quiet +verilator+seed+$$0 $(BENCH_PLUSARGS) \
+	    +test=$$1 +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_OUT)/seed_$$0/$$1.log 2>&1; true'
+	@failed=0; for seed in $(BENCH_SEEDS); do for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_OUT)/seed_$$seed/$$run.log; last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); \
+	    printf "seed %s %-16s %s %s\n" $$seed $$run "$$last" "$$(grep -m1 '^MISS' $$log)"; fi; \
+	done; done; \
+	echo "clk_core $(BENCH_PERIOD_NS) ns, seeds $(BENCH_SEEDS): $$(( $(words $(BENCH_SEEDS)) * $(words $(BENCH_RUNS)) - failed )) runs passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # UPDATE COUNTER PROBE
 # The workload checks UPDATE_COUNT only against the commits it saw, so this build binds a probe
 # into the testbench that prints the counter when the run ends; the run must report 4 updates.

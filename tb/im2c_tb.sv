@@ -243,6 +243,8 @@ module im2c_tb;
   int                known_commits;
   bit                engine_commits;     // commits come from adaptation, so read them back
   bit                regime_open;
+  int                start_epoch;        // start events counted by the polls, never cleared
+  int                regime_epoch [$];   // start_epoch of each regime on the board
   int                poll_out_mark;      // outputs seen when the previous poll started
   int                poll_out_older;     // and when the one before it started
   int                out_offset;         // RX out n is RX in n + out_offset in the logs
@@ -446,6 +448,7 @@ module im2c_tb;
     first_rx = status_word(A_START_RX) + rx_base;
     item = new(model, first_pair, first_rx, delay);
     board.add(item);
+    regime_epoch.push_back(start_epoch);
     regime_open = 1;
     note($sformatf("pairing %0d: START_PAIR %0d, START_RX %0d, DELAY %0d, CONTROL 0x%0h", board.regime.size() - 1,
                    status_word(A_START_PAIR), status_word(A_START_RX), delay, control));
@@ -463,10 +466,12 @@ module im2c_tb;
     int in_mark;
     int restarts;
     int commits;
+    bit settled;
     out_mark = u_out.seen.size();
     u_msg.read_words(A_STATUS, STATUS_WORDS, ST_OK, st);
     in_mark = u_rx.taken.size();
     restarts = status_word(A_RESTARTS);
+    settled = (restarts == known_restarts);
     if (restarts != known_restarts) begin
       int delta;
       delta = restarts - known_restarts;
@@ -482,36 +487,60 @@ module im2c_tb;
       end
       expected_restarts = (delta > expected_restarts) ? 0 : expected_restarts - delta;
       known_restarts = restarts;
+      start_epoch += delta;
+      pending_before = null;
     end
     commits = status_word(A_COMMIT_COUNT);
     if (commits != known_commits) begin
       im2c_tb_coef_set previous;
-      logic [31:0] pair [$];
+      logic [31:0] again [$];
+      int index;
+      int epoch;
 
-      // COMMIT_INDEX is read a beat before COMMIT_COUNT, so it is read again after a commit.
-      u_msg.read_words(A_COMMIT_INDEX, 2, ST_OK, pair);
-      st[A_COMMIT_INDEX - A_STATUS] = pair[0];
-      if (pair[1] != commits)
-        miss($sformatf("COMMIT_COUNT moved from %0d to %0d within one poll", commits, pair[1]));
-      previous = live;
-      if (commits != known_commits + 1)
-        miss($sformatf("COMMIT_COUNT moved from %0d to %0d between two polls", known_commits, commits));
-      if (engine_commits) begin
-        take_snapshot(live);
-        snapshots.push_back(live.copy());
-        if (status_word(A_COMMIT_COUNT) != commits)
-          miss("a second commit came before the snapshot of the first");
+      // COMMIT_INDEX is read a beat before COMMIT_COUNT, so it is read again after a commit, up to
+      // RESTARTS. While RESTARTS stays, PAIR_INDEX of the poll counts the pairs since the last
+      // start event, and a commit with a larger index came before that start event.
+      u_msg.read_words(A_COMMIT_INDEX, A_RESTARTS - A_COMMIT_INDEX + 1, ST_OK, again);
+      if (again[A_RESTARTS - A_COMMIT_INDEX] == restarts) begin
+        index = again[0];
+        st[A_COMMIT_INDEX - A_STATUS] = index;
+        if (again[1] != commits)
+          miss($sformatf("COMMIT_COUNT moved from %0d to %0d within one poll", commits, again[1]));
+        previous = live;
+        if (commits != known_commits + 1)
+          miss($sformatf("COMMIT_COUNT moved from %0d to %0d between two polls", known_commits, commits));
+        if (engine_commits) begin
+          take_snapshot(live);
+          snapshots.push_back(live.copy());
+          if (status_word(A_COMMIT_COUNT) != commits)
+            miss("a second commit came before the snapshot of the first");
+        end
+        commit_index_log.push_back(index);
+        epoch = (index > status_word(A_PAIR_INDEX)) ? start_epoch - 1 : start_epoch;
+        foreach (board.regime[r])
+          if (regime_epoch[r] == epoch)
+            board.regime[r].model.add_set(index, live);
+          else if (regime_epoch[r] > epoch)
+            board.regime[r].model.add_set(0, live);
+        if (epoch == start_epoch && (regime_epoch.size() == 0 || regime_epoch[$] != start_epoch)) begin
+          pending_before = previous;
+          pending_from = index;
+        end
+        known_commits = commits;
       end
-      commit_index_log.push_back(status_word(A_COMMIT_INDEX));
-      if (regime_open) begin
-        board.regime[$].model.add_set(status_word(A_COMMIT_INDEX), live);
-      end else begin
-        pending_before = previous;
-        pending_from = status_word(A_COMMIT_INDEX);
-      end
-      known_commits = commits;
     end
-    if (!regime_open && expected_restarts == 0 && wants_regime(control) && st[0][STATUS_PAIRING])
+    // STATUS may come from before the start event that RESTARTS counts, so a pairing is taken from
+    // STATUS to START_RX only when RESTARTS has not moved since the last poll or reads the same again.
+    if (!regime_open && expected_restarts == 0 && wants_regime(control) && !settled) begin
+      logic [31:0] again [$];
+      u_msg.read_words(A_STATUS, A_RESTARTS - A_STATUS + 1, ST_OK, again);
+      if (again[A_RESTARTS - A_STATUS] == restarts) begin
+        foreach (again[k])
+          st[k] = again[k];
+        settled = 1;
+      end
+    end
+    if (!regime_open && expected_restarts == 0 && wants_regime(control) && settled && st[0][STATUS_PAIRING])
       open_regime();
     poll_out_older = poll_out_mark;
     poll_out_mark = out_mark;
@@ -580,9 +609,27 @@ module im2c_tb;
     previous = control;
     if (regime_open && wants_regime(value) && value[1:0] != previous[1:0]) begin
       longint resume_at;
+      longint rx_lag;
       resume_at = $time + 12 * rx_period_ps;
+      rx_lag = $time;
       u_tx.hold = 1;
-      u_rx.hold = 1;
+      // RX pauses once it has taken the sample of the last estimate that the held pairs complete,
+      // and for as long as TX, so that the estimate queue keeps its occupancy. Both streams held at
+      // one instant leave the estimates in flight in the queue, which the drift check can take for
+      // a start event.
+      fork
+        begin
+          int last_pair;
+          @(posedge clk_tx);
+          #1;
+          last_pair = u_tx.taken.size() - 1 - board.regime[$].start_pair + board.regime[$].delay;
+          while (u_rx.taken.size() < board.regime[$].start_rx + (last_pair - 1) / 2)
+            @(posedge clk_rx);
+          #1;
+          u_rx.hold = 1;
+          rx_lag = $time - rx_lag;
+        end
+      join_none
       #(4 * rx_period_ps);
       write_reg(A_CONTROL, value);
       if ($time > resume_at)
@@ -590,6 +637,7 @@ module im2c_tb;
       #(resume_at - $time);
       resume = u_tx.taken.size();
       u_tx.hold = 0;
+      #(rx_lag);
       u_rx.hold = 0;
       control = value;
       board.regime[$].model.add_mask(resume - board.regime[$].start_pair, value[CTRL_TX0], value[CTRL_TX1]);
@@ -1233,6 +1281,7 @@ module im2c_tb;
     int counts_before [3];
     int core_assert_in;
     longint core_release_edge;
+    longint core_assert_edge;
     check_outputs();
     out_mark = u_out.seen.size();
     in_mark = u_rx.taken.size();
@@ -1248,8 +1297,14 @@ module im2c_tb;
       if (mask[0]) begin
         #(start_ps[0]);
         core_assert_in = u_rx.taken.size();
+        core_assert_edge = u_out.cycle;
         pulse_reset(0, 1);
         core_release_edge = u_out.cycle;
+        // The RX side of the egress FIFO sees the flush through its synchronizer, so old samples
+        // can leave up to the fourth clk_rx edge after the pin falls. A reset shorter than one RX
+        // period (16 cycles at 1 GHz) releases before that.
+        if (core_release_edge < core_assert_edge + 2)
+          core_release_edge = core_assert_edge + 2;
         u_msg.ready_low_until = 0;
         first_access();
       end
@@ -1274,6 +1329,7 @@ module im2c_tb;
 
     if (mask[2]) begin
       board.reset_epoch();
+      regime_epoch.delete();
       out_offset = 0;
       rx_base = 0;
       in_mark = 0;
@@ -1482,14 +1538,15 @@ module im2c_tb;
     check_outputs();
 
     // RX FIFO OVERFLOW
-    // RX beats every 1.0 ns arrive faster than clk_core can take them.
+    // RX beats a tenth of a period faster than clk_core arrive faster than it can take them (1.0 ns
+    // at 900 MHz). At 1 GHz, beats every 1.0 ns would match the core and never overflow.
     u_rx.hold = 1;
     #(64'd400_000);
     check_outputs();
     clear_counters();
     out_from = u_out.seen.size();
     in_from = u_rx.taken.size();
-    rx_period_ps = 1000;
+    rx_period_ps = core_period_ps - core_period_ps / 10;
     u_rx.hold = 0;
     #(3000 * 1000);
     u_rx.hold = 1;
@@ -1646,6 +1703,7 @@ module im2c_tb;
     u_rx.pending.delete();
     power_up();
     board.reset_epoch();
+    regime_epoch.delete();
     out_offset = 0;
     rx_base = 0;
     tx_base = 0;
