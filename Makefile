@@ -296,3 +296,4 @@ clean:
 include mk/own_checks.mk
 include mk/checks.mk
 include mk/views_check.mk
+include mk/poll.mk
