@@ -82,3 +82,37 @@ $(RELEASE_1_2)/build/flow/views/im2c_fast.lib: $(RELEASE_1_2_DEF)
 	$(MAKE) -C $(RELEASE_1_2) THREADS=$(THREADS) views
 views-compare-1.2: $(RELEASE_1_2)/build/flow/views/im2c_fast.lib
 	python3 scripts/compare_min_arcs.py $(RELEASE_1_2)/build/flow/views/im2c_fast.lib $(BUILD)/views/im2c_fast.lib
+
+# TESTBENCH OF RELEASE 1.2 AGAINST THE PRESENT ONE
+# Both testbenches judge the present RTL with sign-off's bench, coverage and mutants at the
+# clk_core period of design.json (1.111 ns). Release 1.2's testbench runs in a copy of the working
+# tree that takes tb/im2c_tb.sv from the release commit. The two runs go one after the other. A
+# failed run still leaves its report, so the comparison reads it and fails on what is missing, and
+# it fails when the present testbench misses a mutant that release 1.2's caught.
+COMPARE_OUT := $(DESIGN_ROOT)/build/tb_compare
+COMPARE_TREE := $(COMPARE_OUT)/tree_1_2
+COMPARE_JOBS ?= 4
+COMPARE_CASE := tests/cases/bad_bench_compare
+
+.PHONY: bench-compare-1.2 bench-compare-selftest
+bench-compare-1.2:
+	rm -rf $(COMPARE_TREE) $(COMPARE_OUT)/old $(COMPARE_OUT)/new $(COMPARE_OUT)/compare.txt
+	mkdir -p $(COMPARE_TREE)
+	rsync -a --exclude /build --exclude /.git $(DESIGN_ROOT)/ $(COMPARE_TREE)/
+	git -C $(DESIGN_ROOT) show $(RELEASE_COMMIT_1.2):tb/im2c_tb.sv > $(COMPARE_OUT)/im2c_tb_1_2.sv
+	cp $(COMPARE_OUT)/im2c_tb_1_2.sv $(COMPARE_TREE)/tb/im2c_tb.sv
+	-cd $(COMPARE_TREE) && signoff run signoff/im2c.toml --only bench,coverage,mutants --out $(COMPARE_OUT)/old -j $(COMPARE_JOBS)
+	-signoff run signoff/im2c.toml --only bench,coverage,mutants --out build/tb_compare/new -j $(COMPARE_JOBS)
+	python3 scripts/compare_bench_runs.py $(COMPARE_OUT)/old $(COMPARE_OUT)/new > $(COMPARE_OUT)/compare.txt; \
+	  status=$$?; cat $(COMPARE_OUT)/compare.txt; exit $$status
+
+bench-compare-selftest:
+	@mkdir -p $(COMPARE_OUT)
+	@if python3 scripts/compare_bench_runs.py $(COMPARE_CASE)/old $(COMPARE_CASE)/new > $(COMPARE_OUT)/selftest.log; then \
+	  echo "the comparison passed its bad case"; exit 1; fi
+	@grep '^  1 (all, old ' $(COMPARE_OUT)/selftest.log
+	@grep -q '^BENCH COMPARE FAIL: the new testbench misses 1 ' $(COMPARE_OUT)/selftest.log \
+	  || { echo "the comparison failed its bad case for another reason"; cat $(COMPARE_OUT)/selftest.log; exit 1; }
+	@if python3 scripts/compare_bench_runs.py $(COMPARE_CASE)/old $(COMPARE_CASE)/absent > $(COMPARE_OUT)/selftest.log; then \
+	  echo "the comparison passed without a second run"; exit 1; fi
+	@echo "the comparison fails on its bad cases, as it must"
