@@ -245,6 +245,9 @@ module im2c_tb;
   bit                regime_open;
   int                start_epoch;        // start events counted by the polls, never cleared
   int                regime_epoch [$];   // start_epoch of each regime on the board
+  int                polled_epochs [$];  // start_epoch at the end of each poll that moved it
+  int                commit_bound;       // latest grid of a commit seen but not yet placed
+  bit                polled_pairing;     // STATUS.pairing of the last poll
   int                poll_out_mark;      // outputs seen when the previous poll started
   int                poll_out_older;     // and when the one before it started
   int                out_offset;         // RX out n is RX in n + out_offset in the logs
@@ -282,6 +285,8 @@ module im2c_tb;
     expected_restarts = 0;
     known_commits = 0;
     regime_open = 0;
+    polled_pairing = 0;
+    commit_bound = -1;
   endtask
 
   // RESETS
@@ -472,6 +477,15 @@ module im2c_tb;
     in_mark = u_rx.taken.size();
     restarts = status_word(A_RESTARTS);
     settled = (restarts == known_restarts);
+    // STATUS.pairing falls with RESTARTS, at one edge, and a pairing keeps its start words. Both
+    // are judged between polls whose STATUS words are known to follow the last start event.
+    if (settled && polled_pairing && !st[0][STATUS_PAIRING])
+      miss($sformatf("STATUS.pairing fell with RESTARTS still %0d", restarts));
+    if (settled && regime_open && (status_word(A_START_PAIR) + tx_base != board.regime[$].start_pair
+                                   || status_word(A_START_RX) + rx_base != board.regime[$].start_rx))
+      miss($sformatf("START_PAIR %0d, START_RX %0d with RESTARTS still %0d, recorded %0d, %0d", status_word(A_START_PAIR),
+                     status_word(A_START_RX), restarts, board.regime[$].start_pair - tx_base,
+                     board.regime[$].start_rx - rx_base));
     if (restarts != known_restarts) begin
       int delta;
       delta = restarts - known_restarts;
@@ -491,6 +505,8 @@ module im2c_tb;
       pending_before = null;
     end
     commits = status_word(A_COMMIT_COUNT);
+    if (commits != known_commits && commit_bound < 0)
+      commit_bound = start_epoch;
     if (commits != known_commits) begin
       im2c_tb_coef_set previous;
       logic [31:0] again [$];
@@ -499,7 +515,9 @@ module im2c_tb;
 
       // COMMIT_INDEX is read a beat before COMMIT_COUNT, so it is read again after a commit, up to
       // RESTARTS. While RESTARTS stays, PAIR_INDEX of the poll counts the pairs since the last
-      // start event, and a commit with a larger index came before that start event.
+      // start event, and a commit with a larger index came before it, in the last grid that a
+      // poll saw (one with a grid point of its own lives longer than a poll). A commit never lies
+      // in a grid after the one current when COMMIT_COUNT first showed it.
       u_msg.read_words(A_COMMIT_INDEX, A_RESTARTS - A_COMMIT_INDEX + 1, ST_OK, again);
       if (again[A_RESTARTS - A_COMMIT_INDEX] == restarts) begin
         index = again[0];
@@ -516,7 +534,18 @@ module im2c_tb;
             miss("a second commit came before the snapshot of the first");
         end
         commit_index_log.push_back(index);
-        epoch = (index > status_word(A_PAIR_INDEX)) ? start_epoch - 1 : start_epoch;
+        epoch = start_epoch;
+        if (index > status_word(A_PAIR_INDEX)) begin
+          epoch = start_epoch - 1;
+          foreach (polled_epochs[k])
+            if (polled_epochs[k] < start_epoch)
+              epoch = polled_epochs[k];
+        end
+        if (epoch > commit_bound)
+          epoch = commit_bound;
+        commit_bound = -1;
+        if (regime_epoch.size() != board.regime.size())
+          miss($sformatf("%0d grids kept for %0d pairings", regime_epoch.size(), board.regime.size()));
         foreach (board.regime[r])
           if (regime_epoch[r] == epoch)
             board.regime[r].model.add_set(index, live);
@@ -542,6 +571,9 @@ module im2c_tb;
     end
     if (!regime_open && expected_restarts == 0 && wants_regime(control) && settled && st[0][STATUS_PAIRING])
       open_regime();
+    if (polled_epochs.size() == 0 || polled_epochs[$] != start_epoch)
+      polled_epochs.push_back(start_epoch);
+    polled_pairing = settled && st[0][STATUS_PAIRING];
     poll_out_older = poll_out_mark;
     poll_out_mark = out_mark;
   endtask
@@ -609,25 +641,28 @@ module im2c_tb;
     previous = control;
     if (regime_open && wants_regime(value) && value[1:0] != previous[1:0]) begin
       longint resume_at;
-      longint rx_lag;
+      longint rx_hold_at;
+      bit rx_held;
       resume_at = $time + 12 * rx_period_ps;
-      rx_lag = $time;
+      rx_hold_at = $time;
+      rx_held = 0;
       u_tx.hold = 1;
-      // RX pauses once it has taken the sample of the last estimate that the held pairs complete,
-      // and for as long as TX, so that the estimate queue keeps its occupancy. Both streams held at
+      // RX pauses after the sample before the last estimate that the held pairs complete, and
+      // for as long as TX, so that the estimate queue keeps its occupancy. Both streams held at
       // one instant leave the estimates in flight in the queue, which the drift check can take for
-      // a start event.
+      // a start event. The delay line moves with the TX reads, so DELAY does not count here.
       fork
         begin
           int last_pair;
           @(posedge clk_tx);
           #1;
-          last_pair = u_tx.taken.size() - 1 - board.regime[$].start_pair + board.regime[$].delay;
-          while (u_rx.taken.size() < board.regime[$].start_rx + (last_pair - 1) / 2)
+          last_pair = u_tx.taken.size() - 1 - board.regime[$].start_pair;
+          while (u_rx.taken.size() < board.regime[$].start_rx + (last_pair - 1) / 2 && $time < resume_at)
             @(posedge clk_rx);
           #1;
           u_rx.hold = 1;
-          rx_lag = $time - rx_lag;
+          rx_hold_at = $time - rx_hold_at;
+          rx_held = 1;
         end
       join_none
       #(4 * rx_period_ps);
@@ -635,9 +670,12 @@ module im2c_tb;
       if ($time > resume_at)
         miss("the CONTROL write took longer than the pause around it");
       #(resume_at - $time);
+      if (!rx_held)
+        miss("RX did not reach the sample before the last estimate within the pause");
+      wait (rx_held);
       resume = u_tx.taken.size();
       u_tx.hold = 0;
-      #(rx_lag);
+      #(rx_hold_at);
       u_rx.hold = 0;
       control = value;
       board.regime[$].model.add_mask(resume - board.regime[$].start_pair, value[CTRL_TX0], value[CTRL_TX1]);
@@ -1243,8 +1281,8 @@ module im2c_tb;
       return;
     end
     board.next_out = n;
-    note($sformatf("after the core reset RX out %0d (rx edge %0d, release edge %0d) is RX in %0d (rx edge %0d); the flush began at RX in %0d",
-                   n, u_out.seen_cycle[n], release_edge, found, u_rx.taken_cycle[found], search_from));
+    note($sformatf("after the core reset RX out %0d (rx edge %0d, old samples up to edge %0d) is RX in %0d (rx edge %0d); the flush began at RX in %0d",
+                   n, u_out.seen_cycle[n], release_edge + 2, found, u_rx.taken_cycle[found], search_from));
     out_offset = found - n;
     rx_base = found;
   endtask
@@ -1300,11 +1338,6 @@ module im2c_tb;
         core_assert_edge = u_out.cycle;
         pulse_reset(0, 1);
         core_release_edge = u_out.cycle;
-        // The RX side of the egress FIFO sees the flush through its synchronizer, so old samples
-        // can leave up to the fourth clk_rx edge after the pin falls. A reset shorter than one RX
-        // period (16 cycles at 1 GHz) releases before that.
-        if (core_release_edge < core_assert_edge + 2)
-          core_release_edge = core_assert_edge + 2;
         u_msg.ready_low_until = 0;
         first_access();
       end
@@ -1352,7 +1385,10 @@ module im2c_tb;
       expect_value("CONTROL after the core reset", 0, value);
       read_reg(A_COMMIT_COUNT, value);
       expect_value("COMMIT_COUNT after the core reset", 0, value);
-      resync_rx(core_release_edge, mask[2] ? 0 : core_assert_in);
+      // The RX side of the egress FIFO sees the flush through its synchronizer, so old samples
+      // leave up to the fourth clk_rx edge after the pin falls, and none after it. A reset shorter
+      // than three RX periods releases before that edge.
+      resync_rx(core_assert_edge + 2, mask[2] ? 0 : core_assert_in);
       tx_base_unknown = 1;
       tx_search_low = mask[1] ? 0 : tx_mark;
       tx_search_high = tx_high;

@@ -17,7 +17,8 @@
   logic [31:0] sweep_restarts_q = 0;
   logic [31:0] sweep_start_pair_q = 0;
   logic [31:0] sweep_commits_q = 0;
-  logic [15:0] sweep_next_address = 0;
+  longint sweep_beat_edge [$];               // every read beat, with its address
+  logic [15:0] sweep_beat_address [$];
 
   // Beats of full reads of STATUS to PAIR_INDEX, and the edges at which the registers move, both
   // sampled mid-cycle. A beat formed after edge e reads what moved at e or earlier.
@@ -39,6 +40,8 @@
     if (dut.u_control.r1_valid && dut.u_control.r1_read) begin
       logic [15:0] address;
       address = dut.u_control.r1_word[15:0];
+      sweep_beat_edge.push_back(sweep_edge - 1);
+      sweep_beat_address.push_back(address);
       if (address == A_STATUS)
         sweep_beat.delete();
       if (address >= A_STATUS && address <= A_PAIR_INDEX && address == A_STATUS + sweep_beat.size())
@@ -67,6 +70,41 @@
       if (e <= b[A_RESTARTS - A_STATUS])
         return "START_RX to RESTARTS";
       return "RESTARTS to PAIR_INDEX";
+    end
+    return "no read";
+  endfunction
+
+  function automatic string sweep_word(logic [15:0] address);
+    case (address)
+      A_STATUS: return "STATUS";
+      A_COMMIT_INDEX: return "COMMIT_INDEX";
+      A_COMMIT_COUNT: return "COMMIT_COUNT";
+      A_START_PAIR: return "START_PAIR";
+      A_START_RX: return "START_RX";
+      A_RESTARTS: return "RESTARTS";
+      A_PAIR_INDEX: return "PAIR_INDEX";
+      default: return $sformatf("word 0x%02h", address);
+    endcase
+  endfunction
+
+  // The read and word whose beat first sees a register moved at edge e. A read begins at a beat
+  // that does not follow the previous address.
+  function automatic string sweep_where(longint e, longint from_edge);
+    int first;
+    first = 0;
+    foreach (sweep_beat_edge[k]) begin
+      if (k == 0 || sweep_beat_address[k] != sweep_beat_address[k - 1] + 16'd1)
+        first = k;
+      if (sweep_beat_edge[k] >= e && sweep_beat_edge[k] >= from_edge) begin
+        string kind;
+        if (sweep_beat_address[first] == A_COMMIT_INDEX)
+          kind = "commit read again";
+        else if (sweep_beat_address[first] == A_STATUS)
+          kind = "status read";
+        else
+          kind = "other read";
+        return $sformatf("%s, before %s", kind, sweep_word(sweep_beat_address[k]));
+      end
     end
     return "no read";
   endfunction
@@ -135,7 +173,7 @@
     int trials;
     trials = 30;
     void'($value$plusargs("trials=%d", trials));
-    watchdog_ps = 64'd2_000_000_000;
+    watchdog_ps = 64'd8_000_000_000;
     power_up();
     coefficients = random_set(6000, 70000);
     write_set(coefficients, ST_OK);
@@ -257,6 +295,63 @@
                (sweep_wrong > wrong_before) ? "WRONG" : "right");
       set_control(32'h3);
       run_for(20 * rx_period_ps);
+    end
+
+    // E: COMMIT, THEN A START EVENT ACROSS THE POLL AND ITS READS AGAIN
+    // With a pairing open and adaptation on, TX is held after each commit. The sample that finds
+    // the queue empty underruns, and the poll that first sees the commit starts 2 edges earlier
+    // against it every second trial, placed from the queue three or one RX periods after the hold.
+    // A last case holds TX while a commit waits for its grid point, so the start event comes first
+    // and the commit follows at pair 0.
+    allow_restarts = 1;
+    set_control(32'hF);
+    wait_pairing(64'd10_000_000);
+    for (int trial = 0; trial <= 2 * trials; trial++) begin
+      longint from_edge;
+      int errors_before;
+      int wrong_before;
+      logic [31:0] commits;
+      longint lead;
+      int offset;
+      offset = trial / 2;
+      from_edge = sweep_edge;
+      errors_before = errors + board.errors;
+      wrong_before = sweep_wrong;
+      run_for(20 * rx_period_ps);
+      commits = dut.u_control.commit_count_q;
+      if (trial < 2 * trials) begin
+        while (dut.u_control.commit_count_q == commits)
+          @(negedge clk_core);
+      end else begin
+        while (!(dut.u_control.adapt_commit_pending && !dut.u_control.update_active && dut.u_kernel.pairing))
+          @(negedge clk_core);
+      end
+      u_tx.hold = 1;
+      sweep_wait_edges((trial % 2 == 0 ? 3 : 1) * rx_period_ps / core_period_ps);
+      lead = -1;
+      while (lead < 0) begin
+        int waiting;
+        while (!dut.u_kernel.rx_take)
+          @(negedge clk_core);
+        waiting = dut.u_kernel.occupancy;
+        if (trial == 2 * trials || waiting == 0)
+          lead = 0;
+        else
+          lead = waiting * rx_period_ps + (6 - 2 * offset) * core_period_ps;
+        @(negedge clk_core);
+      end
+      sweep_poll_around(lead, -1);
+      sweep_wait_edges(60);
+      poll_now();
+      u_tx.hold = 0;
+      wait_pairing(64'd10_000_000);
+      run_for(30 * rx_period_ps);
+      check_outputs();
+      sweep_points[{"E start event ", sweep_where(sweep_restart_edge, from_edge)}]++;
+      $display("SWEEP E %0d: commit at edge %0d (COMMIT_INDEX %0d), start event at edge %0d (%s), commit %s it; %0d misses, %s",
+               trial, sweep_commit_edge, dut.u_control.commit_index_q, sweep_restart_edge,
+               sweep_where(sweep_restart_edge, from_edge), (sweep_commit_edge < sweep_restart_edge) ? "before" : "after",
+               errors + board.errors - errors_before, (sweep_wrong > wrong_before) ? "WRONG" : "right");
     end
 
     foreach (sweep_points[point])
