@@ -4,7 +4,8 @@
 # a start event). bench-poll-sweep splices the sweep (tb/probe_poll_sweep.svh) into a copy of a
 # testbench as its run poll_sweep, which places start events, first pairs, first RX samples and
 # commits at every point of the poll's reads. SWEEP_RTL takes another design, SWEEP_TB another
-# testbench. A run passes only on its own last line, and the sweep also on no wrong record.
+# testbench. A run passes only on its own last line, and the sweep also on no wrong record and
+# no edge against the row (the edge trace is bound into the sweep too).
 POLL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 POLL_OUT ?= $(POLL_ROOT)/build/poll
 POLL_THREADS ?= 4
@@ -55,16 +56,19 @@ $(POLL_OUT)/sweep_$(SWEEP_NAME)/im2c_tb.sv: $(SWEEP_TB) $(POLL_ROOT)/tb/probe_po
 	@echo endmodule >> $@
 
 bench-poll-sweep: $(POLL_OUT)/sweep_$(SWEEP_NAME)/im2c_tb.sv
-	$(call poll_build,$(POLL_OUT)/sweep_$(SWEEP_NAME),$<,)
+	$(call poll_build,$(POLL_OUT)/sweep_$(SWEEP_NAME),$<,$(POLL_ROOT)/tb/probe_status_edges.sv)
 	@cd $(POLL_ROOT) && for period in $(POLL_PERIODS); do echo $$period; done | xargs -P $(POLL_THREADS) -n 1 sh -c \
 	  '$(POLL_OUT)/sweep_$(SWEEP_NAME)/obj/sim +verilator+quiet +verilator+seed+$(POLL_SEED) +test=poll_sweep +period_ns=$$0 \
 	    > $(POLL_OUT)/sweep_$(SWEEP_NAME)/sweep.$$0.log 2>&1; true'
 	@failed=0; for period in $(POLL_PERIODS); do log=$(POLL_OUT)/sweep_$(SWEEP_NAME)/sweep.$$period.log; \
-	  last=$$(grep -v '^- ' $$log | tail -1); result=$$(grep '^SWEEP [0-9]* pairings' $$log); \
-	  echo "=== $(SWEEP_NAME) testbench, clk_core $$period ns: $${result:-no sweep result}, $$last"; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^PROBE' | tail -1); result=$$(grep '^SWEEP [0-9]* pairings' $$log); \
+	  edges=$$(grep '^PROBE EDGES' $$log); \
+	  echo "=== $(SWEEP_NAME) testbench, clk_core $$period ns: $${result:-no sweep result}, $${edges:-PROBE EDGES missing}, $$last"; \
+	  grep -m 3 '^PROBE MISS' $$log | sed 's/^/  /'; \
 	  grep '^SWEEP point' $$log | sed 's/^SWEEP point /  /'; grep '^SWEEP D' $$log | sed 's/^/  /'; \
 	  grep -E '^SWEEP [ABC] .*(WRONG|[1-9][0-9]* misses)' $$log | head -6 | sed 's/^/  /'; grep -m 3 '^MISS' $$log | sed 's/^/  /'; \
-	  echo "$$result" | grep -q ' 0 wrong$$' && test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
+	  echo "$$result" | grep -q ' 0 wrong$$' && test "$$last" = "BENCH PASS" && test "$$edges" = "PROBE EDGES 0 rule misses" \
+	    || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
 # Release 1.2's testbench must fail the sweep: it records a pairing from words that a start event
