@@ -16,11 +16,11 @@ CHECK_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
 CHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(ADDITIONAL_LIBS)
 
-.PHONY: ci ci-bench ci-bench-900 ci-probe ci-flow check-place check-floorplan check-early check-bad-cases
+.PHONY: ci ci-bench ci-bench-900 ci-probe ci-poll ci-flow check-place check-floorplan check-early check-bad-cases
 
 # CI
 # Every step runs, and the last line counts them, so one failure does not hide the others.
-CI_STEPS ?= ci-bench ci-bench-900 ci-probe ci-flow check-place check-floorplan check-frozen-placed check-early equiv \
+CI_STEPS ?= ci-bench ci-bench-900 ci-probe ci-poll ci-flow check-place check-floorplan check-frozen-placed check-early equiv \
   check-bad-cases check-frozen-selftest ir-rails-selftest check-design-grade check-design-grade-selftest
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -46,6 +46,16 @@ ci-bench-900:
 # The capture-gate probe on the RTL
 ci-probe:
 	$(MAKE) --no-print-directory bench-capture-gate
+
+# The status registers' edges in the twelve runs and the poll sweep, both on rtl/
+ci-poll:
+	@mkdir -p $(CHECK_BUILD)
+	@status=0; \
+	  $(MAKE) --no-print-directory bench-status-edges POLL_THREADS=$(CHECK_THREADS) > $(CHECK_BUILD)/status_edges.log 2>&1 || status=1; \
+	  tail -1 $(CHECK_BUILD)/status_edges.log; \
+	  $(MAKE) --no-print-directory bench-poll-sweep POLL_THREADS=$(CHECK_THREADS) > $(CHECK_BUILD)/poll_sweep.log 2>&1 || status=1; \
+	  grep -v '^verilator' $(CHECK_BUILD)/poll_sweep.log | grep -E '^(===|  MISS|  PROBE)'; \
+	  exit $$status
 
 # FLOW THROUGH PLACEMENT
 ci-flow:
