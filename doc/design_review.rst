@@ -731,5 +731,172 @@ layout of run r20 (the final grid) unless a row names another source.
        3960, where the real pairing begins, so the miss lies in the
        testbench's record of the start event. The testbench is locked, so
        the run stays a listed miss and ``make signoff`` fails on
-       ``bench-grades``.
-     - ``make bench-grades`` (fails); open
+       ``bench-grades``. Corrected in the testbench (see Review of the
+       testbench poll correction): the poll takes a pairing only from a read
+       in which ``RESTARTS`` has not moved. One of the 18 misses was of
+       another kind: the RX overflow drove RX every 1.0 ns, which is no
+       faster than ``clk_core`` at 1 GHz, and now runs a tenth faster than
+       ``clk_core``. ``fifo_faults`` passes at 1.000 ns with seeds 1 to 3
+       and at 1.150 ns with seed 3.
+     - ``make bench-grades`` (144 runs, all pass), ``make bench-poll-sweep``
+
+Review of the testbench poll correction
+---------------------------------------
+
+The correction of the testbench's status poll (specification, section
+Testbench poll of the status words) was reviewed by a reviewer who had no part
+in it and worked from the requirements, the interface note with its rows
+"READ of status words across a start event" and "commit against a start
+event", and the diff of ``tb/im2c_tb.sv`` against release 1.2 as it stood at
+commit 1b7043a. The reviewer worked each point of the poll's reads for a start
+event, the first pair and the first RX sample, commits and start events in
+both orders, and the stimulus changes. The answers name the change made after
+the review (commit c9f1be6) and the run that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A start event before the ``STATUS`` beat or between ``STATUS`` and
+       ``RESTARTS``: the pairing is taken only from the read again of
+       ``STATUS`` to ``RESTARTS`` when its ``RESTARTS`` agrees.
+     - none
+     - Right as reviewed.
+     - ``make bench-poll-sweep`` parts A and E
+   * - P2
+     - A start event between ``RESTARTS`` and ``PAIR_INDEX``, or after the
+       read: the ending pairing is recorded with its own words and closed at
+       the next poll.
+     - none
+     - Right as reviewed. The branch that closes a pairing at a start event
+       that the testbench did not cause is release 1.2's and unchanged.
+     - sweep part A (point RESTARTS to PAIR_INDEX)
+   * - P3
+     - A start event during either read again defers the commit or the
+       opening to the next poll.
+     - none
+     - Right as reviewed, see P10 for what follows a deferral.
+     - sweep part E (commit read again)
+   * - P4
+     - First pair and first RX sample at each point: ``START_RX`` comes four
+       beats after ``STATUS``, so a pairing seen in ``STATUS`` has its start
+       words. This rests on one word a cycle.
+     - none
+     - Right as reviewed. The interface note states one word a cycle in
+       address order, and the edge trace checks ``START_RX`` one edge after
+       ``STATUS.pairing``.
+     - sweep parts B and C; ``make bench-status-edges``
+   * - P5
+     - Adaptation commit at kP, then ``CONTROL`` turning cancelling on.
+     - none
+     - Right as reviewed. The commit is handled ahead of the opening in one
+       poll, and that order stays.
+     - sweep part D, order 0
+   * - P6
+     - Start event, then the commit of an update that spanned it.
+     - none
+     - Right as reviewed.
+     - sweep part D, order 1; part E, last case
+   * - P7
+     - Commit and start event counted in consecutive polls, either order.
+     - none
+     - Right as reviewed. As in release 1.2, a commit after the last poll
+       before a ``check_outputs`` is not yet in the model when the samples
+       are checked. The runs call it clear of commits, and all pass.
+     - sweep part E
+   * - P8
+     - Start event that the testbench did not cause, with a pairing open and
+       adaptation on.
+     - none
+     - Right as reviewed. The branch that ends the pairing is release 1.2's.
+     - sweep part E
+   * - P9
+     - A commit larger than ``PAIR_INDEX`` was given to the grid before the
+       current one, which is wrong when two start events came between (a
+       queue that overruns while RX is held).
+     - medium
+     - Fixed: such a commit goes to the last grid that a poll saw. A grid
+       that reaches a grid point lives longer than any gap between polls.
+     - ``make bench-grades``; sweep part E
+   * - P10
+     - A commit deferred by a start event during its read again, then a
+       pairing opened in the same poll from the first read, whose model then
+       never received the commit (release 1.2 got this right).
+     - medium
+     - Fixed: a commit is never placed in a grid after the one current when
+       ``COMMIT_COUNT`` first showed it, so the next poll adds it to the
+       pairing opened here.
+     - sweep part E
+   * - P11
+     - Host commits and the ordering rule by ``COMMIT_INDEX``.
+     - question
+     - The host commit task records its own commit from ``COMMIT_INDEX`` read
+       after the WRITE's response and counts it, so the poll never places a
+       host commit. The runs make host commits with ``adapt`` = 0.
+     - ``make bench-grades``
+   * - P12
+     - ``COMMAND.clear`` and core resets return the counters to 0.
+     - question
+     - ``clear_counters`` and the core reset set the testbench's counts to
+       0 with the block's, so no negative step occurs. Every clear in the
+       runs comes with cancelling off, so no pairing is open to be checked
+       against cleared start words.
+     - ``make bench-grades``
+   * - P13
+     - ``regime_epoch`` is a queue beside the scoreboard's pairings.
+     - low
+     - A poll now misses when the two differ in length.
+     - ``make bench-grades``
+   * - P14
+     - Value faults of ``START_RX`` and ``START_PAIR``.
+     - none
+     - Right as reviewed, caught by the scoreboard.
+     - ``make bench-planted``
+   * - P15
+     - Timing faults: a ``START_RX`` written late is masked when the first
+       read after a start event is thrown away, and a ``RESTARTS`` counted
+       late can pass.
+     - medium
+     - Added: a settled poll with a pairing open misses when ``START_PAIR``
+       or ``START_RX`` differ from the record, and when ``STATUS.pairing``
+       falls while ``RESTARTS`` stays. The sweep binds the edge trace, which
+       fails on both timing faults. A ``RESTARTS`` counted less than ten
+       edges late cannot be seen in one read of the status block, since
+       ``RESTARTS`` follows ``STATUS`` by ten beats, so the twelve runs pass
+       that fault (a listed miss).
+     - sweep with the edge trace; ``make bench-planted``
+   * - P16
+     - RX overflow period.
+     - none
+     - Right as reviewed (1.0 ns at 900 MHz, 0.9 ns at 1 GHz).
+     - ``make bench-grades``
+   * - P17
+     - The old-sample window after a core reset ended at the release for long
+       resets, so an egress flush two edges late would pass. The note's
+       sentence on short resets disagreed with the fourth edge.
+     - low
+     - Fixed: the window ends at the fourth ``clk_rx`` edge after the pin
+       falls for every reset, and the note gives three RX periods.
+     - ``make bench-grades``
+   * - P18
+     - The pause around a transmitter change counted ``DELAY`` in the last
+       pair, and its RX hold could be set after the release.
+     - medium
+     - Fixed: ``DELAY`` is left out, since the delay line moves with the TX
+       reads, and the release waits for the RX hold, with a miss when RX has
+       not reached its sample within the pause.
+     - ``make bench-grades``
+   * - P19
+     - The drift start event that the simultaneous pause caused is no longer
+       exercised there.
+     - low
+     - That restart was a miss in release 1.2's testbench too, which never
+       expected it. The drift check is exercised by ``fifo_faults`` (RX 2%
+       fast, at least three restarts in 600 samples).
+     - ``make bench-grades``

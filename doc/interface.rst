@@ -180,7 +180,12 @@ Core reset (``rst_core_n``)
   units are reset once their gates have opened (two cycles later). The TX
   FIFO, the RX ingress FIFO and the RX egress FIFO are flushed. TX beats and
   RX beats taken while the flush is in progress are lost, and ``rx_out`` sends
-  nothing until the flush has finished. One cycle after the release edge
+  nothing until the flush has finished. The RX side of the egress FIFO sees the
+  flush through a two-flop synchronizer, so samples from before the reset can
+  still leave ``rx_out`` up to the fourth ``clk_rx`` edge after ``rst_core_n``
+  falls, and none after it. A reset shorter than about three RX periods (49
+  cycles at 1 GHz, 44 at 900 MHz) is released before that edge, so old samples
+  can follow its release. One cycle after the release edge
   ``msg_in_tready`` rises, and the port takes requests from then on.
 
 TX reset (``rst_tx_n``) alone
@@ -756,3 +761,33 @@ Where requests meet
      - merged into one restart
    * - COMMAND.clear against a counter event
      - the event counts after the clear
+   * - READ of status words across a start event
+     - let edge R be the ``clk_core`` edge that ends the cycle of the restart.
+       ``STATUS.pairing`` falls, ``RESTARTS`` counts and ``PAIR_INDEX``
+       reads 0 at edge R, all three together. ``START_PAIR`` and
+       ``START_RX`` keep the previous pairing's values until the new pairing
+       writes them: ``START_PAIR`` at the edge at which ``PAIR_INDEX`` goes
+       from 0 to 1 (the first pair, j = 0, at least one edge after R), and
+       ``START_RX`` one edge after the edge at which ``STATUS.pairing`` rises
+       (the first RX sample, m = 0). The words of a READ are read in address
+       order, at most one a cycle, so the ``START_RX`` beat comes at least
+       four edges after the ``STATUS`` beat. The words ``STATUS`` to
+       ``RESTARTS`` of one READ belong to one pairing when ``RESTARTS`` reads
+       the same as in the host's previous read. When it has moved, ``STATUS``
+       and the start words may still be those of the pairing before the
+       start event, and the host reads ``STATUS`` to ``RESTARTS`` again
+   * - commit against a start event
+     - ``COMMIT_INDEX`` and ``COMMIT_COUNT`` change together, at the edge
+       after the commit. No commit takes place in the cycle of the restart.
+       ``COMMIT_INDEX`` is the pair index j in the grid of the last start
+       event before the commit, so it is never larger than ``PAIR_INDEX``
+       until the next start event. An adaptation commit takes place at a grid
+       point j = kP (k at least 1, P = ``CAPTURE_PERIOD``), or at the first
+       pair boundary after the snapshot that delayed it. One that is pending
+       at a start event takes place at j = 0 of the new grid. When
+       ``COMMIT_COUNT`` and ``RESTARTS`` have both moved since the host's
+       previous read, a ``COMMIT_INDEX`` larger than ``PAIR_INDEX``, read
+       while ``RESTARTS`` stays, marks a commit before the start event, and
+       the new pairing uses the committed set from pair 0. A smaller or equal
+       one, within P pairs of the start event, marks a commit after it. The
+       start registers do not change at a commit

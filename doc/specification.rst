@@ -894,6 +894,163 @@ passes in Verilator and in the simulator: all 7,930 RX out samples, the three
 commit indices and the 36 live values after each commit agree bit for bit,
 with no restart after the start event.
 
+Testbench poll of the status words
+----------------------------------
+
+The testbench follows start events, commits and pairings through one poll,
+which reads ``STATUS`` to ``PAIR_INDEX`` (19 words) in one READ every 400 ns,
+or every 100 ns while it waits for a pairing. From ``RESTARTS`` it counts
+start events, closing its open pairing record at one that it did not cause.
+From ``COMMIT_COUNT`` and ``COMMIT_INDEX`` it records commits into the model
+of the pairing whose grid they belong to. From ``STATUS.pairing``,
+``START_PAIR`` and ``START_RX`` it opens the record of a new pairing, which
+the scoreboard then checks sample by sample. The poll relies on the rows
+"READ of status words across a start event" and "commit against a start
+event" of the interface note (Where requests meet), and it keeps to two
+rules:
+
+- A pairing is taken from ``STATUS`` to ``START_RX`` only from a READ in
+  which ``RESTARTS`` reads as in the previous poll. After a poll that counted
+  a start event, ``STATUS`` to ``RESTARTS`` is read again, and the record is
+  opened from that read if ``RESTARTS`` has not moved again, otherwise at a
+  later poll.
+- After a commit, ``COMMIT_INDEX`` to ``RESTARTS`` is read again. If
+  ``RESTARTS`` has moved, the commit is left for the next poll. Otherwise
+  ``PAIR_INDEX`` of the poll counts pairs in the grid of the last start event
+  counted, and a ``COMMIT_INDEX`` above it places the commit in an earlier
+  grid, the last one that a poll saw (a grid that reaches a grid point lives
+  longer than any gap between polls). A commit is never placed in a grid
+  after the one current when ``COMMIT_COUNT`` first showed it. It is added at
+  ``COMMIT_INDEX`` to the record of its own grid, and from pair 0 to a record
+  of a later grid. A commit seen before the first record of the current grid
+  waits for that record, and a counted start event drops it, since the new
+  grid then starts with the committed set.
+
+Two checks come with the rules. In a poll whose words follow the last start
+event, with a pairing open, ``START_PAIR`` and ``START_RX`` must equal the
+record, and ``STATUS.pairing`` must not have fallen since such a poll while
+``RESTARTS`` stays.
+
+Release 1.2's poll took the pairing from any READ that showed
+``STATUS.pairing``, and kept a commit seen without an open record for the
+next record whatever came between. Runs at 1.000 ns showed both faults
+(design review, row D17).
+
+A start event at each point of the poll
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edge R moves ``STATUS.pairing``, ``RESTARTS`` and ``PAIR_INDEX`` together.
+The table gives what the poll reads when edge R falls before the beat of the
+word named, and what it records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - edge R falls
+     - what the READ shows
+     - what the testbench records
+   * - before the ``STATUS`` beat
+     - every word after the start event, ``RESTARTS`` counted,
+       ``STATUS.pairing`` 0 (the new pairing needs two estimates first)
+     - the start event. The record is closed if open. The read again of
+       ``STATUS`` to ``RESTARTS`` shows no pairing yet, so nothing is opened
+   * - between ``STATUS`` and ``START_PAIR``, ``START_PAIR`` and
+       ``START_RX``, or ``START_RX`` and ``RESTARTS``
+     - ``STATUS.pairing`` 1 and the start words of the pairing before,
+       ``RESTARTS`` counted
+     - the start event, as above. Release 1.2 opened a record from the
+       stale words here. The read again shows the new state, so nothing is
+       opened
+   * - between ``RESTARTS`` and ``PAIR_INDEX``
+     - the pairing before, ``RESTARTS`` not yet counted, ``PAIR_INDEX`` 0
+       or small
+     - nothing new. The next poll counts the start event. A commit seen in
+       this poll is left for the next one, since the read again shows
+       ``RESTARTS`` moved
+   * - during the read again of ``COMMIT_INDEX`` to ``RESTARTS``
+     - a ``RESTARTS`` that differs from the poll's
+     - the commit is left for the next poll, which places it by its
+       ``COMMIT_INDEX`` against the new ``PAIR_INDEX``
+   * - after ``PAIR_INDEX``
+     - the pairing before, complete
+     - nothing new. The next poll reads it as the first row
+
+The first pair of the new pairing moves ``START_PAIR`` only, at least one
+edge after R and long before ``STATUS.pairing`` can rise. Wherever it falls,
+a READ with ``STATUS.pairing`` 1 after the start event already shows the new
+``START_PAIR``. The first RX sample raises ``STATUS.pairing`` at edge F and
+writes ``START_RX`` at F + 1. If F falls before the ``STATUS`` beat, the
+``START_RX`` beat comes four or more edges later and shows the new value, so
+the record opens right. If F falls after the ``STATUS`` beat, the READ shows
+no pairing and the next poll opens the record.
+
+Commits and start events between two polls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Adaptation commit, then a start event (for example ``CONTROL`` turning
+  cancelling on while ``adapt`` runs): ``COMMIT_INDEX`` is a grid point kP of
+  the old grid, at least 4096, and ``PAIR_INDEX`` counts fewer pairs than a
+  capture period since the start event. The commit goes to the old grid and
+  the new record starts with the committed set, as the filters do.
+- Start event, then the commit of an update that spans it: the commit takes
+  place at j = 0 of the new grid, ``COMMIT_INDEX`` 0. It goes to the new
+  record from pair 0, the same set in either order.
+- Commit in one poll and the start event counted in the next, or the
+  reverse: the windows of ``COMMIT_COUNT`` (beat 2) and ``RESTARTS`` (beat
+  10) overlap by eight beats, so the order is again taken from
+  ``COMMIT_INDEX`` against ``PAIR_INDEX``, and a commit found to lie before a
+  record's start event is added to that record from pair 0.
+- Host commits are recorded by the task that asks for them, from
+  ``COMMIT_INDEX`` read after the WRITE's response. The runs make them only
+  with ``adapt`` = 0 and with the kernel stopped or no start event possible,
+  so no adaptation commit or start event comes between.
+
+Other places where two words are taken as one state:
+
+- ``reset_in_traffic`` compares ``UNDERRUNS``, ``OVERRUNS`` and ``RESTARTS``
+  of one READ 1.5 us after the resets with those of a poll before them. The
+  counters have settled by then, and a fault counted a beat or two before
+  its restart only lowers the count against a lower bound of 1.
+- The workload run checks ``START_PAIR``, ``START_RX`` and ``RESTARTS`` from
+  one READ at its end, where exactly one start event has occurred.
+- ``snapshot_commit`` and ``tx_switch`` take ``PAIR_INDEX`` and ``STATUS``
+  from one poll in runs that allow no start event (any one is a miss).
+
+Limits of the record. An adaptation commit delayed by a snapshot past pair 0
+of a new grid has a small ``COMMIT_INDEX`` and would be taken as after a start
+event that follows within the same poll. It does not occur in the runs. A
+``RESTARTS`` counted up to ten edges late cannot be seen in one read, since
+its beat follows ``STATUS`` by ten, so the runs pass that fault and only the
+edge trace of the sweep catches it.
+
+Stimulus corrections found at six seeds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-grades`` runs the twelve runs at seeds 1 to 6 at both periods.
+Three more faults of the testbench showed there, none of them in the poll:
+
+- The RX overflow of ``fifo_faults`` sent RX beats every 1.0 ns, which
+  overfills the RX FIFO only while ``clk_core`` is slower. RX now runs a
+  tenth of a period faster than ``clk_core`` (1.0 ns at 900 MHz, as before,
+  and 0.9 ns at 1 GHz).
+- After a core reset the testbench took outputs up to two ``clk_rx`` edges
+  past the release as old samples. The egress FIFO's RX side sees the flush
+  through its synchronizer, so old samples leave up to the fourth edge after
+  the pin falls (interface note, Core reset), which lies past the release
+  for the 16-cycle reset of ``reset_core`` at 1 GHz (seeds 3 to 5 with release 1.2's testbench, seed 1 once the poll had changed).
+  The window now ends at the fourth edge after the fall for every reset.
+- A transmitter change held both streams at one instant. The estimates in
+  flight then filled the queue during the pause, and at some phases the
+  first sample after it found two more than at m = 0, which is a start event
+  by drift (``tx_switch`` at 1.111 ns, seed 6, and every seed once the first
+  fix moved the timing). RX now pauses after the sample that precedes the
+  last estimate of the held pairs, and for as long as TX, so the queue sees
+  the same occupancy before and after the pause (2 at the samples of the
+  traced run). ``DELAY`` does not count, since the delay line moves with the
+  TX reads. This keeps the queue within one of its value at m = 0 for values
+  of 1 to 3.
+
 Area recovery for release 1.1
 -----------------------------
 
