@@ -136,3 +136,125 @@ bench-start-events:
 	  > $(START_PROBE_OUT)/fifo_faults.log 2>&1
 	@grep -v '^- ' $(START_PROBE_OUT)/fifo_faults.log | grep -E '^(PROBE|NOTE.*pairing|SUMMARY|BENCH)' | sed -n '/pairing 6:/,/pairing 10:/p'
 	@grep -v '^- ' $(START_PROBE_OUT)/fifo_faults.log | grep -E '^(SUMMARY|BENCH)'
+
+# PLANTED FAULTS
+# Each patch of tests/faults is applied to its own copy of rtl/, and the testbench runs on every
+# copy at both grades' clk_core periods. The clean copy runs first and must pass every run. A run
+# catches a fault only when the testbench ends it with BENCH FAIL after a miss of its own: a
+# crash, a time-out and the testbench's watchdog are reported but catch nothing. The value faults
+# must be caught at both periods. The timing faults are reported only, and PLANTED_SWEEP names a
+# make target that is run on every copy with its files in SWEEP_RTL (a failure is a catch). The
+# testbench files are copied once at the start, so every copy runs the same testbench even when
+# tb/ changes during the run.
+PLANTED_VALUE := start_rx_late start_pair_late
+PLANTED_TIMING := start_rx_delayed restarts_delayed
+PLANTED_PERIODS := 1.000 1.111
+PLANTED_OUT := $(BENCH_ROOT)/build/planted
+PLANTED_TIMEOUT ?= 900
+PLANTED_SWEEP ?=
+PLANTED_NAME ?= clean
+PLANTED_PERIOD ?= 1.111
+PLANTED_BENCH = $(PLANTED_OUT)/$(PLANTED_NAME)/bench_$(PLANTED_PERIOD)
+PLANTED_RTL = $(sort $(wildcard $(PLANTED_OUT)/$(PLANTED_NAME)/rtl/*.sv))
+PLANTED_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: bench-planted planted-summary planted-copy planted-bench planted-build planted-sweep $(addprefix planted-run-,$(BENCH_RUNS))
+
+bench-planted:
+	@command -v patch > /dev/null || { echo "no patch command"; exit 1; }
+	@command -v timeout > /dev/null || { echo "no timeout command"; exit 1; }
+	@rm -rf $(PLANTED_OUT) && mkdir -p $(PLANTED_OUT)
+	@$(MAKE) --no-print-directory -f $(BENCH_ROOT)/tb/bench.mk bench-list BENCH_OUT=$(PLANTED_OUT)/tb
+	@for file in $$(grep '^$(BENCH_ROOT)/tb/' $(PLANTED_OUT)/tb/files.f); do \
+	  cp $$file $(PLANTED_OUT)/tb/ && echo $(PLANTED_OUT)/tb/$$(basename $$file) || exit 1; done > $(PLANTED_OUT)/tb.f
+	@grep -q '/im2c_tb.sv$$' $(PLANTED_OUT)/tb.f || { echo "no testbench in $(PLANTED_OUT)/tb.f"; exit 1; }
+	@for name in clean $(PLANTED_VALUE) $(PLANTED_TIMING); do \
+	  $(PLANTED_MAKE) planted-copy PLANTED_NAME=$$name || exit 1; \
+	  for period in $(PLANTED_PERIODS); do \
+	    $(PLANTED_MAKE) -j $(BENCH_THREADS) planted-bench PLANTED_NAME=$$name PLANTED_PERIOD=$$period || exit 1; \
+	  done; \
+	  if [ -n "$(PLANTED_SWEEP)" ]; then $(PLANTED_MAKE) planted-sweep PLANTED_NAME=$$name; fi; \
+	done
+	@$(PLANTED_MAKE) planted-summary
+
+# A run that fails on the clean copy too catches nothing at that period.
+planted-summary:
+	@echo "=== planted faults, seed $(BENCH_SEED), testbench im2c_tb.sv sha256 $$(sha256sum $(PLANTED_OUT)/tb/im2c_tb.sv | cut -c 1-16)"
+	@status=0; for name in clean $(PLANTED_VALUE) $(PLANTED_TIMING); do \
+	  caught=0; \
+	  for period in $(PLANTED_PERIODS); do \
+	    dir=$(PLANTED_OUT)/$$name/bench_$$period; \
+	    runs=""; spoilt=""; other=""; first=""; \
+	    for run in $(BENCH_RUNS); do \
+	      result=$$(cut -d ' ' -f 2 $$dir/$$run.result 2>/dev/null); \
+	      clean=$$(cut -d ' ' -f 2 $(PLANTED_OUT)/clean/bench_$$period/$$run.result 2>/dev/null); \
+	      case "$$result" in \
+	        pass) ;; \
+	        fail) if [ "$$clean" = pass ]; then runs="$$runs $$run"; \
+	                test -n "$$first" || first="$$run: $$(cut -d ' ' -f 3- $$dir/$$run.result)"; \
+	              else spoilt="$$spoilt $$run"; fi;; \
+	        "") other="$$other $$run (no result)"; status=1;; \
+	        *) other="$$other $$run ($$result)";; \
+	      esac; \
+	    done; \
+	    if [ $$name = clean ]; then \
+	      if [ -n "$$spoilt$$other" ]; then verdict="FAILS, so no fault counts by$$spoilt$$other"; status=1; \
+	      else verdict="passes every run"; fi; \
+	    else \
+	      if [ -n "$$runs" ]; then verdict="caught by$$runs; first MISS in $$first"; caught=$$((caught + 1)); \
+	      else verdict="not caught"; fi; \
+	      test -z "$$spoilt" || verdict="$$verdict; fails on the clean copy too:$$spoilt"; \
+	      test -z "$$other" || verdict="$$verdict; not run to the end:$$other"; \
+	    fi; \
+	    printf "%-17s %s ns  %s\n" $$name $$period "$$verdict"; \
+	  done; \
+	  if [ -n "$(PLANTED_SWEEP)" ]; then \
+	    sweep=$$(cat $(PLANTED_OUT)/$$name/sweep.status 2>/dev/null); \
+	    if [ $$name = clean ]; then \
+	      test "$$sweep" = 0 || { echo "clean sweep $(PLANTED_SWEEP) fails (status $$sweep), so no fault counts by it"; status=1; }; \
+	    elif [ "$$sweep" = 0 ]; then echo "$$name sweep $(PLANTED_SWEEP): not caught"; \
+	    else echo "$$name sweep $(PLANTED_SWEEP): caught (status $$sweep)"; fi; \
+	  fi; \
+	  case " $(PLANTED_VALUE) " in *" $$name "*) \
+	    test $$caught -eq $(words $(PLANTED_PERIODS)) || { echo "$$name: a value fault that the testbench misses"; status=1; };; \
+	  esac; \
+	done; exit $$status
+
+planted-copy:
+	@rm -rf $(PLANTED_OUT)/$(PLANTED_NAME) && mkdir -p $(PLANTED_OUT)/$(PLANTED_NAME)
+	@cp -r $(BENCH_ROOT)/rtl $(PLANTED_OUT)/$(PLANTED_NAME)/rtl
+	@if [ $(PLANTED_NAME) != clean ]; then \
+	  test -f $(BENCH_ROOT)/tests/faults/$(PLANTED_NAME).patch || { echo "no patch tests/faults/$(PLANTED_NAME).patch"; exit 1; }; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(PLANTED_OUT)/$(PLANTED_NAME) \
+	    < $(BENCH_ROOT)/tests/faults/$(PLANTED_NAME).patch > $(PLANTED_OUT)/$(PLANTED_NAME)/patch.log 2>&1 \
+	    || { cat $(PLANTED_OUT)/$(PLANTED_NAME)/patch.log; echo "tests/faults/$(PLANTED_NAME).patch does not apply"; exit 1; }; \
+	fi
+
+planted-build:
+	@$(MAKE) --no-print-directory -f $(BENCH_ROOT)/tb/bench.mk bench-build BENCH_RTL="$(PLANTED_RTL)" \
+	  BENCH_TB="$$(tr '\n' ' ' < $(PLANTED_OUT)/tb.f)" BENCH_OUT=$(PLANTED_BENCH) \
+	  || { echo "the testbench does not build on $(PLANTED_NAME)"; exit 1; }
+
+planted-bench: $(addprefix planted-run-,$(BENCH_RUNS))
+
+# Exit status 124 is the time-out's.
+$(addprefix planted-run-,$(BENCH_RUNS)): planted-run-%: planted-build
+	@cd $(BENCH_ROOT) && log=$(PLANTED_BENCH)/$*.log; \
+	  timeout $(PLANTED_TIMEOUT) $(PLANTED_BENCH)/obj/im2c_tb +verilator+quiet +verilator+seed+$(BENCH_SEED) +test=$* \
+	    +period_ns=$(PLANTED_PERIOD) > $$log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$code -eq 124 ]; then result=time-out; \
+	  elif [ $$code -ne 0 ]; then result=crash; \
+	  elif [ "$$last" = "BENCH PASS" ]; then result=pass; \
+	  elif [ "$$last" != "BENCH FAIL" ]; then result=crash; \
+	  elif grep '^MISS' $$log | grep -qv ': watchdog: '; then result=fail; \
+	  elif grep -q ': watchdog: ' $$log; then result=watchdog; \
+	  else result=crash; fi; \
+	  echo "$* $$result $$(grep -m 1 '^MISS' $$log)" > $(PLANTED_BENCH)/$*.result; \
+	  printf "%-17s %s ns  %-16s %s\n" $(PLANTED_NAME) $(PLANTED_PERIOD) $* $$result
+
+planted-sweep:
+	@$(PLANTED_MAKE) $(PLANTED_SWEEP) SWEEP_RTL="$(PLANTED_RTL)" SWEEP_NAME=planted_$(PLANTED_NAME) \
+	  > $(PLANTED_OUT)/$(PLANTED_NAME)/sweep.log 2>&1; \
+	  echo $$? > $(PLANTED_OUT)/$(PLANTED_NAME)/sweep.status
