@@ -215,7 +215,8 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_GRADES ?= im2c_1g im2c
 SIGNOFF_CHECKS ?= final-utilization final-vt-share own-checks clock-report-900 ir-rails check-frozen bench-grades \
-  bench-status-edges bench-poll-sweep bench-poll-sweep-1.2 bench-capture-gate bench-capture-gate-netlist \
+  bench-status-edges bench-poll-sweep bench-poll-sweep-1.2 bench-egress-fill bench-planted bench-capture-gate \
+  bench-capture-gate-netlist \
   bench-capture-reset formal formal-wrong views-check
 FINAL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
 FINAL_READ = env FINAL_LEFS="$(FINAL_LEFS)" FINAL_DEF=$(FINAL_DEF) openroad -no_init -threads $(THREADS) -exit

@@ -47,7 +47,7 @@ ci-bench-900:
 ci-probe:
 	$(MAKE) --no-print-directory bench-capture-gate
 
-# The status registers' edges in the twelve runs and the poll sweep, both on rtl/
+# The status registers' edges in the twelve runs, the poll sweep and the egress fill, on rtl/
 ci-poll:
 	@mkdir -p $(CHECK_BUILD)
 	@status=0; \
@@ -55,6 +55,8 @@ ci-poll:
 	  tail -1 $(CHECK_BUILD)/status_edges.log; \
 	  $(MAKE) --no-print-directory bench-poll-sweep POLL_THREADS=$(CHECK_THREADS) > $(CHECK_BUILD)/poll_sweep.log 2>&1 || status=1; \
 	  grep -v '^verilator' $(CHECK_BUILD)/poll_sweep.log | grep -E '^(===|  MISS|  PROBE)'; \
+	  $(MAKE) --no-print-directory bench-egress-fill POLL_THREADS=$(CHECK_THREADS) > $(CHECK_BUILD)/egress_fill.log 2>&1 || status=1; \
+	  grep -E '^(===|  MISS)' $(CHECK_BUILD)/egress_fill.log; \
 	  exit $$status
 
 # FLOW THROUGH PLACEMENT

@@ -46,14 +46,18 @@ bench-status-edges:
 	  test "$$last" = "BENCH PASS" && test "$$edges" = "PROBE EDGES 0 rule misses" || failed=$$((failed + 1)); \
 	done; done; echo "status edges ($(SWEEP_NAME)): $$failed of $(words $(POLL_RUNS) $(POLL_RUNS)) runs failed"; test $$failed -eq 0
 
-# The sweep goes in before the testbench's last endmodule, and its run joins the list of runs.
+# A probe goes in before the testbench's last endmodule, and its run joins the list of runs.
+# $(1) testbench, $(2) probe, $(3) run name, $(4) output
+define poll_splice
+@mkdir -p $(dir $(4))
+@test "$$(grep -c '"fifo_faults"}))' $(1))" = 1 && test "$$(grep -c '^endmodule' $(1))" = 1 \
+  || { echo "$(1): no single run list or endmodule to splice $(3) into"; exit 1; }
+@sed -e 's/"fifo_faults"}))/"fifo_faults", "$(3)"}))/' -e '/^endmodule/{r $(2)' -e 'd}' $(1) > $(4)
+@echo endmodule >> $(4)
+endef
+
 $(POLL_OUT)/sweep_$(SWEEP_NAME)/im2c_tb.sv: $(SWEEP_TB) $(POLL_ROOT)/tb/probe_poll_sweep.svh FORCE
-	@mkdir -p $(dir $@)
-	@test "$$(grep -c '"fifo_faults"}))' $<)" = 1 && test "$$(grep -c '^endmodule' $<)" = 1 \
-	  || { echo "$<: no single run list or endmodule to splice the sweep into"; exit 1; }
-	@sed -e 's/"fifo_faults"}))/"fifo_faults", "poll_sweep"}))/' -e '/^endmodule/{r $(POLL_ROOT)/tb/probe_poll_sweep.svh' \
-	  -e 'd}' $< > $@
-	@echo endmodule >> $@
+	$(call poll_splice,$<,$(POLL_ROOT)/tb/probe_poll_sweep.svh,poll_sweep,$@)
 
 bench-poll-sweep: $(POLL_OUT)/sweep_$(SWEEP_NAME)/im2c_tb.sv
 	$(call poll_build,$(POLL_OUT)/sweep_$(SWEEP_NAME),$<,$(POLL_ROOT)/tb/probe_status_edges.sv)
@@ -69,6 +73,25 @@ bench-poll-sweep: $(POLL_OUT)/sweep_$(SWEEP_NAME)/im2c_tb.sv
 	  grep -E '^SWEEP [ABC] .*(WRONG|[1-9][0-9]* misses)' $$log | head -6 | sed 's/^/  /'; grep -m 3 '^MISS' $$log | sed 's/^/  /'; \
 	  echo "$$result" | grep -q ' 0 wrong$$' && test "$$last" = "BENCH PASS" && test "$$edges" = "PROBE EDGES 0 rule misses" \
 	    || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# EGRESS FILL
+# The RX overflow of fifo_faults with bursts 0 to 15 RX beats longer, at both periods, so that the
+# egress FIFO fills at every position of its pointers (mutant 13, a bit of the write side's
+# synchronized read pointer, survives fifo_faults at 1.000 ns).
+.PHONY: bench-egress-fill
+$(POLL_OUT)/egress_$(SWEEP_NAME)/im2c_tb.sv: $(SWEEP_TB) $(POLL_ROOT)/tb/probe_egress_fill.svh FORCE
+	$(call poll_splice,$<,$(POLL_ROOT)/tb/probe_egress_fill.svh,egress_fill,$@)
+
+bench-egress-fill: $(POLL_OUT)/egress_$(SWEEP_NAME)/im2c_tb.sv
+	$(call poll_build,$(POLL_OUT)/egress_$(SWEEP_NAME),$<,)
+	@cd $(POLL_ROOT) && for period in $(POLL_PERIODS); do echo $$period; done | xargs -P $(POLL_THREADS) -n 1 sh -c \
+	  '$(POLL_OUT)/egress_$(SWEEP_NAME)/obj/sim +verilator+quiet +verilator+seed+$(POLL_SEED) +test=egress_fill +period_ns=$$0 \
+	    > $(POLL_OUT)/egress_$(SWEEP_NAME)/egress.$$0.log 2>&1; true'
+	@failed=0; for period in $(POLL_PERIODS); do log=$(POLL_OUT)/egress_$(SWEEP_NAME)/egress.$$period.log; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  echo "=== egress fill ($(SWEEP_NAME)), clk_core $$period ns: $$(grep -c '^EGRESS round' $$log) rounds, $$last"; \
+	  grep -m 3 '^MISS' $$log | sed 's/^/  /'; test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
 # Release 1.2's testbench must fail the sweep: it records a pairing from words that a start event

@@ -142,8 +142,9 @@ bench-start-events:
 # copy at both grades' clk_core periods. The clean copy runs first and must pass every run. A run
 # catches a fault only when the testbench ends it with BENCH FAIL after a miss of its own: a
 # crash, a time-out and the testbench's watchdog are reported but catch nothing. The value faults
-# must be caught at both periods. The timing faults are reported only, and PLANTED_SWEEP names a
-# make target that is run on every copy with its files in SWEEP_RTL (a failure is a catch). The
+# must be caught at both periods. PLANTED_SWEEP names a make target that is run on every copy with
+# its files in SWEEP_RTL (a failure is a catch). It is the poll sweep, which must pass the clean
+# copy and catch every fault, the timing faults included, since the runs cannot see them. The
 # testbench files are copied once at the start, so every copy runs the same testbench even when
 # tb/ changes during the run.
 PLANTED_VALUE := start_rx_late start_pair_late
@@ -151,7 +152,7 @@ PLANTED_TIMING := start_rx_delayed restarts_delayed
 PLANTED_PERIODS := 1.000 1.111
 PLANTED_OUT := $(BENCH_ROOT)/build/planted
 PLANTED_TIMEOUT ?= 900
-PLANTED_SWEEP ?=
+PLANTED_SWEEP ?= bench-poll-sweep
 PLANTED_NAME ?= clean
 PLANTED_PERIOD ?= 1.111
 PLANTED_BENCH = $(PLANTED_OUT)/$(PLANTED_NAME)/bench_$(PLANTED_PERIOD)
@@ -212,7 +213,7 @@ planted-summary:
 	    sweep=$$(cat $(PLANTED_OUT)/$$name/sweep.status 2>/dev/null); \
 	    if [ $$name = clean ]; then \
 	      test "$$sweep" = 0 || { echo "clean sweep $(PLANTED_SWEEP) fails (status $$sweep), so no fault counts by it"; status=1; }; \
-	    elif [ "$$sweep" = 0 ]; then echo "$$name sweep $(PLANTED_SWEEP): not caught"; \
+	    elif [ "$$sweep" = 0 ]; then echo "$$name sweep $(PLANTED_SWEEP): not caught"; status=1; \
 	    else echo "$$name sweep $(PLANTED_SWEEP): caught (status $$sweep)"; fi; \
 	  fi; \
 	  case " $(PLANTED_VALUE) " in *" $$name "*) \
