@@ -303,7 +303,7 @@ bad cases are a report with VDD at 8.54 mV and a missing report. On the
 first 1.3 layout signed off at both grades (run r19, trial d) it failed on
 VDD, 8.243 mV.
 
-**Testbench at both periods.** Sign-off runs the locked testbench at the
+**Testbench at both periods.** Sign-off runs the testbench at the
 first clock's period of the design file that the configuration names, so the
 900 MHz configuration runs it at ``clk_core`` 1.111 ns (``design.json``) and
 the 1 GHz configuration at 1.000 ns (``design_1g.json``).

@@ -1754,10 +1754,11 @@ a filter half (+57.0 ps), the worst message input keeps +66.6 ps and the
 worst message output +181.4 ps (``make layout-1g-paths``), and the worst
 ``u_kernel`` endpoint +65.2 ps.
 
-The locked testbench keeps its figures at both periods (streaming 6.01 core
-cycles a pair, update 45,066 column cycles, RX latency 7 ``clk_rx`` cycles),
-but its run ``fifo_faults`` fails at 1.000 ns on its own record of one start
-event (design review, row D17).
+The testbench keeps its figures at both periods (streaming 6.01 core cycles
+a pair at 1.111 ns and 5.98 at 1.000 ns, update 45,066 column cycles, RX
+latency 7 ``clk_rx`` cycles). Its run ``fifo_faults`` failed at 1.000 ns on
+its own record of one start event (design review, row D17) until the poll was
+corrected in run r21 (section Testbench poll of the status words).
 
 .. list-table::
    :header-rows: 1

@@ -211,6 +211,16 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 14,858
+   * - `r21 <r21_status_poll.rst>`_
+     - fcac427
+     - 2
+     - release 1.3, r20's layout: testbench poll corrected, 1 GHz configuration on design_1g.json (bench, gate-level runs and mutants at 1.000 ns), whole sign-off of im2c_1g and im2c, recorded, SIGNOFF PASS at both grades
+     - +57.0 at 1 GHz, +164.7 at 900 MHz (sign-off)
+     - 0
+     - +17.4
+     - converged
+     - 0 router, 0 KLayout
+     - 14,858
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and

@@ -11,7 +11,7 @@ im2c,exceptions,26
 im2c,hold_slack_ns,0.017415
 im2c,max_delays_ns,25.525
 im2c,period_ns,1.111
-im2c,power_mw,81.9771
+im2c,power_mw,81.9719
 im2c,setup_slack_ns,0.164669
 im2c,synth_cells,87346
 im2c,timed_endpoints,66926
@@ -34,7 +34,7 @@ im2c-eco,synth_cells,81292
 im2c-eco,timed_endpoints,66926
 im2c-eco,wire_length_um,605498
 im2c_1g,bench_rx_latency_cycles,7
-im2c_1g,bench_stream_cycles_per_pair,6.01
+im2c_1g,bench_stream_cycles_per_pair,5.98
 im2c_1g,bench_update_column_cycles,45066
 im2c_1g,cell_area_um2,14858.4
 im2c_1g,core_area_um2,33693
@@ -45,7 +45,7 @@ im2c_1g,exceptions,26
 im2c_1g,hold_slack_ns,0.017415
 im2c_1g,max_delays_ns,25.414
 im2c_1g,period_ns,1
-im2c_1g,power_mw,89.2322
+im2c_1g,power_mw,89.2274
 im2c_1g,setup_slack_ns,0.056999
 im2c_1g,synth_cells,87346
 im2c_1g,timed_endpoints,66926

@@ -9,7 +9,7 @@ ten SRAM macros and three asynchronous clocks (`clk_core` at 900 MHz or 1 GHz, `
 The specification, the interface note, the crossing note, the floorplan note and the
 integration note for the chip team are in `doc/`, and the run records in `runs/`.
 
-![Routed layout of the 1 GHz speed grade, run r20 (commit 738c596)](runs/r20_final.png)
+![Routed layout of the 1 GHz speed grade, runs r20 and r21 (layout of commit 738c596)](runs/r21_final.png)
 
 **Release 1.2 is commit f2a93ee, signed off by its release run r18**, and it stays the
 signed-off release until release 1.3 is released. Release 1.2 is release 1.1 with one
@@ -32,16 +32,18 @@ M9 supply grid, so the chip's floorplan takes it in the place of 1.2 (`make chec
 plan and its design review are in the specification (section Speed grade at 1 GHz for release
 1.3) and the design review (section Review of the 1 GHz speed grade plan). Run r20 (layout of
 commit 738c596, the final grid) ended in SIGNOFF PASS at both grades with `--record`, after the
-trials of run r19. Release 1.3 is not released: the locked testbench fails one run at the 1 GHz
-clock period (see Open). `make signoff THREADS=6` in the working tree of commit 67e2df6, on the
-same layout, ended with SIGNOFF PASS for both configurations (29 checks each, the record check
-against r20 included) and every own check passing but `bench-grades`.
+trials of run r19. Run r21 on the same layout corrected the testbench's status poll, whose
+record of a start event between two words of one read had failed `fifo_faults` at 1 GHz, and
+gave the 1 GHz configuration its own design file, so that its bench, gate-level runs and mutants
+run at 1.000 ns; both grades again ended in SIGNOFF PASS with `--record`. Release 1.3 is not
+released: its release run follows once the corrected `tb/im2c_tb.sv`, which has left the lock
+for the correction, is back in it.
 
 ## Targets and measured results
 
 Figures are sign-off's own on the routed layout with extracted parasitics, unless the row names
-another source: for 1.3 from run r20 (layout of commit 738c596, both configurations recorded),
-for 1.2 from r17 (equal to its release run r18). The clock figures come from
+another source: for 1.3 from runs r20 and r21 (layout of commit 738c596, both configurations
+recorded; bench, mutants and power from r21), for 1.2 from r17 (equal to its release run r18). The clock figures come from
 `scripts/clock_report.tcl` and the SLVT share from `scripts/vt_share.tcl` on the final layout.
 
 | Target | Limit | 1.3 at 1 GHz (r20) | 1.3 at 900 MHz (r20) | Release 1.2 (r17, r18) |
@@ -62,9 +64,9 @@ for 1.2 from r17 (equal to its release run r18). The clock figures come from
 | Drop against 1.2 (project goal at 900 MHz, `make ir-rails`) | VSS at most 11.276 mV, VDD at most 8.241 mV | not applicable | met | reference |
 | Workload power at SS | | 89.2 mW | 82.0 mW | 81.6 mW |
 | RX in to RX out (`bench_rx_latency_cycles`) | at most 10 `clk_rx` cycles | 7 | 7 | 7 |
-| Streaming (`bench_stream_cycles_per_pair`) | at most 7.0 core cycles a pair | 6.01 | 6.01 | 6.01 |
+| Streaming (`bench_stream_cycles_per_pair`) | at most 7.0 core cycles a pair | 5.98 (at 1.000 ns) | 6.01 | 6.01 |
 | Update (`bench_update_column_cycles`) | at most 98,304 | 45,066 | 45,066 | 45,066 |
-| Locked testbench at the grade's period (`make bench-grades`) | every run passes | 11 of 12: `fifo_faults` fails (Open) | 12 of 12 | 12 of 12 |
+| Testbench at the grade's period, seeds 1 to 6 (`make bench-grades`) | every run passes | 72 of 72 | 72 of 72 | 12 of 12 at seed 1 |
 | Macro area (`macro_area_um2`) | at least 5,100 um2 | 5,243.4 um2 | same | same |
 | Outline, locked (`die_area_um2`, `die_aspect_ratio`) | at most 37,658 um2, aspect 0.769 to 1.3 | 208.764 x 165.240 um, aspect 1.263; 60.1% utilization after routing | same layout | 58.8% utilization |
 | Outline, pins and M8/M9 grid of 1.2 (`make check-frozen`) | unchanged | unchanged | same layout | reference |
@@ -73,7 +75,7 @@ for 1.2 from r17 (equal to its release run r18). The clock figures come from
 | DRC, LVS, antennas | clean | 0 deck violations; LVS passes; the kit has no antenna rules | same | same |
 | Netlist against synthesis (`equiv`) and RTL (`rtl`) | proved, random runs where not | passed | passed | passed |
 | Coverage | 90% of lines and branches | 99.0% lines, 98.5% branches | same | same |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 95.0% (19 of 20) | same | same |
+| Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30; mutant 13 survives at 1.000 ns, Open), 95.0% (19 of 20) | 96.7% (29 of 30), 95.0% (19 of 20) | same |
 
 ## Closed and open
 
@@ -88,20 +90,42 @@ Closed for release 1.3 (runs r19 and r20):
 - The grid below M8: the macro grid's M5 straps at 1.44 um instead of 2.16 um, so that the
   900 MHz drop stays under 1.2's on both rails (it was 0.002 mV over on VDD with 1.2's grid, r19).
 - One layout signed off at both grades, both configurations SIGNOFF PASS with nothing pending and
-  recorded (r20). Own checks at both grades pass: clock report with the gate table at SS and FF,
+  recorded (r20, and r21 with the corrected testbench). Own checks at both grades pass: clock report with the gate table at SS and FF,
   gated share, SLVT share, scan shift through 8 chains, the four-state reset runs on the RTL and
   the final netlist, the capture-gate probe on the RTL and the final netlist, the reset runs in
   the abort window, the survivor proofs, the floorplan freeze, and the views of both grades read
   back (`make views-check`).
 
+Closed in run r21 (testbench and 1 GHz configuration, no RTL change):
+
+- The interface note's rows on a READ of status words across a start event and on a commit
+  against a start event (section Where requests meet), read from the RTL and confirmed by the edge
+  trace of `make bench-status-edges` (0 rule misses in the twelve runs at both periods).
+- The testbench's poll takes a pairing only from a read in which `RESTARTS` has not moved, and
+  places each commit in its grid by `COMMIT_INDEX` against `PAIR_INDEX` (specification, section
+  Testbench poll of the status words; the diff against 1.2 is `runs/r21_testbench.diff`). Three
+  more testbench faults found at six seeds are corrected there too. `fifo_faults` passes at
+  1.000 ns with seeds 1 to 3 and at 1.150 ns with seed 3, and `make bench-grades` passes 144 runs.
+- `make bench-poll-sweep` places start events, first pairs, first RX samples and commits at each
+  point of the poll's reads: 155 pairings recorded right at both periods, where release 1.2's
+  testbench records 15 wrong (`make bench-poll-sweep-1.2`). `make bench-planted` plants four
+  faults of the start registers: the runs catch both value faults at both periods, and the sweep
+  catches all four.
+- Mutants and coverage of both testbenches at 1.111 ns are equal (`make bench-compare-1.2`). The
+  review of the correction: rows P1 to P19, each answered (design review, section Review of the
+  testbench poll correction).
+- The 1 GHz configuration names `design_1g.json`, so sign-off judges its function at 1.000 ns.
+
 Open:
 
-- The locked testbench's run `fifo_faults` fails at `clk_core` 1.000 ns (18 misses, every seed
-  tried) and at 1.150 ns with seed 3, while it passes at sign-off's 1.111 ns. `make
-  bench-start-events` shows the cause in the testbench: its poll reads `STATUS` before
-  `RESTARTS` in one burst, so a restart between the two words reopens its record with the
-  previous pairing's start registers (design review, row D17). The testbench is locked, so the
-  run stays a listed miss, `make signoff` fails on `bench-grades`, and release 1.3 waits for it.
+- Release 1.3's release run waits for the corrected `tb/im2c_tb.sv` to return to the lock.
+- Mutant 13 (bit 1 of the egress FIFO write side's synchronized read pointer inverted) survives
+  the twelve runs at 1.000 ns, while `fifo_faults` catches it at 1.111 ns. `make
+  bench-egress-fill`, outside the twelve runs, catches it at both periods.
+- A `RESTARTS` counted less than ten edges late cannot be seen in one read of the status block, so
+  the runs pass that planted fault; the sweep's edge trace catches it.
+- An adaptation commit that a snapshot delays past pair 0 of a new grid would be placed after a
+  start event that follows within one poll; no run makes one.
 - At 1 GHz the VSS drop (11.62 mV) leaves the chip 0.98 mV of the 2% (integration note, section
   Coming speed grade at 1 GHz).
 - Mutant 0 (`~capture_active` stuck at 1 in `capture_allowed`) survives: a unit proof shows that
@@ -127,7 +151,8 @@ configuration (`lock,design,bench`), the capture-gate probe on `rtl/`, the flow 
 placement at the 1 GHz constraints, the own checks on the placed layout (placement, floorplan
 and the freeze against 1.2), the early sign-off run of both grades on the placed DEF, the
 equivalence check of the netlist after global placement, the check of the 1 GHz design file,
-and the own checks on their bad cases. Sign-off runs each grade's testbench at the `clk_core`
+the status-edge trace, the poll sweep and the egress fill on `rtl/`, and the own checks on their
+bad cases. Sign-off runs each grade's testbench at the `clk_core`
 period of the design file that its configuration names: 1.111 ns in `design.json` and
 1.000 ns in `design_1g.json`, which `scripts/design_grade.py` generates from `design.json`
 (`make design_1g.json`, checked by `make check-design-grade`). `make ci` ends with one line
