@@ -31,7 +31,7 @@ that is signed off at ``clk_core`` 1 GHz and at 900 MHz (specification,
 section Speed grade at 1 GHz for release 1.3). It keeps 1.2's outline, every
 signal pin with its position, layer and order, and the supply pins and
 straps on M8 and M9, so the chip's floorplan takes it in the place of 1.2.
-Its figures so far (run r20, not a release):
+Its figures so far (runs r20 and r21, not a release):
 
 ======================== ======================= ======================= ==================
 Item                     1.3 at 1 GHz            1.3 at 900 MHz          1.2 (r18)
@@ -55,6 +55,14 @@ most 33.0 ps (``scan_out[7]`` minimum clock-to-output 158.3 to 125.3 ps,
 ``msg_out_tvalid`` 258.8 to 228.9 ps, ``tx_tdata[10]`` hold 6.0 to
 28.7 ps). The chip must time hold at the block's ports again with the 1.3
 views before it takes them in place of 1.2's.
+
+The RTL's function is 1.2's, but the interface note now states how status
+words read across a start event or a commit belong together (section Where
+requests meet). A host driver that polls ``STATUS`` to ``PAIR_INDEX`` should
+take ``STATUS.pairing``, ``START_PAIR`` and ``START_RX`` as one pairing only
+from a read whose ``RESTARTS`` equals that of its previous read, as the
+testbench now does (run r21). Samples from before a core reset can leave
+``rx_out`` up to the fourth ``clk_rx`` edge after ``rst_core_n`` falls.
 
 Changes from release 1.1
 ------------------------

@@ -124,9 +124,9 @@ bench-capture-reset:
 	done; test $$failed -eq 0
 
 # START EVENTS OF FIFO_FAULTS AT 1 GHZ
-# The locked testbench's fifo_faults run at clk_core 1.000 ns, with the DUT's start events printed
-# beside the testbench's pairing notes. The run fails (a listed miss); the lines show where the
-# testbench opened a pairing with the previous pairing's start registers.
+# The testbench's fifo_faults run at clk_core 1.000 ns, with the DUT's start events printed beside
+# the testbench's pairing notes. Release 1.2's testbench opened pairing 8 there with pairing 7's
+# start registers (design review, row D17); the present one passes.
 START_PROBE_OUT := $(PROBE_BENCH_OUT)/start_events
 .PHONY: bench-start-events
 bench-start-events:
