@@ -156,10 +156,8 @@ bad cases. Sign-off runs each grade's testbench at the `clk_core`
 period of the design file that its configuration names: 1.111 ns in `design.json` and
 1.000 ns in `design_1g.json`, which `scripts/design_grade.py` generates from `design.json`
 (`make design_1g.json`, checked by `make check-design-grade`). `make ci` ends with one line
-that counts the steps that passed and failed. `.ci/run` on a clean clone of 2817cb0 with an empty
-home folder passed its 11 steps in 14.7 minutes, with a sign-off run beside it. The 900 MHz
-bench should add about two minutes, as long as the 1 GHz design and bench checks take (28 and
-85 s). A whole CI run with it has not been timed yet.
+that counts the steps that passed and failed. `.ci/run` on a clean clone of a34562e with an empty
+environment but `PATH` passed its 15 steps in 19.1 minutes, with a sign-off run beside it.
 `make signoff` builds the layout to GDS and its views, runs the
 whole sign-off of both grades and our own checks at both (`SIGNOFF_OPTIONS=--release` for a
 release run, `--record` in a run of its own); `make views` writes the hand-off views of both
