@@ -237,3 +237,19 @@ bench-status-edges``, ``bench-poll-sweep``, ``bench-poll-sweep-1.2``,
 ``bench-egress-fill`` and ``bench-planted``) joined the list after this run
 started and passed when run alone on the same tree. The layout picture is
 ``r21_final.png``, drawn from r20's DEF.
+
+A plain ``make signoff THREADS=6`` followed on the working tree of commit
+09ae4ea, with the full list::
+
+    SIGNOFF PASS im2c_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS im2c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    clk_core 1.000 ns, seeds 1 2 3 4 5 6: 72 runs passed, 0 failed
+    clk_core 1.111 ns, seeds 1 2 3 4 5 6: 72 runs passed, 0 failed
+    status edges (current): 0 of 24 runs failed
+    === current testbench, clk_core 1.000 ns: SWEEP 155 pairings recorded right, 0 wrong, PROBE EDGES 0 rule misses, BENCH PASS
+    === release_1_2 testbench, clk_core 1.000 ns: SWEEP 140 pairings recorded right, 15 wrong, PROBE EDGES 0 rule misses, BENCH FAIL
+    === egress fill (current), clk_core 1.000 ns: 16 rounds, BENCH PASS
+    restarts_delayed sweep bench-poll-sweep: caught (status 2)
+    VIEWS CHECK PASS: every view read back
+
+Every own check passed, and the command ended with status 0.

@@ -35,7 +35,11 @@ commit 738c596, the final grid) ended in SIGNOFF PASS at both grades with `--rec
 trials of run r19. Run r21 on the same layout corrected the testbench's status poll, whose
 record of a start event between two words of one read had failed `fifo_faults` at 1 GHz, and
 gave the 1 GHz configuration its own design file, so that its bench, gate-level runs and mutants
-run at 1.000 ns; both grades again ended in SIGNOFF PASS with `--record`. Release 1.3 is not
+run at 1.000 ns; both grades again ended in SIGNOFF PASS with `--record`. `make signoff
+THREADS=6` then passed on the working tree of commit 09ae4ea (later commits change documents
+and a comment only): SIGNOFF PASS for both configurations, 29 checks each with the record check
+against r21, and every own check, `bench-grades`, the poll checks and the planted faults
+included. Release 1.3 is not
 released: its release run follows once the corrected `tb/im2c_tb.sv`, which has left the lock
 for the correction, is back in it.
 
