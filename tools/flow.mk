@@ -3,6 +3,8 @@ SYNTH_EXE := gatesyn
 PNR_EXE := $(shell command -v laypnr)
 SIM_EXE := poppy
 EQUIV_EXE := eqcheck
+# The four programs by name, for the check that make signoff makes before it starts.
+TEAM_PROGRAMS := $(SYNTH_EXE) laypnr $(SIM_EXE) $(EQUIV_EXE)
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>/dev/null | head -1) $(shell $(PNR_EXE) -version 2>/dev/null | tail -1)
 
 # SYNTHESIS
