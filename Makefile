@@ -221,7 +221,35 @@ SIGNOFF_CHECKS ?= final-utilization final-vt-share own-checks clock-report-900 i
 FINAL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
 FINAL_READ = env FINAL_LEFS="$(FINAL_LEFS)" FINAL_DEF=$(FINAL_DEF) openroad -no_init -threads $(THREADS) -exit
 
-signoff: gds views
+# PROGRAMS
+# make signoff first checks that each program that its stages and own checks run is installed,
+# and stops with a plain message that names every one missing: the four tools of tools/flow.mk,
+# sign-off, OpenROAD, KLayout (the GDS merge) and a Python with its klayout module (views-check),
+# Verilator (probes), SymbiYosys with Yosys, ABC, Yices and Z3 (proofs), patch (planted faults),
+# git (release 1.2's testbench) and the shell's tools. signoff-programs-selftest must fail.
+SIGNOFF_PROGRAMS ?= $(TEAM_PROGRAMS) signoff openroad klayout verilator sby yosys yosys-smtbmc yosys-abc \
+  yices-smt2 z3 python3 tclsh patch timeout git gzip sha256sum awk sed
+.PHONY: signoff-programs signoff-programs-selftest
+signoff-programs:
+	@missing=""; for program in $(SIGNOFF_PROGRAMS); do \
+	  command -v $$program > /dev/null 2>&1 || missing="$$missing $$program"; done; \
+	  { test -n "$(PYTHON_EXE)" && "$(PYTHON_EXE)" -c "import klayout.db" > /dev/null 2>&1; } \
+	    || missing="$$missing PYTHON_EXE(a Python with the klayout module)"; \
+	  test -f "$(FLOW_HOME)/Makefile" || missing="$$missing FLOW_HOME(OpenROAD-flow-scripts)"; \
+	  if [ -n "$$missing" ]; then \
+	    echo "make signoff cannot run: these programs are not installed:$$missing (README.md, section Tools)"; exit 1; fi; \
+	  echo "make signoff: all $(words $(SIGNOFF_PROGRAMS)) programs, PYTHON_EXE and FLOW_HOME found"
+signoff-programs-selftest:
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory signoff-programs SIGNOFF_PROGRAMS="$(SIGNOFF_PROGRAMS) im2c-absent-program" \
+	  PYTHON_EXE= > $(BUILD)/signoff_programs_selftest.log 2>&1; then \
+	  echo "the program check passed with a program missing"; exit 1; fi
+	@grep -q "cannot run: .* im2c-absent-program PYTHON_EXE" $(BUILD)/signoff_programs_selftest.log \
+	  || { echo "the program check failed for another reason"; cat $(BUILD)/signoff_programs_selftest.log; exit 1; }
+	@echo "the program check fails on a missing program and a missing PYTHON_EXE, as it must"
+
+# The program check runs first: make builds prerequisites in order unless run with -j.
+signoff: signoff-programs gds views
 	@failed=""; for grade in $(SIGNOFF_GRADES); do \
 	  signoff run signoff/$$grade.toml --out $(SIGNOFF_OUT)_$$grade -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) \
 	    || failed="$$failed $$grade"; done; \

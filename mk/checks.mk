@@ -21,7 +21,8 @@ CHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(CHECK_KIT)/lib/NLDM/a
 # CI
 # Every step runs, and the last line counts them, so one failure does not hide the others.
 CI_STEPS ?= ci-bench ci-bench-900 ci-probe ci-poll ci-flow check-place check-floorplan check-frozen-placed check-early equiv \
-  check-bad-cases check-frozen-selftest ir-rails-selftest check-design-grade check-design-grade-selftest
+  check-bad-cases check-frozen-selftest ir-rails-selftest check-design-grade check-design-grade-selftest \
+  signoff-programs-selftest
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \

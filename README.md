@@ -171,6 +171,12 @@ time release 1.2's layout at 1 GHz for the plan.
 ## Tools
 
 The project needs the installed `signoff` command, OpenROAD (for the own checks and the layout
-picture), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Verilator, KLayout,
-Python 3, Tcl and GNU make. The synthesis, place-and-route, simulation and equivalence tools,
-their versions and the step that each one runs are given in `tools/README.rst`.
+picture), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, KLayout (the GDS merge)
+and a Python with KLayout's module in `$PYTHON_EXE` (the views' read-back), Verilator (the
+probes), SymbiYosys with Yosys, `yosys-smtbmc`, `yosys-abc`, `yices-smt2` and `z3` (the proofs),
+`patch` (the planted faults), git (release 1.2's testbench and the release targets), Python 3,
+Tcl, GNU make and the shell's tools (`timeout`, `gzip`, `sha256sum`, awk, sed). The synthesis,
+place-and-route, simulation and equivalence tools, their versions and the step that each one
+runs are given in `tools/README.rst`. `make signoff` first checks every one of these
+(`make signoff-programs`) and stops with a message that names each one missing; CI runs
+`make signoff-programs-selftest`, which must see the check fail on a missing program.
