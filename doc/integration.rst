@@ -11,58 +11,72 @@ port on ``clk_core``. What is seen at the ports and registers is specified in
 the Deggendorf-IM2C interface note. ``ID`` reads 0x494D3243 in all four
 instances, so the chip tells them apart by the message port that it drives.
 
-This note describes release 1.2: the layout of release 1.1 with one
-functional ECO, which aborts a capture that the stopped kernel can no longer
-complete and closes the capture clock gate (section Changes from release 1.1
-below). Its figures are of run r15 (commit fd9c097, ``make signoff
---record``), the whole sign-off of release 1.1, wherever the ECO left them
-alone, and of run r17 (commit 7bcb25e, the ECO's whole sign-off with
-``--record``) where it moved them; each figure names its run. The release
-run of 1.2 is r18, built from a clean checkout of commit f2a93ee; it ended
-in SIGNOFF PASS at the release bars with nothing pending, every figure equal
-to r17's, and its views were read back. Release 1.1 stays commit 17148f4 (release run r16), and release 1.0 commit e4291fa
+This note describes release 1.3, commit 51efdec, signed off by its release
+run r22 (``make signoff THREADS=6 SIGNOFF_OPTIONS=--release`` on a clean
+clone with an empty build folder): release 1.2's function on a new layout
+that is signed off at ``clk_core`` 1 GHz and at 900 MHz (section Release 1.3
+below). The sections after it describe what 1.3 keeps from 1.2 and earlier
+releases, and their figures name their runs: those of release 1.2 are of run
+r15 (commit fd9c097, the whole sign-off of release 1.1) wherever 1.2's ECO
+left them alone, and of run r17 (commit 7bcb25e, the ECO's whole sign-off)
+where it moved them. Release 1.2 stays commit f2a93ee (release run r18),
+release 1.1 commit 17148f4 (release run r16), and release 1.0 commit e4291fa
 (run r12); their figures are given only for comparison.
 
-Coming speed grade at 1 GHz
----------------------------
+Release 1.3
+-----------
 
-Release 1.3, not yet released, is release 1.2's function on a new layout
-that is signed off at ``clk_core`` 1 GHz and at 900 MHz (specification,
-section Speed grade at 1 GHz for release 1.3). It keeps 1.2's outline, every
-signal pin with its position, layer and order, and the supply pins and
-straps on M8 and M9, so the chip's floorplan takes it in the place of 1.2.
-Its figures so far (runs r20 and r21, not a release):
+Release 1.3 is release 1.2's function (the ECO folded into the RTL) on a new
+layout that closes at ``clk_core`` 1.000 ns. The one layout is signed off at
+two speed grades, 1 GHz (``signoff/im2c_1g.toml``) and 900 MHz
+(``signoff/im2c.toml``), which differ only in the ``clk_core`` period of the
+constraints (specification, section Speed grade at 1 GHz for release 1.3).
+It keeps 1.2's outline, every signal pin with its position, layer and order,
+and the supply pins and straps on M8 and M9, so the chip's floorplan takes it
+in the place of 1.2 (``make check-frozen``). Figures of the release run r22:
 
-======================== ======================= ======================= ==================
-Item                     1.3 at 1 GHz            1.3 at 900 MHz          1.2 (r18)
-======================== ======================= ======================= ==================
-Setup, hold              +57.0 ps, +17.4 ps      +164.7 ps, +17.4 ps     +48.0, +15.9 ps
-Workload power at SS     89.2 mW                 82.0 mW                 81.6 mW
-Static drop VSS, VDD     11.62, 8.22 mV          10.53, 7.44 mV          11.28, 8.24 mV
-======================== ======================= ======================= ==================
+============================= ======================= ======================= ==================
+Item                          1.3 at 1 GHz (r22)      1.3 at 900 MHz (r22)    1.2 (r18)
+============================= ======================= ======================= ==================
+``clk_core`` period           1.000 ns                1.111 ns                1.111 ns
+Setup func at SS, shift       +57.0, +619.5 ps        +164.7, +730.5 ps       +48.0, +759.9 ps
+Hold at FF                    +17.4 ps                +17.4 ps                +15.9 ps
+``clk_core`` insertion, skew  320.1, 54.3 ps (SS)     same layout             304.4, 42.8 ps
+Workload power at SS          89.2 mW                 82.0 mW                 81.6 mW
+Static drop VSS, VDD          11.62, 8.22 mV          10.53, 7.44 mV          11.28, 8.24 mV
+Streaming, core cycles a pair 5.98                    6.01                    6.01
+RX in to RX out               7 ``clk_rx`` cycles     7                       7
+Mutants caught                28 of 30                29 of 30                29 of 30
+Synthesized cells             87,346                  same netlist            81,292
+Utilization after routing     60.1%                   same layout             58.8%
+============================= ======================= ======================= ==================
 
-At 1 GHz the block's VSS drop is 1.85% of the SS supply, against the limit of
-2%, so it leaves the chip 0.98 mV of that share where 1.2 left 1.32 mV. A
-chip that runs the block at 1 GHz must plan its grid for that drop. At
-900 MHz the drop is below 1.2's on both rails. The macro grid below M8 is
-denser than in 1.2 (M5 straps at 1.44 um over each macro); M8, M9 and the
-supply pins are 1.2's.
+At 1 GHz the block's VSS drop is 1.85% of the SS supply, against the
+limit of 2%, so it leaves the chip 0.98 mV of that share where 1.2 left
+1.32 mV. A chip that runs the block at 1 GHz must plan its grid for that
+drop. At 900 MHz the drop is below 1.2's on both rails. The macro grid below
+M8 is denser than in 1.2 (M5 straps at 1.44 um over each macro); M8, M9 and
+the supply pins are 1.2's.
 
 The ports keep their budgets, but their fast-corner arcs move. ``make
 views-compare-1.2`` compares the fast timing views of 1.3 and 1.2 port by
-port at each table's extreme: 128 arcs take hold margin from the chip, the
+port at each table's extreme (run on the views of r20, to which r22's are
+equal byte for byte): 128 arcs take hold margin from the chip, the
 most 33.0 ps (``scan_out[7]`` minimum clock-to-output 158.3 to 125.3 ps,
 ``msg_out_tvalid`` 258.8 to 228.9 ps, ``tx_tdata[10]`` hold 6.0 to
 28.7 ps). The chip must time hold at the block's ports again with the 1.3
-views before it takes them in place of 1.2's.
+views before it takes them in place of 1.2's. Each timing view is written
+in a session of its own, one corner loaded, from constraints without a
+driving cell on the ports.
 
 The RTL's function is 1.2's, but the interface note now states how status
 words read across a start event or a commit belong together (section Where
-requests meet). A host driver that polls ``STATUS`` to ``PAIR_INDEX`` should
-take ``STATUS.pairing``, ``START_PAIR`` and ``START_RX`` as one pairing only
-from a read whose ``RESTARTS`` equals that of its previous read, as the
-testbench now does (run r21). Samples from before a core reset can leave
-``rx_out`` up to the fourth ``clk_rx`` edge after ``rst_core_n`` falls.
+requests meet). A host driver that polls ``STATUS`` to ``PAIR_INDEX`` takes
+``STATUS.pairing``, ``START_PAIR`` and ``START_RX`` as one pairing only from
+a read whose ``RESTARTS`` equals that of its previous read, and reads the
+block again when ``RESTARTS`` has moved, as the testbench does since run
+r21. Samples from before a core reset can leave ``rx_out`` up to the fourth
+``clk_rx`` edge after ``rst_core_n`` falls.
 
 Changes from release 1.1
 ------------------------
@@ -753,7 +767,11 @@ have little margin or were not checked in full, as of r15.
    * - mutant survivors 0 and 97
      - the same survivors as in 1.0, judged equivalent on the 1.0 RTL by
        reasoning and by port traces, not proved, and not judged again on
-       1.1 (r15). Mutant 22 was set aside by sign-off's rule in r15.
+       1.1 (r15). Mutant 22 was set aside by sign-off's rule in r15. Since then: mutant 97 is proved unread by a unit
+       proof (``make formal``, first in r18, again in r22), and mutant 0 is
+       proved only in part (its extra start reaches neither ``STATUS``, the
+       gate enable nor the restart sequencer during a restart; the rest of
+       its equality is not proved).
      - run record of r11, section Mutants
    * - netlist against RTL
      - 15,162 of 16,426 register next states proved, the other 1,264 compare

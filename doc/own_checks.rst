@@ -352,6 +352,17 @@ committed file changed by the sed scripts in ``tests/cases/bad_design_grade/``
 check must fail on each with the line that names the fault. CI runs the check
 and its bad cases.
 
+**Programs of the sign-off.** ``make signoff`` begins with ``make
+signoff-programs``, which looks up each program that its stages and own
+checks run (``SIGNOFF_PROGRAMS`` in the Makefile: the four tools named in
+``tools/flow.mk``, the sign-off command, OpenROAD, KLayout, Verilator,
+SymbiYosys with Yosys and its solvers, ``patch``, git and the shell's tools),
+the Python of ``PYTHON_EXE`` with its klayout module and the flow scripts in
+``FLOW_HOME``. It names every one that is missing in one line and stops the
+sign-off before the first stage. ``make signoff-programs-selftest`` adds a
+program that does not exist and empties ``PYTHON_EXE``; the check must fail
+and name both. CI runs the selftest.
+
 Not checked
 -----------
 

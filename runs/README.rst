@@ -221,6 +221,16 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 14,858
+   * - `r22 <r22_release_1_3.rst>`_
+     - 51efdec
+     - 2
+     - release run of 1.3 from a clean checkout and an empty build folder: GDS, views, whole sign-off of im2c_1g and im2c under the release bars, SIGNOFF PASS at both grades, every own check passed; every figure equal to r21's
+     - +57.0 at 1 GHz, +164.7 at 900 MHz (sign-off)
+     - 0
+     - +17.4
+     - converged
+     - 0 router, 0 KLayout
+     - 14,858
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and

@@ -9,48 +9,39 @@ ten SRAM macros and three asynchronous clocks (`clk_core` at 900 MHz or 1 GHz, `
 The specification, the interface note, the crossing note, the floorplan note and the
 integration note for the chip team are in `doc/`, and the run records in `runs/`.
 
-![Routed layout of the 1 GHz speed grade, runs r20 and r21 (layout of commit 738c596)](runs/r21_final.png)
+![Routed layout of release 1.3, release run r22 (commit 51efdec)](runs/r22_final.png)
 
-**Release 1.2 is commit f2a93ee, signed off by its release run r18**, and it stays the
-signed-off release until release 1.3 is released. Release 1.2 is release 1.1 with one
-functional ECO: when a `CONTROL` write stops the kernel during a capture, the capture is aborted
-once the values in flight are written, `STATUS.capture busy` reads 0 and the capture clock gate
-closes within 19 `clk_core` edges (interface note, section Capture abort when the kernel stops).
-The ECO was carried into the routed database of 1.1 (specification, section Functional ECO for
-release 1.2; run records r17 and r18). **Release 1.1 is commit 17148f4** (release run r16) and
-**release 1.0 is commit e4291fa** (run r12). `make release-1.0`, `make release-1.1` and `make
-release-1.2` rebuild each from its own commit in `build/release_1_x/`, with that commit's make;
-their release runs stay their sign-off. Against the present lock, which those commits predate,
-their `signoff lock` fails; their own checkouts carry no lock.
+**Release 1.3 is commit 51efdec, signed off by its release run r22.** It is release 1.2's
+function on a new layout that closes at `clk_core` 1.000 ns, signed off at two speed grades with
+one layout: 1 GHz (`signoff/im2c_1g.toml`) and 900 MHz (`signoff/im2c.toml`). The constraints
+hold the grade as one variable, the `clk_core` period. The layout keeps 1.2's outline, signal
+pins and M8 and M9 supply grid, so the chip's floorplan takes it in the place of 1.2 (`make
+check-frozen`). r22 ran `make signoff THREADS=6 SIGNOFF_OPTIONS=--release` on a clean clone of
+51efdec with `build/` linked to a new, empty folder: both configurations ended in SIGNOFF PASS
+under the release bars with nothing pending, and every own check passed at both grades (run
+record r22). The plan and its review are in the specification (section Speed grade at 1 GHz for
+release 1.3) and the design review (section Review of the 1 GHz speed grade plan); what the chip
+team must do differently is in the integration note (section Release 1.3).
 
-**Release 1.3, in progress, adds a 1 GHz speed grade.** `rtl/` now holds release 1.2's function
-(the ECO's patch folded in, equal file for file to the copy that 1.2 patched), and `make` builds
-one new layout that closes at `clk_core` 1.000 ns. The same layout is signed off at 1 GHz with
-`signoff/im2c_1g.toml` and at 900 MHz with `signoff/im2c.toml`; the constraints hold the grade
-as one variable, the `clk_core` period. The layout keeps 1.2's outline, signal pins and M8 and
-M9 supply grid, so the chip's floorplan takes it in the place of 1.2 (`make check-frozen`). The
-plan and its design review are in the specification (section Speed grade at 1 GHz for release
-1.3) and the design review (section Review of the 1 GHz speed grade plan). Run r20 (layout of
-commit 738c596, the final grid) ended in SIGNOFF PASS at both grades with `--record`, after the
-trials of run r19. Run r21 on the same layout corrected the testbench's status poll, whose
-record of a start event between two words of one read had failed `fifo_faults` at 1 GHz, and
-gave the 1 GHz configuration its own design file, so that its bench, gate-level runs and mutants
-run at 1.000 ns; both grades again ended in SIGNOFF PASS with `--record`. `make signoff
-THREADS=6` then passed on the working tree of commit 09ae4ea (later commits change documents
-and a comment only): SIGNOFF PASS for both configurations, 29 checks each with the record check
-against r21, and every own check, `bench-grades`, the poll checks and the planted faults
-included. Release 1.3 is not
-released: its release run follows once the corrected `tb/im2c_tb.sv`, which has left the lock
-for the correction, is back in it.
+- **Release 1.2** is commit f2a93ee (release run r18): release 1.1 with one functional ECO, the
+  capture abort when the kernel stops (interface note, section Capture abort when the kernel stops).
+- **Release 1.1** is commit 17148f4 (release run r16).
+- **Release 1.0** is commit e4291fa (run r12).
+
+`make release-1.0`, `make release-1.1` and `make release-1.2` rebuild each from its own commit
+in `build/release_1_x/`, with that commit's make; their release runs stay their sign-off.
+Against the present lock, which those commits predate, their `signoff lock` fails; their own
+checkouts carry no lock.
 
 ## Targets and measured results
 
 Figures are sign-off's own on the routed layout with extracted parasitics, unless the row names
-another source: for 1.3 from runs r20 and r21 (layout of commit 738c596, both configurations
-recorded; bench, mutants and power from r21), for 1.2 from r17 (equal to its release run r18). The clock figures come from
-`scripts/clock_report.tcl` and the SLVT share from `scripts/vt_share.tcl` on the final layout.
+another source: for 1.3 from its release run r22 (the layout of r20 and r21, rebuilt from commit
+51efdec; every figure equals r21's), for 1.2 from its release run r18 (every figure equal to
+r17's). The clock figures come from `scripts/clock_report.tcl` and the SLVT share from
+`scripts/vt_share.tcl` on the final layout, run by `make signoff` in the same run.
 
-| Target | Limit | 1.3 at 1 GHz (r20) | 1.3 at 900 MHz (r20) | Release 1.2 (r17, r18) |
+| Target | Limit | 1.3 at 1 GHz (r22) | 1.3 at 900 MHz (r22) | Release 1.2 (r18) |
 |---|---|---|---|---|
 | `clk_core` setup at SS, 5% OCV, func | period, 3% uncertainty | WNS +57.0 ps at 1000 ps | +164.7 ps at 1111 ps | +48.0 ps at 1111 ps |
 | Setup at SS, shift (10 ns) | 10 ns, raw reset and crossing bounds of one `clk_core` period | +619.5 ps | +730.5 ps | +759.9 ps |
@@ -62,7 +53,7 @@ recorded; bench, mutants and power from r21), for 1.2 from r17 (equal to its rel
 | Spread of the five gates | at most 40 ps | 14.5 ps at SS, 13.4 ps at FF | same layout | 5.8 ps |
 | Enable slack of the gates | positive at SS and FF | setup at least +469.9 ps (SS), hold at least +148.0 ps (FF) | setup at least +577.6 ps, hold +148.0 ps | +510.3, +146.2 ps |
 | `clk_core` flops behind a regional gate | at least 70% | 88.0% | 88.0% | 88.0% |
-| Port budgets (message 550/500 ps, TX 3.7 ns, RX 6.5/6.5 ns) | as stated | met; worst message input +66.6 ps, output +181.4 ps (`make layout-1g-paths`) | met | met |
+| Port budgets (message 550/500 ps, TX 3.7 ns, RX 6.5/6.5 ns) | as stated | met (sign-off's `constrained` and `sdc` checks); worst message input +66.6 ps, output +181.4 ps (`make layout-1g-paths` on the same layout in r20) | met | met |
 | SLVT share of cells | at most 32% | 4.20% (4,355 of 103,625 cells) | same layout | 3.68% |
 | Static IR drop per rail at SS | at most 2% (12.6 mV) | 1.85% (11.624 mV, VSS), 1.30% (8.217 mV, VDD) | 1.67% (10.530 mV, VSS), 1.18% (7.443 mV, VDD) | 11.276 mV, 8.241 mV |
 | Drop against 1.2 (project goal at 900 MHz, `make ir-rails`) | VSS at most 11.276 mV, VDD at most 8.241 mV | not applicable | met | reference |
@@ -82,6 +73,15 @@ recorded; bench, mutants and power from r21), for 1.2 from r17 (equal to its rel
 | Mutants | 85% of 30, 70% of 20 control | 93.3% (28 of 30; mutant 13 survives at 1.000 ns, Open), 95.0% (19 of 20) | 96.7% (29 of 30), 95.0% (19 of 20) | same |
 
 ## Closed and open
+
+Closed in the release run r22 (commit 51efdec):
+
+- Release 1.3 signed off: from a clean clone and an empty build folder, both configurations end
+  in SIGNOFF PASS under the release bars with nothing pending, every own check of the full list
+  passes at both grades, and every figure equals r21's (run record r22). The corrected
+  testbench is back in the lock (10 locked files, `signoff lock` passes).
+- `make signoff` first checks every program that it runs and names each one missing
+  (`make signoff-programs`; section Tools).
 
 Closed for release 1.3 (runs r19 and r20):
 
@@ -122,7 +122,6 @@ Closed in run r21 (testbench and 1 GHz configuration, no RTL change):
 
 Open:
 
-- Release 1.3's release run waits for the corrected `tb/im2c_tb.sv` to return to the lock.
 - Mutant 13 (bit 1 of the egress FIFO write side's synchronized read pointer inverted) survives
   the twelve runs at 1.000 ns, while `fifo_faults` catches it at 1.111 ns. `make
   bench-egress-fill`, outside the twelve runs, catches it at both periods.
@@ -131,15 +130,16 @@ Open:
 - An adaptation commit that a snapshot delays past pair 0 of a new grid would be placed after a
   start event that follows within one poll; no run makes one.
 - At 1 GHz the VSS drop (11.62 mV) leaves the chip 0.98 mV of the 2% (integration note, section
-  Coming speed grade at 1 GHz).
+  Release 1.3).
 - Mutant 0 (`~capture_active` stuck at 1 in `capture_allowed`) survives: a unit proof shows that
   its extra start can reach neither `STATUS`, the gate enable nor the restart sequencer during a
   restart; the rest of its equality is not proved, and no test at the ports can tell it.
-- 1,260 of the `rtl` check's 16,426 register next states rest on random runs rather than proof.
+- 1,251 of the `rtl` check's 16,426 register next states rest on random runs rather than proof
+  (r22; release 1.2's layout left 1,260 in r17 and r18, the figure that this line gave until r22).
 - The outline of 1.1 is kept; the floorplan check holds placed utilization to 56 +- 2%.
 - Hold was not timed with four instances flat. The 1.3 fast view takes hold margin from the chip
   at 128 port arcs, the most 33.0 ps (`make views-compare-1.2`), so the chip must time hold at the
-  ports again with the 1.3 views (integration note, section Coming speed grade at 1 GHz).
+  ports again with the 1.3 views (integration note, section Release 1.3).
 - The reset value of `STEP_SIZE` (0x0100) converges slowly on the synthetic workload scene; the
   host sets it.
 
@@ -160,8 +160,8 @@ bad cases. Sign-off runs each grade's testbench at the `clk_core`
 period of the design file that its configuration names: 1.111 ns in `design.json` and
 1.000 ns in `design_1g.json`, which `scripts/design_grade.py` generates from `design.json`
 (`make design_1g.json`, checked by `make check-design-grade`). `make ci` ends with one line
-that counts the steps that passed and failed. `.ci/run` on a clean clone of a34562e with an empty
-environment but `PATH` passed its 15 steps in 19.1 minutes, with a sign-off run beside it.
+that counts the steps that passed and failed. `.ci/run` on a clean clone of 51efdec with an empty
+environment but `PATH` passed its 16 steps in 19.4 minutes, beside the release run r22.
 `make signoff` builds the layout to GDS and its views, runs the
 whole sign-off of both grades and our own checks at both (`SIGNOFF_OPTIONS=--release` for a
 release run, `--record` in a run of its own); `make views` writes the hand-off views of both
