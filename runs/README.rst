@@ -235,4 +235,4 @@ fillers and decap excluded.
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/flow/final.def`` and
 ``build/flow/final.gds``; those of earlier releases are rebuilt from their
-commits by ``make release-1.0``, ``release-1.1`` and ``release-1.2``.
+commits by ``make release-1.0``, ``release-1.1``, ``release-1.2`` and ``release-1.3``.

@@ -28,10 +28,12 @@ team must do differently is in the integration note (section Release 1.3).
 - **Release 1.1** is commit 17148f4 (release run r16).
 - **Release 1.0** is commit e4291fa (run r12).
 
-`make release-1.0`, `make release-1.1` and `make release-1.2` rebuild each from its own commit
-in `build/release_1_x/`, with that commit's make; their release runs stay their sign-off.
-Against the present lock, which those commits predate, their `signoff lock` fails; their own
-checkouts carry no lock.
+`make release-1.3` rebuilds release 1.3 from its own commit in `build/release_1_3/`, to its GDS
+and the hand-off views of both grades (10 minutes at `THREADS=6`; every view equal to r22's byte
+for byte, the GDS but for the dates in its headers). `make release-1.0`, `make release-1.1` and `make
+release-1.2` rebuild the earlier releases in the same way, each in `build/release_1_x/` with its
+own commit's make; every release run stays its release's sign-off. Against the present lock,
+which 1.0 to 1.2 predate, their `signoff lock` fails; their own checkouts carry no lock.
 
 ## Targets and measured results
 
