@@ -58,7 +58,7 @@ r22's figures are the ones that r21 wrote there.
 
 The final DEF and every view but the GDS are byte for byte those of the
 tree of 09ae4ea, built earlier on this machine. The GDS differs only in the
-date fields of its library and 299 structure headers (the same SHA-256 with
+date fields of its 299 library and structure headers (the same SHA-256 with
 those fields zeroed).
 
 Own checks
