@@ -164,7 +164,7 @@ period of the design file that its configuration names: 1.111 ns in `design.json
 (`make design_1g.json`, checked by `make check-design-grade`). `make ci` ends with one line
 that counts the steps that passed and failed. `.ci/run` on a clean clone of 51efdec with an empty
 environment but `PATH` passed its 16 steps in 19.4 minutes, beside the release run r22, and on
-a clean clone of 3e54325 (with `make release-1.3`) in 17.7 minutes.
+a clean clone of 3e54325, which adds `make release-1.3`, in 17.7 minutes.
 `make signoff` builds the layout to GDS and its views, runs the
 whole sign-off of both grades and our own checks at both (`SIGNOFF_OPTIONS=--release` for a
 release run, `--record` in a run of its own); `make views` writes the hand-off views of both
