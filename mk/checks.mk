@@ -20,7 +20,7 @@ CHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(CHECK_KIT)/lib/NLDM/a
 
 # CI
 # Every step runs, and the last line counts them, so one failure does not hide the others.
-CI_STEPS ?= ci-bench ci-bench-900 ci-probe ci-poll ci-flow check-place check-floorplan check-frozen-placed check-early equiv \
+CI_STEPS ?= ci-lock ci-bench ci-bench-900 ci-probe ci-poll ci-flow check-place check-floorplan check-frozen-placed check-early equiv \
   check-bad-cases check-frozen-selftest ir-rails-selftest check-design-grade check-design-grade-selftest \
   signoff-programs-selftest
 ci:
@@ -34,6 +34,12 @@ ci:
 	if [ $$failed -gt 0 ]; then echo "failed steps:$$failures"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# LOCK
+# The locked copies: both limits files, the testbench and the RTL of release 1.3.
+.PHONY: ci-lock
+ci-lock:
+	signoff lock
 
 # SIGN-OFF ON THE SOURCES
 # Each grade's bench runs at the clk_core period of its own design file. Coverage and mutants
