@@ -1,4 +1,4 @@
-include = ["signoff/im2c_1g.limits.toml", "signoff/im2c.common.toml"]
+include = ["signoff/im2c_1g.limits.toml", "signoff/im2c.common.toml", "signoff/im2c_1g.grade.toml"]
 design = "design_1g.json"
 
 # THE 1 GHZ GRADE
@@ -13,18 +13,3 @@ layout = "build/flow/final.def"
 synth = "build/flow/synth/im2c.v"
 def = "$layout"
 gds = "build/flow/final.gds"
-
-# POWER
-# Sign-off runs the workload, like every bench run, at the clk_core period of design_1g.json
-# (1.000 ns), which is generated from design.json by scripts/design_grade.py.
-[power]
-workload = "test=workload"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/im2c_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/im2c_shift.sdc"]
