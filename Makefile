@@ -130,6 +130,8 @@ include tests/formal/formal.mk
 include mk/releases.mk
 include mk/frozen.mk
 include mk/design_grade.mk
+include mk/spares.mk
+include mk/spare_check.mk
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist and parasitics of the final layout; a timing model for each corner, the
@@ -138,8 +140,8 @@ include mk/design_grade.mk
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 FINAL_ODB := $(RESULTS)/6_final.odb
-VIEW_RESULTS ?= $(RESULTS)
-VIEW_GDS ?= $(FINAL_GDS)
+VIEW_RESULTS ?= $(HANDOFF_RESULTS)
+VIEW_GDS ?= $(HANDOFF_GDS)
 view_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(ADDITIONAL_LIBS)
 VIEW_FILES := $(addprefix $(VIEWS)/im2c,.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc _clock_gates.csv \
@@ -203,23 +205,25 @@ $(VIEWS)/im2c_clock_gates_900.csv: $(VIEW_GDS) $(FUNC_SDC) constraints/grade_900
 	@awk -F, '$$6 == "MISS"' $@ | wc -l | sed 's/^/rows missed in the gate report: /'
 
 # SIGN-OFF
-# The one layout of release 1.3 is signed off at both speed grades, 1 GHz (signoff/im2c_1g.toml)
-# and 900 MHz (signoff/im2c.toml), each run in a folder of its own, and then the project's own
-# checks run at both grades. Each own check is a make target; SIGNOFF_CHECKS lists them.
-# SIGNOFF_OPTIONS passes options to sign-off: --record writes the run's figures to
-# runs/signoff.csv, and --release applies the release bars and compares the figures with that
-# record, so the two go in separate runs. Releases 1.0 to 1.2 are rebuilt from their own commits
-# (mk/releases.mk), and their release runs stay their sign-off.
+# Release 1.4 is the 1.3 layout with its spare cells (mk/spares.mk). make signoff judges it at
+# both speed grades, 1 GHz (signoff/im2c_1g_spares.toml) and 900 MHz (signoff/im2c_spares.toml),
+# each run in a folder of its own, and then runs the project's own checks on the 1.4 layout and
+# netlist at both grades. Each own check is a make target; SIGNOFF_CHECKS lists them. The 1.3
+# configurations (signoff/im2c_1g.toml and signoff/im2c.toml) still judge the start database with
+# SIGNOFF_GRADES="im2c_1g im2c". SIGNOFF_OPTIONS passes options to sign-off: --record writes the
+# run's figures to runs/signoff.csv, and --release applies the release bars and compares the
+# figures with that record, so the two go in separate runs. Releases 1.0 to 1.3 are rebuilt from
+# their own commits (mk/releases.mk), and their release runs stay their sign-off.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_GRADES ?= im2c_1g im2c
+SIGNOFF_GRADES ?= im2c_1g_spares im2c_spares
 SIGNOFF_CHECKS ?= final-utilization final-vt-share own-checks clock-report-900 ir-rails check-frozen bench-grades \
   bench-status-edges bench-poll-sweep bench-poll-sweep-1.2 bench-egress-fill bench-planted bench-capture-gate \
   bench-capture-gate-netlist \
-  bench-capture-reset formal formal-wrong views-check
+  bench-capture-reset formal formal-wrong views-check spare-check spare-check-cluster-out
 FINAL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
-FINAL_READ = env FINAL_LEFS="$(FINAL_LEFS)" FINAL_DEF=$(FINAL_DEF) openroad -no_init -threads $(THREADS) -exit
+FINAL_READ = env FINAL_LEFS="$(FINAL_LEFS)" FINAL_DEF=$(HANDOFF_DEF) openroad -no_init -threads $(THREADS) -exit
 
 # PROGRAMS
 # make signoff first checks that each program that its stages and own checks run is installed,
@@ -249,12 +253,12 @@ signoff-programs-selftest:
 	@echo "the program check fails on a missing program and a missing PYTHON_EXE, as it must"
 
 # The program check runs first: make builds prerequisites in order unless run with -j.
-signoff: signoff-programs gds views
+signoff: signoff-programs gds spares views
 	@failed=""; for grade in $(SIGNOFF_GRADES); do \
 	  signoff run signoff/$$grade.toml --out $(SIGNOFF_OUT)_$$grade -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) \
 	    || failed="$$failed $$grade"; done; \
 	  for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check PROBE_NETLIST=$(RESULTS)/6_final.v RESET_NETLIST=$(RESULTS)/6_final.v || failed="$$failed $$check"; done; \
+	  $(MAKE) --no-print-directory $$check PROBE_NETLIST=$(HANDOFF_RESULTS)/6_final.v RESET_NETLIST=$(HANDOFF_RESULTS)/6_final.v || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # The testbench at both grades' clk_core periods and six seeds (sign-off runs seed 1), with its figures
@@ -269,7 +273,7 @@ bench-grades:
 
 # Each rail's static drop at 900 MHz against that of release 1.2 (run r18: 1.3081% and 1.7898% of
 # the 630 mV SS supply), from the report of the 900 MHz sign-off run.
-IR_RAILS_REPORT ?= $(SIGNOFF_OUT)_im2c/report.json
+IR_RAILS_REPORT ?= $(SIGNOFF_OUT)_im2c_spares/report.json
 IR_RAILS_LIMITS := 630 VDD=8.241 VSS=11.276
 .PHONY: ir-rails ir-rails-selftest
 ir-rails:
@@ -281,9 +285,9 @@ ir-rails-selftest:
 	  echo "the rail check passed without a report"; exit 1; fi
 	@echo "the rail check fails on its bad cases, as it must"
 
-final-utilization: $(FINAL_DEF)
+final-utilization: $(HANDOFF_DEF)
 	FINAL_SCRIPT=scripts/utilization.tcl $(FINAL_READ) flow/read_final.tcl
-final-vt-share: $(FINAL_DEF)
+final-vt-share: $(HANDOFF_DEF)
 	FINAL_SCRIPT=scripts/vt_share.tcl $(FINAL_READ) flow/read_final.tcl
 
 # EQUIVALENCE

@@ -22,7 +22,7 @@ CHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(CHECK_KIT)/lib/NLDM/a
 # Every step runs, and the last line counts them, so one failure does not hide the others.
 CI_STEPS ?= ci-lock ci-bench ci-bench-900 ci-probe ci-poll ci-flow check-place check-floorplan check-frozen-placed check-early equiv \
   check-bad-cases check-frozen-selftest ir-rails-selftest check-design-grade check-design-grade-selftest \
-  signoff-programs-selftest
+  signoff-programs-selftest spare-check-selftest
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -40,6 +40,7 @@ ci:
 .PHONY: ci-lock
 ci-lock:
 	signoff lock
+	@for config in signoff/im2c_1g_spares.toml signoff/im2c_spares.toml; do signoff validate $$config || exit 1; done
 
 # SIGN-OFF ON THE SOURCES
 # Each grade's bench runs at the clk_core period of its own design file. Coverage and mutants

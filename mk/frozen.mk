@@ -3,7 +3,7 @@
 # M8 and M9 supply grid of a new layout must equal those of release 1.2's routed DEF.
 FROZEN_SCRIPT := $(DESIGN_ROOT)/scripts/floorplan_freeze.py
 FROZEN_REFERENCE ?= $(DESIGN_ROOT)/flow/floorplan_1_2.txt
-FROZEN_DEF ?= $(DESIGN_ROOT)/build/flow/final.def
+FROZEN_DEF ?= $(HANDOFF_DEF)
 FROZEN_PLACED_DEF ?= $(DESIGN_ROOT)/build/flow/placed.def
 FROZEN_RELEASE_COMMIT := f2a93ee
 FROZEN_RELEASE_DEF ?= $(DESIGN_ROOT)/build/release_1_2/build/eco/final.def

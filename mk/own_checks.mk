@@ -41,7 +41,7 @@ $(OWN_CELLS): $(OWN_ROOT)/scripts/scan_shift_cells.tcl
 # NETLIST OF A STAGE
 # Placed and clock tree databases are written out by the layout tool; the final netlist is the flow's own.
 own_odb_placed := $(OWN_RESULTS)/3_place.odb
-own_final_final := $(OWN_RESULTS)
+own_final_final := $(HANDOFF_RESULTS)
 own_odb_cts := $(OWN_RESULTS)/4_cts.odb
 define own_netlist
 @mkdir -p $(dir $(2))
@@ -56,9 +56,10 @@ fi
 endef
 
 # SCAN SHIFT
-# $(1) netlist, $(2) chain table, $(3) folder. Passes only on the bench's own PASS line.
+# $(1) netlist, $(2) chain table, $(3) folder, $(4) spare list or empty. Passes only on the bench's
+# own PASS line. The final netlist holds the spare flops, which join no chain.
 define scan_shift_run
-mkdir -p $(3) && tclsh $(OWN_ROOT)/scripts/scan_shift.tcl $(2) $(1) $(3)/plusargs.f && \
+mkdir -p $(3) && tclsh $(OWN_ROOT)/scripts/scan_shift.tcl $(2) $(1) $(3)/plusargs.f $(4) && \
   printf '%s\n' $(OWN_CELLS) $(OWN_MACRO_MODELS) $(1) $(OWN_ROOT)/scripts/scan_shift_tb.sv > $(3)/files.f && \
   { $(call sim_run,$(3)/files.f,scan_shift_tb,-f $(3)/plusargs.f,$(3)/sim.log); status=$$?; \
   grep -E "^chain|SCAN SHIFT|ERROR|FATAL" $(3)/sim.log || tail -20 $(3)/sim.log; \
@@ -69,7 +70,7 @@ SCAN_DIR := $(OWN_BUILD)/scan_shift/$(OWN_STAGE)
 SCAN_TABLE := $(OWN_RESULTS)/scan_chains.tsv
 scan-shift: $(OWN_CELLS)
 	$(call own_netlist,$(OWN_STAGE),$(SCAN_DIR)/netlist.v)
-	@$(call scan_shift_run,$(SCAN_DIR)/netlist.v,$(SCAN_TABLE),$(SCAN_DIR))
+	@$(call scan_shift_run,$(SCAN_DIR)/netlist.v,$(SCAN_TABLE),$(SCAN_DIR),$(if $(filter final,$(OWN_STAGE)),$(SPARE_LIST)))
 
 # FOUR-STATE RESET RUNS
 # $(1) design files, $(2) folder. Passes only on the bench's own PASS line.
@@ -97,8 +98,8 @@ reset-sim: $(OWN_CELLS)
 # the view folder as the regional gate report.
 clock_def_placed := $(OWN_ROOT)/build/flow/placed.def
 clock_def_cts := $(OWN_RESULTS)/4_cts.def
-clock_def_final := $(OWN_ROOT)/build/flow/final.def
-clock_spef_final := $(OWN_RESULTS)/6_final.spef
+clock_def_final := $(HANDOFF_DEF)
+clock_spef_final := $(HANDOFF_RESULTS)/6_final.spef
 CLOCK_DIR := $(OWN_BUILD)/clock_report/$(OWN_STAGE)
 # The constraints are those of the 1 GHz grade unless a grade file is read ahead of them.
 CLOCK_GRADE_SDC ?=
@@ -153,6 +154,11 @@ own-checks-selftest: $(OWN_CELLS)
 	  $(SELFTEST_DIR)/scan/netlist.v $(SELFTEST_DIR)/scan/plusargs.f > $(SELFTEST_DIR)/scan/table.log 2>&1; then \
 	  echo "scan shift took a broken chain table"; exit 1; fi
 	@grep "cannot run" $(SELFTEST_DIR)/scan/table.log
+	@printf '%s\n' instance,master,cluster,role spare_c0_sdfh_0,SDFHx1_ASAP7_75t_R,c0,spare > $(SELFTEST_DIR)/scan/spares.csv
+	@if tclsh $(OWN_ROOT)/scripts/scan_shift.tcl $(SCAN_TABLE) $(SELFTEST_DIR)/scan/netlist.v $(SELFTEST_DIR)/scan/plusargs.f \
+	  $(SELFTEST_DIR)/scan/spares.csv > $(SELFTEST_DIR)/scan/spares.log 2>&1; then \
+	  echo "scan shift took a spare list that names no flop of the netlist"; exit 1; fi
+	@grep "cannot run: spare flop" $(SELFTEST_DIR)/scan/spares.log
 	@echo "=== reset run on RTL with the response queue count left unreset"
 	sed -f $(OWN_ROOT)/tests/cases/bad_reset/unreset_out_count.sed $(OWN_ROOT)/rtl/im2c_control.sv \
 	  > $(SELFTEST_DIR)/reset/rtl/im2c_control.sv

@@ -6,7 +6,7 @@ VIEWS_CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 VIEWS_CHECK_DIR := $(VIEWS_CHECK_ROOT)/build/views_work/check
 VIEWS_SELFTEST_DIR := $(VIEWS_CHECK_ROOT)/build/views_work/selftest
 VIEWS_CHECK_VIEWS := $(VIEWS_CHECK_ROOT)/build/flow/views
-VIEWS_CHECK_DEF ?= $(VIEWS_CHECK_ROOT)/build/flow/final.def
+VIEWS_CHECK_DEF ?= $(HANDOFF_DEF)
 VIEWS_CHECK_LAYERS := $(OWN_KIT)/KLayout/asap7.lyt
 VIEWS_CHECK_THREADS ?= 4
 

@@ -3,9 +3,11 @@ proc cannot_run { why } {
   exit 1
 }
 
-if { [llength $argv] != 3 } { cannot_run "usage: tclsh scan_shift.tcl CHAIN_TABLE NETLIST PLUSARGS_OUT" }
-lassign $argv table_file netlist_file plusargs_file
-foreach path [list $table_file $netlist_file] {
+if { [llength $argv] ni {3 4} } { cannot_run "usage: tclsh scan_shift.tcl CHAIN_TABLE NETLIST PLUSARGS_OUT ?SPARE_LIST?" }
+lassign $argv table_file netlist_file plusargs_file spare_file
+set inputs [list $table_file $netlist_file]
+if { $spare_file ne "" } { lappend inputs $spare_file }
+foreach path $inputs {
   if { ![file isfile $path] } { cannot_run "$path does not exist" }
 }
 
@@ -45,6 +47,25 @@ while { [gets $in line] >= 0 } {
 }
 close $in
 if { ![dict size $scan_flops] } { cannot_run "$netlist_file holds no scan flop" }
+
+# SPARE FLOPS
+# The spare stage's flops join no chain. They are taken out by the stage's own list, and every
+# one of them must be a scan flop of the netlist.
+set spares 0
+if { $spare_file ne "" } {
+  set in [open $spare_file]
+  if { [gets $in] ne "instance,master,cluster,role" } { cannot_run "$spare_file has no header line" }
+  while { [gets $in line] >= 0 } {
+    lassign [split $line ,] instance master cluster role
+    if { ![string match SDFH* $master] } { continue }
+    if { ![dict exists $scan_flops $instance] } { cannot_run "spare flop $instance is no scan flop of $netlist_file" }
+    dict unset scan_flops $instance
+    incr spares
+  }
+  close $in
+  if { $spares == 0 } { cannot_run "$spare_file lists no spare flop" }
+  puts "spare flops outside the chains: $spares"
+}
 
 set listed 0
 dict for {chain flops} $chains {
