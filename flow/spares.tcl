@@ -272,8 +272,11 @@ foreach inst [$block getInsts] {
 if { $moved > 0 } { error "$moved start cells moved or changed" }
 
 # GRID AT THE EAST RX MACROS
-if { [info exists ::env(SPARE_GRID_TCL)] && $::env(SPARE_GRID_TCL) ne "" } {
+# The gaps between stacked macros are closed below M8 before the tie nets are routed, so that the
+# router keeps clear of the new shapes.
+if { $::env(SPARE_GRID_TCL) ne "" } {
   source $::env(SPARE_GRID_TCL)
+  puts $report "grid: $bridges M5 bridges at [llength $pairs] stacked macro pairs, $skipped left out for signal metal, $vias vias"
 }
 
 # ROUTING OF THE TIE NETS

@@ -10,7 +10,9 @@ SPARE_LOGS := $(WORK_HOME)/logs/asap7/im2c/spares
 SPARE_FINAL_DEF := $(SPARE_BUILD)/final.def
 SPARE_FINAL_GDS := $(SPARE_BUILD)/final.gds
 SPARE_LIST := $(SPARE_BUILD)/spares.csv
-SPARE_GRID_TCL ?=
+# The grid at stacked macros, mended in the same stage (floorplan note, section Grid at the east
+# RX macros)
+SPARE_GRID_TCL ?= $(DESIGN_ROOT)/flow/spare_grid.tcl
 
 # The layout that the views hand off and that make signoff judges
 HANDOFF_RESULTS := $(SPARE_RESULTS)
