@@ -87,6 +87,14 @@ $(RELEASE_1_2)/build/flow/views/im2c_fast.lib: $(RELEASE_1_2_DEF)
 views-compare-1.2: $(RELEASE_1_2)/build/flow/views/im2c_fast.lib
 	python3 scripts/compare_min_arcs.py $(RELEASE_1_2)/build/flow/views/im2c_fast.lib $(BUILD)/views/im2c_fast.lib
 
+# MINIMUM ARCS AGAINST RELEASE 1.3
+# The same comparison with release 1.3's fast view, rebuilt by make release-1.3, to say whether
+# the chip must time port hold again when it takes the present layout in place of 1.3.
+RELEASE_1_3 := $(call release_dir,1.3)
+.PHONY: views-compare-1.3
+views-compare-1.3: release-1.3 $(BUILD)/views/im2c_fast.lib
+	python3 scripts/compare_min_arcs.py $(RELEASE_1_3)/build/flow/views/im2c_fast.lib $(BUILD)/views/im2c_fast.lib
+
 # TESTBENCH OF RELEASE 1.2 AGAINST THE PRESENT ONE
 # Both testbenches judge the present RTL with sign-off's bench, coverage and mutants at the
 # clk_core period of design.json (1.111 ns). Release 1.2's testbench runs in a copy of the working
