@@ -32,7 +32,17 @@ from the flow's ``6_final.v``.
 - ``scripts/scan_shift.tcl`` reads the table, requires chains 0 to 7 with
   positions counted from 0 without a gap, and requires every scan flop of the
   netlist to stand on a chain. It hands each chain's length and parity to the
-  bench.
+  bench. On the final netlist of release 1.4 it also reads the spare stage's
+  list (``build/spares/spares.csv``). Each spare flop named there must be a
+  scan flop of the netlist, is taken out before the count and is counted in
+  a line of its own (208 on the first 1.4 layout). Every other scan flop must
+  still stand on a chain. A spare flop that an ECO has put into the function
+  is listed with role ``used`` and must stand on a chain like any scan flop.
+  With role ``used_unscanned`` it is taken out like a spare and printed by
+  name, because scan can neither set nor read that flop of the function. A
+  spare or ``used_unscanned`` flop that stands on a chain, or a role other
+  than ``spare``, ``tie``, ``used`` and ``used_unscanned``, ends the check
+  with ``cannot run``.
 - ``scripts/scan_shift_tb.sv`` holds ``scan_en`` at 1, so every regional gate
   is open through its test enable, and runs ``clk_core``, ``clk_tx`` and
   ``clk_rx`` at 10 ns. Each chain is fed from its own 31-bit LFSR, so a
@@ -362,6 +372,109 @@ the Python of ``PYTHON_EXE`` with its klayout module and the flow scripts in
 sign-off before the first stage. ``make signoff-programs-selftest`` adds a
 program that does not exist and empties ``PYTHON_EXE``; the check must fail
 and name both. CI runs the selftest.
+
+Checks of release 1.4
+---------------------
+
+The spare layout is judged by its own sign-off configurations at both
+grades, and every check of the lists above runs on the 1.4 layout and its
+final netlist, not on the 1.3 database that the spare stage starts from.
+
+**Floorplan freeze on release 1.4.** Sign-off's ``[frozen]`` table of the
+spare configurations holds the outline, the pins and their order, and the
+M8 and M9 wires and vias of 1.4 to those of release 1.3. It compares with
+1.3 alone, never with release 1.2. ``make check-frozen`` therefore keeps its
+whole comparison with 1.2, whose floorplan the chip was planned against, on
+the 1.4 layout. No item that it judges against 1.2 is judged by sign-off, so
+it gives none up.
+
+**Spare cells.** Release 1.4 adds clusters of spare gates and flops to the
+routed layout, each with its inputs on tie cells of its own. Sign-off sees
+them only as more cells, so ``scripts/spare_check.py`` measures them on the final DEF against
+the figures of the specification, section Spare cells. It reads the
+DEF, the stage's spare list (``instance,master,cluster,role``) and the kit
+LEFs, and uses cell centres throughout.
+
+.. code-block:: sh
+
+   make spare-check              # SPARE_DEF and SPARE_LIST against the plan's figures
+   make spare-check-cluster-out  # the same layout without cluster SPARE_OUT_CLUSTER must fail
+   make spare-check-selftest     # the small layout and its bad variants, in CI
+
+- Every cluster must hold exactly the cells of ``SPARE_CLUSTER``, and there
+  must be ``SPARE_COUNT`` clusters.
+- A cluster's region is the unit and clock domain of the register nearest to
+  its centre. We trace each register's ``CLK`` net back through buffers,
+  inverters and clock gates to its port rather than trust names. Every unit
+  with 20 registers or more needs ``SPARE_MIN_UNIT`` clusters, and each domain
+  its own minimum from ``SPARE_MIN_DOMAIN``. The reset synchronizers are
+  below 20 and are listed as exempt.
+- For each gate and flop master of the cluster, the largest Manhattan
+  distance from any register to the nearest spare of that master must stay
+  within ``SPARE_REACH_UM``.
+- A change of two or three gates takes them from one cluster, so every
+  register must also lie within ``SPARE_REACH_UM`` of a whole cluster,
+  measured to the cluster's farthest free spare.
+- Each tie net may drive at most ``SPARE_TIE_LOADS`` pins and carry at most
+  ``SPARE_TIE_LENGTH_UM`` of routed wire, summed over its ROUTED and NEW
+  paths. A tie net without wire fails, because the stage must route it. A
+  tie net that reaches anything but a spare input of its own cluster fails,
+  and so does a spare input that is not on such a net.
+
+An ECO that wires a spare into the function writes ``used`` in place of
+``spare`` for it, or ``used_unscanned`` for a flop that it leaves off the
+scan chains. The check treats both roles alike. A used spare still counts
+in its cluster's content and centre, but not toward the reach of its
+master, because it is no longer available. Its inputs may be on any net,
+and a tie net of its own cluster may still drive the inputs that the ECO
+left tied. The used spares are printed by cluster. Any other role ends the
+check with ``cannot run``.
+
+A missing file, a master in no LEF, a spare of the list absent from the DEF
+or a net statement that the reader does not understand ends the check with
+``cannot run``. On the final layout of release 1.3, which holds no spares,
+the check reads 218,368 components and 111,848 nets in about 3 s, traces
+16,426 registers (16,073 on ``clk_core``, 231 on ``clk_rx`` and 122 on
+``clk_tx``) and fails on the count, as it must.
+
+The small layout in ``tests/cases/spare_check/`` has 34 registers in
+``u_filter0`` (``clk_core``, half of them behind a clock gate), ``u_ingress``
+(``clk_tx``) and a reset synchronizer, with three clusters of two inverters,
+a NAND2, a scan flop and a tie cell of each kind. The selftest runs it with
+a reach of 10 um, 6 loads and 5 um of wire per tie, and 3 clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Result
+   * - ``good``
+     - none
+     - ``SPARE CHECK PASS``
+   * - ``cluster_out``
+     - cluster ``c1`` and its tie nets taken out
+     - fail on count, unit and domain minimum and reach (14.3 um)
+   * - ``tie_loads``
+     - the low tie of ``c0`` also drives the NAND2's ``A``
+     - fail on tie loads alone (7)
+   * - ``dropped``
+     - ``c1`` taken out of ``good`` by ``--drop-cluster``
+     - the same failure as ``cluster_out``
+   * - ``used``
+     - the first inverter of ``c1`` rewired between two ``u_filter0``
+       flops and listed as ``used``
+     - ``SPARE CHECK PASS``
+   * - ``unmarked``
+     - the same rewiring with the inverter still listed as ``spare``
+     - fail on spare inputs
+   * - ``used_reach``
+     - ``D`` and ``QN`` of the scan flop of ``c1`` rewired, the flop listed
+       as ``used_unscanned``
+     - fail on reach alone (14.2 um)
+   * - ``bad_role``
+     - the NAND2 of ``c2`` listed with role ``reserved``
+     - ``cannot run``
 
 Not checked
 -----------

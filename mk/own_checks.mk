@@ -159,6 +159,12 @@ own-checks-selftest: $(OWN_CELLS)
 	  $(SELFTEST_DIR)/scan/spares.csv > $(SELFTEST_DIR)/scan/spares.log 2>&1; then \
 	  echo "scan shift took a spare list that names no flop of the netlist"; exit 1; fi
 	@grep "cannot run: spare flop" $(SELFTEST_DIR)/scan/spares.log
+	@printf '%s\n' instance,master,cluster,role "$$(sed -n 2p $(SCAN_TABLE) | cut -f3 | tr -d '\\'),SDFHx1_ASAP7_75t_R,c0,used_unscanned" \
+	  > $(SELFTEST_DIR)/scan/unscanned.csv
+	@if tclsh $(OWN_ROOT)/scripts/scan_shift.tcl $(SCAN_TABLE) $(SELFTEST_DIR)/scan/netlist.v $(SELFTEST_DIR)/scan/plusargs.f \
+	  $(SELFTEST_DIR)/scan/unscanned.csv > $(SELFTEST_DIR)/scan/unscanned.log 2>&1; then \
+	  echo "scan shift took a chain flop listed as used_unscanned"; exit 1; fi
+	@grep "cannot run: spare flop .* stands on chain" $(SELFTEST_DIR)/scan/unscanned.log
 	@echo "=== reset run on RTL with the response queue count left unreset"
 	sed -f $(OWN_ROOT)/tests/cases/bad_reset/unreset_out_count.sed $(OWN_ROOT)/rtl/im2c_control.sv \
 	  > $(SELFTEST_DIR)/reset/rtl/im2c_control.sv

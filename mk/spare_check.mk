@@ -38,6 +38,8 @@ spare-check-cluster-out:
 
 # SELFTEST ON THE SMALL LAYOUT
 # Three clusters near 34 registers of u_filter0 (clk_core, half of it gated) and u_ingress (clk_tx).
+# In used, unmarked and used_reach an ECO has rewired one spare of c1, and the list marks it used,
+# leaves it spare, or marks its flop used_unscanned, which takes the only nearby spare flop.
 SPARE_CASES := $(DESIGN_ROOT)/tests/cases/spare_check
 SPARE_SELFTEST ?= $(DESIGN_ROOT)/build/checks/spare_check_selftest
 SPARE_CASE_FIGURES := --lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef --reach-um 10 --tie-loads 6 --tie-length-um 5 \
@@ -47,14 +49,19 @@ SPARE_EXPECT_good := SPARE CHECK PASS
 SPARE_EXPECT_cluster_out := SPARE CHECK FAIL: cluster count, .*reach
 SPARE_EXPECT_dropped := $(SPARE_EXPECT_cluster_out)
 SPARE_EXPECT_tie_loads := SPARE CHECK FAIL: tie loads
+SPARE_EXPECT_used := SPARE CHECK PASS
+SPARE_EXPECT_unmarked := SPARE CHECK FAIL: spare inputs
+SPARE_EXPECT_used_reach := SPARE CHECK FAIL: reach
+SPARE_EXPECT_bad_role := SPARE CHECK FAIL: cannot run: .* role .reserved. is not spare, tie, used or used_unscanned
+SPARE_PASSING := good used
 
 # $(1) case, $(2) DEF and spare list without their extension
 define spare_case
 	@if python3 $(SPARE_SCRIPT) --def $(2).def --spares $(2).csv $(SPARE_CASE_FIGURES) > $(SPARE_SELFTEST)/$(1).log 2>&1; \
 	  then status=pass; else status=fail; fi; \
-	  if [ "$(1)" = good ] && [ $$status = fail ]; then \
-	  cat $(SPARE_SELFTEST)/$(1).log; echo "FAIL: the spare check failed its good case"; exit 1; fi; \
-	  if [ "$(1)" != good ] && [ $$status = pass ]; then \
+	  if [ -n "$(filter $(1),$(SPARE_PASSING))" ] && [ $$status = fail ]; then \
+	  cat $(SPARE_SELFTEST)/$(1).log; echo "FAIL: the spare check failed case $(1), which must pass"; exit 1; fi; \
+	  if [ -z "$(filter $(1),$(SPARE_PASSING))" ] && [ $$status = pass ]; then \
 	  cat $(SPARE_SELFTEST)/$(1).log; echo "FAIL: the spare check passed its bad case $(1)"; exit 1; fi
 	@tail -1 $(SPARE_SELFTEST)/$(1).log | grep -qxE '$(SPARE_EXPECT_$(1))' \
 	  || { cat $(SPARE_SELFTEST)/$(1).log; echo "FAIL: case $(1) did not end in '$(SPARE_EXPECT_$(1))'"; exit 1; }
@@ -66,8 +73,12 @@ spare-check-selftest:
 	$(call spare_case,good,$(SPARE_CASES)/good)
 	$(call spare_case,cluster_out,$(SPARE_CASES)/cluster_out)
 	$(call spare_case,tie_loads,$(SPARE_CASES)/tie_loads)
+	$(call spare_case,used,$(SPARE_CASES)/used)
+	$(call spare_case,unmarked,$(SPARE_CASES)/unmarked)
+	$(call spare_case,used_reach,$(SPARE_CASES)/used_reach)
+	$(call spare_case,bad_role,$(SPARE_CASES)/bad_role)
 	@python3 $(SPARE_SCRIPT) --def $(SPARE_CASES)/good.def --spares $(SPARE_CASES)/good.csv --drop-cluster c1 \
 	  --write-def $(SPARE_SELFTEST)/dropped.def --write-spares $(SPARE_SELFTEST)/dropped.csv > $(SPARE_SELFTEST)/drop.log 2>&1 \
 	  || { cat $(SPARE_SELFTEST)/drop.log; echo "FAIL: cluster c1 could not be taken out of the good case"; exit 1; }
 	$(call spare_case,dropped,$(SPARE_SELFTEST)/dropped)
-	@echo "spare check: the good case passes and every bad case fails for its reason, as it must"
+	@echo "spare check: the good and used cases pass and every bad case fails for its reason, as it must"

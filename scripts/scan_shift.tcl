@@ -50,21 +50,48 @@ if { ![dict size $scan_flops] } { cannot_run "$netlist_file holds no scan flop" 
 
 # SPARE FLOPS
 # The spare stage's flops join no chain. They are taken out by the stage's own list, and every
-# one of them must be a scan flop of the netlist.
+# one of them must be a scan flop of the netlist. A spare flop that an ECO has put into the
+# function stays under the chain rule as role used. As role used_unscanned it is left off the
+# chains like a spare and printed by name, because scan can neither set nor read it.
 set spares 0
+set listed_flops 0
+set used 0
+set unscanned {}
 if { $spare_file ne "" } {
+  set chain_of [dict create]
+  dict for {chain flops} $chains {
+    foreach flop $flops { dict set chain_of $flop $chain }
+  }
+
   set in [open $spare_file]
   if { [gets $in] ne "instance,master,cluster,role" } { cannot_run "$spare_file has no header line" }
   while { [gets $in line] >= 0 } {
-    lassign [split $line ,] instance master cluster role
+    if { [string trim $line] eq "" } { continue }
+    lassign [split [string trimright $line \r] ,] instance master cluster role
+    if { $role ni {spare tie used used_unscanned} } {
+      cannot_run "$spare_file: role '$role' of $instance is not spare, tie, used or used_unscanned"
+    }
     if { ![string match SDFH* $master] } { continue }
     if { ![dict exists $scan_flops $instance] } { cannot_run "spare flop $instance is no scan flop of $netlist_file" }
+    incr listed_flops
+    if { $role eq "used" } {
+      if { ![dict exists $chain_of $instance] } { cannot_run "used spare flop $instance is on no chain of $table_file" }
+      incr used
+      continue
+    }
+    if { [dict exists $chain_of $instance] } {
+      cannot_run "spare flop $instance is listed as $role but stands on chain [dict get $chain_of $instance] of $table_file"
+    }
     dict unset scan_flops $instance
-    incr spares
+    if { $role eq "used_unscanned" } { lappend unscanned $instance } else { incr spares }
   }
   close $in
-  if { $spares == 0 } { cannot_run "$spare_file lists no spare flop" }
+  if { $listed_flops == 0 } { cannot_run "$spare_file lists no spare flop" }
   puts "spare flops outside the chains: $spares"
+  if { $used } { puts "used spare flops on the chains: $used" }
+  foreach flop $unscanned {
+    puts "used spare flop outside the chains, neither set nor read by scan: $flop"
+  }
 }
 
 set listed 0

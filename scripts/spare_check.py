@@ -9,6 +9,8 @@ import time
 
 SPARE_PREFIX = "spare_"
 SPARE_HEADER = ["instance", "master", "cluster", "role"]
+USED_ROLES = ("used", "used_unscanned")  # spares that an ECO has put into the function
+SPARE_ROLES = ("spare", "tie") + USED_ROLES
 CLUSTER_NAME = re.compile(r"c[0-9]+$")
 REGISTER_PREFIXES = ("DFF", "SDF", "ASYNC_DFF")
 CLOCK_GATE_PREFIX = "ICG"
@@ -156,8 +158,9 @@ def read_spares(path, masters):
                 raise CannotRun(f"{path} line {number}: instance {name} is listed twice")
             if not CLUSTER_NAME.match(cluster):
                 raise CannotRun(f"{path} line {number}: cluster '{cluster}' is not c<N>")
-            if role not in ("spare", "tie"):
-                raise CannotRun(f"{path} line {number}: role '{role}' is neither spare nor tie")
+            if role not in SPARE_ROLES:
+                raise CannotRun(f"{path} line {number}: role '{role}' is not {', '.join(SPARE_ROLES[:-1])} "
+                                f"or {SPARE_ROLES[-1]}")
             if master not in masters:
                 raise CannotRun(f"{path} line {number}: master {master} is in no LEF")
             spares[name] = Spare(name, master, cluster, role)
@@ -624,13 +627,20 @@ def check_clusters(report, options, spares, layout, masters, registers, domains,
                  [[master, "tie" if masters[master].tie else "spare", count]
                   for master, count in sorted(by_master.items())])
 
+    used = sorted((spare for spare in spares.values() if spare.role in USED_ROLES),
+                  key=lambda spare: (int(spare.cluster[1:]), spare.name))
+    if used:
+        print(f"\nUSED SPARES BY CLUSTER: {len(used)}")
+        report.table(["cluster", "instance", "master", "role"],
+                     [[spare.cluster, spare.name, spare.master, spare.role] for spare in used])
+
     # Regions
     region_clusters = collections.Counter()
     unit_clusters = collections.Counter()
     domain_clusters = collections.Counter()
     for name, members in clusters.items():
         cells = [layout.placed[spare.name] for spare in members
-                 if spare.role == "spare" and spare.name in layout.placed]
+                 if spare.role != "tie" and spare.name in layout.placed]
         if not cells:
             continue
         centre_x = sum(cell.x for cell in cells) / len(cells)
@@ -699,6 +709,47 @@ def check_reach(report, options, spares, layout, registers, masters, cluster_con
         report.miss("reach", text)
 
 
+# A change of two or three gates takes them from one cluster, so every register also needs a whole
+# cluster within reach: the distance to a cluster is that to its farthest free spare.
+def check_cluster_reach(report, options, spares, layout, registers):
+    print(f"\nCLUSTER REACH (largest distance from a register to the farthest spare of its nearest cluster, "
+          f"limit {options.reach_um} um)")
+    members = collections.defaultdict(list)
+    for spare in spares.values():
+        cell = layout.placed.get(spare.name)
+        if spare.role == "spare" and cell is not None:
+            members[spare.cluster].append((cell.x, cell.y))
+    if not members:
+        report.miss("cluster reach", "no cluster with a free spare in the layout")
+        return
+    clusters = []
+    for name, points in members.items():
+        sums = [x + y for x, y in points]
+        differences = [x - y for x, y in points]
+        clusters.append((name, min(sums), max(sums), min(differences), max(differences)))
+    worst = -1.0
+    worst_register = None
+    worst_cluster = None
+    for register in registers:
+        total = register.x + register.y
+        difference = register.x - register.y
+        best = math.inf
+        best_cluster = None
+        for name, low_sum, high_sum, low_difference, high_difference in clusters:
+            distance = max(high_sum - total, total - low_sum, high_difference - difference, difference - low_difference)
+            if distance < best:
+                best = distance
+                best_cluster = name
+        if best > worst:
+            worst = best
+            worst_register = register
+            worst_cluster = best_cluster
+    print(f"  worst {worst:.2f} um, {worst_register.name} to cluster {worst_cluster}")
+    if worst > options.reach_um:
+        report.miss("cluster reach", f"{worst_register.name} is {worst:.2f} um from the farthest spare of its "
+                    f"nearest cluster {worst_cluster}, over {options.reach_um} um")
+
+
 def check_ties(report, options, spares, layout):
     print(f"\nTIE NETS (limits {options.tie_loads} loads, {options.tie_length_um} um of wire)")
     tie_of_net = {}
@@ -727,7 +778,7 @@ def check_ties(report, options, spares, layout):
         for instance, pin in loads:
             load = spares.get(instance)
             load_master = layout.masters.get(instance)
-            if (load is None or load.cluster != spare.cluster or load.role != "spare"
+            if (load is None or load.cluster != spare.cluster or load.role == "tie"
                     or load_master is None or pin not in load_master.inputs):
                 report.miss("tie connections", f"tie net {net.name} of {spare.name} reaches {instance} {pin}, "
                             f"which is no spare input of cluster {spare.cluster}")
@@ -786,6 +837,7 @@ def run_check(options):
 
     cluster_content = check_clusters(report, options, spares, layout, masters, registers, domains, register_grid)
     check_reach(report, options, spares, layout, registers, masters, cluster_content)
+    check_cluster_reach(report, options, spares, layout, registers)
     check_ties(report, options, spares, layout)
     print(f"\nchecked in {time.time() - start:.1f} s")
     return report.reasons

@@ -26,6 +26,13 @@ TIE_TRACKS = {"tie_lo_0": 1188, "tie_hi_0": 1242}
 CLUSTERS = {"c0": 5022, "c1": 17010, "c2": 32022}
 CLUSTER_ROW = 4
 
+# ECO CONNECTIONS
+# Pins of a spare that an ECO has wired into the logic, with the register pin on each net.
+ECO_PINS = {
+    "inv_0": [("A", "u_filter0.tap_q\\[17\\]$_DFFE_PP_ QN"), ("Y", "u_filter0.tap_q\\[18\\]$_DFFE_PP_ SI")],
+    "sdfh_0": [("D", "u_filter0.tap_q\\[17\\]$_DFFE_PP_ QN"), ("QN", "u_filter0.tap_q\\[18\\]$_DFFE_PP_ SI")],
+}
+
 
 def registers():
     cells = []
@@ -64,7 +71,8 @@ def tie_net(cluster, tie, loads, origin):
     return lines
 
 
-def write_case(name, clusters, overloaded=None):
+def write_case(name, clusters, overloaded=None, rewired=(), roles=None):
+    roles = roles or {}
     spare_rows = ["instance,master,cluster,role"]
     components = []
     nets = []
@@ -91,15 +99,20 @@ def write_case(name, clusters, overloaded=None):
         origin = CLUSTERS[cluster]
         for cell, master, offset in CLUSTER_CELLS:
             instance = f"spare_{cluster}_{cell}"
-            role = "tie" if cell.startswith("tie_") else "spare"
+            role = roles.get((cluster, cell), "tie" if cell.startswith("tie_") else "spare")
             components.append(f"    - {instance} {master} + SOURCE DIST + PLACED ( {origin + offset} "
                               f"{CLUSTER_ROW * ROW_HEIGHT} ) N ;")
             spare_rows.append(f"{instance},{master},{cluster},{role}")
+        taken = [(cell, pin) for cell, pins in ECO_PINS.items() if (cluster, cell) in rewired for pin, _ in pins]
         for tie, tie_loads in TIE_LOADS.items():
             if cluster == overloaded:
                 moved = ("nand2_0", "A")
                 tie_loads = tie_loads + [moved] if tie == "tie_lo_0" else [load for load in tie_loads if load != moved]
-            nets += tie_net(cluster, tie, tie_loads, origin)
+            nets += tie_net(cluster, tie, [load for load in tie_loads if load not in taken], origin)
+        for cell, pins in ECO_PINS.items():
+            if (cluster, cell) in rewired:
+                nets += [f"    - eco_{cluster}_{cell}_{pin.lower()} ( spare_{cluster}_{cell} {pin} ) ( {logic} ) "
+                         "+ USE SIGNAL ;" for pin, logic in pins]
 
     rows = [f"ROW ROW_{row} asap7sc7p5t 0 {row * ROW_HEIGHT} {orientation(row)} DO {SITES} BY 1 STEP {SITE} 0 ;"
             for row in range(ROWS)]
@@ -122,3 +135,7 @@ def write_case(name, clusters, overloaded=None):
 write_case("good", ["c0", "c1", "c2"])
 write_case("cluster_out", ["c0", "c2"])
 write_case("tie_loads", ["c0", "c1", "c2"], overloaded="c0")
+write_case("used", ["c0", "c1", "c2"], rewired={("c1", "inv_0")}, roles={("c1", "inv_0"): "used"})
+write_case("unmarked", ["c0", "c1", "c2"], rewired={("c1", "inv_0")})
+write_case("used_reach", ["c0", "c1", "c2"], rewired={("c1", "sdfh_0")}, roles={("c1", "sdfh_0"): "used_unscanned"})
+write_case("bad_role", ["c0", "c1", "c2"], roles={("c2", "nand2_0"): "reserved"})
