@@ -26,7 +26,9 @@ reason = "the spare gates, flops and tie cells of the spare stage, named spare_<
 
 # SPARE GOALS
 # No start cell moves or goes, and the stage adds the plan's 104 clusters of 20 cells
-# (specification, section Spare cells).
+# (specification, section Spare cells). The router that routes the 416 tie nets also moves some
+# wires of start nets nearby, which no frozen kind holds below M8, so their count is bounded at
+# that of the stage's route (r23: 667 nets, tie nets included).
 [[goal]]
 figure = "cells_added"
 min = 2080
@@ -39,3 +41,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 667
