@@ -900,3 +900,239 @@ the review (commit c9f1be6) and the run that covers each row.
        expected it. The drift check is exercised by ``fifo_faults`` (RX 2%
        fast, at least three restarts in 600 samples).
      - ``make bench-grades``
+
+Review of the spare-cell plan
+-----------------------------
+
+The spare cells of release 1.4 (specification, section Spare cells, and the
+placement rule of the floorplan note) were reviewed by a reviewer who had no
+part in the plan. The review worked from the requirements, the plan, the
+spare stage with its settings, the spare check, both spare sign-off
+configurations and the 1.4 layout of the present build (final DEF, netlist
+and SPEF of the spare flow variant). Slacks are setup at SS and 1.000 ns,
+timed on that netlist with its SPEF and the functional constraints, and
+distances are Manhattan between cell centres. Sign-off figures come from the
+trial of the 1 GHz spare configuration on the same layout. Each change of the
+plan's table was worked on the cells as placed, then the register farthest
+from a spare, a spare flop behind a regional gate, the tie nets, the drop and
+the frozen table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``STEP_SIZE`` bit 10 to reset to 1. ``spare_c5_or2_0`` lies 5.9 um
+       from ``u_control.step_q[10]`` and its AO32 ``u_control._09373_``.
+       ``net5473`` (BUFx4 ``rebuffer5489``, 18 loads, 407.0 ps) is the core
+       reset, active high, three inversions after QN of
+       ``u_rst_core_sync.reset_out``. D keeps 208.0 ps, about 157 ps after.
+     - none
+     - Right as reviewed.
+     - the ECO's own sign-off; r23 for the slack before
+   * - S2
+     - Bit 8 to reset to 0. ``spare_c5_nor2_1`` is 7.5 um from the flop but
+       11.0 um from the AO32 ``u_control._09370_`` whose output it takes, so
+       the path gets about 20 um of wire in place of 5.3 um through
+       ``u_control._09371_``. About 30 ps of the 176.2 ps go, as planned, but
+       the distance column gives the register side only.
+     - low
+     - The plan gives both legs of each rewiring.
+     - the ECO's own sign-off
+   * - S3
+     - Term added to the kernel gate's enable. ``spare_c4_nand2_0`` lies
+       1.05 um from ``u_cg_kernel.u_icg``. ENA (``_2724_``) comes from INVx1
+       ``_3591_`` on QN ``_1660_`` of ``u_control.enable_q[2]``, with
+       ``u_control._06808_`` as second load. The NAND2 takes the ENA pin
+       alone, and the 469.9 ps of enable slack stay near 465 ps.
+     - none
+     - Right as reviewed.
+     - gate report of the ECO's sign-off, both corners
+   * - S4
+     - ``status_q[1]`` inverted or constant. Its QN net
+       ``u_control._00707_`` (five loads) already reaches
+       ``u_control._06233_``, 1.1 um from pin A3 of ``u_control._09008_``. A
+       constant 1 comes from ``spare_c6_inv_0`` (6.1 um) and a 0 from
+       ``spare_c6_buf_0`` (6.5 um), whose inputs stay tied.
+     - none
+     - Right as reviewed. S19 covers how the check counts such a spare.
+     - the ECO's own sign-off
+   * - S5
+     - Flop in ``clk_core``. ``spare_c4_sdfh_1`` (2.1 um from the gate)
+       joins ``clknet_leaf_22_clock_tap_centre_out``, the leaf of
+       ``enable_q[2]`` (BUFx16f, 56 sinks, 27 to 34 fF), which slows by
+       about 0.4 ps for the added fF.
+     - none
+     - Right as reviewed.
+     - the ECO's own sign-off
+   * - S6
+     - Flops in ``clk_tx`` and ``clk_rx``. ``spare_c7_sdfh_1`` lies 0.7 um
+       from ``u_rst_tx_sync.reset_out`` (three loads on ``_1727_``, leaf
+       ``clknet_leaf_2_clk_tx``), and ``spare_c52_sdfh_1`` 6.1 um from
+       ``u_rst_rx_sync.reset_out`` (eight loads on ``_1681_`` in ingress,
+       egress and the top, leaf ``clknet_leaf_6_clk_rx``). Both synchronizers
+       are fully synchronous, so a spare flop without reset serves.
+     - none
+     - Right as reviewed.
+     - the ECO's own sign-off
+   * - S7
+     - The third stage moves assertion and release by one edge, and the
+       clear state follows at edge 7 of the 8 required. The testbench's
+       fixed edges (the last old sample at the fourth ``clk_rx`` edge) and
+       the crossings note's derivation move too, but the plan names only the
+       interface note. A used spare flop also has no reset, against section
+       Resets (every flop resets synchronously).
+     - low
+     - The plan lists the testbench patch and the notes that change, and
+       requires a used spare flop to be loaded from reset logic within the
+       minimum reset length.
+     - the ECO's bench runs and four-state reset simulation
+   * - S8
+     - Register farthest from a spare. ``u_adapt.next_tx[116]`` lies
+       20.22 um from ``spare_c38_xor2_0``, and all of ``c38`` lies 15.9 to
+       20.2 um away. Its XOR2 and AND2 in the D path cost about 120 ps and
+       three gates about 165 ps, against 242.2 ps at D (704.8 ps at QN).
+     - none
+     - Right as reviewed.
+     - ``make spare-check``
+   * - S9
+     - The check measures each kind alone. For ``u_adapt.next_tx[121]`` the
+       nearest kinds lie in three clusters (``c103``, ``c15``, ``c38``),
+       while a change of two or three gates takes them from one. Every
+       register has a whole cluster within 21.65 um (``u_filter0.running``
+       to ``c14``), which nothing reports.
+     - low
+     - The check also gives the distance to the nearest whole cluster and
+       holds it to 22 um.
+     - ``make spare-check``
+   * - S10
+     - Of the 736 registers with under 110 ps at D, 43 have their nearest
+       NAND2 or XOR2 beyond 15 um. ``u_filter0.c_real[27]`` keeps 69.0 ps
+       with a NAND2 at 16.0 um, so a NAND2 change there fails even with the
+       BUFx4 (11.9 um) on the long leg. The plan leaves this case open.
+     - low
+     - The plan states that a change into these registers may need a
+       base-layer ECO.
+     - the ECO's own sign-off
+   * - S11
+     - Spare flop behind a regional gate. ``spare_c4_sdfh_0`` joins
+       ``clknet_leaf_45__2108_`` (BUFx8, 23 sinks, 16 to 19 fF) 3.4 um away,
+       and ``spare_c34_sdfh_0`` joins ``clknet_leaf_28__2108_`` (BUFx4, 15
+       sinks, 7.6 to 9.5 fF) 1.6 um away. The timer gives 1.5 ps a fF for
+       BUFx4, 0.8 for BUFx8 and 0.4 for BUFx16f, so a join at 22 um (3.6 fF)
+       costs about 5 ps on a BUFx4 leaf. The plan's 20 to 35 fF and 1.5 ps
+       hold for the BUFx12f and BUFx16f leaves and a few um only.
+     - low
+     - The plan gives the BUFx4 leaf load and the cost at 22 um against the
+       80 ps skew limit (48.1 ps in the trial).
+     - the ECO's clock check; r23
+   * - S12
+     - The gate's enable and the gated share with a spare flop below a gate.
+       Leaf buffers sit below the gate's output net, so its ENA check does
+       not change. The share is 87.95% (14,137 of 16,073), and one flop
+       moves it by under 0.01%.
+     - none
+     - Right as reviewed.
+     - the clock report of r23
+   * - S13
+     - Tie nets. ``spare_c31_const_lo_2`` (10 loads, 12.25 um) carries 8.2
+       to 9.9 fF (pins 6.2 to 7.8, wire 2.0). Sign-off sees no slew on a tie
+       output, the Liberty gives tie outputs no capacitance limit, and
+       sign-off reports no fanout limit, so the spare check alone bounds
+       them. The bound is safe, but the plan's "under 9 fF" does not hold
+       (about 10.4 fF at 15 um), and its comparison should be with the
+       23.04 fF that sign-off allows on an INVx1 output, not 46 fF.
+     - low
+     - The plan's figures are corrected.
+     - ``make spare-check``
+   * - S14
+     - Drop at 1 GHz. The timer gives 28.8 nW for cluster ``c0``, 3.0 uW in
+       all, with no clock. A used spare flop clocked at 1 GHz adds about
+       0.9 uW (as ``enable_q[2]``) and 0.4 uW of leaf wire, so ten used
+       cells add about 0.01% of 89.2 mW against 0.98 mV of headroom (8% of
+       11.62 mV).
+     - none
+     - Right as reviewed.
+     - r23 (drop by rail)
+   * - S15
+     - The stage's route changed the wire of 249 start nets besides the 416
+       tie nets (``nets_rerouted`` 665 in the trial), nine of them clock
+       leaves (``clknet_leaf_*__2109_``, ``clknet_leaf_101__2108_``,
+       ``clknet_leaf_2__2110_``), by at most 0.9 um each and 6.6 um in all.
+       The frozen table holds no wire below M8, so nothing bounds this.
+     - low
+     - The plan says so, and both spare configurations get a goal of at
+       most 667 nets rerouted, the count of the stage's route with the grid
+       mended (r23).
+     - sign-off's goals; r23
+   * - S16
+     - Frozen checks at the next ECO. The 1.4 table rightly leaves out
+       ``base_layers``. A metal-only ECO on 1.4 must keep them against
+       ``build/spares/final.def``, add no cell and move none, and must not
+       take the filler out and place it again as the stage does. The plan
+       refers to the rules of the 1.2 ECO, which placed new cells.
+     - medium
+     - The plan gives the metal-only ECO's frozen table (start the 1.4 DEF,
+       ``base_layers`` kept, goals of 0 cells added, removed and moved,
+       except the used spares and the rewired start cells by name).
+     - the next ECO's frozen check
+   * - S17
+     - ``spare_*`` letting a change slip. A start cell renamed
+       ``spare_*`` counts as one removed and one added, which
+       ``cells_removed`` and ``cells_added`` of exactly 2,080 fail. A spare
+       with an input on a live net and its output open passes the frozen
+       check (``logic`` allows 208 changes) and equivalence, and only the
+       spare check's tie rule finds it.
+     - none
+     - Right as reviewed.
+     - sign-off's frozen check and goals; ``make spare-check``
+   * - S18
+     - The stage sets dont-touch on every spare and tie net, and the
+       database then refuses to disconnect a pin of one (tried on pin A of
+       ``spare_c0_inv_0``). The plan does not say that an ECO must clear
+       it first on the spares and tie nets that it uses.
+     - low
+     - The plan says so.
+     - the next ECO's script
+   * - S19
+     - The spare list has only the roles spare and tie. A used spare left in
+       the list fails the tie rule, and one taken out fails as unlisted and
+       as cluster content. A spare used by its output alone passes and still
+       counts for reach. The scan shift check drops every listed SDFH from
+       the chain rule and stops on a listed flop that a chain names, so a
+       stitched spare passes neither check and an unstitched one escapes
+       scan silently.
+     - medium
+     - A role ``used`` in the list: the check leaves such spares out of the
+       tie rule, reach and cluster content and flags any spare with a
+       connected output that is not so marked, and the scan shift check
+       requires a used flop on a chain. New cases in the selftest.
+     - ``make spare-check-selftest``; scan shift check
+   * - S20
+     - Scan consequences. A stitched spare SDFH inverts its chain's parity,
+       since SDFH shifts through QN, and an unstitched one is an unknown
+       for the pattern generator.
+     - none
+     - Right as reviewed.
+     - scan shift check of the next ECO
+   * - S21
+     - The plan gives 9.7 um to a spare flop and 11.3 um to every kind in
+       ``clk_tx`` and ``clk_rx``. The layout gives 9.68 and 11.14 um in
+       ``clk_tx`` and 9.37 and 11.25 um in ``clk_rx``, but the check holds
+       only 22 um.
+     - low
+     - The check holds both figures in these domains, or the plan drops
+       them.
+     - ``make spare-check``
+
+The plan was changed after the review as the fix column says: rows S2, S7,
+S10, S11, S13, S16, S18 and S21 in the specification (section Spare cells)
+and S15 in its text and in both spare configurations (commit 15d616d); rows
+S9 and S19 in the spare check and the scan-shift check, with new bad cases
+in their selftests (commit 88d8c6e). The record run r23 judged the 1.4
+layout with the grid mended before the goal of S15 was added.

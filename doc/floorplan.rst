@@ -417,3 +417,212 @@ Hand-off views                    ``build/flow/views/``
 
 The scan chain order is in ``scan_chains.tsv`` in the same folder, and the
 macro clock buffers in ``macro_clock_pins.tsv``.
+
+Spare cells
+-----------
+
+Release 1.4 adds 104 clusters of spare cells to the routed layout of release
+1.3 (specification, section Spare cells). A cluster holds 16 spare gates and
+flops and 4 tie cells, 2.158 um2 in all. The cells go into free sites of the
+rows once the filler is taken out, so no cell of 1.3 moves, and the filler is
+placed again around them.
+
+The cluster centres are chosen in two passes:
+
+- One cluster stands beside each of ten anchors, at the mean position of the
+  anchor's cells. The anchors are the five regional gates
+  (``u_cg_*.u_icg``), ``STEP_SIZE`` (``u_control.step_q``), the response
+  status (``u_control.status_q``), the ``clk_tx`` write side of the TX FIFO,
+  the ``clk_rx`` write side of the RX ingress FIFO and the ``clk_rx`` read
+  side of the egress FIFO.
+- Then, the farthest first, one cluster is placed beside each register that
+  lies more than 18 um from every centre, or more than 10 um in ``clk_tx`` and
+  ``clk_rx``. The shorter reach gives both small domains clusters among their
+  own registers. This pass adds 94 clusters.
+
+A centre that falls into a keep-out is moved in steps of 1 or 2 um until it
+is clear. The keep-outs are each macro with a 4 um margin and each trunk
+buffer and tap (``clock_trunk_*``, ``clock_tap_*``) with 5 um, so that no
+cluster narrows a macro's pin channel or sits under the trunk's wide wires.
+The cells of a cluster are set in two rows around its centre and legalized
+with every 1.3 cell locked, which spreads them up to 8.53 um from the centre.
+The margins therefore hold for the centres only. 166 spares lie within 4 um
+of a macro (the closest 2.1 um, outside the 2 um row halo) and 34 within 5 um
+of a trunk cell (the closest 2.5 um).
+
+The spare check gives each cluster the unit and clock of the register
+nearest its centre:
+
+====================== ========== ==========
+Region                 Registers  Clusters
+====================== ========== ==========
+``u_adapt``            8,060      44
+``u_filter0``          2,010      14
+``u_filter1``          2,010      13
+``u_control``          1,137      8
+``u_kernel``           1,299      6
+``u_regressor``        439        4
+``u_capture``          379        3
+``u_ingress``          551        2
+``u_egress``           186        1
+``u_ingress``, clk_tx  120        3
+``u_rst_tx_sync``      2          1
+``u_ingress``, clk_rx  146        3
+``u_egress``, clk_rx   83         2
+====================== ========== ==========
+
+Regions without a clock named are in ``clk_core``. The reset synchronizers of
+``clk_core`` and ``clk_rx`` (two registers each) have no cluster of their
+own, but lie within reach of their neighbours'.
+
+Every register lies within 22 um (Manhattan) of a spare of each kind. The
+largest distances on the 1.4 layout:
+
+=================== ===========
+Spare               Worst (um)
+=================== ===========
+SDFHx1              17.12
+NOR2xp67            17.74
+NAND2xp67           17.79
+AND2x2              18.01
+OR2x2               18.71
+AO21x1              18.77
+OA21x2              18.90
+BUFx4               19.06
+INVx1               19.33
+AO22x1              19.76
+XOR2x1              20.22
+=================== ===========
+
+In ``clk_tx`` and ``clk_rx`` every register lies within 9.7 um of a spare
+flop. The 416 tie nets carry at most 10 loads each, and the longest has
+12.25 um of wire against the limit of 15 um.
+
+Grid at the east RX macros
+--------------------------
+
+The RX ingress FIFO stands 0.080 um above the RX egress FIFO (lower edge at
+136.080 um, against the egress FIFO's upper edge at 136.000 um), so the 1 um
+halos of their macro grids overlap. The grid generator keeps the M5 straps
+of each macro out of the other macro's halo, one strap spacing (0.072 um)
+clear, and then cuts every strap back to its last via. On the layout of
+release 1.3 the straps therefore stop short of the gap:
+
+============================ ============== ==============
+Straps                       VDD            VSS
+============================ ============== ==============
+RX egress FIFO, upper end    135.008 um     134.256 um
+RX ingress FIFO, lower end   137.072 um     137.664 um
+============================ ============== ==============
+
+Both warnings of the 1.3 layout come from this gap:
+
+- The VDD strap of the M6 mesh at y = 136.977 um (136.833 to 137.121 um)
+  overlaps the six VDD straps of the RX ingress FIFO by only 48 nm, while an
+  M5-M6 via needs the full 0.288 um of its cuts. The grid generator's
+  warning that no via was inserted between M5 and M6 names exactly these six
+  crossings, at x = 199.956 to 207.276 um. The VSS strap of the mesh at
+  136.593 um is crossed by no VSS strap at all, so no via is attempted there
+  and nothing is reported.
+- The rails of either macro that lie in the gap are crossed by no strap.
+  The flow's power analysis warns that these pins have metal which no wire
+  or via joins to a source, and counts that metal as joined to the rest of
+  the pin inside the macro.
+
+The other three stacked pairs lose rails in the same way: the TX FIFO over
+the delay line (0.096 um apart) and the two capture columns (0.144 um apart).
+Together they make up the 7 VDD pins and 8 VSS pins of the warning. All
+rails of a pin have the same length, so the share of the pin's area that is
+not reached is the share of its rails (5.6% of the RX ingress FIFO's VDD pin
+and 5.3% of either RX FIFO's VSS pin at most).
+
+=========================================== ============ ============
+Macro                                       VDD rails    VSS rails
+                                            not reached  not reached
+=========================================== ============ ============
+``u_ingress/u_rx_fifo/u_ram``               1 of 18      1 of 19
+``u_egress/u_rx_fifo/u_ram``                none         1 of 19
+``u_ingress/u_tx_fifo/u_ram``               1 of 44      2 of 44
+``u_ingress/u_delay/u_ram``                 2 of 44      1 of 44
+``u_capture/u_rx_buf_0``, ``u_reg_buf_0``   2 of 55      1 of 55
+``u_capture/u_rx_buf_1``, ``u_reg_buf_1``   1 of 55      2 of 55
+=========================================== ============ ============
+
+At the east pair the rails not reached lie at y = 136.896 um (RX ingress
+VDD), 136.128 um (RX ingress VSS) and 135.696 um (RX egress VSS). The top
+VDD rail of the RX egress FIFO (134.928 to 135.024 um) is reached, because
+its straps end on it.
+
+Effect on the drop
+~~~~~~~~~~~~~~~~~~
+
+The drop does rest on metal that the grid does not reach. Sign-off finds the
+worst drop of both rails at the RX ingress FIFO, and that figure falls by
+about 1 mV on each rail once the grid reaches every rail. We closed the gaps
+on a copy of the routed 1.3 database (see below) and ran sign-off's drop
+check on it at the workload's power, as for the release:
+
+======== ===== ======================== ========================
+Grade    Rail  Release 1.3              Gaps closed
+======== ===== ======================== ========================
+1 GHz    VDD   8.217 mV (1.304%)        7.283 mV (1.156%)
+1 GHz    VSS   11.624 mV (1.845%)       10.543 mV (1.673%)
+900 MHz  VDD   7.443 mV (1.181%)        6.598 mV (1.047%)
+900 MHz  VSS   10.530 mV (1.671%)       9.552 mV (1.516%)
+======== ===== ======================== ========================
+
+Percentages are of 630 mV. Before the change both rails peak at the RX
+ingress FIFO. Afterwards VSS still peaks there, and VDD peaks at the RX
+egress FIFO (7.283 mV at 1 GHz, against 7.702 mV before), while the RX
+ingress FIFO's VDD falls to 7.055 mV. The RX egress FIFO's VSS rises
+slightly (8.810 to 9.012 mV at 1 GHz), because the bridges join its straps
+to those of the busier ingress FIFO.
+
+Most of the VDD gain comes from the six missing M5-M6 vias. With the gaps
+bridged and the rails joined, but with no M5-M6 via in the gaps, sign-off
+reads 8.064 mV on VDD and 10.947 mV on VSS at the RX ingress FIFO at 1 GHz.
+Reaching the rails alone is therefore worth 0.15 mV on VDD and 0.68 mV on
+VSS there, and the vias to the M6 mesh straps in the gap another 1.01 mV
+on VDD (the six crossings at 136.977 um) and 0.40 mV on VSS (the crossings
+at 136.593 um).
+
+The flow's own analysis at SS (vectorless activity, no macro power) shows
+the same dependence more strongly. Its worst points lie in the filter halves
+and do not change (12.7 mV on VDD, 12.9 mV on VSS), but its drop at the RX
+ingress FIFO falls from 8.17 to 3.46 mV on VDD and from 6.12 to 3.44 mV on
+VSS. Without the M5-M6 vias its VDD figure there is 5.51 mV.
+
+Closing the gaps
+~~~~~~~~~~~~~~~~
+
+``flow/spare_grid.tcl`` closes the gaps on the routed database. The
+spare-cell stage sources it before its incremental routing, so that new
+signal routes keep clear of the new shapes. It finds every pair of macros
+stacked closer than two halos and, for each pair and net:
+
+- bridges each gap on M5 between strap ends that face each other, on the
+  straps' own tracks and at their width (0.120 um);
+- adds an M4-M5 via on every rail under a bridge;
+- adds an M5-M6 via where a bridge crosses a mesh strap of its own net,
+  which includes the six VDD crossings at 136.977 um.
+
+No cell moves, and M7 to M9 with their vias stay as they are. On the 1.3
+database the script adds 45 bridges, 117 M4-M5 vias and 17 M5-M6 vias. Every
+rail of every macro pin is then reached, and the flow's analysis no longer
+warns.
+
+The router had used M5 in some gaps. The script collects every signal wire
+and via with metal on M5 near a gap, and leaves out a bridge that would come
+within the wide-metal spacing of M5 (0.072 um). On the 1.3 database this
+leaves out one bridge, the VSS one at x = 116.740 um between the regressor
+buffers, where a signal jog uses M5 in the gap. The rails there are reached
+by the bridges beside it. We checked the result in three ways:
+
+- The DEF written after the script differs from the release DEF only in the
+  special nets, which gain the shapes listed above and lose none.
+- The router's checker, run over the four gaps (12 to 13 um wide, 7 to 8 um
+  high), reports no marker on the release layout and none after the
+  script. Without the signal check the VSS bridge above shorted to the
+  signal jog, and the checker reported it.
+- Sign-off's routing check on the DEF written after the script passes
+  (0 rule violations, 0 shorts, 0 open signal nets of 111,848).

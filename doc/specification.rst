@@ -1791,3 +1791,318 @@ places each pin at its 1.2 position from ``flow/floorplan_1_2.txt``, which is
 extracted from 1.2's routed DEF, and ``make check-frozen`` compares the
 outline, pins, pin order, supply pins, straps and their vias on M8 and M9
 with it. The macros stay where they are.
+
+Spare cells
+-----------
+
+Release 1.4 is release 1.3 with spare cells added to its routed database, so
+that a fault found late can be fixed in metal only. The RTL, constraints and
+layout scripts of 1.3 stay as they are, and make rebuilds the 1.3 database
+first. The spare stage (``flow/spares.tcl``, ``make spares``) then runs on the
+routed and repaired database before filler, in a flow variant of its own. It
+adds 104 clusters of 20 cells and moves no cell of 1.3. The next change to the
+block is expected to be a functional ECO in metal only on this database, so
+we chose the set from the changes that such an ECO is likely to make.
+
+Changes the set serves
+~~~~~~~~~~~~~~~~~~~~~~
+
+We worked four kinds of change through the 1.3 netlist and the 1.4 layout.
+Distances are Manhattan, between cell centres. Slacks are setup at SS and
+1.000 ns on the 1.3 layout, timed by OpenSTA with the flow's extracted
+parasitics and the functional constraints (worst endpoint +48.5 ps). The
+slack after a change is our estimate from the Liberty tables and the wire RC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 9 35 18
+
+   * - change
+     - spares taken
+     - distance
+     - rewiring
+     - slack before, after
+   * - ``STEP_SIZE`` resets to 0x0400, bit 10 from 0 to 1
+     - OR2x2 of c5
+     - 5.9 um
+     - AO32 output and core reset into the OR2, the OR2 into D
+     - 208.6, about 157 ps
+   * - the same, bit 8 from 1 to 0
+     - NOR2xp67 of c5
+     - 7.5 um
+     - AO32 output and core reset into the NOR2, which drives D in place of
+       INVx1 ``u_control._09371_``
+     - 176.7, about 146 ps
+   * - a term added to the kernel gate's enable
+     - NAND2xp67 of c4
+     - 1.1 um
+     - QN of ``enable_q[2]`` and QN of the term's register into the NAND2,
+       which alone drives ENA of ``u_cg_kernel.u_icg``
+     - 469.9, about 470 ps
+   * - ``status_q[1]`` inverted in the response
+     - none
+     - 1.1 um
+     - pin A3 of AO32 ``u_control._09008_`` moves from INVxp33
+       ``u_control._06233_`` to the flop's QN net
+     - 331.8 ps, more after
+   * - a flop in ``clk_core`` registering the term above
+     - SDFHx1 of c4
+     - 2.1 um
+     - D from the term, QN to the NAND2, CLK to
+       ``clknet_leaf_22_clock_tap_centre_out``
+     - new path, over 500 ps
+   * - a flop in ``clk_tx``, a third stage after ``u_rst_tx_sync``
+     - SDFHx1 and INVx1 of c7
+     - 0.7 um
+     - INVx1 from the QN of ``reset_out`` into D, QN to the three loads of
+       that net, CLK to ``clknet_leaf_2_clk_tx``
+     - 6681 ps, about the same
+   * - a flop in ``clk_rx``, a third stage after ``u_rst_rx_sync``
+     - SDFHx1 and INVx1 of c52
+     - 6.0 um
+     - as for ``clk_tx``, with eight loads and CLK to
+       ``clknet_leaf_6_clk_rx``
+     - 8913 ps, about the same
+
+Synthesis builds each bit of ``u_control.step_q`` as an SDFHx1 whose
+synchronous reset sits in an AO32x1 in front of D. One product holds the old
+value while the core reset and the write select are low, and the other loads
+the message word when the select is high and the reset low. A bit that resets
+to 0 (bit 10) takes the AO32 output directly, so the reset forces D low. Bit 8
+resets to 1 and is built inverted, with an inverter after the AO32. A 0
+becomes a 1 through an OR with the core reset, and a 1 becomes a 0 through a
+NOR of the AO32 output and the reset in place of the inverter. The core reset
+(active high) is on ``net5473``, whose BUFx4 stands within 0.7 um of c5's
+NOR2 cells and keeps 410.9 ps. A cluster also makes an OR from its AO21 (A1
+and A2 joined), its OA21 (B moved to the TIEHI) and its AO22, so c5 alone can
+raise four bits and lower two, and c6 and c101 lie within 15 um for more.
+
+Each gate's ENA is driven through an inverter from the QN of its enable
+register, which stands beside the gate. A NAND2 of that QN and the term's
+QN gives the enable or the term, and a NOR2 of the two the enable and the
+term. The
+enables stay registered and reach their gates in one cycle, so the term must
+be a ``clk_core`` register output (``u_control.snapshot_busy`` lies 13.9 um
+from the kernel gate) or be registered beside the gate by a spare flop. Note
+that the ENA net has a second load, the ready logic of control
+(``u_control._06808_`` for the kernel), which keeps the old enable. A term
+after which the unit must also take strobes therefore goes into the D of
+``enable_q[2]`` through an OR2 (328.3 ps of slack) and needs no flop. Each of
+the five gates has an OR2 and an AND2 of its anchor cluster within 3.8 um.
+
+``status_q[1]`` reaches bit 17 of the response header through
+``u_control._06233_`` and ``u_control._09008_``. The flop's QN net already
+reaches that inverter, 1.1 um from the AO32, so the inverted bit costs one
+wire. Where no complement exists, the INVx1 of c6 serves at 6.1 um. A
+constant bit takes pin A3 to a spare's output rather than to a tie net. With
+the inputs tied, the INVx1, NOR2 and AND2 outputs of a cluster are high and
+the BUFx4, NAND2, OR2, XOR2, AO and OA outputs low, so c6 gives a 1 at 6.1 um
+and a 0 at 6.5 um. The tie nets stay as they are, because each TIELO net
+already holds ten spare loads and the spare check takes any other load on a
+tie net as a fault.
+
+SDFH has a QN output only, so a flop added in series needs an inverter to
+keep its polarity. At a reset synchronizer the INVx1 takes the QN of
+``reset_out``, the spare flop takes the inverter, and its QN drives the old
+loads. The spare flop joins the leaf that clocks the synchronizer, so that
+the hold check between the stages sees the skew of one leaf. The domain's
+reset then reaches its logic on the third edge, which stays inside the
+minimum lengths of section Resets (5 cycles needed, 8 required), but the
+interface note's reset timing moves by one edge.
+
+The distance column gives the spare's distance from the register that it
+serves. The other leg counts too: for bit 8 the NOR2 lies 11.0 um from the
+AO32 whose output it takes, so the path gains about 20 um of wire in place of
+5.3 um, which the estimate above includes.
+
+The third synchronizer stage also moves the testbench's fixed edges (the last
+old sample at the fourth ``clk_rx`` edge after a core reset) and the
+derivation of the crossing note, and the change patches them with the
+interface note. A spare flop has no reset, so a used one that holds state
+must be loaded from reset logic within the minimum reset length (section
+Resets).
+
+A change keeps the rules of section Functional ECO for release 1.2, with its
+RTL patch in ``eco/`` and the equivalence proof against it, but it adds and
+moves no cell (section Holding the spares).
+
+Kinds and count
+~~~~~~~~~~~~~~~
+
+====================== ====== ========= ============================================
+Cell (RVT)             Count  Inputs    Serves
+====================== ====== ========= ============================================
+INVx1                  3      low       the polarity behind a flop, an inverted bit,
+                                        a constant 1
+BUFx4                  1      low       a long leg or a heavy load, a constant 0
+NAND2xp67              2      high      the OR of two QN nets
+NOR2xp67               2      low       a reset value from 1 to 0, the AND of two
+                                        QN nets
+AND2x2, OR2x2          1 each high, low a term or a reset in true polarity
+AO21x1, OA21x2, AO22x1 1 each low       select and hold logic, one more OR
+XOR2x1                 1      low       a bit inverted under a condition
+SDFHx1                 2      low       a registered term, a pipeline or
+                                        synchronizer stage
+TIEHIx1                1                the 6 NAND2 and AND2 inputs
+TIELOx1                3                the other 30 inputs, 10 on each
+====================== ====== ========= ============================================
+
+A cluster holds 20 cells and 2.158 um2. Every kind is one that the 1.3
+netlist already uses in RVT (from 273 AO22x1 to 14,051 SDFHx1), in a small
+size, x1 or xp67, and x2 where the kit has no smaller AND2, OR2 or OA21.
+
+We take SDFHx1 rather than DFFHQNx1, the plain flop of the synchronizers.
+16,304 of the 16,426 registers are SDFH scan flops, so an added flop that
+extends or replaces one of them has its clock-to-Q and setup. With SE low the
+SDFHx1 is a plain D flop and also serves as a synchronizer stage, and its SE
+and SI let a later change stitch it into a chain, which a DFFHQNx1 does not.
+It costs 0.073 um2 and 0.56 nW of leakage more a flop.
+
+The spares are RVT because a metal-only change keeps the base layers, so
+their threshold cannot be swapped later, and because they sit idle on most
+dies. A cluster leaks 28.8 nW at SS in RVT against 197 nW in LVT and
+1,255 nW in SLVT. The reach below is derived for RVT delays.
+
+Placement and reach
+~~~~~~~~~~~~~~~~~~~
+
+The clusters are spread over the standard-cell area of every unit and of both
+small clock domains, denser where the likely changes lie, by the rule of the
+floorplan note (section Spare cells). A spare at distance D from the register
+whose path it joins adds about 2D of wire to that path. With the flow's
+signal wire (0.0323 kohm and 0.173 fF a um), 44 um is 1.42 kohm and 7.6 fF.
+From the Liberty tables at SS, with a 30 ps input slew:
+
+=================== ========= ============== ===============
+Driver (RVT)        Own delay Added by 44 um With 5% derate
+=================== ========= ============== ===============
+NAND2xp67           26.0 ps   80.2 ps        111.5 ps
+AO22x1              43.8 ps   52.1 ps        100.7 ps
+XOR2x1              40.5 ps   47.8 ps        92.7 ps
+INVx1               16.7 ps   56.8 ps        77.2 ps
+OR2x2               38.9 ps   29.6 ps        71.9 ps
+BUFx4               44.2 ps   20.0 ps        67.4 ps
+=================== ========= ============== ===============
+
+At 1.000 ns 746 of the 17,528 data endpoints of 1.3 keep less than 110 ps and
+148 less than 80 ps. We set the bound at 22 um, so that a change through any
+kind costs at most about 110 ps, which more than 95% of the endpoints keep.
+On a path in the tail, the cluster's BUFx4 drives the long leg. At 30 um the
+NAND2 case would cost about 145 ps, and halving the bound would take about
+four times the clusters. The tail stays open: of the 736 registers with less
+than 110 ps at D, 43 have their nearest NAND2 or XOR2 beyond 15 um
+(``u_filter0.c_real[27]`` keeps 69.0 ps with a NAND2 at 16.0 um), and a
+change into such a register may not close in metal. It then needs a
+base-layer ECO.
+
+Every register lies within 22 um of a spare of each kind, and within 22 um of
+a whole cluster, measured to its farthest spare, because a change of two or
+three gates takes them from one cluster. On the 1.4 layout the largest
+distance is 17.12 um for SDFHx1 and 20.22 um for XOR2x1, and 21.65 um to a
+whole cluster (``u_filter0.running`` to c14, ``make spare-check``). In ``clk_tx`` and ``clk_rx`` each register lies
+within 9.7 um of a spare flop and 11.3 um of a spare of each kind, figures
+of the layout that the check does not hold. The stage
+places every register within 18 um of a cluster centre and spreads a cluster
+up to 8.53 um from it, which alone gives 26.5 um, so the bound rests on the
+check of the final layout.
+
+Connections
+~~~~~~~~~~~
+
+A cluster has 36 spare inputs, each tied through a tie cell of its cluster.
+NAND2 and AND2 inputs go high and all others low, so each cluster offers both
+constants. Outputs are left open. The flops' D, SI, SE and CLK are tied low,
+so no spare switches and none is clocked.
+
+Neither the Liberty (no capacitance limit or arc on the tie outputs) nor our
+constraints limit a tie net, and the timer gives a constant net no slew, so
+we set the limits at 10 loads and 15 um of wire. Ten pins and 15 um load a
+tie cell with about 10.4 fF at most (the layout's longest tie net carries
+9.9 fF), under half of the 23.04 fF that sign-off allows on an INVx1 output,
+and keep the tie cells at four a cluster. The length
+keeps a tie net inside its cluster, so that an ECO that moves a spare input
+touches local wire only, and it bounds the coupling on a net that can become
+a live input (an OA21 used as an OR2 keeps B on the TIEHI). The layout's 416
+tie nets carry at most 10 loads and 12.25 um of wire.
+
+An ECO that uses a spare flop joins its CLK to the nearest leaf net of its
+domain (``clknet_leaf_*``, driven by a BUFx12f or BUFx16f ``clkbuf_leaf_*``,
+and by BUFx4 in the kernel and capture trees). A gated register takes a leaf
+below its gate, and an ungated one a leaf of a trunk tap. The CLK pin
+(0.45 fF) and a few um of wire (0.145 fF a um) add about 1 fF to a leaf. A
+BUFx12f or BUFx16f leaf drives 20 to 35 fF and slows by 0.3 to 0.4 ps a fF.
+The BUFx4 leaves of the kernel and capture trees drive 7.6 to 9.5 fF and slow
+by 1.5 ps a fF, so a join at the full 22 um (3.6 fF) costs their sinks about
+5 ps. The skew of 1.3 (54.3 ps in ``clk_core``, 7.8 in ``clk_tx`` and 7.3 in
+``clk_rx`` at SS, against 80 ps) changes by no more than that.
+
+Spare flops join no scan chain. An added flop left so is neither set nor read
+by scan. In shift mode it loads D, the pattern generator takes it as an
+unknown, faults in its input cone go unobserved, and its output masks part of
+the cone after it. Stitching it in (SE on ``scan_en``, SI from a neighbour)
+lengthens that chain by one flop and inverts the chain's parity, because SDFH
+shifts through QN, so the chain table, the scan shift check and the tester's
+patterns change with it. An ECO marks each spare that it uses in the stage's
+list, as ``used``, or as ``used_unscanned`` for a flop that it leaves off the
+chains. The spare check then takes the cell off its tie rule and its reach,
+and the scan shift check requires a used flop on a chain and names each
+unscanned one.
+
+Holding the spares
+~~~~~~~~~~~~~~~~~~
+
+The stage takes the filler out, creates the clusters and legalizes them with
+every start cell locked, so the spares go into free sites only. It then sets
+each spare LOCKED and dont-touch in the database, so that no later repair
+resizes, moves or removes one, routes the tie nets incrementally and puts the
+filler back. It stops if a start cell has changed master or location. The
+sign-off configurations of 1.4 freeze the placement, logic and clock tree of
+1.3 with the ``spare_*`` cells excepted, and require 2,080 cells added and
+none moved or removed. The router that routes the tie nets also moves the
+wires of some start nets nearby, clock leaves among them: 251 nets in r23,
+and on the first spare layout each by 0.9 um at most. No frozen kind holds
+wires below M8, so a goal bounds their count at that of r23
+(``nets_rerouted`` at most 667, tie nets included).
+
+The dont-touch mark makes the database refuse to disconnect a spare's pin,
+so an ECO clears it first on the spares and tie nets that it uses. A
+metal-only ECO on the 1.4 database then keeps the base layers. Its sign-off
+configuration starts its frozen table from the 1.4 layout
+(``build/spares/final.def``), keeps ``base_layers`` with the kinds of 1.4,
+excepts the used spares and the rewired start cells by name, and sets goals
+of 0 cells added, removed and moved. It must not take the filler out and
+place it again, as the spare stage does.
+
+Area and power
+~~~~~~~~~~~~~~
+
+The set adds 2,080 cells (1,664 gates and flops, 416 tie cells) and
+224.4 um2, 1.51% of the 14,858 um2 of logic of 1.3 (taps excluded). Its
+leakage at SS is 28.8 nW a cluster from the RVT Liberty, 3.0 uW in all,
+0.16% of the block's 1.896 mW.
+
+No spare switches and none is clocked, so workload power rises by the leakage
+alone. The 3.0 uW spread over 104 clusters is 0.003% of the 89.2 mW workload,
+so we expect either rail's static drop to move by well under 0.001 mV, the
+last digit that sign-off reports. The headroom is 0.98 mV on VSS at 1 GHz
+(11.62 mV against the 2% limit), and 0.75 mV on VSS and 0.80 mV on VDD at
+900 MHz against the goal of no more drop than release 1.2. The last column
+takes the sign-off figures of run r23.
+
+=================================== ============= ============= =============
+At SS                               1.3 (r22)     1.4 expected  1.4 (r23)
+=================================== ============= ============= =============
+Cell area                           14,858 um2    15,083 um2    r23
+Leakage, 1 GHz                      1.896 mW      1.899 mW      r23
+Workload power, 1 GHz               89.23 mW      89.23 mW      r23
+Workload power, 900 MHz             82.0 mW       82.0 mW       r23
+Static drop VSS, 1 GHz              11.624 mV     11.624 mV     r23
+Static drop VDD, 1 GHz              8.217 mV      8.217 mV      r23
+Static drop VSS, 900 MHz            10.530 mV     10.530 mV     r23
+Static drop VDD, 900 MHz            7.443 mV      7.443 mV      r23
+=================================== ============= ============= =============
+
+The set cannot serve a change to a whole bus. ``clk_tx`` holds 8 spare flops
+in 4 clusters and ``clk_rx`` 10 in 5, so a stage on the 64-bit TX word or the
+33-bit RX output is out of reach, as is a change that needs more than the
+four OR and two NOR cells of one cluster in one place.
