@@ -410,12 +410,16 @@ Detailed placement                ``3_place.odb``, ``build/flow/placed.def``
 Clock tree and repair             ``4_cts.odb``, ``4_cts.def``, ``4_cts.sdc``
 Detailed routing                  ``5_2_route.odb``, ``5_2_route.def``
 Timing ECO and filler cells       ``5_route.odb``, ``5_route.def``
-Final                             ``6_final.odb``, ``6_final.v``, ``6_final.spef``,
+Final (release 1.3)               ``6_final.odb``, ``6_final.v``, ``6_final.spef``,
                                   ``build/flow/final.def``, ``build/flow/final.gds``
-Hand-off views                    ``build/flow/views/``
+Spare stage, final (release 1.4)  ``spares/6_final.odb``, ``spares/6_final.v``,
+                                  ``spares/6_final.spef``, ``build/spares/final.def``,
+                                  ``build/spares/final.gds``, ``build/spares/spares.csv``
+Hand-off views (release 1.4)      ``build/flow/views/``
 ================================= =======================================
 
-The scan chain order is in ``scan_chains.tsv`` in the same folder, and the
+The spare stage's files stand in the ``spares`` folder beside ``base``. The
+scan chain order is in ``scan_chains.tsv`` in the ``base`` folder, and the
 macro clock buffers in ``macro_clock_pins.tsv``.
 
 Spare cells

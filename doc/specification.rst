@@ -2092,15 +2092,22 @@ takes the sign-off figures of run r23.
 =================================== ============= ============= =============
 At SS                               1.3 (r22)     1.4 expected  1.4 (r23)
 =================================== ============= ============= =============
-Cell area                           14,858 um2    15,083 um2    r23
-Leakage, 1 GHz                      1.896 mW      1.899 mW      r23
-Workload power, 1 GHz               89.23 mW      89.23 mW      r23
-Workload power, 900 MHz             82.0 mW       82.0 mW       r23
-Static drop VSS, 1 GHz              11.624 mV     11.624 mV     r23
-Static drop VDD, 1 GHz              8.217 mV      8.217 mV      r23
-Static drop VSS, 900 MHz            10.530 mV     10.530 mV     r23
-Static drop VDD, 900 MHz            7.443 mV      7.443 mV      r23
+Cell area                           14,858 um2    15,083 um2    15,083 um2
+Leakage, 1 GHz                      1.896 mW      1.899 mW      1.899 mW
+Workload power, 1 GHz               89.23 mW      89.23 mW      89.23 mW
+Workload power, 900 MHz             81.97 mW      81.97 mW      81.98 mW
+Static drop VSS, 1 GHz              11.624 mV     11.624 mV     10.543 mV
+Static drop VDD, 1 GHz              8.217 mV      8.217 mV      7.283 mV
+Static drop VSS, 900 MHz            10.530 mV     10.530 mV     9.552 mV
+Static drop VDD, 900 MHz            7.443 mV      7.443 mV      6.598 mV
 =================================== ============= ============= =============
+
+The spares themselves moved power and drop as expected, by the leakage
+alone. The drop fell by about 1 mV on each rail because the same stage
+closed the grid's gaps at the stacked macros (floorplan note, section Grid
+at the east RX macros), which the expected column leaves out. At 1 GHz the
+VSS drop now leaves 2.06 mV of the 2%, and at 900 MHz the drop stays under
+release 1.2's by 1.72 mV on VSS and 1.64 mV on VDD.
 
 The set cannot serve a change to a whole bus. ``clk_tx`` holds 8 spare flops
 in 4 clusters and ``clk_rx`` 10 in 5, so a stage on the 64-bit TX word or the
