@@ -231,8 +231,29 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 14,858
+   * - `r23 <r23_spares_record.rst>`_
+     - cb7d607
+     - 2
+     - release 1.4, record run: 1.3 rebuilt, spare stage (104 clusters, 2,080 cells, grid closed at the stacked macros), views, whole sign-off of im2c_1g_spares and im2c_spares, recorded, SIGNOFF PASS at both grades, every own check passed
+     - +57.0 at 1 GHz, +164.7 at 900 MHz (sign-off)
+     - 0
+     - +17.4
+     - converged
+     - 0 router, 0 KLayout
+     - 15,083 (spares 224.4)
+   * - `r24 <r24_release_1_4.rst>`_
+     - 6d7d5a9
+     - 2
+     - release run of 1.4 from a clean checkout and an empty build folder: 1.3 database, spare stage, GDS, views, whole sign-off of im2c_1g_spares and im2c_spares under the release bars, SIGNOFF PASS at both grades, every own check passed
+     - +57.0 at 1 GHz, +164.7 at 900 MHz (sign-off)
+     - 0
+     - +17.4
+     - converged
+     - 0 router, 0 KLayout
+     - 15,083 (spares 224.4)
 
 The layout databases of the latest run are listed in the floorplan note
-(section Databases): the final DEF and GDS are ``build/flow/final.def`` and
-``build/flow/final.gds``; those of earlier releases are rebuilt from their
-commits by ``make release-1.0``, ``release-1.1``, ``release-1.2`` and ``release-1.3``.
+(section Databases): the final DEF and GDS of 1.4 are ``build/spares/final.def``
+and ``build/spares/final.gds``, and the 1.3 database that the spare stage
+starts from is ``build/flow/final.def``; those of earlier releases are rebuilt
+from their commits by ``make release-1.0`` to ``make release-1.4``.
