@@ -2,8 +2,9 @@
 # Included by the top-level Makefile after flow/config.mk.
 #
 # Each release is rebuilt from its own commit in a folder of its own, by that commit's make: 1.0
-# and 1.1 to their GDS, 1.2 to the GDS of its functional ECO, 1.3 to its GDS and the hand-off
-# views of both grades. Their release runs (r12, r16, r18 and r22) stay their sign-off. The
+# and 1.1 to their GDS, 1.2 to the GDS of its functional ECO, 1.3 to its GDS and 1.4 to the GDS
+# of its spare stage, each with the hand-off views of both grades where it has them. Their release
+# runs (r12, r16, r18, r22 and r24) stay their sign-off. The
 # speed-grade plan (specification, section Speed grade at 1 GHz) times the layout of 1.2 at the
 # 1 GHz grade: its constraints with the clk_core period and setup uncertainty of the grade,
 # sign-off's own extraction, OCV and corners, and, for the IR analysis, the grade's macro powers,
@@ -13,20 +14,23 @@ RELEASE_COMMIT_1.0 := e4291fa
 RELEASE_COMMIT_1.1 := 17148f4
 RELEASE_COMMIT_1.2 := f2a93ee
 RELEASE_COMMIT_1.3 := 51efdec
+RELEASE_COMMIT_1.4 := 6d7d5a9
 RELEASE_TARGET_1.0 := gds
 RELEASE_TARGET_1.1 := gds
 RELEASE_TARGET_1.2 := eco
 RELEASE_TARGET_1.3 := views
+RELEASE_TARGET_1.4 := views
 RELEASE_GDS_1.0 := build/flow/final.gds
 RELEASE_GDS_1.1 := build/flow/final.gds
 RELEASE_GDS_1.2 := build/eco/final.gds
 RELEASE_GDS_1.3 := build/flow/final.gds
+RELEASE_GDS_1.4 := build/spares/final.gds
 release_dir = $(DESIGN_ROOT)/build/release_$(subst .,_,$(1))
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 plan-1g-timing
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 plan-1g-timing
 
-$(foreach release,1.0 1.1 1.2 1.3,$(eval release-$(release): $(call release_dir,$(release))/$(RELEASE_GDS_$(release))))
-$(foreach release,1.0 1.1 1.2 1.3,$(eval $(call release_dir,$(release))/$(RELEASE_GDS_$(release)): ; \
+$(foreach release,1.0 1.1 1.2 1.3 1.4,$(eval release-$(release): $(call release_dir,$(release))/$(RELEASE_GDS_$(release))))
+$(foreach release,1.0 1.1 1.2 1.3 1.4,$(eval $(call release_dir,$(release))/$(RELEASE_GDS_$(release)): ; \
   rm -rf $(call release_dir,$(release)) && mkdir -p $(call release_dir,$(release)) && \
   git -C $(DESIGN_ROOT) archive $(RELEASE_COMMIT_$(release)) | tar -x -C $(call release_dir,$(release)) && \
   $(MAKE) -C $(call release_dir,$(release)) THREADS=$(THREADS) $(RELEASE_TARGET_$(release))))

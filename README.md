@@ -36,7 +36,8 @@ of the spare-cell plan); what the chip team gets is in the integration note (sec
 - **Release 1.0** is commit e4291fa (run r12).
 
 `make release-1.4` rebuilds release 1.4 from its own commit in `build/release_1_4/`, to its GDS
-and the hand-off views of both grades. `make release-1.0` to `make release-1.3` rebuild the
+and the hand-off views of both grades (8.6 minutes at `THREADS=6`; the DEF and every view equal to
+r24's byte for byte, the GDS but for the dates in its headers). `make release-1.0` to `make release-1.3` rebuild the
 earlier releases in the same way, each in `build/release_1_x/` with its own commit's make; every
 release run stays its release's sign-off. Against the present lock, which 1.0 to 1.2 predate,
 their `signoff lock` fails; their own checkouts carry no lock.
