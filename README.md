@@ -207,7 +207,8 @@ the `clk_core` period of the design file that its configuration names: 1.111 ns 
 `design.json` and 1.000 ns in `design_1g.json`, which `scripts/design_grade.py` generates from
 `design.json` (`make design_1g.json`, checked by `make check-design-grade`). `make ci` ends with
 one line that counts the steps that passed and failed. `.ci/run` on a clean clone of 3093b4c with
-an empty environment but `PATH` passed its 18 steps in 16.4 minutes, beside the release run r24.
+an empty environment but `PATH` passed its 18 steps in 16.4 minutes, beside the release run r24, and on
+a clean clone of cbc9500, which adds `make release-1.4`, in 17.0 minutes.
 `make signoff` builds the 1.3 layout to GDS, runs the spare stage on it (`make spares`), writes
 the views of the 1.4 layout, runs the whole sign-off of both grades on it and our own checks at
 both (`SIGNOFF_OPTIONS=--release` for a release run, `--record` in a run of its own). The 1.3
