@@ -667,7 +667,8 @@ module im2c_control (
 
   // The first flush event of each FIFO after a core reset ends the flush of
   // that reset, which has cleared the core already, so it starts nothing.
-  // Every core reset gives exactly one such event per FIFO after its release.
+  // Every core reset gives exactly one such event per FIFO after its release,
+  // because a TX or RX reset that finds the core's request makes no request.
   logic [2:0] reset_flush;
   logic [2:0] flush_event;
 

@@ -1,6 +1,8 @@
 // Two-clock FIFO of 64 words on the fakeregfile_64x64 macro, with Gray pointers and a flush handshake.
 module im2c_dual_clock_fifo_64x64 #(
-  parameter int WIDTH = 64                  // at most 64, the rest of the word is written 0
+  parameter int WIDTH = 64,                 // at most 64, the rest of the word is written 0
+  parameter bit WRITE_ANSWERS_IN_RESET = 1'b0,
+  parameter bit READ_ANSWERS_IN_RESET = 1'b0
 ) (
   input  logic             write_clk,
   input  logic             write_reset,
@@ -35,8 +37,9 @@ module im2c_dual_clock_fifo_64x64 #(
   logic                  read_ack;
 
   im2c_fifo_write_side #(
-    .ADDR_WIDTH (ADDR_WIDTH),
-    .WIDTH      (WIDTH)
+    .ADDR_WIDTH      (ADDR_WIDTH),
+    .WIDTH           (WIDTH),
+    .ANSWER_IN_RESET (WRITE_ANSWERS_IN_RESET)
   ) u_write (
     .clk         (write_clk),
     .reset       (write_reset),
@@ -57,8 +60,9 @@ module im2c_dual_clock_fifo_64x64 #(
   );
 
   im2c_fifo_read_side #(
-    .ADDR_WIDTH (ADDR_WIDTH),
-    .WIDTH      (WIDTH)
+    .ADDR_WIDTH      (ADDR_WIDTH),
+    .WIDTH           (WIDTH),
+    .ANSWER_IN_RESET (READ_ANSWERS_IN_RESET)
   ) u_read (
     .clk         (read_clk),
     .reset       (read_reset),

@@ -51,7 +51,8 @@ module im2c_egress (
 
   // EGRESS FIFO
   im2c_dual_clock_fifo_64x64 #(
-    .WIDTH (32)
+    .WIDTH                 (32),
+    .READ_ANSWERS_IN_RESET (1'b1)
   ) u_rx_fifo (
     .write_clk         (clk_core),
     .write_reset       (core_reset),

@@ -1,5 +1,7 @@
 // Flush handshake of one side of a two-clock FIFO.
-module im2c_fifo_flush (
+module im2c_fifo_flush #(
+  parameter bit ANSWER_IN_RESET = 1'b0  // stream side: a reset that finds the core's request makes none
+) (
   input  logic clk,
   input  logic reset,
   input  logic far_flag,       // flush request of the far side, unsynchronized
@@ -13,6 +15,8 @@ module im2c_fifo_flush (
 
   logic far_flag_sync;
   logic far_ack_sync;
+  logic answering_q;
+  logic answering;
   logic done_q;
   logic blocked_q;
   logic event_q;
@@ -30,11 +34,24 @@ module im2c_fifo_flush (
     .q     ({far_flag_sync, far_ack_sync})
   );
 
+  // ANSWER IN RESET
+  // A stream-side reset that overlaps a core reset sees the core's request and then makes no
+  // request of its own for the rest of that reset. It answers the core's request after its
+  // release, so the core side sees one flush and the overlap adds no start event.
+  always_ff @(posedge clk) begin
+    answering_q <= ANSWER_IN_RESET && reset && (answering_q || far_flag_sync);
+  end
+
+  assign answering = ANSWER_IN_RESET && reset && (answering_q || far_flag_sync);
+
   // REQUEST STATE
   // {flag, done_q}: 10 request, 11 clear, 01 release, 00 idle. A new request is raised only
   // while the far acknowledgment is low, which also brings the state out of any power-up value.
   always_ff @(posedge clk) begin
-    if (reset && !far_ack_sync) begin
+    if (answering) begin
+      flag <= 1'b0;
+      done_q <= 1'b0;
+    end else if (reset && !far_ack_sync) begin
       flag <= 1'b1;
       done_q <= 1'b0;
     end else if (flag && !done_q) begin

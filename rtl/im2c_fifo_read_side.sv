@@ -1,7 +1,8 @@
 // Read side of a two-clock FIFO: macro read registers, Gray read pointer and landing register.
 module im2c_fifo_read_side #(
   parameter int ADDR_WIDTH = 7,
-  parameter int WIDTH      = 64
+  parameter int WIDTH      = 64,
+  parameter bit ANSWER_IN_RESET = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -37,7 +38,9 @@ module im2c_fifo_read_side #(
   logic                landing_valid_q;
 
   // FLUSH AND CROSSING
-  im2c_fifo_flush u_flush (
+  im2c_fifo_flush #(
+    .ANSWER_IN_RESET (ANSWER_IN_RESET)
+  ) u_flush (
     .clk         (clk),
     .reset       (reset),
     .far_flag    (far_flag),

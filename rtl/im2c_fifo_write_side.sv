@@ -1,7 +1,8 @@
 // Write side of a two-clock FIFO: macro write registers, Gray write pointer and drops.
 module im2c_fifo_write_side #(
   parameter int ADDR_WIDTH = 7,
-  parameter int WIDTH      = 64
+  parameter int WIDTH      = 64,
+  parameter bit ANSWER_IN_RESET = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -33,7 +34,9 @@ module im2c_fifo_write_side #(
   logic                drop_q;
 
   // FLUSH AND CROSSING
-  im2c_fifo_flush u_flush (
+  im2c_fifo_flush #(
+    .ANSWER_IN_RESET (ANSWER_IN_RESET)
+  ) u_flush (
     .clk         (clk),
     .reset       (reset),
     .far_flag    (far_flag),

@@ -35,7 +35,8 @@ module im2c_ingress (
 
   // TX FIFO
   im2c_dual_clock_fifo_128x64 #(
-    .WIDTH (64)
+    .WIDTH                  (64),
+    .WRITE_ANSWERS_IN_RESET (1'b1)
   ) u_tx_fifo (
     .write_clk         (clk_tx),
     .write_reset       (tx_reset),
@@ -102,7 +103,8 @@ module im2c_ingress (
 
   // RX FIFO
   im2c_dual_clock_fifo_64x64 #(
-    .WIDTH (64)
+    .WIDTH                  (64),
+    .WRITE_ANSWERS_IN_RESET (1'b1)
   ) u_rx_fifo (
     .write_clk         (clk_rx),
     .write_reset       (rx_reset),

@@ -30,6 +30,7 @@ module im2c_kernel (
 
   localparam int TAPS = 6;
   localparam int DEPTH = 8;
+  localparam int FIRST_DEPTH = 3;    // estimates queued at most before m = 0
 
   // WEIGHT SETS
   logic [17:0] live_i [TAPS];
@@ -215,11 +216,15 @@ module im2c_kernel (
   logic        paired;
   logic        empty_at_pairing;
   logic        drifted;
+  logic        stale;
   logic [31:0] m_count;
 
-  assign full = (occupancy == 4'(DEPTH));
+  // Before m = 0 the queue stops at three estimates, so that RX starting late or resuming after
+  // a gap overruns and restarts instead of pairing with an old estimate. After an overrun the
+  // queue is stale and pairs nothing until the restart.
+  assign full = pairing ? (occupancy == 4'(DEPTH)) : (occupancy >= 4'(FIRST_DEPTH));
   assign rx_take = rx_valid & stream & ~restart;
-  assign first_pair = rx_take & ~pairing & (occupancy >= 4'd2);
+  assign first_pair = rx_take & ~pairing & ~stale & (occupancy >= 4'd2);
   assign empty_at_pairing = rx_take & pairing & (occupancy == 4'd0);
   assign paired = first_pair | (rx_take & pairing & (occupancy != 4'd0));
   assign pop = paired;
@@ -240,8 +245,12 @@ module im2c_kernel (
       occupancy <= 4'd0;
       base_occupancy <= 4'd0;
       pairing <= 1'b0;
+      stale <= 1'b0;
       m_count <= 32'd0;
     end else begin
+      if (c_done & full & ~pop & ~pairing) begin
+        stale <= 1'b1;
+      end
       if (push) begin
         write_pointer <= write_pointer + 3'd1;
       end

@@ -1720,16 +1720,36 @@ module im2c_tb;
     return total / real'(last - first);
   endfunction
 
-  // Starts the scene as the vectors do: start event with idle streams, TX first, RX 14 TX cycles later.
+  // RX starts this many clk_tx cycles after the first TX beat, so that its first beat comes 57 to
+  // 73 ns after that TX beat. The vectors need it to be m = 0 with two or three estimates queued,
+  // which held from 50 to 79 ns at both periods and seeds 1 to 40, a margin of 7 ns before and 6 ns
+  // after. A later beat finds the queue overrun, and an earlier one passes on bypass (START_RX 1).
+  localparam int RX_START_WAIT = 4;
+
+  // Starts the scene as the vectors do: start event with idle streams, TX first, RX a few TX cycles later.
   task automatic start_scene(input logic [31:0] value);
     set_control(value);
     #(64'd200_000);
     tx_feed = 1;
     while (u_tx.taken.size() < 1)
       @(posedge clk_tx);
-    repeat (13) @(posedge clk_tx);
+    repeat (RX_START_WAIT) @(posedge clk_tx);
     rx_feed = 1;
     wait_pairing(64'd10_000_000);
+  endtask
+
+  // A run that goes on with a second part gives it the clocks, streams and bookkeeping of a new run.
+  task automatic next_part();
+    u_tx.hold = 0;
+    u_rx.hold = 0;
+    tx_period_ps = TX_PERIOD_PS;
+    rx_period_ps = RX_PERIOD_PS;
+    tx_mode = TX_RANDOM;
+    rx_mode = RX_RANDOM;
+    noise_amplitude = 0;
+    allow_restarts = 0;
+    new_scene();
+    anchor_edges();
   endtask
 
   task automatic new_scene();
@@ -1902,7 +1922,7 @@ module im2c_tb;
     tx_feed = 1;
     while (u_tx.taken.size() < 1)
       @(posedge clk_tx);
-    repeat (13) @(posedge clk_tx);
+    repeat (RX_START_WAIT) @(posedge clk_tx);
     rx_feed = 1;
     wait_pairing(64'd10_000_000);
     while (u_out.seen.size() < vector_rx_count && $time < watchdog_ps - 64'd5_000_000)
@@ -1974,6 +1994,397 @@ module im2c_tb;
       miss($sformatf("update takes %0d cycles, over 24576 x 4 / %0d", status_word(A_UPDATE_CYCLES), COLUMNS));
   endtask
 
+  // EDGE TIMES
+  // Edge n of a clock (from 1) falls at 1 + phase + (n - 1) x period, as long as its period is
+  // left alone, which holds in the two runs below.
+  function automatic longint clock_period(int domain);
+    case (domain)
+      0: return core_period_ps;
+      1: return tx_period_ps;
+      default: return rx_period_ps;
+    endcase
+  endfunction
+
+  // Edge times count from an anchor edge, the clock's first unless a later part of the run has set
+  // one after a change of period.
+  longint anchor_time [3] = '{-1, -1, -1};
+  longint anchor_cycle [3] = '{1, 1, 1};
+
+  function automatic longint first_edge(int domain);
+    if (anchor_time[domain] >= 0)
+      return anchor_time[domain];
+    case (domain)
+      0: return 1 + core_phase_ps;
+      1: return 1 + tx_phase_ps;
+      default: return 1 + rx_phase_ps;
+    endcase
+  endfunction
+
+  function automatic longint edge_time(int domain, longint cycle);
+    return first_edge(domain) + (cycle - anchor_cycle[domain]) * clock_period(domain);
+  endfunction
+
+  task automatic anchor_edges();
+    @(posedge clk_core);
+    anchor_time[0] = $time;
+    @(posedge clk_tx);
+    #1;
+    anchor_time[1] = $time - 1;
+    anchor_cycle[1] = u_tx.cycle;
+    @(posedge clk_rx);
+    #1;
+    anchor_time[2] = $time - 1;
+    anchor_cycle[2] = u_rx.cycle;
+  endtask
+
+  // First rising edge strictly after a time.
+  function automatic longint edge_after(int domain, longint at);
+    if (at < first_edge(domain))
+      return first_edge(domain);
+    return first_edge(domain) + ((at - first_edge(domain)) / clock_period(domain) + 1) * clock_period(domain);
+  endfunction
+
+  // A time in the middle half of the cycle that contains the given time.
+  function automatic longint mid_cycle_at(int domain, longint at);
+    longint period;
+    period = clock_period(domain);
+    return edge_after(domain, at) - period + period / 4 + $urandom_range(period / 2);
+  endfunction
+
+  // RX GAP RUN
+  // Lag of the open pairing in RX periods: from the port beat of pair 1 (TX index START_PAIR + 1)
+  // to the port beat of sample m = 0 (RX index START_RX).
+  function automatic real pairing_lag();
+    im2c_tb_regime item;
+    longint tx_at;
+    longint rx_at;
+    item = board.regime[$];
+    tx_at = edge_time(1, u_tx.taken_cycle[item.start_pair + 1]);
+    rx_at = edge_time(2, u_rx.taken_cycle[item.start_rx]);
+    return real'(rx_at - tx_at) / real'(rx_period_ps);
+  endfunction
+
+  real reference_lags [$];
+
+  function automatic void reference_range(output real low, output real high);
+    low = reference_lags[0];
+    high = reference_lags[0];
+    foreach (reference_lags[k]) begin
+      if (reference_lags[k] < low)
+        low = reference_lags[k];
+      if (reference_lags[k] > high)
+        high = reference_lags[k];
+    end
+  endfunction
+
+  // With RX running, m = 0 is the first RX sample after the second estimate, so its lag lies
+  // somewhere in a window one RX period wide, and the synchronizers can move a lag at the edge of
+  // that window by one period. A late RX sample may find a third estimate, one period further on.
+  // A lag is therefore accepted from one period below the largest reference to two periods above
+  // the smallest. The TX and RX clocks keep their phase, so lags differ by whole half RX periods
+  // and 0.1 only covers rounding.
+  function automatic void check_lag(string what, real lag);
+    real low;
+    real high;
+    reference_range(low, high);
+    note($sformatf("%s: lag %0.2f RX periods, references %0.2f to %0.2f", what, lag, low, high));
+    if (lag < high - 1.1 || lag > low + 2.1)
+      miss($sformatf("%s: sample m = 0 lags pair 1 by %0.2f RX periods, after a start event with RX running %0.2f to %0.2f",
+                     what, lag, low, high));
+  endfunction
+
+  // Every overrun restarts once, and the host causes host_events more. Without RX the first
+  // overrun comes within 12 RX cycles of the last sample and the next ones about every 8 pairs.
+  // One in every 14 pairs is asked for, which leaves room for the latency of each restart.
+  task automatic check_late_pairing(string what, input int in_from, input logic [31:0] earlier [$],
+                                    input int host_events, input int gap);
+    logic [31:0] later [$];
+    int overruns;
+    int restarts;
+    u_msg.read_words(A_UNDERRUNS, 3, ST_OK, later);
+    overruns = later[1] - earlier[1];
+    restarts = later[2] - earlier[2];
+    note($sformatf("%s: OVERRUNS +%0d, RESTARTS +%0d", what, overruns, restarts));
+    expect_value($sformatf("%s: UNDERRUNS", what), earlier[0], later[0]);
+    if (gap >= 12 && overruns < 1 + (gap - 12) / 7)
+      miss($sformatf("%s: %0d overruns while TX ran %0d RX cycles without RX, expected at least %0d", what, overruns,
+                     gap, 1 + (gap - 12) / 7));
+    if (restarts != overruns + host_events)
+      miss($sformatf("%s: OVERRUNS +%0d and RESTARTS +%0d, expected %0d restarts more than overruns", what,
+                     overruns, restarts, host_events));
+    if (!regime_open)
+      return;
+    if (board.regime[$].start_rx < in_from)
+      miss($sformatf("%s: START_RX %0d is before RX sample %0d, the first one after RX came back", what,
+                     board.regime[$].start_rx - rx_base, in_from - rx_base));
+    else
+      check_lag(what, pairing_lag());
+  endtask
+
+  task automatic run_rx_gap();
+    im2c_tb_coef_set coefficients;
+    logic [31:0] earlier [$];
+    int in_from;
+    watchdog_ps = $time + 64'd80_000_000;
+    power_up();
+    coefficients = random_set(6000, 70000);
+    write_set(coefficients, ST_OK);
+    host_commit();
+    start_streams();
+
+    // REFERENCE LAGS WITH RX RUNNING
+    set_control(32'h3);
+    set_control(32'h7);
+    wait_pairing(64'd10_000_000);
+    for (int round = 0; round < 4; round++) begin
+      if (regime_open)
+        reference_lags.push_back(pairing_lag());
+      run_for(40 * rx_period_ps);
+      check_outputs();
+      if (round < 3) begin
+        command_restart();
+        wait_pairing(64'd10_000_000);
+      end
+    end
+    if (reference_lags.size() < 4) begin
+      miss($sformatf("%0d of 4 pairings with RX running began", reference_lags.size()));
+      return;
+    end
+    begin
+      real low;
+      real high;
+      reference_range(low, high);
+      note($sformatf("lag after a start event with RX running: %0.2f to %0.2f RX periods", low, high));
+      if (high - low > 1.1)
+        miss($sformatf("lags from %0.2f to %0.2f RX periods after start events with RX running", low, high));
+    end
+
+    // RX GAPS WITH TX RUNNING
+    // The gaps step from 12 to 59 RX cycles, a random one in each step of 6.
+    for (int round = 0; round < 8; round++) begin
+      int gap;
+      gap = 12 + 6 * round + $urandom_range(5);
+      poll_now();
+      poll_now();
+      u_msg.read_words(A_UNDERRUNS, 3, ST_OK, earlier);
+      allow_restarts = 1;
+      @(posedge clk_rx);
+      #1;
+      u_rx.hold = 1;
+      repeat (gap) @(posedge clk_rx);
+      #1;
+      u_rx.hold = 0;
+      in_from = u_rx.taken.size();
+      wait_rx(60);
+      wait_pairing(64'd10_000_000);
+      allow_restarts = 0;
+      check_late_pairing($sformatf("gap %0d of %0d RX cycles", round, gap), in_from, earlier, 0, gap);
+      run_for(60 * rx_period_ps);
+      check_outputs();
+    end
+
+    // RX STARTED AFTER A START EVENT
+    // The start event comes from COMMAND.restart or from cancelling switched on, with TX running.
+    for (int round = 0; round < 4; round++) begin
+      int late;
+      late = (round == 0) ? $urandom_range(3) : 4 + 12 * (round - 1) + $urandom_range(11);
+      poll_now();
+      poll_now();
+      u_msg.read_words(A_UNDERRUNS, 3, ST_OK, earlier);
+      if (round % 2 == 1) begin
+        set_control(32'h3);
+        poll_now();
+        u_msg.read_words(A_UNDERRUNS, 3, ST_OK, earlier);
+      end
+      allow_restarts = 1;
+      @(posedge clk_rx);
+      #1;
+      u_rx.hold = 1;
+      if (round % 2 == 1)
+        set_control(32'h7);
+      else
+        command_restart();
+      repeat (late) @(posedge clk_rx);
+      #1;
+      u_rx.hold = 0;
+      in_from = u_rx.taken.size();
+      wait_rx(60);
+      wait_pairing(64'd10_000_000);
+      allow_restarts = 0;
+      check_late_pairing($sformatf("RX %0d cycles after the start event", late), in_from, earlier, 1, 0);
+      run_for(60 * rx_period_ps);
+      check_outputs();
+    end
+    if (board.cancelled < 1000)
+      miss($sformatf("only %0d cancelled samples checked", board.cancelled));
+  endtask
+
+  // RESET OVERLAP RUN
+  // Classes of a TX or RX reset against a core reset, by the edges of its own clock from the
+  // core release edge to its assertion edge.
+  localparam int OVERLAP_INSIDE = 0;
+  localparam int OVERLAP_EITHER = 1;
+  localparam int OVERLAP_LATER  = 2;
+
+  function automatic int overlap_class(int domain, longint core_release, longint assertion);
+    longint period;
+    longint first;
+    longint low;
+    longint high;
+    period = clock_period(domain);
+    first = edge_after(domain, core_release);
+    if (assertion < first)
+      high = 0;
+    else
+      high = (assertion - first) / period + 1;
+    low = high;
+
+    // An own edge within a picosecond of the core release edge could fall on either side of it.
+    if (first - core_release <= 1)
+      low = high - 1;
+    if (core_release - (first - period) <= 1)
+      high = low + 1;
+    if (high <= 1)
+      return OVERLAP_INSIDE;
+    if (low >= 3)
+      return OVERLAP_LATER;
+    return OVERLAP_EITHER;
+  endfunction
+
+  task automatic run_reset_overlap();
+    logic [31:0] counts [$];
+    logic [31:0] value;
+    int seen [3][2];
+    watchdog_ps = $time + 64'd120_000_000;
+    power_up();
+    start_streams();
+    wait_rx(20);
+    u_msg.read_words(A_UNDERRUNS, 3, ST_OK, counts);
+    expect_value("RESTARTS after power-up", 0, counts[2]);
+    foreach (seen[c, r])
+      seen[c][r] = 0;
+
+    // Rounds 0 to 15 move the RX pin, 16 to 31 the TX pin, each from before the core pin falls to
+    // a few of its own cycles after the core release, and rounds 32 to 37 assert both inside the
+    // window and release TX while RX is still low.
+    for (int round = 0; round < 38; round++) begin
+      bit use_tx;
+      bit use_rx;
+      longint core_fall;
+      longint core_rise;
+      longint core_release;
+      longint fall [3];
+      longint rise [3];
+      longint assertion [3];
+      int expected [3];
+      int verdict;
+      int low;
+      int high;
+      longint last_rise;
+      string text;
+      use_rx = (round < 16) || (round >= 32);
+      use_tx = (round >= 16);
+
+      // PIN TIMES
+      core_fall = mid_cycle_at(0, $time + 40 * core_period_ps);
+      core_rise = core_fall + CORE_RESET_CYCLES * core_period_ps;
+      core_release = edge_after(0, edge_after(0, core_rise));
+      for (int d = 1; d < 3; d++) begin
+        longint low;
+        longint high;
+        longint target;
+        longint release_at;
+        if (d == 1 ? !use_tx : !use_rx)
+          continue;
+        low = core_fall - 20 * core_period_ps;
+        high = core_release + 6 * clock_period(d);
+        if (round >= 32) begin
+          high = core_release;
+          target = low + $urandom_range(int'(high - low));
+        end else begin
+          target = low + (high - low) * (round % 16) / 16 + $urandom_range(int'((high - low) / 16));
+        end
+        fall[d] = mid_cycle_at(d, target);
+        assertion[d] = edge_after(d, edge_after(d, fall[d]));
+        expected[d] = overlap_class(d, core_release, assertion[d]);
+        if (round >= 32 && d == 1)
+          release_at = core_release + $urandom_range(20, 150) * core_period_ps;
+        else if (round >= 32)
+          release_at = rise[1] + $urandom_range(60, 250) * core_period_ps;
+        else
+          release_at = core_release + $urandom_range(100, 400) * core_period_ps;
+        if (release_at < fall[d] + reset_cycles[d] * clock_period(d))
+          release_at = fall[d] + reset_cycles[d] * clock_period(d);
+        rise[d] = mid_cycle_at(d, release_at + clock_period(d));
+      end
+
+      // PINS
+      fork
+        begin
+          #(core_fall - $time);
+          rst_core_n = 1'b0;
+          #(core_rise - $time);
+          rst_core_n = 1'b1;
+        end
+        if (use_tx) begin
+          #(fall[1] - $time);
+          rst_tx_n = 1'b0;
+          #(rise[1] - $time);
+          rst_tx_n = 1'b1;
+        end
+        if (use_rx) begin
+          #(fall[2] - $time);
+          rst_rx_n = 1'b0;
+          #(rise[2] - $time);
+          rst_rx_n = 1'b1;
+        end
+      join
+      last_rise = core_rise;
+      if (use_tx && rise[1] > last_rise)
+        last_rise = rise[1];
+      if (use_rx && rise[2] > last_rise)
+        last_rise = rise[2];
+      #(edge_after(2, edge_after(2, last_rise)) - $time);
+      repeat (300) @(posedge clk_core);
+
+      // VERDICT
+      // Each later reset counts once and each one at the second edge may count. Two of them count
+      // as one if their flushes end while one restart is being prepared.
+      verdict = OVERLAP_INSIDE;
+      low = 0;
+      high = 0;
+      text = "";
+      for (int d = 1; d < 3; d++)
+        if (d == 1 ? use_tx : use_rx) begin
+          if (expected[d] > verdict)
+            verdict = expected[d];
+          if (expected[d] == OVERLAP_LATER)
+            low = 1;
+          if (expected[d] != OVERLAP_INSIDE)
+            high++;
+          text = {text, $sformatf(" %s pin low from %0d to %0d core cycles after the core release edge, assertion edge %0d after it,",
+                                  d == 1 ? "TX" : "RX", (fall[d] - core_release) / core_period_ps,
+                                  (rise[d] - core_release) / core_period_ps,
+                                  (assertion[d] - edge_after(d, core_release)) / clock_period(d) + 1)};
+        end
+      u_msg.read_words(A_UNDERRUNS, 3, ST_OK, counts);
+      read_reg(A_PAIR_INDEX, value);
+      note($sformatf("round %0d:%s RESTARTS %0d, PAIR_INDEX %0d", round, text, counts[2], value));
+      seen[verdict][counts[2] != 0]++;
+      expect_value($sformatf("round %0d: UNDERRUNS", round), 0, counts[0]);
+      expect_value($sformatf("round %0d: OVERRUNS", round), 0, counts[1]);
+      if (verdict == OVERLAP_INSIDE && counts[2] != 0)
+        miss($sformatf("round %0d:%s RESTARTS %0d, expected 0 for a reset that overlaps the core reset", round,
+                       text, counts[2]));
+      else if (counts[2] < low || counts[2] > high)
+        miss($sformatf("round %0d:%s RESTARTS %0d, expected %0d to %0d", round, text, counts[2], low, high));
+    end
+    note($sformatf("inside the window %0d rounds read 0 and %0d read 1, later resets %0d and %0d, at the second edge %0d and %0d",
+                   seen[OVERLAP_INSIDE][0], seen[OVERLAP_INSIDE][1], seen[OVERLAP_LATER][0], seen[OVERLAP_LATER][1],
+                   seen[OVERLAP_EITHER][0], seen[OVERLAP_EITHER][1]));
+    if (seen[OVERLAP_INSIDE][0] + seen[OVERLAP_INSIDE][1] < 16 || seen[OVERLAP_LATER][0] + seen[OVERLAP_LATER][1] < 4)
+      miss("the sweep put too few rounds inside the window or after it");
+  endtask
 
   // WATCHDOG
   initial begin
@@ -2056,6 +2467,8 @@ module im2c_tb;
     wait (started);
     if (run == "reset_all") begin
       run_reset_all();
+      next_part();
+      run_reset_overlap();
       finish_run();
     end
   end
@@ -2096,6 +2509,24 @@ module im2c_tb;
     wait (started);
     if (run == "fifo_faults") begin
       run_fifo_faults();
+      next_part();
+      run_rx_gap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run == "rx_gap") begin
+      run_rx_gap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run == "reset_overlap") begin
+      run_reset_overlap();
       finish_run();
     end
   end
@@ -2153,7 +2584,7 @@ module im2c_tb;
     forget_block();
     $display("RUN %s: clk_core %0d ps, clk_tx %0d ps, clk_rx %0d ps, phases +core_phase_ps=%0d +tx_phase_ps=%0d +rx_phase_ps=%0d",
              run, core_period_ps, tx_period_ps, rx_period_ps, core_phase_ps, tx_phase_ps, rx_phase_ps);
-    if (!(run inside {"workload", "burst", "latency", "reset_core", "reset_tx", "reset_rx", "reset_all", "tx_switch", "gated_writes", "snapshot_commit", "adapt_edges", "fifo_faults"})) begin
+    if (!(run inside {"workload", "burst", "latency", "reset_core", "reset_tx", "reset_rx", "reset_all", "tx_switch", "gated_writes", "snapshot_commit", "adapt_edges", "fifo_faults", "rx_gap", "reset_overlap"})) begin
       miss($sformatf("no run named %s", run));
       finish_run();
     end
