@@ -259,3 +259,20 @@ planted-sweep:
 	@$(PLANTED_MAKE) $(PLANTED_SWEEP) SWEEP_RTL="$(PLANTED_RTL)" SWEEP_NAME=planted_$(PLANTED_NAME) \
 	  > $(PLANTED_OUT)/$(PLANTED_NAME)/sweep.log 2>&1; \
 	  echo $$? > $(PLANTED_OUT)/$(PLANTED_NAME)/sweep.status
+
+# BEATS LOST AFTER RESETS TOGETHER
+# Power-ups at both clk_core periods with random clock phases, the resets at their minimum lengths
+# and held longer at random; prints the most TX and RX edges after the last release edge at which a
+# beat was lost. It is a measurement for the interface note, not a check.
+RESET_LOSS_OUT ?= $(BENCH_OUT)/reset_loss
+RESET_LOSS_SEEDS ?= 150
+.PHONY: bench-reset-loss
+bench-reset-loss:
+	$(call probe_build,$(PROBE_MODELS) $(PROBE_RTL) $(BENCH_ROOT)/tb/reset_loss_tb.sv,$(RESET_LOSS_OUT),reset_loss_tb,)
+	@for half in 0.5 0.5555; do for spread in 0 1; do \
+	  seq 1 $(RESET_LOSS_SEEDS) | xargs -P $(BENCH_THREADS) -I{} $(RESET_LOSS_OUT)/obj/sim +seed={} +spread=$$spread \
+	    +core_half_ns=$$half +verilator+seed+{} > $(RESET_LOSS_OUT)/runs_$${half}_$$spread.log 2>&1; \
+	  awk -v half=$$half -v spread=$$spread '/^RESET LOSS seed/ {n++; if ($$8 > tx) tx = $$8; if ($$10 > rx) rx = $$10; last[$$6]++} \
+	    /FAIL/ {bad++} END {printf "clk_core half period %s ns, spread %s: %d power-ups, %d failed, TX lost up to edge %d, RX up to edge %d after the last release (last:", \
+	    half, spread, n, bad, tx, rx; for (k in last) printf " %s %d", k, last[k]; print ")"}' $(RESET_LOSS_OUT)/runs_$${half}_$$spread.log; \
+	done; done
