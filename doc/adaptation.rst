@@ -148,8 +148,9 @@ Number formats
      - sat19((b[i] s[i]) >>> 12) per component, 0 for i < 11
    * - G_t[k]
      - 37 + 37
-     - sum over i = 11..511 of (q[i] conj(u_t[i - k])) >>> 8, per
-       component, wrapping at 37 bits
+     - sum over i = 11..511 of ((q[i] conj(u_t[i - k])) >>> 8), each
+       product shifted before it is added, per component, wrapping at 37
+       bits
    * - new tap
      - 16 + 16
      - sat16(h + ((``STEP_SIZE`` x sat19(G >>> 14)) >>> 11))
@@ -227,8 +228,9 @@ For each sample n = 5 to 255, with x_j = r[n - j]:
 I and Q share P because they share the regressor. The sample loop does not
 use samples 0 to 4, whose regressor is incomplete in the block.
 
-At a reset of the engine P is unloaded; the first update after it starts from
-P = INIT_DIAG x I, without counting an event. After that, P carries over from
+At a reset of the engine P is unloaded; the first update after it loads P as
+after an overflow, min(INIT_DIAG x 2^8, 2^35 - 1) on the diagonal and 0
+elsewhere, without counting an event. After that, P carries over from
 one update to the next and is loaded again only after an overflow.
 
 Reciprocal
@@ -236,9 +238,10 @@ Reciprocal
 
 For a value v of at least 2^17, z is the position of the leading one minus
 17 and m = v >> z lies in [2^17, 2^18). The seed is one of 32 entries, taken
-by m[16:12] and equal to 2^34 over the middle of its interval, rounded. Two
-Newton steps follow, each t = (m y) >> 17, u = 2^18 - t, y = (y u) >> 17, and
-y is close to 2^34 / m from below (relative error under 2^-16 over the range).
+by i = m[16:12]; entry i is round(2^34 / (2^17 + 2^12 i + 2^11)). Two Newton
+steps follow, each t = (m y) >> 17, u = 2^18 - t, y = (y u) >> 17. Over all
+131,072 mantissas the relative error of y against 2^34 / m is at most
+1.5260e-5, and y lies above 2^34 / m for 47,622 of them.
 The same unit gives 1 / lambda = y at the start of every update, with z = 0
 because lambda lies in [2^17, 2^18).
 

@@ -236,8 +236,13 @@ RX reset alone
 
 Resets together
   Every FIFO involved is flushed once. Because a side in reset does not
-  acknowledge, the flushes finish a few cycles after the last of the
-  overlapping resets has been released. At power-up all three resets must be
+  acknowledge, the flushes finish only after the last of the overlapping
+  resets has been released, and TX and RX beats offered at the first four
+  rising edges of their clock after that release edge can be lost. A TX or
+  RX side whose reset finds the core's flush request makes no request of its
+  own and answers the core's after its release, so the core side sees one
+  flush and a TX or RX reset that overlaps a core reset raises no start
+  event. At power-up all three resets must be
   asserted together, each for at least its minimum length.
 
 Minimum reset lengths

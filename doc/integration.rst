@@ -113,7 +113,7 @@ Hold at FF                    +17.4 ps                +17.4 ps                +1
 ``clk_core`` insertion, skew  320.1, 54.3 ps (SS)     same layout             304.4, 42.8 ps
 Workload power at SS          89.2 mW                 82.0 mW                 81.6 mW
 Static drop VSS, VDD          11.62, 8.22 mV          10.53, 7.44 mV          11.28, 8.24 mV
-Streaming, core cycles a pair 5.98                    6.01                    6.01
+Burst run, core cycles a pair 5.98                    6.01                    6.01
 RX in to RX out               7 ``clk_rx`` cycles     7                       7
 Mutants caught                28 of 30                29 of 30                29 of 30
 Synthesized cells             87,346                  same netlist            81,292
@@ -672,7 +672,8 @@ to one period of its clock and cuts its hold check.
        the gate enables, the live and shadow tap and weight sets included,
        returns to its reset value, and all three FIFOs are flushed. TX and RX
        beats that arrive during the flush are lost. ``msg_in_tready`` rises
-       one cycle after the release edge.
+       one cycle after the release edge, so the first word of a request is
+       taken at the second rising edge after the release edge.
    * - ``rst_tx_n``
      - 8 ``clk_tx`` cycles (65.1 ns)
      - ``tx_tvalid`` is ignored and the TX FIFO is flushed, which restarts
@@ -690,8 +691,10 @@ reset lengths), and the full behaviour is in the interface note (section
 Clocks and resets). At power-up all three resets must be asserted together,
 each for at least its minimum length. After that the chip may assert and
 release them in any order and with any overlap. Each domain then behaves as
-for its own reset, the flushes finish once every domain involved is out of
-reset, and a TX or RX reset that overlaps a core reset adds no start event. A
+for its own reset, the flushes finish after the last release edge (TX and
+RX beats offered at the first four rising edges of their clock after it can
+be lost), and a TX or RX reset that overlaps a core reset adds no start event
+(the interface note gives the overlap in edges). A
 shorter reset still flushes every FIFO and resets every register, but it
 delays the first transfer after the release, and beats offered in that delay
 are lost without a count (up to 4 - n TX beats after a TX reset of n cycles,

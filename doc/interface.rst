@@ -164,8 +164,8 @@ Minimum lengths, in cycles of the reset's own clock:
      - 8 ``clk_rx`` cycles
      - synchronizer (2) and the RX side of both RX FIFO flushes
 
-At these lengths every FIFO can transfer from the first cycle after the
-release edge. A shorter reset still flushes every FIFO completely and resets
+At these lengths a reset alone lets its FIFOs transfer from the first cycle
+after its release edge (see Resets together for overlapping resets). A shorter reset still flushes every FIFO completely and resets
 every register, but it delays the first transfer after the release. Beats
 offered during that delay are lost and are not counted in ``TX_FIFO_DROPS``
 (after a TX reset of n cycles with n below 4, up to 4 - n TX beats). At
@@ -185,8 +185,9 @@ Core reset (``rst_core_n``)
   still leave ``rx_out`` up to the fourth ``clk_rx`` edge after ``rst_core_n``
   falls, and none after it. A reset shorter than about three RX periods (49
   cycles at 1 GHz, 44 at 900 MHz) is released before that edge, so old samples
-  can follow its release. One cycle after the release edge
-  ``msg_in_tready`` rises, and the port takes requests from then on.
+  can follow its release. ``msg_in_tready`` rises one cycle after the release
+  edge, so the first word of a request is taken at the second rising edge of
+  ``clk_core`` after the release edge.
 
 TX reset (``rst_tx_n``) alone
   From the assertion edge on, ``tx_tvalid`` is ignored. The TX FIFO is
@@ -204,11 +205,28 @@ RX reset (``rst_rx_n``) alone
 Resets together
   Any two or all three resets may be asserted together, in any order and
   with any overlap. Each domain behaves as for its reset alone. A core reset
-  leaves the core at its reset values whatever else is in reset. The flushes
-  finish once every domain involved is out of reset, and transfers resume
-  then. A TX or RX reset that overlaps a core reset adds no start event, so
+  leaves the core at its reset values whatever else is in reset. A side in
+  reset answers no flush request, so the flushes finish only after the last
+  release edge of the resets involved. TX beats offered at the first four
+  rising edges of ``clk_tx`` after that edge, and RX beats offered at the
+  first four rising edges of ``clk_rx``, can be lost (``make
+  bench-reset-loss``, 600 power-ups of the RTL at both periods with random
+  phases and lengths). At power-up with every
+  reset at its minimum length, RX is released last and up to its first four
+  beats are lost. Lost RX beats still count in the RX index that
+  ``START_RX`` reports, which counts every beat offered from the RX release
+  edge on.
+
+  A TX or RX reset that overlaps a core reset adds no start event, so
   ``RESTARTS`` reads 0 after a core reset until the first start event that
   the host causes (a CONTROL write, a command) or a later TX or RX reset.
+  With the core reset at least its minimum length, the overlap is decided by
+  the assertion edge of the TX or RX reset, counted in rising edges of its
+  own clock after the core release edge. At the first edge or earlier
+  (whether it began before or during the core reset) the reset overlaps and
+  adds no start event. At the third edge or later it is a later reset and
+  adds one. At the second edge either can happen, as the synchronizers
+  decide.
 
 Streaming, pairing and start events
 -----------------------------------
@@ -224,7 +242,11 @@ histories, resets the decimation phase, refills the delay line with ``DELAY``
 zero pairs, aborts a capture in progress and puts the RX output on bypass.
 Pairing then begins: RX samples pass on bypass (not counted) until the queue
 holds at least two estimates. The next RX sample to arrive is m = 0, paired
-with estimate 0, and so on. Start events are:
+with estimate 0, and so on. Before m = 0 the queue takes at most three
+estimates, and a fourth is an overrun. An RX stream that runs from the start
+event meets two estimates at m = 0, and one that starts late or resumes after
+a gap meets two or three, so its m = 0 is paired at most one estimate later.
+Start events are:
 
 * ``CONTROL.cancel`` written from 0 to 1,
 * the kernel starting to stream, which is whenever the condition
@@ -244,10 +266,11 @@ are merged into one restart, which counts once in ``RESTARTS``.
 The estimate queue holds 8 estimates. An underrun (an RX sample at pairing
 time finds the queue empty) lets the sample pass uncancelled, counts in
 ``UNDERRUNS`` and restarts. An overrun (an estimate arrives at a full queue)
-counts in ``OVERRUNS`` and restarts. An RX sample at which a drift is found
+counts in ``OVERRUNS`` and restarts. Before m = 0 the queue counts as full
+at three estimates. An RX sample at which a drift is found
 is still cancelled with its own estimate, and the restart follows. Note that
 with the TX stream running and no RX samples arriving, the queue overruns
-about every 16 pairs, so ``OVERRUNS`` and ``RESTARTS`` count up steadily.
+about every 12 pairs, so ``OVERRUNS`` and ``RESTARTS`` count up steadily.
 
 The RX output is cancelled when ``CONTROL.cancel`` = 1, at least one
 transmitter is on, and the sample has been paired with an estimate.
@@ -348,7 +371,8 @@ Rules for the words of a packet:
   follow are dropped up to ``tlast``, and the read or snapshot is still
   carried out and answered in full. A READ whose range does not lie inside one
   block of registers (0x0000 to 0x0007, 0x0010 to 0x0022, TAP0, TAP1,
-  WEIGHT_I, WEIGHT_Q) has status 2, which comes before status 3.
+  WEIGHT_I, WEIGHT_Q) has status 2, which comes before status 3. A READ of
+  count 0 has status 0 at every address, one with no register included.
 * Every READ data word is read when its beat is formed. Bits of a register
   that have no field read 0. Weights read sign-extended to 32 bits.
 * The response to a WRITE is sent after the last word of the request has
@@ -543,9 +567,18 @@ whose TX index ``START_PAIR`` gives, and pair j < d is a zero pair.
 set in one word. A COMMAND word that asks for a commit while a host commit
 is refused (see below) is refused as a whole, and none of its bits act.
 
-``COMMAND.clear`` sets every counter from 0x0011 to 0x0021 to 0. An event in
-the same cycle as the clear is counted after it, so the counter reads 1.
-``PAIR_INDEX`` is not cleared by it.
+``COMMAND.clear`` sets every register from 0x0011 to 0x0021 to 0, the
+indices (``COMMIT_INDEX``, ``START_PAIR``, ``START_RX``) and
+``UPDATE_CYCLES`` included. ``START_PAIR`` and ``START_RX`` then read 0 until
+the next start event, and an update that runs across a clear counts
+``UPDATE_CYCLES`` on from 0. An event in the same cycle as the clear is
+counted after it, so the counter reads 1. ``PAIR_INDEX`` is not cleared by
+it.
+
+``STATUS.pairing`` rises with m = 0 and falls only at a start event or a
+core reset. After
+the kernel stops it stays 1, with ``STATUS.bypass`` at 1 and no sample
+paired, until the next start event.
 
 ``STATUS.update busy`` is 1 from the end of a capture until the update has
 written its last result. ``STATUS.commit pending`` is 1 from the end of an

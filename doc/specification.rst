@@ -77,8 +77,11 @@ Control commits them on the pair grid.
 The two sample rates are nominally locked (one RX sample per two TX pairs)
 with an unknown phase. Pairing starts from a common start event in
 ``clk_core``, so the residual offset is at most one RX sample, which lies
-inside the 12-tap span that the LMS loop absorbs. A drift of the queue
-occupancy by more than one sample repeats the start event.
+inside the 12-tap span that the LMS loop absorbs. An RX stream that starts
+late or resumes after a gap is paired at most one estimate later than one
+that runs from the start event, because the queue overruns and repeats the
+start event once it holds a fourth estimate before m = 0. A drift of the
+queue occupancy by more than one sample repeats the start event.
 
 Number formats
 --------------
@@ -170,7 +173,7 @@ This is the intended behaviour, and the reference model does the same.
 Start events, pairing and the estimate queue follow the rules of the
 interface note (section Streaming, pairing and start events). The queue holds
 8 estimates, and pairing begins with the first RX sample that finds at least 2
-estimates queued.
+estimates queued. Before m = 0 it overruns at a fourth estimate.
 
 Unit pipelines and cycle schedules
 ----------------------------------
@@ -332,10 +335,10 @@ written its last result the commit is pending, and it takes place with the
 strobe of the next grid point, where capture k + 1 starts with the new taps.
 
 One grid period of 4096 pairs is 30,000 cycles. It holds the capture (about
-3,800 cycles), the update (16,494 cycles at two columns, the longest) and the
-commit, with about 9,700 cycles to spare, so at the reset period every update
+3,800 cycles), the update (22,533 cycles at two columns, the longest) and the
+commit, with about 3,600 cycles to spare, so at the reset period every update
 commits on time for every ``COLUMNS`` from 2 to 6. An update of more than
-about 26,000 cycles would skip the next capture and move its commit one
+about 26,100 cycles would skip the next capture and move its commit one
 period later. The outcomes where requests meet (snapshot against commit,
 host writes against commit, start event against a pending update) are those
 of the interface note, section Where requests meet.
@@ -488,8 +491,8 @@ and only delays the first transfer after the release.
 - Core reset alone returns every core register, the live and shadow sets and
   P to their reset values and flushes all three FIFOs. TX and RX beats that
   arrive from the flush request until two or three cycles after the core
-  release edge are lost. The message port takes requests again one cycle
-  after the release edge.
+  release edge are lost. The message port takes the first word of a request
+  at the second rising edge after the release edge.
 - TX reset alone flushes the TX FIFO. Registers keep their values, and the RX
   output stays on bypass until the start event that the flush raises has
   paired again.
@@ -497,8 +500,12 @@ and only delays the first transfer after the release.
   port index starts again from 0, and ``rx_out_tvalid`` is low during the
   reset.
 - Resets together, in any order and overlap, behave as each alone. Every
-  FIFO involved is flushed once, the flushes end a few cycles after the last
-  release, and the start events they raise merge into one restart. At
+  FIFO involved is flushed once, and the start events they raise merge into
+  one restart. The flushes end after the last release edge, and TX and RX
+  beats offered at the first four rising edges of their clock after it can
+  be lost. A TX or RX reset that overlaps a core reset adds no start event
+  (interface note, section Clocks and resets, Resets together, which gives
+  the overlap in edges). At
   power-up all three resets must be asserted together, each for at least its
   minimum length.
 
@@ -650,62 +657,68 @@ under 20% of the cells against the limit of 32%.
 Streaming
 ~~~~~~~~~
 
-A TX pair arrives every 8138 / 1111 = 7.32 core cycles. The filter halves
-take one pair every 6 cycles, so a burst faster than the port rate is taken
-at 6 cycles a pair against the limit of 7. The bench measures it as
-``FILTER_BUSY_CYCLES`` / ``FILTER_PAIRS`` (``FIGURE
-stream_cycles_per_pair``). An RX sample arrives every 14.65 cycles, of which
+A TX pair arrives every 8138 / 1111 = 7.32 core cycles (8.14 at 1000 ps).
+The filter halves take one pair every 6 cycles, and a pair stays 11 cycles
+in a half, so at the rated ``clk_tx`` every cycle counts as busy and
+``FILTER_BUSY_CYCLES`` / ``FILTER_PAIRS`` equals the arrival interval. The
+limit of 7 cycles a pair is therefore measured in the testbench's burst run,
+which drives ``clk_tx`` at 5.2 ns for 400 pairs, faster than the halves take
+them, and prints the ratio over 300 of them as ``FIGURE
+stream_cycles_per_pair``. An RX sample arrives every 14.65 cycles, of which
 the regressor and the kernel use 6.
 
 Update cycles
 ~~~~~~~~~~~~~
 
 The RLS chain runs beside the columns, one sample per slot, so an update
-takes N = 17 + 14 S + 251 max(S, 60) + 47 cycles, with S the slot length of
-the column schedule (section Adaptation engine, Update cycles). The limit is
-24,576 x 4 / ``COLUMNS`` cycles, and the update must also fit the grid period
-behind its capture to commit on time.
+takes N = 17 + 14 S + 251 L + 48 cycles, with S the slot length of the column
+schedule and L the slot length with an RLS sample (adaptation engine note,
+section Update cycles). The limit is 24,576 x 4 / ``COLUMNS`` cycles, and the
+update must also fit the grid period behind its capture to commit on time.
 
 .. list-table::
    :header-rows: 1
 
    * - ``COLUMNS``
      - S
+     - L
      - N
      - limit
      - N x ``COLUMNS`` (limit 98,304)
      - left in a 4096-pair period
    * - 2
-     - 62
-     - 16,494
+     - 63
+     - 86
+     - 22,533
      - 49,152
-     - 32,988
-     - 9,699
+     - 45,066
+     - 3,660
    * - 3
-     - 44
-     - 15,740
+     - 45
+     - 73
+     - 19,018
      - 32,768
-     - 47,220
-     - 10,453
+     - 57,054
+     - 7,175
    * - 4
-     - 36
-     - 15,628
+     - 37
+     - 65
+     - 16,898
      - 24,576
-     - 62,512
-     - 10,565
+     - 67,592
+     - 9,295
    * - 6
-     - 27
-     - 15,502
+     - 29
+     - 60
+     - 15,531
      - 16,384
-     - 93,012
-     - 10,691
+     - 93,186
+     - 10,662
 
 The last column is 30,003 cycles less the capture (3,750 cycles and the queue
 delay of its last RX sample, about 60) and N. Five columns have the schedule
 of four. The bench prints ``FIGURE update_column_cycles`` as
-``UPDATE_CYCLES`` x ``COLUMNS``. The workload run on the RTL at four columns
-measured 16,760 cycles (67,040), 1,132 more than N, which still leaves about
-9,400 cycles of the period.
+``UPDATE_CYCLES`` x ``COLUMNS``, and ``UPDATE_CYCLES`` reads N.
 
 RX latency
 ~~~~~~~~~~
@@ -1802,7 +1815,11 @@ first. The spare stage (``flow/spares.tcl``, ``make spares``) then runs on the
 routed and repaired database before filler, in a flow variant of its own. It
 adds 104 clusters of 20 cells and moves no cell of 1.3. The next change to the
 block is expected to be a functional ECO in metal only on this database, so
-we chose the set from the changes that such an ECO is likely to make.
+we chose the set from the changes that such an ECO is likely to make. The
+stage places as many clusters as the placement needs for the reach below:
+104 on the layout of 1.4, and 99 (1,980 cells, 396 tie nets) on the present
+layout, which carries the RTL repair of the pairing and reset rules (run
+r25).
 
 Changes the set serves
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2057,12 +2074,13 @@ each spare LOCKED and dont-touch in the database, so that no later repair
 resizes, moves or removes one, routes the tie nets incrementally and puts the
 filler back. It stops if a start cell has changed master or location. The
 sign-off configurations of 1.4 freeze the placement, logic and clock tree of
-1.3 with the ``spare_*`` cells excepted, and require 2,080 cells added and
-none moved or removed. The router that routes the tie nets also moves the
+1.3 with the ``spare_*`` cells excepted, and require the stage's count of
+cells added (1,980 on the present layout) and none moved or removed. The router that routes the tie nets also moves the
 wires of some start nets nearby, clock leaves among them: 251 nets in r23,
 and on the first spare layout each by 0.9 um at most. No frozen kind holds
-wires below M8, so a goal bounds their count at that of r23
-(``nets_rerouted`` at most 667, tie nets included).
+wires below M8, so a goal bounds their count at that of the stage's route
+(``nets_rerouted`` at most 600 on the present layout, tie nets included; 667
+in r23).
 
 The dont-touch mark makes the database refuse to disconnect a spare's pin,
 so an ECO clears it first on the spares and tie nets that it uses. A
