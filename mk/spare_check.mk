@@ -1,10 +1,11 @@
 # PLAN FIGURES OF THE SPARE CELLS
 # The bounds of the specification, section Spare cells. The cluster's content and the tie
-# cells' load bound come from the stage's own settings in flow/spares.mk.
+# cells' load bound come from the stage's own settings in flow/spares.mk, and the count is that
+# of the stage's report on the present layout (build/spares/spares.txt).
 SPARE_DEF ?= $(SPARE_FINAL_DEF)
 SPARE_REACH_UM ?= 22
 SPARE_TIE_LENGTH_UM ?= 15
-SPARE_COUNT ?= 104
+SPARE_COUNT ?= 99
 SPARE_MIN_UNIT ?= 2
 SPARE_MIN_DOMAIN ?= clk_tx=2,clk_rx=2,clk_core=20
 SPARE_OUT_CLUSTER ?= c0
