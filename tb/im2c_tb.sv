@@ -2584,7 +2584,7 @@ module im2c_tb;
     forget_block();
     $display("RUN %s: clk_core %0d ps, clk_tx %0d ps, clk_rx %0d ps, phases +core_phase_ps=%0d +tx_phase_ps=%0d +rx_phase_ps=%0d",
              run, core_period_ps, tx_period_ps, rx_period_ps, core_phase_ps, tx_phase_ps, rx_phase_ps);
-    if (!(run inside {"workload", "burst", "latency", "reset_core", "reset_tx", "reset_rx", "reset_all", "tx_switch", "gated_writes", "snapshot_commit", "adapt_edges", "fifo_faults", "rx_gap", "reset_overlap"})) begin
+    if (!(run inside {"workload", "burst", "latency", "reset_core", "reset_tx", "reset_rx", "reset_all", "tx_switch", "gated_writes", "snapshot_commit", "adapt_edges", "rx_gap", "reset_overlap", "fifo_faults"})) begin
       miss($sformatf("no run named %s", run));
       finish_run();
     end
