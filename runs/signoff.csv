@@ -53,34 +53,34 @@ im2c_1g,wire_length_um,626017
 im2c_1g_spares,bench_rx_latency_cycles,7
 im2c_1g_spares,bench_stream_cycles_per_pair,5.98
 im2c_1g_spares,bench_update_column_cycles,45066
-im2c_1g_spares,cell_area_um2,15082.8
+im2c_1g_spares,cell_area_um2,14859.9
 im2c_1g_spares,core_area_um2,33693
 im2c_1g_spares,die_area_um2,34496.2
 im2c_1g_spares,die_aspect_ratio,1.2634
 im2c_1g_spares,excepted_endpoints,256
 im2c_1g_spares,exceptions,26
-im2c_1g_spares,hold_slack_ns,0.017417
+im2c_1g_spares,hold_slack_ns,0.019875
 im2c_1g_spares,max_delays_ns,25.414
 im2c_1g_spares,period_ns,1
-im2c_1g_spares,power_mw,89.233
-im2c_1g_spares,setup_slack_ns,0.057012
-im2c_1g_spares,synth_cells,87346
-im2c_1g_spares,timed_endpoints,66926
-im2c_1g_spares,wire_length_um,627995
+im2c_1g_spares,power_mw,89.8512
+im2c_1g_spares,setup_slack_ns,0.049889
+im2c_1g_spares,synth_cells,82935
+im2c_1g_spares,timed_endpoints,66942
+im2c_1g_spares,wire_length_um,606604
 im2c_spares,bench_rx_latency_cycles,7
 im2c_spares,bench_stream_cycles_per_pair,6.01
 im2c_spares,bench_update_column_cycles,45066
-im2c_spares,cell_area_um2,15082.8
+im2c_spares,cell_area_um2,14859.9
 im2c_spares,core_area_um2,33693
 im2c_spares,die_area_um2,34496.2
 im2c_spares,die_aspect_ratio,1.2634
 im2c_spares,excepted_endpoints,256
 im2c_spares,exceptions,26
-im2c_spares,hold_slack_ns,0.017417
+im2c_spares,hold_slack_ns,0.019875
 im2c_spares,max_delays_ns,25.525
 im2c_spares,period_ns,1.111
-im2c_spares,power_mw,81.9774
-im2c_spares,setup_slack_ns,0.164682
-im2c_spares,synth_cells,87346
-im2c_spares,timed_endpoints,66926
-im2c_spares,wire_length_um,627995
+im2c_spares,power_mw,82.5847
+im2c_spares,setup_slack_ns,0.157559
+im2c_spares,synth_cells,82935
+im2c_spares,timed_endpoints,66942
+im2c_spares,wire_length_um,606604
