@@ -99,6 +99,12 @@ RELEASE_1_3 := $(call release_dir,1.3)
 views-compare-1.3: release-1.3 $(BUILD)/views/im2c_fast.lib
 	python3 scripts/compare_min_arcs.py $(RELEASE_1_3)/build/flow/views/im2c_fast.lib $(BUILD)/views/im2c_fast.lib
 
+# MINIMUM ARCS AGAINST RELEASE 1.4
+RELEASE_1_4 := $(call release_dir,1.4)
+.PHONY: views-compare-1.4
+views-compare-1.4: release-1.4 $(BUILD)/views/im2c_fast.lib
+	python3 scripts/compare_min_arcs.py $(RELEASE_1_4)/build/flow/views/im2c_fast.lib $(BUILD)/views/im2c_fast.lib
+
 # TESTBENCH OF RELEASE 1.2 AGAINST THE PRESENT ONE
 # Both testbenches judge the present RTL with sign-off's bench, coverage and mutants at the
 # clk_core period of design.json (1.111 ns). Release 1.2's testbench runs in a copy of the working
