@@ -410,12 +410,12 @@ Detailed placement                ``3_place.odb``, ``build/flow/placed.def``
 Clock tree and repair             ``4_cts.odb``, ``4_cts.def``, ``4_cts.sdc``
 Detailed routing                  ``5_2_route.odb``, ``5_2_route.def``
 Timing ECO and filler cells       ``5_route.odb``, ``5_route.def``
-Final (release 1.3)               ``6_final.odb``, ``6_final.v``, ``6_final.spef``,
+Final, before spares              ``6_final.odb``, ``6_final.v``, ``6_final.spef``,
                                   ``build/flow/final.def``, ``build/flow/final.gds``
-Spare stage, final (release 1.4)  ``spares/6_final.odb``, ``spares/6_final.v``,
+Spare stage, final (hand-off)     ``spares/6_final.odb``, ``spares/6_final.v``,
                                   ``spares/6_final.spef``, ``build/spares/final.def``,
                                   ``build/spares/final.gds``, ``build/spares/spares.csv``
-Hand-off views (release 1.4)      ``build/flow/views/``
+Hand-off views                    ``build/flow/views/``
 ================================= =======================================
 
 The spare stage's files stand in the ``spares`` folder beside ``base``. The

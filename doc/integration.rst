@@ -11,17 +11,65 @@ port on ``clk_core``. What is seen at the ports and registers is specified in
 the Deggendorf-IM2C interface note. ``ID`` reads 0x494D3243 in all four
 instances, so the chip tells them apart by the message port that it drives.
 
-This note describes release 1.4, commit 6d7d5a9, signed off by its
-release run r24 (``make signoff THREADS=6 SIGNOFF_OPTIONS=--release`` on a
-clean clone with an empty build folder): the layout of release 1.3 with spare
-cells for changes in metal only and its grid mended at the stacked macros
-(section Release 1.4 below). Release 1.3 (commit 51efdec, release run r22)
+This note describes release 1.5, commit 68f29b5, signed off by its release
+run r26 (``make signoff THREADS=6 SIGNOFF_OPTIONS=--release`` on a clean clone
+with an empty build folder): the RTL of release 1.4 with two faults mended,
+on a new layout with its own spare cells (section Release 1.5 below).
+Release 1.4 (commit 6d7d5a9, release run r24) is the layout of release 1.3
+with spare cells for changes in metal only and its grid mended at the stacked
+macros (section Release 1.4). Release 1.3 (commit 51efdec, release run r22)
 is release 1.2's function on a new layout that is signed off at ``clk_core``
 1 GHz and at 900 MHz (section Release 1.3). The sections after them describe
 what 1.3 keeps, and each figure there names its run. Release 1.2 stays
 commit f2a93ee (release run r18), release 1.1 commit 17148f4 (release run
 r16), and release 1.0 commit e4291fa (run r12); their figures are given only
 for comparison.
+
+Release 1.5
+-----------
+
+Release 1.5 mends two faults of the RTL, so its function differs from 1.4's
+in two rules of the interface note. Before m = 0 the estimate queue takes at
+most three estimates and a fourth is an overrun, so an RX stream that starts
+after TX or resumes after a gap is paired at most one estimate later than
+one that runs from the start event (section Streaming, pairing and start
+events). A TX or RX reset whose assertion edge comes no later than the first
+edge of its clock after the core release edge adds no start event (section
+Clocks and resets, Resets together). Registers, ports, constraints, outline,
+pins and M8 and M9 grid are 1.4's (``make check-frozen`` against 1.2 passes).
+The change adds four flops, so the block was synthesized, placed and routed
+again, and the spare stage placed 99 clusters on the new layout. Figures of
+the record run r25, which the release run r26 repeats:
+
+============================= ======================= ======================= ==================
+Item                          1.5 at 1 GHz (r25)      1.5 at 900 MHz (r25)    1.4 (r24)
+============================= ======================= ======================= ==================
+Spare cells added             1,980 in 99 clusters    same layout             2,080 in 104
+Setup func at SS, shift       +49.9, +649.5 ps        +157.6, +760.5 ps       +57.0, +619.6 ps
+Hold at FF                    +19.9 ps                +19.9 ps                +17.4 ps
+``clk_core`` insertion, skew  308.6, 36.2 ps (SS)     same layout             320.3, 54.5 ps
+Workload power at SS          89.9 mW                 82.6 mW                 89.2, 82.0 mW
+Leakage at SS                 2.114 mW                2.106 mW                1.899, 1.893 mW
+Static drop VSS, VDD          10.56, 7.29 mV          9.57, 6.60 mV           10.54, 7.28 mV at 1 GHz
+Synthesized cells             82,935                  same netlist            87,346
+Cell area                     14,860 um2              same layout             15,083 um2
+============================= ======================= ======================= ==================
+
+**What the chip must do again.** Every view is new: netlist, SPEF, GDS,
+abstract and timing views. The pins and their shapes are 1.4's. ``make
+views-compare-1.4`` compares the fast view with that of 1.4 port by port: 77
+of the 217 arcs take hold margin from the chip, the most 40.6 ps
+(``scan_out[0]`` minimum clock-to-output), so the chip must time port hold
+again with the 1.5 views. The host software must allow for the two rules
+above: after a gap in the RX stream ``OVERRUNS`` and ``RESTARTS`` count about
+every 12 pairs until RX returns, and a TX or RX reset asserted close to the
+end of a core reset counts as a start event only from the third edge of its
+clock after the core release edge. At 1 GHz the VSS drop leaves the chip
+2.04 mV of the 2% share.
+
+**Spare cells.** The clusters have 1.4's content and bounds (section Release
+1.4 below). A metal-only change planned on the 1.4 database must be worked
+again on the 1.5 database, since the cells and spares stand elsewhere.
 
 Release 1.4
 -----------

@@ -251,9 +251,19 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 15,083 (spares 224.4)
+   * - `r25 <r25_repair_record.rst>`_
+     - 609f118
+     - 2
+     - record run of the RTL repair (pairing after a late or resumed RX stream, no start event from overlapping resets): synthesis, layout and spare stage (99 clusters, 1,980 cells) from the new RTL, views, whole sign-off of im2c_1g_spares and im2c_spares, recorded, SIGNOFF PASS at both grades, every own check passed
+     - +49.9 at 1 GHz, +157.6 at 900 MHz (sign-off)
+     - 0
+     - +19.9
+     - converged
+     - 0 router, 0 KLayout
+     - 14,860 (spares included)
 
 The layout databases of the latest run are listed in the floorplan note
-(section Databases): the final DEF and GDS of 1.4 are ``build/spares/final.def``
-and ``build/spares/final.gds``, and the 1.3 database that the spare stage
+(section Databases): the final DEF and GDS are ``build/spares/final.def``
+and ``build/spares/final.gds``, and the routed database that the spare stage
 starts from is ``build/flow/final.def``; those of earlier releases are rebuilt
 from their commits by ``make release-1.0`` to ``make release-1.4``.
