@@ -261,6 +261,16 @@ fillers and decap excluded.
      - converged
      - 0 router, 0 KLayout
      - 14,860 (spares included)
+   * - `r26 <r26_release_1_5.rst>`_
+     - 68f29b5
+     - 2
+     - release run of 1.5 from a clean checkout and an empty build folder: synthesis, layout, spare stage, GDS, views, whole sign-off of im2c_1g_spares and im2c_spares under the release bars, SIGNOFF PASS at both grades, every own check passed; every figure equal to r25's
+     - +49.9 at 1 GHz, +157.6 at 900 MHz (sign-off)
+     - 0
+     - +19.9
+     - converged
+     - 0 router, 0 KLayout
+     - 14,860 (spares included)
 
 The layout databases of the latest run are listed in the floorplan note
 (section Databases): the final DEF and GDS are ``build/spares/final.def``
